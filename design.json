@@ -1,0 +1,59 @@
+{
+  "top": "pau",
+  "files": [
+    "rtl/pau_pkg.sv",
+    "rtl/pau_reset_sync.sv",
+    "rtl/pau_clock_gate.sv",
+    "rtl/pau_sram_sp.sv",
+    "rtl/pau_sram_2p.sv",
+    "rtl/pau_pix_in.sv",
+    "rtl/pau_decim.sv",
+    "rtl/pau_cur_buf.sv",
+    "rtl/pau_ref_ring.sv",
+    "rtl/pau_lane.sv",
+    "rtl/pau_window.sv",
+    "rtl/pau_cmp_tree.sv",
+    "rtl/pau_search_ctl.sv",
+    "rtl/pau_search.sv",
+    "rtl/pau_activity.sv",
+    "rtl/pau_decision.sv",
+    "rtl/pau_rec_out.sv",
+    "rtl/pau_cfg.sv",
+    "rtl/pau.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "clk_ctrl", "period_ns": 2.0, "target_ns": 2.0}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "rst_ctrl_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "pau_tb",
+    "files": ["tb/pau_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=resets +seed=1",
+      "+test=commit_sof",
+      "+test=rec_stall",
+      "+test=geometry",
+      "+test=hd1080",
+      "+test=full_width",
+      "+test=cut_pix",
+      "+test=ref_break",
+      "+test=static"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/pau_model.py",
+  "macros": ["fakeram_256x128", "fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "Makefile", "sdc": ["constraints/pau_func.sdc"]},
+  "goal": {"figure": "frame_ms", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,47 @@
+include = "signoff/pau.limits.toml"
+design = "design.json"
+related_clocks = [["clk_core", "clk_ctrl"]]   # clk_ctrl is divided from clk_core outside, edges aligned
+
+[files]
+synth = "build/synth/pau.v"
+def = "build/final/pau.def"
+gds = "build/final/pau.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pau_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pau_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+[[extra_bench]]
+top = "pau_search_tb"
+files = ["tb/pau_search_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in after the floorplan; the RTL ties the scan outputs low"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_ctrl_n"]
+modes = ["func"]
+reason = "outside reset pins, each through a two-flop synchronizer in the clock domain it resets"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_ctrl_n"]
+modes = ["shift"]
+reason = "in scan shift the synchronizers are chain elements and the resets are held inactive by the tester"
