@@ -1,0 +1,710 @@
+Rigging-PAU specification and plan
+==================================
+
+Rigging-PAU is the pre-analysis unit of one encoder core. It looks at each
+frame a few block rows ahead of the main encoder so that the rate controller
+can place intra refresh, force skips and set quantizer offsets before the rows
+are coded.
+
+The luma arrives eight pixels a beat. We average it 4x4 to a quarter-resolution
+picture, send that picture out to memory as the next frame's reference, and
+search every 8x8 block of it against the previous quarter-resolution frame over
+dx from -32 to +32 and dy from -8 to +8. For each block we also compute the
+variance, and the decision unit turns the results into change and static
+flags, a quantizer offset and one 64-bit record per block, plus one frame
+record per frame.
+
+The block is flat on ASAP7 and closes at 1.0 GHz at SS (0.63 V, 100 C) with
+5% OCV, hold also at FF. It holds about 50,000 placed cells and ten SRAM
+macros. The ports, records and registers are specified in the interface
+specification. The integration notes cover what the chip must provide.
+
+Units
+-----
+
+=================  ==================  =============================================
+unit               module              function
+=================  ==================  =============================================
+pixel input        ``pau_pix_in``      skid buffer on ``pix_``, framing checks,
+                                       snapshot of the configuration at each frame
+                                       start
+decimator          ``pau_decim``       4x4 average, partial sums in the two-port
+                                       macro, ``dec_`` output, current buffer
+                                       writes, row queue, reference requests,
+                                       frame tag
+current buffer     ``pau_cur_buf``     two block-row slots in three macros, block
+                                       loader and double-buffered block register
+reference ring     ``pau_ref_ring``    32 reference lines in five banked macros,
+                                       ``ref_`` intake and framing checks
+search control     ``pau_search_ctl``  pass schedule, ring addresses, candidate
+                                       validity, credits, block and frame
+                                       sequencing
+window network     ``pau_window``      bank select, aligner, window register,
+                                       fan-out to the lanes
+lane               ``pau_lane``        one candidate: eight absolute differences,
+                                       their sum, 14-bit accumulator
+compare tree       ``pau_cmp_tree``    lowest SAD over the lanes, running best,
+                                       zero-motion SAD
+activity           ``pau_activity``    block variance
+decision           ``pau_decision``    flags, static history, scene count,
+                                       quantizer offset, records
+record output      ``pau_rec_out``     record FIFO and the ``rec_`` stream
+configuration      ``pau_cfg``         AXI4-Lite register file on ``clk_ctrl``
+=================  ==================  =============================================
+
+The search control, window network, lanes and compare tree sit under one
+``pau_search`` instance (``u_search``). The window network and compare tree
+keep the instance names ``u_search/u_window`` and ``u_search/u_cmp_tree`` in
+the flat netlist, because the worst-path report selects paths by them.
+
+Every macro, clock gate and reset synchronizer is instantiated through the
+wrappers ``pau_sram_sp``, ``pau_sram_2p``, ``pau_clock_gate`` and
+``pau_reset_sync``.
+
+Data flow
+---------
+
+A frame passes through the block as follows:
+
+* The pixel input checks the framing and hands beats to the decimator, which
+  keeps vertical partial sums of four input lines in the two-port macro and
+  produces one quarter-resolution line for every fourth input line.
+* Each quarter line leaves on ``dec_`` and is written into one slot of the
+  current buffer. When a block row's real lines are in its slot, the decimator
+  pushes a row entry into the row queue.
+* The memory agent returns the previous frame's quarter lines on ``ref_``. The
+  ring keeps the most recent 32 of them.
+* The search takes row entries in order. For each block the loader reads the
+  8x8 block into the block register, the search runs all passes against the
+  ring, and the activity unit computes the variance from the same load.
+* The decision unit combines the search result, the variance and the block's
+  history into a block record. At each frame end it sends the frame record.
+
+The decimator runs at most one block row ahead of the search, into the next
+frame at a frame boundary. Each frame therefore carries its own snapshot of
+the configuration from the pixel input through the row queue to the search and
+the decision unit, and no stage reads the live registers.
+
+Frame geometry
+--------------
+
+The input width W is a multiple of 64 from 128 to 2560 pixels, and the height
+H a multiple of 8 from 64 to 1440 lines. Software programs them as
+WBLK = W/64 (2 to 40) and HROW = H/8 (8 to 180). With these steps a quarter
+line is a whole number of 16-pixel words and 8x8 blocks.
+
+=======================  ==================  ============  ============
+quantity                 formula             1920x1080     2560x1440
+=======================  ==================  ============  ============
+quarter width Wq         16 WBLK             480           640
+quarter height Hq        2 HROW              270           360
+words a quarter line     WBLK                30            40
+blocks a row BW          2 WBLK              60            80
+block rows BH            ceil(HROW/4)        34            45
+padded height Hpad       8 BH                272           360
+blocks a frame           BW BH               2,040         3,600
+=======================  ==================  ============  ============
+
+When Hq is not a multiple of 8, the last block row has 2, 4 or 6 real lines
+(Hq - 8R for row R). It is padded to eight lines by repeating its last real
+line, in the current picture and in the reference alike. Padding lines are
+never sent on ``dec_`` and are never expected on ``ref_``.
+
+The geometry is part of the committed configuration and is taken with the
+rest of it at each start of frame.
+
+Decimation
+----------
+
+Each quarter pixel is ``(s + 8) >> 4``, where s is the sum of its 16 input
+pixels, so halves round up. Input lines 4j to 4j+3 form quarter line j.
+
+The partial sums of one quarter line's columns are kept in the two-port macro
+between input lines. A 4x4 sum is at most 16 x 255 = 4,080, so 12 bits hold
+it, and five sums fit one 64-bit word. Line 4j writes fresh sums, lines 4j+1
+and 4j+2 read, add and write back, and line 4j+3 reads, adds and produces the
+quarter line. The decimator writes one 128-bit word (16 quarter pixels) to
+``dec_`` and to the current buffer for every 8 beats of line 4j+3.
+
+Search
+------
+
+A pass evaluates LANES horizontally adjacent candidates at one dy over eight
+cycles, one row of the current block a cycle. For each dy from -8 to +8 the
+passes start at dx0 = -32, -32 + LANES and so on, ceil(65/LANES) passes a dy.
+Lane j of a pass evaluates dx = dx0 + j. Each lane adds the eight absolute
+differences of one row to its 14-bit accumulator, which is cleared at the
+pass's first row. The largest SAD is 64 x 255 = 16,320, which fits 14 bits.
+
+Row r of a pass reads reference line ``8 by + r + dy``, clamped to 0 to
+Hq-1, and the pixels from ``8 bx + dx0`` to ``8 bx + dx0 + LANES + 6``. These
+lie in two words at 12 and 16 lanes and three words at 20 lanes. Each word
+index is clamped to 0 to WBLK-1. Reading a clamped line repeats the last real
+line, which is the padding rule above.
+
+A candidate is valid when the whole candidate block lies inside the padded
+picture:
+
+* ``8 bx + dx >= 0`` and ``8 bx + dx + 7 <= Wq - 1``
+* ``8 by + dy >= 0`` and ``8 by + dy + 7 <= Hpad - 1``
+
+Lanes with dx above +32 in the last pass of a dy are invalid too. An invalid
+lane's SAD is masked before the compare tree, and clamping keeps every read
+inside written memory. The (0,0) candidate is always valid, so every block
+has a best candidate.
+
+The raster index of a candidate is ``(dy + 8) * 65 + (dx + 32)``, from 0 to
+1,104. Passes run in increasing raster order, the tree prefers the lower lane
+on equal SADs, and the running best is replaced only by a strictly lower SAD.
+The result is the lowest SAD with ties going to the lower raster index. The
+zero-motion SAD is taken from the lane that holds dx = 0 in the dy = 0 pass.
+
+LANES takes 12, 16 or 20, so that the aligner works in steps of four pixels.
+The plan is 16. It is fixed after the sizing run (see Sizing).
+
+Pass pipeline and the 10-cycle bound
+------------------------------------
+
+Cycle n is the cycle in which the search control's address register holds a
+pass's last reference read address (row 7). The best-candidate register must
+hold that pass's result by cycle n+10. The pipeline writes it at n+9 and
+keeps one cycle for a wire stage if placement needs one.
+
+=====  ==================================================================
+cycle  stage
+=====  ==================================================================
+n      read address in the address register, driven onto the bank pins
+n+1    macro read (clock to data 0.22 ns, typical view)
+n+2    bank output registers in the ring
+n+3    bank select and aligner, window register (LANES+7 pixels),
+       current-row register
+n+4    fan-out to the lanes and eight absolute differences, lane
+       registers (64 bits a lane)
+n+5    sum of the eight differences (11 bits)
+n+6    accumulator, a 14-bit add with clear in a single-cycle loop
+n+7    compare tree, first half
+n+8    compare tree, second half
+n+9    compare with the running best, best register written
+=====  ==================================================================
+
+The absolute differences sit in the fan-out stage and the eight-input sum has
+a stage of its own, because the kit's reduction trees run well above their
+ideal depth at SS and both together do not fit one cycle.
+
+Once a block's first pass has issued, the pass pipeline never stalls. An
+assertion in ``pau_search_ctl`` checks on every simulated cycle that each
+pass's best register is written no later than n+10. The search unit's own
+bench reads the running best at ``pau_search``'s ports (``best_strobe``,
+``best_sad``, ``best_idx``) and reports the largest latency it saw.
+
+Memories
+--------
+
+All macros are single-ported except the partial sums. The kit gives only a
+typical Liberty view for them, so timing derates them by 10% and every figure
+that rests on them is an estimate.
+
+==============  ======================  =====  ===============================
+memory          macro                   count  use
+==============  ======================  =====  ===============================
+partial sums    ``fakeregfile_128x64``  1      decimator, one read and one
+                                               write a cycle
+current buffer  ``fakeram_256x128``     3      two block-row slots
+reference ring  ``fakeram_256x128``     5      32 reference lines, one bank a
+                                               macro
+history         ``fakeram_256x128``     1      static count and last change
+                                               flag of every block
+==============  ======================  =====  ===============================
+
+No output may depend on memory content that was not written since the last
+core reset or geometry change. The frame after either has no reference and
+treats the history as empty, and the search reads only ring lines that the
+current reference has written.
+
+Partial sums
+~~~~~~~~~~~~
+
+Word a holds quarter columns 5a to 5a+4, column 5a+k in bits ``12k+11:12k``.
+Bits 63:60 are zero. The 128 words cover 640 quarter columns, a 2560-pixel
+line. Both ports run on ``clk_core``.
+
+Current buffer
+~~~~~~~~~~~~~~
+
+A slot holds the eight lines of one block row. The word of line l (0 to 7
+within the row) and word w (0 to 39) has the linear address
+``slot * 320 + l * 40 + w``, which lies in macro ``linear / 256`` at address
+``linear % 256``. Slot 0 fills macro 0 and the first 64 words of macro 1, and
+slot 1 the rest of macro 1 and 128 words of macro 2. 640 of the 768 words are
+used. Words at or above WBLK are not written.
+
+Block bx of a row lies in word ``bx / 2``, pixels ``8 (bx % 2)`` to
+``8 (bx % 2) + 7``. The loader reads eight words a block, one for each row r,
+from line ``min(r, lines - 1)`` so that a padded row repeats its last real
+line.
+
+Reference ring
+~~~~~~~~~~~~~~
+
+Every line written into the ring gets a running number n that counts ring
+lines across frames. Line n lives in slot ``n % 32``. Word w of a line is in
+bank ``w % 5`` at address ``slot * 8 + w / 5``. With 40 words a line, each
+bank holds 8 words of each of the 32 slots, which fills its 256 words.
+
+Adjacent words always lie in different banks, so the two or three words that
+a pass row needs are read in one cycle. When clamping makes two of them the
+same word, one read serves both.
+
+History
+~~~~~~~
+
+Block i = by * BW + bx has the byte ``{last change, static count[6:0]}`` in
+word ``i / 16``, bits ``8 (i % 16) + 7`` to ``8 (i % 16)``. A full-size frame
+uses 225 words.
+
+Reference lines and the ring
+----------------------------
+
+A block row R may start when its current row is complete and the ring holds
+lines 8R-8 to 8R+15 of its reference, clipped to 0 to Hq-1. The ring reports
+the number of complete lines of the reference at its head, and the test is
+``lines >= min(Hq, 8R + 16)``. Readiness and freeing compare running numbers,
+so a line of one reference never passes for a line of the next.
+
+A line with running number m may be written only when ``m < K + 32``, where K
+is the running number of the oldest line still needed. While the head
+reference is searched at block row R, K is its line ``max(0, 8R - 8)``. Before
+its search starts, K is its line 0. A row needs 24 lines, so the ring can
+take the next row's 8 new lines while the current row is searched. At the end
+of a frame the next reference's first lines fill the slots that the last
+rows have freed, and the boundary costs no wait for the reference.
+
+The ring serves the search and ``ref_`` from the same banks. A bank read by
+the search in a cycle is not written in that cycle, and the write waits. At
+16 lanes the search reads at most two of the five banks a cycle.
+
+Frame tags and the reference-present rule
+-----------------------------------------
+
+An 8-bit frame tag counts accepted starts of frame on ``pix_``. A frame's tag
+is the counter's value at its start, and every beat of the frame on ``dec_``
+carries it. The counter is cleared only by the control reset. A core reset
+leaves it, so the tag sequence never restarts while a stale frame may still be
+offered on ``ref_``.
+
+Frame f has a reference when all of these hold at its start:
+
+* frame f-1 ended normally on ``pix_`` (it was not cut),
+* every quarter line of f-1 was accepted on ``dec_``,
+* f-1 and f have the same WBLK and HROW,
+* no core reset came between the starts of f-1 and f.
+
+A frame with a reference asks the ring for the tag of f-1. The ring takes
+``ref_`` beats only while such a request waits. It starts the reference at a
+beat with start of frame set and the requested tag, and it drops every beat
+before that start, whole stale frames included. A frame without a reference
+takes no ``ref_`` beats, does not wait for any, and runs at the same block
+rate.
+
+With this rule a stale frame can never be searched. Consider frame N decimated
+whole, a core reset before the agent's first ``ref_`` beat of N, and the agent
+still offering N. Frame N+1 has no reference and takes nothing. Frame N+2 asks
+for the tag of N+1, so the ring drops all of N and waits for N+1.
+
+The history follows the same rule. A frame with a reference reads the history
+that the previous frame wrote. A frame without one treats every block's
+history byte as zero.
+
+Cut frames
+----------
+
+A frame is cut by an early start of frame (``pix_tuser`` on a beat that is not
+the frame's first) or by a length error on ``pix_`` (``tlast`` early or
+missing). A cut frame is closed, not abandoned:
+
+* Block rows whose real lines were all decimated are searched and reported as
+  usual. The partial block row is dropped and its slot is reused.
+* The frame ends with a CLOSE entry in the row queue, and the search sends a
+  frame record with the short flag set, even when no block row was complete.
+* The next frame has no reference, because the cut frame was not sent whole
+  on ``dec_``.
+* The frame error interrupt bit is set.
+
+After an early start of frame the beat is accepted as the first beat of the
+new frame. The new frame waits until the cut frame's CLOSE entry is in the row
+queue, so ``pix_tready`` stays low while the queue is full. After a length
+error the pixel input takes and drops beats until the next start of frame.
+
+Broken references
+-----------------
+
+A reference breaks when its framing on ``ref_`` is wrong: ``tlast`` not on the
+last beat of a line, start of frame set on a later beat, or a tag that differs
+from the first beat's. The ring then freezes the reference's line count at the
+k lines completed before the error, sets the reference error interrupt bit
+and drops ``ref_`` beats until the next start of frame. Pixel input goes on.
+
+The rest of the frame is searched with a rule that does not depend on timing.
+Block row R is searched normally when ``min(Hq, 8R + 16) <= k``. Otherwise its
+blocks are searched as no-reference blocks, at the same block rate. The frame
+record carries the reference-lost flag.
+
+No-reference blocks
+-------------------
+
+A block of a frame without a reference, or of a row after its reference broke,
+gives best SAD 0, dx = dy = 0, zero-motion SAD 0 and the no-reference flag. The
+decision unit sets its change flag and clears its static count.
+
+Decision
+--------
+
+For each block the decision unit computes, with the frame's snapshot:
+
+* ``static_now = !no_ref && zero_sad <= static_thr``
+* ``count = static_now ? min(old_count + 1, 127) : 0``
+* ``static = static_now && count >= static_frames``
+* ``change = no_ref || best_sad > change_thr``
+* ``var_class`` = 0, 1, 2 or 3 as the variance is below var_thr0, below
+  var_thr1, below var_thr2, or none of these
+* ``qoffset`` = entry ``{static, change, last_change, var_class}`` of the
+  quantizer table (a 5-bit index)
+
+It writes ``{change, count}`` back to the history and adds ``change`` to the
+frame's scene count. The variance is ``(64 * S2 - S1 * S1) >> 12`` over the
+block's 64 pixels (S1 the sum, S2 the sum of squares), which is the population
+variance rounded down and fits 16 bits.
+
+At the frame's CLOSE the decision unit sends the frame record and clears the
+scene count. The scene flag is set when the count is at least scene_thr.
+
+Configuration and the commit rule
+---------------------------------
+
+Software writes the working registers and then writes the commit bit, which
+copies every working register into the committed set at the control edge of
+that write. The core takes a snapshot of the committed set in the cycle it
+accepts a frame's first beat. A frame therefore sees all of one commit or all
+of the one before.
+
+A commit and an accepted start of frame at the same edge do not mix. The frame
+takes the committed set as it was before that edge, and the commit applies to
+the next frame.
+
+The core holds ``pix_tready`` low at a start of frame until the first commit
+after a control reset, and while the enable bit is clear. The enable bit is
+live, not committed. Clearing it stops the block at the next frame boundary
+and never in mid-frame.
+
+Row queue and slots
+-------------------
+
+The row queue carries the decimator's work to the search in order. It has
+three entries: two ROW entries, one for each current-buffer slot, and room for
+one CLOSE, so a normal frame end never stalls the input.
+
+* A ROW entry is pushed when a block row's real lines are all in its slot.
+* A CLOSE entry is pushed at every frame end, normal or cut. Every frame ends
+  with exactly one CLOSE, even a frame cut before its first block row
+  completed.
+* Each entry carries the frame's tag, reference flag and snapshot, and a
+  ROW entry also its row number, slot and real line count. A frame's record
+  therefore always has an entry to travel with.
+
+The slots alternate with every block row, across frames too. The decimator
+writes a row into a slot only when that slot is free, and the slot becomes
+free when the loader has read the row's last block. Pixel input stalls when an
+entry cannot be pushed or the next row's slot is busy.
+
+Before the search takes the first entry of a new frame, or a CLOSE, it waits
+until its pipeline and the decision unit are idle, so that the frame's
+snapshot and flags do not change while a result of the frame is in flight.
+Each of these waits costs about 15 cycles, two a frame.
+
+Record credits
+--------------
+
+The record FIFO has 8 entries. The search holds a credit counter that starts
+at 8. Every block start takes one credit, every CLOSE takes one, and every
+record handshake on ``rec_`` returns one. A block or CLOSE waits for its
+credit. The FIFO can then never overflow, and since records leave within a few
+cycles while ``rec_tready`` is high and blocks come at least 680 cycles apart,
+the credits never hold back the search in normal operation.
+
+Flow control
+------------
+
+The search starts a block only when all of these hold:
+
+* the block is in the next-block register,
+* its reference lines are in the ring (see Reference lines and the ring), or
+  the frame has no reference, or the reference broke,
+* a record credit is free.
+
+There is no other flow control inside the search.
+
+Resets
+------
+
+Each clock domain has its own active-low reset pin, ``rst_core_n`` and
+``rst_ctrl_n``, which enter through a two-flop synchronizer on their own
+clock. Every other flop resets synchronously from the synchronized reset, so
+every flop maps to a scannable flop. A clock gate's enable includes its
+domain's synchronized reset (``en | !rst_n``), so gated registers see clock
+edges during reset. The frame tag counter lives on ``clk_core`` but is reset
+from ``rst_ctrl_n`` through a third synchronizer on ``clk_core``.
+
+A domain is in reset while its synchronized reset is low. Then none of its
+ports accepts or offers a transfer: every ready and valid output of the domain
+is low, and so is ``cfg_irq`` for the control domain.
+
+A core reset alone:
+
+* clears the frame in progress, the row queue, the request queue, the ring
+  status, the credits, the record FIFO and the decision state,
+* drops the records that were not yet sent, ends ``dec_`` where it stood, and
+  takes ``pix_`` up again at the next start of frame,
+* leaves the configuration registers and the frame tag counter,
+* gives the next frame no reference, so the memory agent's stale frame, if
+  any, is dropped by its tag.
+
+A control reset alone:
+
+* returns every register to its default and clears the interrupt status,
+* leaves AXI4-Lite idle with no response owed,
+* clears the committed-valid bit, so the next start of frame waits for a
+  commit,
+* restarts the frame tag counter at 0,
+* leaves the running frame to finish on its snapshot.
+
+Both resets may be asserted together or alone, at any time.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+A reset pin must stay low until every flop of its domain has been reset, so
+that the release always starts from a domain wholly in reset. We count the
+rising edges of the domain's own clock from the first edge at which the pin
+is low:
+
+=============================================================  ======
+step                                                           cycles
+=============================================================  ======
+first and second synchronizer flops bring the level through    2
+clock-gate latch opens on the low phase after the reset        1
+reset edge at which every flop samples the synchronized reset  1
+margin                                                         4
+**minimum assertion**                                          **8**
+=============================================================  ======
+
+The margin covers one edge lost when the pin falls just before a clock edge
+(the pin is asynchronous and the first flop may resolve either way) and leaves
+room for one register stage in the reset distribution. The minimum is
+therefore 8 cycles of ``clk_core`` (8 ns) for ``rst_core_n`` and 8 cycles of
+``clk_ctrl`` (16 ns) for ``rst_ctrl_n``. The control reset also reaches the tag
+counter through its own synchronizer on ``clk_core``, which sees 16 edges in
+that time.
+
+Transfers between the clocks
+----------------------------
+
+The two clocks are synchronous, so signals between them are plain timed
+paths:
+
+* The core reads the committed set, the committed-valid bit and the enable bit
+  directly.
+* The control side reads the frame and scene counts directly from core
+  registers.
+* Each core event (frame done, scene change, pixel framing error, reference
+  framing error) is a pulse held for two core cycles, which exactly one
+  control edge samples.
+
+A core reset that cuts an event pulse short may lose that event. A control
+reset loses the events that arrive during it. Neither can set an interrupt bit
+twice.
+
+Modes and scan
+--------------
+
+The block has two modes, ``func`` and ``shift``. In ``shift`` the tester drives
+both clock ports at 100 MHz (10 ns period) and holds ``scan_en`` at 1, which
+opens every clock gate through its test enable. In ``func``, ``scan_en`` is 0.
+
+Every flop is replaced by a scan flop and stitched into one of 8 chains
+(``scan_in[7:0]`` to ``scan_out[7:0]``). Each chain holds flops of one clock
+domain only, and no chain ends on the first stage of a synchronizer. The scan
+ports stand in the RTL from the start with ``scan_out`` tied low, and the
+chains are stitched by location after the first placement.
+
+Clock gates use the kit's ``ICGx1`` cell behind ``pau_clock_gate``. They gate
+the decimator, block register, activity, decision, configuration and record
+FIFO registers.
+
+Clocks
+------
+
+=============  ======  ===========================  ==========  ====
+clock          period  setup / hold uncertainty     insertion   skew
+=============  ======  ===========================  ==========  ====
+``clk_core``   1.0 ns  30 / 10 ps                   <= 350 ps   80 ps
+``clk_ctrl``   2.0 ns  60 / 10 ps                   <= 420 ps   80 ps
+=============  ======  ===========================  ==========  ====
+
+The chip divides ``clk_ctrl`` from ``clk_core`` and delivers both with rising
+edges aligned. Both clocks are created on their ports with aligned waveforms
+and timed as synchronous. There is no asynchronous crossing in the block.
+
+Paths between the clocks see the skew of two separate trees. We build both
+trees to one latency target, about 320 ps at SS, and hold the skew between
+the two clocks' registers to 80 ps at SS and FF, as within each clock. At
+320 ps the core tree keeps 30 ps below its 350 ps cap.
+
+The chip may deliver the two clock ports up to 30 ps apart. The constraints
+add this 30 ps as inter-clock uncertainty on every path between the clocks, in
+both directions and for setup and hold, on top of the capturing clock's own
+uncertainty. A path from ``clk_core`` to ``clk_ctrl``, or back, then has one
+core period (1.0 ns) less these amounts.
+
+In ``shift`` both clocks run at 10 ns with the same uncertainties.
+
+Floorplan
+---------
+
+The outline is a rectangle of width to height 3:2 at 46% starting
+utilization, with macros counted in the utilization. The macro area is fixed
+by the kit:
+
+================================  =====  ===============  ============
+macro                             count  size (um)        area (um2)
+================================  =====  ===============  ============
+``fakeram_256x128``               9      16.72 x 84.00    12,640.3
+``fakeregfile_128x64``            1      8.36 x 33.60     280.9
+**macros**                        10                      **12,921.2**
+================================  =====  ===============  ============
+
+The core area is ``A = (A_cells + 12,921) / 0.46``, its width
+``sqrt(1.5 A)`` and its height ``sqrt(A / 1.5)``.
+
+=========================================  ===================================
+quantity                                   value
+=========================================  ===================================
+standard-cell area A_cells                 from the first synthesis run (the
+                                           flow fills this row)
+core area A                                from A_cells
+core width x height                        from A
+=========================================  ===================================
+
+The plan's own estimate of about 8,000 um2 of cells gives a core near 261 by
+174 um, with the macros at 28% of it. That figure is only an estimate. The
+outline is derived from the first synthesis and frozen with the RTL.
+
+The macro row sets a lower limit on the width. Nine macros of 16.72 um and
+five pin channels of 14 um need 220.5 um, which any cell area above about
+2,000 um2 gives at 46%. The height left below the 84 um row is the array's.
+
+Placement follows the data flow:
+
+* The nine 256x128 macros stand in one row along the north edge, west to
+  east: the current buffer, the reference ring, then the history. Their pins
+  lie on one long edge on M4. Orientations are N or FN, so that read data
+  leaves at the south end of each pin edge, and neighbouring macros face each
+  other in pairs across shared pin channels at least 14 um wide.
+* The two-port macro stands on the west edge beside the decimator.
+* The window network lies directly below the ring, the lanes in a row below it
+  across the ring's width, and the compare tree at the middle of the lane row.
+* The decision unit and the record FIFO lie east of the lanes, and the
+  configuration unit in the south near its pins.
+
+Pins follow the same flow:
+
+=====================================  ======  ====
+interface                              side    pins
+=====================================  ======  ====
+``pix_``                               west    68
+``ref_`` and ``dec_``                  north   280
+``rec_``                               east    67
+``cfg_``, clocks, resets and scan      south   128
+=====================================  ======  ====
+
+The clock pins sit at the middle of the south edge.
+
+Power grid and IR drop
+----------------------
+
+Signals route on M1 to M7, and M8 and M9 carry only power. The grid runs from
+the M1 and M2 rails through straps on M5 to M7 to a mesh on M8 and M9, which
+holds the block's supply pins. M5 straps run over every macro's M4 supply
+pins.
+
+The static drop is at most 3% per rail at SS, which is 18.9 mV on each of VDD
+and VSS. The macros count 5 mW for each 256x128 and 3 mW for the two-port,
+48 mW in all, and the cells count the power of the sustained workload's
+activity.
+
+The macro row is the dense part. Its 45 mW over the row's 220.5 by 84 um is
+about 2.4 W/mm2, or 6.1 mW (9.6 mA) for every 50 by 50 um. We assume the
+chip's bumps on a 50 um pitch per rail, each landing on the M9 straps under
+its pad, and analyse the drop with those feed points. The M8 and M9 straps
+over the macro row therefore run no wider apart than 50 um, so that every bump
+lands on a strap and no cell is more than about 35 um of mesh from a feed.
+The block is flat, and the bumps feed it directly, so the whole 3% is the
+block's.
+
+We share the 18.9 mV out as follows:
+
+=========================================  ======
+part of the grid                           budget
+=========================================  ======
+M8 and M9 mesh from the bump               6 mV
+M5 to M7 straps and via stacks             6 mV
+M1 and M2 rails to the cells               5 mV
+margin                                     1.9 mV
+=========================================  ======
+
+Throughput
+----------
+
+At 16 lanes a block takes 17 dy x 5 passes = 85 passes of 8 cycles, 680
+cycles. A 2560x1440 frame has 3,600 blocks:
+
+=========================================  ===================
+quantity                                   value
+=========================================  ===================
+cycles a frame                             3,600 x 680 = 2,448,000
+frame boundaries                           about 30 cycles
+frame time at 1.0 GHz                      2.45 ms
+required at 240 frames/s                   4.17 ms
+margin                                     41%
+=========================================  ===================
+
+Other lane counts scale as follows:
+
+=====  =================  ================  ======================
+LANES  passes per block   cycles per block  frame at 2560x1440
+=====  =================  ================  ======================
+12     102                816               2.94 ms
+16     85                 680               2.45 ms
+20     68                 544               1.96 ms
+=====  =================  ================  ======================
+
+The search is the slow stage. At one beat a cycle a full frame of pixels
+takes 460,800 cycles, and a block row of pixels (32 lines) 10,240 cycles,
+against 54,400 cycles to search a block row of 80 blocks. At 240 frames/s the
+source delivers a block row every 92,600 cycles, so the search keeps pace with
+the source and the decimator stays at most one row ahead.
+
+The sustained workload measures the block rate as ``block_cycles``, the mean
+cycles a block over a frame in which no input waits.
+
+Sizing
+------
+
+The synthesized estimate at 16 lanes is about 45,000 cells. The 50,000-cell
+figure counts cells as placed, with the tree and hold buffers. About 1,400
+macro input pins need 50 ps of hold each, so hold repair alone may add 4,000
+to 7,000 buffers. We count cells at the first synthesis, measure the growth on
+a trial run through placement, clock tree and hold repair, and then set LANES
+to the allowed value whose placed count comes nearest 50,000. The outline is
+derived from that area.
+
+SLVT cells are at most 28% of the cells. LVT is the main flavour.
