@@ -1,0 +1,336 @@
+Rigging-PAU interface
+=====================
+
+This is what the block shows at its ports and registers. The rules behind
+it (geometry, search, decision, frame and reset rules) are in the
+specification and plan, which this page cites by section.
+
+The block has four AXI4-Stream interfaces on ``clk_core`` and one AXI4-Lite
+slave on ``clk_ctrl``. A stream beat moves at a rising edge of ``clk_core``
+at which ``tvalid`` and ``tready`` are both high. Every ready and valid output
+comes straight from a register, no output depends combinationally on an
+input, and every port has a register next to it.
+
+Ports
+-----
+
+========================  ===  =====  ===========  ====================================
+port                      dir  width  clock        function
+========================  ===  =====  ===========  ====================================
+``clk_core``              in   1                   core clock, 1.0 GHz
+``clk_ctrl``              in   1                   control clock, ``clk_core`` / 2,
+                                                   rising edges aligned
+``rst_core_n``            in   1      async        core reset, active low
+``rst_ctrl_n``            in   1      async        control reset, active low
+``scan_en``               in   1                   scan shift enable, 0 in ``func``
+``scan_in[7:0]``          in   8      see below    scan chain inputs
+``scan_out[7:0]``         out  8      see below    scan chain outputs, tied low before
+                                                   stitching
+``pix_tdata[63:0]``       in   64     clk_core     eight luma pixels, pixel i in bits
+                                                   8i+7:8i, leftmost in pixel 0
+``pix_tvalid``            in   1      clk_core
+``pix_tready``            out  1      clk_core
+``pix_tuser``             in   1      clk_core     start of frame
+``pix_tlast``             in   1      clk_core     last beat of a line
+``ref_tdata[127:0]``      in   128    clk_core     sixteen reference quarter pixels,
+                                                   pixel i in bits 8i+7:8i
+``ref_tvalid``            in   1      clk_core
+``ref_tready``            out  1      clk_core
+``ref_tuser[8:0]``        in   9      clk_core     bits 8:1 frame tag, bit 0 start of
+                                                   frame
+``ref_tlast``             in   1      clk_core     last beat of a quarter line
+``dec_tdata[127:0]``      out  128    clk_core     sixteen quarter pixels, as on ``ref_``
+``dec_tvalid``            out  1      clk_core
+``dec_tready``            in   1      clk_core
+``dec_tuser[8:0]``        out  9      clk_core     bits 8:1 frame tag, bit 0 start of
+                                                   frame
+``dec_tlast``             out  1      clk_core     last beat of a quarter line
+``rec_tdata[63:0]``       out  64     clk_core     block or frame record
+``rec_tvalid``            out  1      clk_core
+``rec_tready``            in   1      clk_core
+``rec_tlast``             out  1      clk_core     set on a frame record
+``cfg_awaddr[11:0]``      in   12     clk_ctrl     AXI4-Lite write address
+``cfg_awvalid``           in   1      clk_ctrl
+``cfg_awready``           out  1      clk_ctrl
+``cfg_wdata[31:0]``       in   32     clk_ctrl
+``cfg_wstrb[3:0]``        in   4      clk_ctrl
+``cfg_wvalid``            in   1      clk_ctrl
+``cfg_wready``            out  1      clk_ctrl
+``cfg_bresp[1:0]``        out  2      clk_ctrl     always OKAY (00)
+``cfg_bvalid``            out  1      clk_ctrl
+``cfg_bready``            in   1      clk_ctrl
+``cfg_araddr[11:0]``      in   12     clk_ctrl     AXI4-Lite read address
+``cfg_arvalid``           in   1      clk_ctrl
+``cfg_arready``           out  1      clk_ctrl
+``cfg_rdata[31:0]``       out  32     clk_ctrl
+``cfg_rresp[1:0]``        out  2      clk_ctrl     always OKAY (00)
+``cfg_rvalid``            out  1      clk_ctrl
+``cfg_rready``            in   1      clk_ctrl
+``cfg_irq``               out  1      clk_ctrl     interrupt, active high, registered
+========================  ===  =====  ===========  ====================================
+
+Scan chains 0 to 6 hold core flops and are timed on ``clk_core``, and chain 7
+holds the control flops on ``clk_ctrl``.
+
+While a domain's synchronized reset is asserted, every ready and valid output
+of that domain is low and ``cfg_irq`` is low for the control domain. The
+``cfg_bresp`` and ``cfg_rresp`` outputs are always 00.
+
+Luma input (``pix_``)
+---------------------
+
+A frame is H lines of W/8 beats each, with W and H from the frame's committed
+geometry (the specification, Frame geometry). The first beat of the frame
+has ``pix_tuser`` set, and the last beat of every line has ``pix_tlast`` set.
+A frame is complete when the ``tlast`` beat of its last line is taken.
+
+A start of frame is taken only when the committed set is valid (a commit
+since the last control reset), the enable bit is set, and the cut frame
+before it, if any, is closed. The beat waits with ``pix_tready`` low until
+then. The configuration snapshot is taken in the cycle the start-of-frame beat
+is accepted.
+
+Other beats are handled as follows:
+
+=====================================================  =========================================
+beat                                                   outcome
+=====================================================  =========================================
+``tuser`` on a beat that is not a frame's first        the current frame is cut, and the beat
+                                                       starts the next frame under the rules
+                                                       above, frame error event
+``tlast`` early, or missing on a line's last beat      the frame is cut, beats are taken and
+                                                       dropped until the next ``tuser``, frame
+                                                       error event
+beat without ``tuser`` between frames (after a         taken and dropped, no event
+complete frame, after a length error, after a core
+reset)
+=====================================================  =========================================
+
+A cut frame is closed as the specification describes under Cut frames.
+
+Decimated lines (``dec_``)
+--------------------------
+
+Each quarter line leaves as WBLK beats with ``dec_tlast`` on the last. Only
+the Hq real lines are sent, never the padding. ``dec_tuser[0]`` is set on the
+first beat of the frame's first quarter line, and ``dec_tuser[8:1]`` carries
+the frame's tag on every beat. The first frame after a control reset has tag
+0, and each later start of frame adds one, modulo 256.
+
+For a cut frame, only the quarter lines whose four input lines were complete
+before the cut are sent, whole. The next beat on ``dec_`` is then the next
+frame's first beat. A frame on ``dec_`` with fewer than Hq lines is a cut
+frame.
+
+A core reset ends ``dec_`` at once, possibly in the middle of a quarter line.
+
+Reference input (``ref_``)
+--------------------------
+
+The format is that of ``dec_``. The memory agent returns, for each frame that
+has a reference, the quarter lines that were sent on ``dec_`` for the
+previous frame, with the same ``tuser`` and ``tlast``. Which frames have one
+is the specification's reference-present rule (Frame tags and the
+reference-present rule).
+
+``ref_tready`` is high only while a frame with a reference waits for beats,
+and then only when the ring can place a write. Beats are handled as follows:
+
+================================================  ==========================================
+beat, while a reference is requested              outcome
+================================================  ==========================================
+start of frame with the requested tag             starts the reference
+any beat before that start (no start of frame,    taken and dropped, no event
+or another tag)
+beat of the reference in order                    written to the ring
+``tlast`` early or missing, start of frame        the reference breaks (the specification,
+within the reference, or a different tag          Broken references), reference error
+                                                  event, beats dropped until the next start
+                                                  of frame
+beat after the last line of the reference, before taken and dropped, no event
+the next requested start
+================================================  ==========================================
+
+The block waits for a requested reference for as long as it takes. A core
+reset clears every request, and ``ref_tready`` then stays low until a frame
+with a reference starts.
+
+Records (``rec_``)
+------------------
+
+Each frame produces its block records in raster order (block row by block
+row, left to right), then exactly one frame record, which alone has
+``rec_tlast`` set. A cut frame has block records only for its complete block
+rows. Bit fields not listed are zero.
+
+Block record:
+
+=====  ======================================================================
+bits   field
+=====  ======================================================================
+63:62  type, 00
+61:55  bx, block column
+54:49  by, block row
+48:35  best SAD
+34:28  best dx + 32 (0 to 64)
+27:23  best dy + 8 (0 to 16)
+22:7   variance
+6:3    quantizer offset, two's complement
+2      no reference (the block was searched without one)
+1      static
+0      change
+=====  ======================================================================
+
+A no-reference block reports best SAD 0 and dx = dy = 0 (fields 32 and 8).
+
+Frame record:
+
+=====  ======================================================================
+bits   field
+=====  ======================================================================
+63:62  type, 01
+61:54  frame tag
+53     short, the frame was cut
+52     no reference, the frame had none
+51     reference lost, the frame's reference broke
+50     scene change, scene-change count >= scene_thr
+49:38  scene-change count, the blocks of the frame with the change flag
+37:26  number of block records of the frame
+25:0   zero
+=====  ======================================================================
+
+The field definitions are in the specification under Decision.
+
+Registers
+---------
+
+The AXI4-Lite slave has 12-bit byte addresses and 32-bit data. Address bits
+1:0 are ignored. The register map:
+
+=======  ============  ====  ============  ================================================
+address  name          type  reset         fields
+=======  ============  ====  ============  ================================================
+0x000    CTRL          RW    0x0000_0000   [0] enable (live), [1] commit (write 1, reads 0)
+0x004    STATUS        RO    0x0000_0000   [0] committed valid
+0x008    GEOMETRY      RW    0x00B4_0028   [5:0] WBLK, [23:16] HROW
+0x00C    CHANGE_THR    RW    0x0000_0400   [13:0] change_thr
+0x010    STATIC        RW    0x0002_0040   [13:0] static_thr, [22:16] static_frames
+0x014    SCENE_THR     RW    0x0000_0708   [11:0] scene_thr
+0x018    VAR_THR01     RW    0x0100_0040   [15:0] var_thr0, [31:16] var_thr1
+0x01C    VAR_THR2      RW    0x0000_0400   [15:0] var_thr2
+0x020    QTABLE0       RW    0x0000_0000   quantizer offsets 0 to 7
+0x024    QTABLE1       RW    0x0000_0000   quantizer offsets 8 to 15
+0x028    QTABLE2       RW    0x0000_0000   quantizer offsets 16 to 23
+0x02C    QTABLE3       RW    0x0000_0000   quantizer offsets 24 to 31
+0x030    IRQ_STATUS    W1C   0x0000_0000   [0] frame done, [1] scene change, [2] pixel
+                                           framing error, [3] reference framing error
+0x034    IRQ_ENABLE    RW    0x0000_0000   [3:0] one enable for each IRQ_STATUS bit
+0x038    FRAME_COUNT   RO    0x0000_0000   [15:0] frame records produced, wraps
+0x03C    SCENE_COUNT   RO    0x0000_0000   [11:0] last frame's scene-change count
+=======  ============  ====  ============  ================================================
+
+The reset values hold after a control reset, except FRAME_COUNT and
+SCENE_COUNT. These two are core registers read directly, so a core reset
+clears them and a control reset leaves them.
+
+Register notes:
+
+* GEOMETRY, the thresholds and the quantizer table are working registers.
+  Reads return the working value. The core uses only the committed set
+  (the specification, Configuration and the commit rule).
+* A GEOMETRY write clamps WBLK to 2 to 40 and HROW to 8 to 180, and a read
+  returns the clamped value.
+* Quantizer offset i (0 to 31) is bits ``4 (i % 8) + 3`` to ``4 (i % 8)`` of
+  QTABLE ``i / 8``. It is a signed value from -8 to +7. The decision unit
+  indexes it with ``{static, change, last_change, var_class}``.
+* Unlisted bits read 0 and ignore writes.
+* FRAME_COUNT counts frame records as the decision unit produces them, before
+  the record FIFO.
+* SCENE_COUNT is loaded when the frame record is produced.
+
+AXI4-Lite behaviour
+-------------------
+
+* One write and one read can be in progress. The slave raises ``awready``
+  and ``wready`` together, one cycle after it sees both ``awvalid`` and
+  ``wvalid``, and takes the address and data in the same cycle.
+* The write takes effect at the control edge at which ``bvalid`` rises. A
+  read returns the register values at the control edge at which ``rvalid``
+  rises.
+* ``wstrb`` is honoured for each byte. A write to IRQ_STATUS clears bits only
+  when ``wstrb[0]`` is set.
+* Reads of addresses 0x040 to 0xFFC return 0, and writes there are ignored.
+  Writes to RO registers are ignored. Every response is OKAY.
+
+Interrupts
+----------
+
+Each event sets its IRQ_STATUS bit. ``cfg_irq`` is the OR of
+``IRQ_STATUS & IRQ_ENABLE``, registered, so it follows a change of either by
+one control cycle.
+
+==================  =======================================================
+bit                 set by
+==================  =======================================================
+frame done          every frame record, cut frames included
+scene change        a frame record with the scene flag
+pixel framing       every cut of a frame on ``pix_`` (the luma input table)
+reference framing   every broken reference (the reference input table)
+==================  =======================================================
+
+Where requests meet
+-------------------
+
+Where two requests meet on one address or resource in one cycle, the outcome
+is fixed as below. Each is visible at the ports or registers as stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - requests
+     - outcome
+     - seen as
+   * - search read and ``ref_`` write on one ring bank
+     - the read goes, the write waits for a cycle in which that bank is not
+       read
+     - ``ref_tready`` may drop for a cycle, records unchanged
+   * - read and write of one word of the two-port macro in one cycle
+     - the read returns the old word
+     - ``dec_`` data as the specification's decimation rule gives it
+   * - AXI4-Lite read and write of one register taking effect at the same
+       control edge
+     - the read returns the value before the write
+     - ``cfg_rdata``
+   * - commit and an accepted start of frame at the same edge
+     - the frame takes the committed set as it was before the commit, the
+       next frame takes the new one
+     - the frame's records and geometry
+   * - read-modify-write of the history for two consecutive blocks, which
+       may share a history word
+     - serialized, each completes before the next block's read
+     - static counts and ``last_change`` in the next frame's records
+   * - decimator write and loader read on one current-buffer macro
+     - the write goes, the loader waits a cycle
+     - nothing, the block rate is unchanged
+   * - event and a write-1-to-clear of the same IRQ_STATUS bit at one edge
+     - the bit stays set
+     - IRQ_STATUS, ``cfg_irq``
+   * - read of FRAME_COUNT, SCENE_COUNT or IRQ_STATUS at the edge where it
+       changes
+     - the read returns the value before the edge
+     - ``cfg_rdata``
+   * - ``ref_`` write into a ring slot and a search read of the line it
+       replaces
+     - cannot meet, the ring writes a slot only when no running or waiting
+       search needs its line
+     -
+   * - decimator write into a current-buffer slot and the loader's reads of
+       the row in it
+     - cannot meet, the decimator writes a slot only after the loader has
+       read that row's last block
+     -
+   * - working-register write and a commit
+     - cannot meet, one write is in progress at a time. A commit copies
+       every write whose ``bvalid`` has been seen
+     -
