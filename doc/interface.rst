@@ -136,20 +136,20 @@ reference-present rule).
 ``ref_tready`` is high only while a frame with a reference waits for beats,
 and then only when the ring can place a write. Beats are handled as follows:
 
-================================================  ==========================================
-beat, while a reference is requested              outcome
-================================================  ==========================================
-start of frame with the requested tag             starts the reference
-any beat before that start (no start of frame,    taken and dropped, no event
+==================================================  ==========================================
+beat, while a reference is requested                outcome
+==================================================  ==========================================
+start of frame with the requested tag               starts the reference
+any beat before that start (no start of frame,      taken and dropped, no event
 or another tag)
-beat of the reference in order                    written to the ring
-``tlast`` early or missing, start of frame        the reference breaks (the specification,
-within the reference, or a different tag          Broken references), reference error
-                                                  event, beats dropped until the next start
-                                                  of frame
-beat after the last line of the reference, before taken and dropped, no event
-the next requested start
-================================================  ==========================================
+beat of the reference in order                      written to the ring
+``tlast`` early or missing, start of frame          the reference breaks (the specification,
+within the reference, or a different tag            Broken references), reference error
+                                                    event, beats dropped until the next start
+                                                    of frame
+beat after the last line of the reference and       taken and dropped, no event
+before the next requested start
+==================================================  ==========================================
 
 The block waits for a requested reference for as long as it takes. A core
 reset clears every request, and ``ref_tready`` then stays low until a frame
