@@ -1,0 +1,148 @@
+Rigging-PAU integration notes
+=============================
+
+Each of the chip's eight encoder cores has one Rigging-PAU beside its motion
+engine and rate controller. The block is a flat hard macro on ASAP7 with
+signals on M1 to M7 and power on M8 and M9. These notes list what the chip
+must provide and what it gets. The ports and registers are specified in the
+interface specification, and the rules behind them in the specification and
+plan.
+
+Clocks
+------
+
+The block has two clock ports:
+
+* ``clk_core`` at 1.0 GHz.
+* ``clk_ctrl`` at 500 MHz, divided from ``clk_core`` by the chip, with rising
+  edges aligned.
+
+The block times the two clocks as synchronous and has no synchronizer between
+them. The chip must deliver the two ports with at most 30 ps of skew between
+them, in either direction, at SS and FF. The block's constraints already add
+these 30 ps as inter-clock uncertainty on every path between the clocks, so
+the chip needs no further allowance.
+
+Inside the block both trees are built to one latency target of about 320 ps
+at SS, with at most 350 ps for ``clk_core``, 420 ps for ``clk_ctrl`` and 80 ps
+of skew. The motion engine and rate controller balance their own trees to
+these figures. The measured insertion delay and skew of both clocks at SS and
+FF come with the hand-off.
+
+In scan shift the tester drives both clock ports at 100 MHz.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_ctrl_n`` are active low and asynchronous to the
+clocks. Each enters through a two-flop synchronizer in its own domain. Each
+must be held low for at least 8 cycles of its own clock, 8 ns for the core
+reset and 16 ns for the control reset (the derivation is in the specification
+and plan, Resets). They may be asserted together or alone, at any time.
+
+* The AXI4-Lite master, or the interconnect in front of the block, must be
+  reset by ``rst_ctrl_n`` too. A control reset drops any AXI4-Lite transaction
+  in progress and owes no response, so a master that kept waiting would hang.
+* The memory agent need not share ``rst_core_n``. After a core reset the block
+  drops any frame that the agent still offers on ``ref_`` by its tag, as
+  described below.
+* In scan shift the tester holds both resets inactive.
+
+Software must commit a configuration and set the enable bit after each
+control reset, since the block takes no start of frame before that.
+
+Port timing
+-----------
+
+Each interface has one budget for all its signals in both directions, ready
+signals included. It is counted from the mean clock arrival at the block's
+registers, and the minimum is 0 ps both ways. Every port is modelled with a
+``BUFx2_ASAP7_75t_L`` driver and a 10 fF load, and every port has a register
+next to it.
+
+=========================  =====  =========  ===========
+interface                  side   clock      budget
+=========================  =====  =========  ===========
+``pix_``                   west   clk_core   450 ps
+``ref_``, ``dec_``         north  clk_core   550 ps
+``rec_``                   east   clk_core   400 ps
+``cfg_`` and ``cfg_irq``   south  clk_ctrl   900 ps
+clocks, resets, scan       south
+=========================  =====  =========  ===========
+
+``scan_en`` must be 0 in functional mode and 1 throughout scan shift. It
+changes only while the clocks are stopped.
+
+Memory agent
+------------
+
+The memory agent stores what the block sends on ``dec_`` and returns it on
+``ref_`` as the next frame's reference. The block relies on these rules:
+
+* For every frame that it received whole on ``dec_`` (Hq quarter lines), the
+  agent returns exactly those lines, in order, with the same ``tuser`` (tag
+  and start of frame) and ``tlast`` on every beat.
+* It returns nothing for a cut frame. A frame is cut when its next start of
+  frame, or a core reset, comes before its last line. The agent learns Hq
+  from the same software that programs the block.
+* It returns frames in the order in which it received them.
+* It must tolerate ``ref_tready`` low for long periods. The ring takes a
+  reference from the start of the frame that needs it, runs at most 32 lines
+  ahead of the search, and then takes lines only as the search frees them.
+  That can hold ``ref_`` for a block row's search (about 54,000 cycles at
+  full width).
+* It may hold ``dec_tready`` low. The block then stalls ``pix_`` once the
+  decimator's small output buffer is full.
+
+The agent cannot know which frames the block will search without a reference,
+after a core reset or a geometry change, and it need not. When the block next
+asks for a reference, it takes and drops every beat before the start of frame
+with the tag it wants, one beat a cycle. An unwanted frame costs only the time
+to drain it.
+
+The block waits for a requested reference without limit. An agent that never
+sends it stops the search, and with it ``pix_``, until a core reset.
+
+Power and IR drop
+-----------------
+
+The block's supply pins are on its M8 and M9 mesh. Static IR drop is at most
+3% per rail at SS, counting 5 mW for each 256x128 macro and 3 mW for the
+two-port, 48 mW of macros in all.
+
+We assume the chip's bumps on a 50 um pitch per rail, each landing on the M9
+straps under its pad, and analyse the drop with those points as the only
+feeds. The M8 and M9 straps run no wider apart than 50 um, so every bump
+position lands on a strap. The whole 3% is the block's, from the M9 landing
+to the cell rails. The drop in the bumps and the package is the chip's. If the
+chip cannot place bumps over the block at that pitch, its own grid above the
+block must hold the drop at the M9 straps to what 50 um bumps would give, and
+the block's figure must be checked again.
+
+Hand-off views
+--------------
+
+The Makefile builds the hand-off views from the routed database:
+
+================================  =====================================================
+view                              content
+================================  =====================================================
+GDS                               the full layout, macros merged
+LEF                               abstract with pins, obstructions on M1 to M7, and the
+                                  M8 and M9 supply pins
+Liberty, SS and FF                timing model of the block at both corners
+netlist                           the scan-inserted netlist
+SPEF                              extracted parasitics
+SDC                               constraints for ``func`` and ``shift``
+================================  =====================================================
+
+These reports come with the views:
+
+* insertion delay and skew of ``clk_core`` and ``clk_ctrl`` at SS and FF,
+* the worst twenty paths through the window network (``u_search/u_window``)
+  and the compare tree (``u_search/u_cmp_tree``) at SS, with wire and cell
+  delay given apart.
+
+The kit's SRAM macros have only a typical Liberty view. Timing derates them by
+10%, and every figure that rests on them, the block's Liberty models
+included, is an estimate.
