@@ -1,0 +1,180 @@
+Rigging-PAU design review
+=========================
+
+The plan was reviewed twice against the requirements by reviewers who had no
+part in it, each working concrete cases through it. The first review gave the
+serious findings R1 to R9 and the minor findings M1 to M8. The second, on the
+corrected plan and its binding decisions, gave S1 to S5. Every fix below is
+part of the specification and plan.
+
+A covering run that does not exist yet, or has not been run, is marked "not
+yet run".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - First frame after a core reset: the search waits for reference lines
+       that nobody sends, the decimator fills both slots and stalls
+       ``pix_``. A geometry change misframes the ring the same way.
+     - serious
+     - Reference-present rule. A frame without a reference takes no ``ref_``
+       beats and reports no-reference blocks with the change flag.
+     - bench ``resets`` and ``geometry``, not yet run
+   * - R2
+     - Ring slots numbered by line within the frame let a stale reference's
+       lines pass the readiness check at 256x128, and serialize the refill at
+       1440 lines (about 640 cycles a frame).
+     - serious
+     - Running line numbers across frames, slot = number mod 32, readiness
+       and freeing by comparison. Current-buffer slots alternate across
+       frames.
+     - bench ``geometry`` (back-to-back small frames) and ``workload``
+       (``block_cycles`` at full height), not yet run
+   * - R3
+     - A cut frame leaves its last row incomplete and the search waits for
+       ever. A core reset in mid-reference leaves the ring off by the words
+       already sent.
+     - serious
+     - Framing on ``ref_`` and ``dec_``. Cut frames are closed with a short
+       frame record and the next frame has no reference. The ring drops beats
+       until a start of frame with the requested tag.
+     - bench ``cut_pix``, ``ref_break`` and ``resets``, not yet run
+   * - R4
+     - Record FIFO room checked at block start while the last record is still
+       in flight: with ``rec_tready`` low the third record overflows.
+     - serious
+     - Credit counter, one credit a block start, returned on each record
+       handshake (changed by S3).
+     - bench ``rec_stall``, not yet run
+   * - R5
+     - Synchronous reset of gated registers with the gate closed: a control
+       reset leaves registers unchanged, a core reset leaves a partial scene
+       count.
+     - serious
+     - Each gate's enable includes its domain's synchronized reset. The
+       minimum reset length counts the latch cycle.
+     - bench ``resets`` at the minimum length and the four-state simulation
+       after reset, not yet run
+   * - R6
+     - A start of frame between the writes of a multi-register update takes
+       half of it.
+     - serious
+     - Working registers and a commit bit. The core snapshots only the
+       committed set, and a commit at the edge of a frame start applies to the
+       next frame.
+     - bench ``commit_sof``, not yet run
+   * - R7
+     - Absolute differences and the eight-input sum in one stage need 1,015
+       to 1,235 ps at SS.
+     - serious
+     - Absolute differences move to the fan-out stage, the sum has its own
+       stage, and the spare cycle of the 10-cycle bound stays for a wire
+       stage.
+     - placed setup timing at SS, and the search unit bench's latency
+       figure, not yet run
+   * - R8
+     - LANES chosen from the count after first placement misses tree and hold
+       buffers, so 16 lanes may land at 54,000 to 57,000 placed cells.
+     - serious
+     - Cells counted at first synthesis, growth measured through tree and
+       hold repair, then LANES set nearest 50,000 placed cells.
+     - runs record of the sizing decision, not yet run
+   * - R9
+     - Control registers near the south clock pins at about 120 ps latency
+       and core registers at about 300 ps: every control-to-core path needs
+       75 ps of hold padding at FF.
+     - serious
+     - One latency target for both trees (about 320 ps at SS), skew between
+       the clocks held to 80 ps at SS and FF.
+     - the project's clock insertion and skew script at SS and FF, not yet
+       run
+   * - M1
+     - Heights in multiples of 32 rule out 1920x1080 and 1280x720.
+     - minor
+     - H a multiple of 8, the last block row padded.
+     - bench ``hd1080``, not yet run
+   * - M2
+     - Widths that are odd multiples of 32 end lines in half a word.
+     - minor
+     - W a multiple of 64.
+     - bench ``geometry`` and ``full_width``, not yet run
+   * - M3
+     - Edge blocks read words -2 and 40, the latter in the next slot or past
+       address 255.
+     - minor
+     - Read addresses clamped, invalid lanes masked.
+     - bench ``full_width`` and the search unit bench, not yet run
+   * - M4
+     - Location stitching may end a chain on a synchronizer's first stage.
+     - minor
+     - No chain ends on a synchronizer's first stage.
+     - sign-off crossing check and the scan shift simulation, not yet run
+   * - M5
+     - A control reset alone leaves a master waiting for a cancelled
+       response.
+     - minor
+     - The integration notes require the AXI4-Lite master or interconnect to
+       share ``rst_ctrl_n``.
+     - no test, the rule binds the chip
+   * - M6
+     - Core insertion near 320 to 360 ps against 350 ps.
+     - minor
+     - Clock at the middle of the south edge, M7 trunk, M5 wire estimate,
+       macro clocks on the register tree, gates beside their registers.
+     - the project's clock insertion and skew script, not yet run
+   * - M7
+     - The drop over the macro row (about 2.4 W/mm2) depends on an unstated
+       feed model.
+     - minor
+     - Bumps assumed on a 50 um pitch per rail at the M9 straps, M8 and M9
+       straps over the row no wider apart.
+     - sign-off static IR-drop check, not yet run
+   * - M8
+     - "One frame ahead" cannot hold with two current slots.
+     - minor
+     - The decimator runs at most one block row ahead of the search.
+     - bench ``workload`` and ``stalls``, not yet run
+   * - S1
+     - Frame N decimated whole, core reset before the agent's first ``ref_``
+       beat, N+1 has no reference, the agent still offers N, and N+2 is
+       searched against N.
+     - serious
+     - 8-bit frame tag on ``dec_tuser`` and ``ref_tuser``. The ring drops any
+       reference whose tag is not the previous frame's, and the tag counter
+       survives a core reset.
+     - bench ``resets``, not yet run
+   * - S2
+     - A framing error on ``ref_`` in mid-frame deadlocks the block.
+     - serious
+     - The broken reference's remaining rows are searched as no-reference
+       blocks by a rule on its completed line count, and pixel input goes on.
+     - bench ``ref_break``, not yet run
+   * - S3
+     - A cut frame's frame record has no credit and can overflow the record
+       FIFO.
+     - serious
+     - Every frame ends with a CLOSE entry, which takes one credit (in place
+       of the plan's two credits at the last block).
+     - bench ``cut_pix`` and ``rec_stall``, not yet run
+   * - S4
+     - Paths between ``clk_core`` and ``clk_ctrl`` were signed off with no
+       allowance for skew between the two clock ports.
+     - serious
+     - 30 ps port-to-port allowance, stated in the integration notes and
+       added to the inter-clock uncertainty in both directions.
+     - setup and hold timing in ``func`` at SS and FF, not yet run
+   * - S5
+     - A frame cut before its first block row completes has nothing to carry
+       its frame record.
+     - serious
+     - A CLOSE entry with the frame's snapshot goes through the ordered row
+       queue (depth 3). After an early start of frame, pixel input waits until
+       the queue has room.
+     - bench ``cut_pix``, not yet run
