@@ -347,7 +347,15 @@ and drops ``ref_`` beats until the next start of frame. Pixel input goes on.
 The rest of the frame is searched with a rule that does not depend on timing.
 Block row R is searched normally when ``min(Hq, 8R + 16) <= k``. Otherwise its
 blocks are searched as no-reference blocks, at the same block rate. The frame
-record carries the reference-lost flag.
+record carries the reference-lost flag, and its no-reference flag stays clear
+because the frame had a reference.
+
+A whole frame's last block row needs every line of its reference, so a break
+always comes before the frame's CLOSE. A cut frame may close while its
+reference is still arriving. The ring then releases the reference and drops
+the rest of it without checks, so a framing error in those lines raises no
+event and sets no flag. Whether such an error is seen depends on when it
+arrives, and the order is free.
 
 No-reference blocks
 -------------------
@@ -373,7 +381,12 @@ For each block the decision unit computes, with the frame's snapshot:
 It writes ``{change, count}`` back to the history and adds ``change`` to the
 frame's scene count. The variance is ``(64 * S2 - S1 * S1) >> 12`` over the
 block's 64 pixels (S1 the sum, S2 the sum of squares), which is the population
-variance rounded down and fits 16 bits.
+variance rounded down and fits 16 bits. In a padded block row the variance
+counts the repeated lines, as the loader presents them.
+
+Every reported block writes its history byte, no-reference blocks included
+(they write change 1 and count 0). A cut frame writes only the rows it
+reports.
 
 At the frame's CLOSE the decision unit sends the frame record and clears the
 scene count. The scene flag is set when the count is at least scene_thr.
@@ -382,8 +395,8 @@ Configuration and the commit rule
 ---------------------------------
 
 Software writes the working registers and then writes the commit bit, which
-copies every working register into the committed set at the control edge of
-that write. The core takes a snapshot of the committed set in the cycle it
+copies every working register into the committed set at the control edge at
+which that write takes effect (the edge at which its ``bvalid`` rises). The core takes a snapshot of the committed set in the cycle it
 accepts a frame's first beat. A frame therefore sees all of one commit or all
 of the one before.
 
@@ -456,7 +469,9 @@ from ``rst_ctrl_n`` through a third synchronizer on ``clk_core``.
 
 A domain is in reset while its synchronized reset is low. Then none of its
 ports accepts or offers a transfer: every ready and valid output of the domain
-is low, and so is ``cfg_irq`` for the control domain.
+is low, and so is ``cfg_irq`` for the control domain. The synchronized reset
+follows the pin by two or three edges at each end. A transfer taken in the
+cycles before it falls is cleared with the rest of the state.
 
 A core reset alone:
 
@@ -531,8 +546,10 @@ both clock ports at 100 MHz (10 ns period) and holds ``scan_en`` at 1, which
 opens every clock gate through its test enable. In ``func``, ``scan_en`` is 0.
 
 Every flop is replaced by a scan flop and stitched into one of 8 chains
-(``scan_in[7:0]`` to ``scan_out[7:0]``). Each chain holds flops of one clock
-domain only, and no chain ends on the first stage of a synchronizer. The scan
+(``scan_in[7:0]`` to ``scan_out[7:0]``). Chains 0 to 6 hold the core flops and
+chain 7 the control flops, so each chain stays within one clock domain. No
+chain ends on the first stage of a synchronizer. The tester holds both reset
+pins inactive during shift. The scan
 ports stand in the RTL from the start with ``scan_out`` tied low, and the
 chains are stitched by location after the first placement.
 
@@ -562,8 +579,17 @@ the two clocks' registers to 80 ps at SS and FF, as within each clock. At
 The chip may deliver the two clock ports up to 30 ps apart. The constraints
 add this 30 ps as inter-clock uncertainty on every path between the clocks, in
 both directions and for setup and hold, on top of the capturing clock's own
-uncertainty. A path from ``clk_core`` to ``clk_ctrl``, or back, then has one
-core period (1.0 ns) less these amounts.
+uncertainty:
+
+============================  =====  =====
+path                          setup  hold
+============================  =====  =====
+``clk_core`` to ``clk_ctrl``  90 ps  40 ps
+``clk_ctrl`` to ``clk_core``  60 ps  40 ps
+============================  =====  =====
+
+A path from ``clk_core`` to ``clk_ctrl``, or back, has one core period
+(1.0 ns) less these amounts.
 
 In ``shift`` both clocks run at 10 ns with the same uncertainties.
 
