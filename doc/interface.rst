@@ -149,6 +149,8 @@ within the reference, or a different tag            Broken references), referenc
                                                     of frame
 beat after the last line of the reference and       taken and dropped, no event
 before the next requested start
+remaining beat of a reference whose frame has        taken and dropped without checks, no
+already closed (a cut frame)                        event
 ==================================================  ==========================================
 
 The block waits for a requested reference for as long as it takes. A core
