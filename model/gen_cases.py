@@ -160,7 +160,7 @@ def case_cut_pix():
     scene = [
         Layer(501),
         Layer(502, (32, 8, 96, 48), (3, 1), base=100),
-        Layer(503, (160, 16, 64, 40), (-5, -2), base=150),
+        Layer(503, (128, 0, 128, 64), (-2, -1), base=150),
     ]
     frames = []
     for t in range(6):
@@ -194,6 +194,7 @@ def case_geometry():
     scene = [
         Layer(701, motion=(1, -1)),
         Layer(702, (40, 8, 64, 40), (-6, 2), base=100),
+        Layer(703, (160, 0, 96, 64), base=120, noise=5),
     ]
     configs = [
         geometry_config(128, 64, change_thr=300, static_thr=48, static_frames=1,
