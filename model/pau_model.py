@@ -375,6 +375,9 @@ class PauModel:
         if has_ref:
             ref_pad = padded(reference, cfg.hq, cfg.hpad)
             if frame.ref_break_lines is not None and frame.ref_break_lines < cfg.hq:
+                # A cut frame may close before the break arrives
+                if not frame.whole:
+                    raise ValueError("broken reference in a cut frame has no fixed outcome")
                 break_lines = frame.ref_break_lines
                 result.ref_lost = True
 

@@ -324,6 +324,18 @@ def test_broken_reference_rows():
     assert all(fields["no_ref"] for _, _, fields in result.blocks)
 
 
+def test_break_in_cut_frame_rejected():
+    cfg = model.Config(wblk=2, hrow=16)
+    pictures = moving_frames(cfg, 2)
+    frames = [model.Frame(cfg, pictures[0]),
+              model.Frame(cfg, pictures[1], early_sof_line=100, ref_break_lines=20)]
+    try:
+        model.PauModel().run(frames)
+    except ValueError:
+        return
+    raise AssertionError("cut frame with a broken reference was accepted")
+
+
 def test_scene_count():
     cfg = model.Config(wblk=2, hrow=8, scene_thr=8)
     frames = [model.Frame(cfg, picture) for picture in moving_frames(cfg, 1)]
