@@ -186,8 +186,8 @@ def case_ref_break():
         Layer(602, (32, 32, 64, 64), (5, -3), base=100),
     ]
     frames = [model.Frame(cfg, render(scene, width, height, t)) for t in range(3)]
-    frames[2].ref_break_lines = 10
-    return frames, (2, 10)
+    frames[2].ref_break_lines = 20
+    return frames, (2, 20)
 
 
 def case_geometry():
