@@ -233,40 +233,20 @@ module pau_decision
   end
 
   // RECORDS
-  logic       clk_rec;
-  logic       rec_load;
+  // The record is formed from registers in its last cycle and stored by the record FIFO.
   logic [3:0] qoffset;
 
-  assign rec_load = (state == ST_WRITE) | closing;
-  assign qoffset  = frm_snap.qtable[4*qindex +: 4];
+  assign qoffset    = frm_snap.qtable[4*qindex +: 4];
+  assign recq_valid = (state == ST_WRITE) | closing;
+  assign recq_last  = closing;
 
-  pau_clock_gate u_cg_rec (
-    .clk    (clk),
-    .en     (rec_load | !rst_n),
-    .test_en(scan_en),
-    .gclk   (clk_rec)
-  );
-
-  always_ff @(posedge clk_rec) begin
-    if (!rst_n) begin
-      recq_data <= '0;
-      recq_last <= 1'b0;
-    end else if (closing) begin
-      recq_data <= {REC_FRAME, frm_tag, res.short_frame, !frm_has_ref, res.ref_lost, scene_flag,
-                    scene_count, block_count, 26'd0};
-      recq_last <= 1'b1;
-    end else begin
-      recq_data <= {REC_BLOCK, res.bx, res.by, res.best_sad, res.best_dx, res.best_dy, variance,
-                    qoffset, res.no_ref, static_flag, change};
-      recq_last <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      recq_valid <= 1'b0;
+  always_comb begin
+    if (closing)
+      recq_data = {REC_FRAME, frm_tag, res.short_frame, !frm_has_ref, res.ref_lost, scene_flag,
+                   scene_count, block_count, 26'd0};
     else
-      recq_valid <= rec_load;
+      recq_data = {REC_BLOCK, res.bx, res.by, res.best_sad, res.best_dx, res.best_dy, variance,
+                   qoffset, res.no_ref, static_flag, change};
   end
 
   // EVENTS

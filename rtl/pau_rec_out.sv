@@ -17,43 +17,42 @@ module pau_rec_out
   output logic        rec_pop
 );
 
-  localparam int PTR_BITS = 3;        // log2 of REC_DEPTH
+  // The port register holds one record, so the storage needs one entry less than the credits.
+  localparam int SLOTS = REC_DEPTH - 1;
 
   // POINTERS
-  // Pointers carry one extra bit so that a full FIFO differs from an empty one.
-  logic [PTR_BITS:0] write_ptr;
-  logic [PTR_BITS:0] read_ptr;
-  logic              fifo_empty;
-  logic              fifo_full;
-  logic              out_load;
+  logic [2:0] write_slot;
+  logic [2:0] read_slot;
+  logic [2:0] stored;
+  logic       out_load;
 
-  assign fifo_empty = (write_ptr == read_ptr);
-  assign fifo_full  = (write_ptr == {~read_ptr[PTR_BITS], read_ptr[PTR_BITS-1:0]});
-  assign out_load   = !fifo_empty & (!rec_tvalid | rec_tready);
-  assign rec_pop    = rec_tvalid & rec_tready;
+  assign out_load = (stored != 3'd0) & (!rec_tvalid | rec_tready);
+  assign rec_pop  = rec_tvalid & rec_tready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_ptr <= '0;
-      read_ptr  <= '0;
+      write_slot <= '0;
+      read_slot  <= '0;
+      stored     <= '0;
     end else begin
       if (recq_valid)
-        write_ptr <= write_ptr + 1'b1;
+        write_slot <= (write_slot == 3'(SLOTS - 1)) ? 3'd0 : write_slot + 3'd1;
       if (out_load)
-        read_ptr <= read_ptr + 1'b1;
+        read_slot <= (read_slot == 3'(SLOTS - 1)) ? 3'd0 : read_slot + 3'd1;
+      stored <= stored + 3'(recq_valid) - 3'(out_load);
     end
   end
 
   // STORAGE
-  logic [REC_DEPTH-1:0][64:0] entry;  // {last, data}
+  logic [SLOTS-1:0][64:0] entry;      // {last, data}
 
-  for (genvar i = 0; i < REC_DEPTH; i++) begin : g_entry
+  for (genvar i = 0; i < SLOTS; i++) begin : g_entry
     logic        clk_entry;
     logic [64:0] value;
 
     pau_clock_gate u_cg_entry (
       .clk    (clk),
-      .en     ((recq_valid & (write_ptr[PTR_BITS-1:0] == PTR_BITS'(i))) | !rst_n),
+      .en     ((recq_valid & (write_slot == 3'(i))) | !rst_n),
       .test_en(scan_en),
       .gclk   (clk_entry)
     );
@@ -82,7 +81,7 @@ module pau_rec_out
     if (!rst_n)
       {rec_tlast, rec_tdata} <= '0;
     else
-      {rec_tlast, rec_tdata} <= entry[read_ptr[PTR_BITS-1:0]];
+      {rec_tlast, rec_tdata} <= entry[read_slot];
   end
 
   always_ff @(posedge clk) begin
@@ -94,6 +93,6 @@ module pau_rec_out
 
   // Credits in the search bound the records in flight, so a push never meets a full FIFO.
   fifo_overflow: assert property (@(posedge clk) disable iff (!rst_n)
-                                  recq_valid |-> !fifo_full);
+                                  recq_valid |-> (stored != 3'(SLOTS)) || out_load);
 
 endmodule
