@@ -28,15 +28,14 @@ module pau_decision
 );
 
   // SEQUENCE
-  typedef enum logic [7:0] {
-    ST_IDLE  = 8'b0000_0001,
-    ST_PROD  = 8'b0000_0010,
-    ST_INDEX = 8'b0000_0100,
-    ST_VAR   = 8'b0000_1000,
-    ST_READ  = 8'b0001_0000,
-    ST_BYTE  = 8'b0010_0000,
-    ST_RULE  = 8'b0100_0000,
-    ST_WRITE = 8'b1000_0000
+  typedef enum logic [6:0] {
+    ST_IDLE  = 7'b000_0001,
+    ST_VAR   = 7'b000_0010,
+    ST_INDEX = 7'b000_0100,
+    ST_READ  = 7'b000_1000,
+    ST_BYTE  = 7'b001_0000,
+    ST_RULE  = 7'b010_0000,
+    ST_WRITE = 7'b100_0000
   } block_state_t;
 
   block_state_t state;
@@ -54,15 +53,14 @@ module pau_decision
             if (res_data.close)
               closing <= 1'b1;
             else
-              state <= ST_PROD;
+              state <= ST_VAR;
           end
         end
-        ST_PROD:  state <= ST_INDEX;
-        ST_INDEX: state <= ST_VAR;
         ST_VAR: begin
           if (act_valid)
-            state <= ST_READ;
+            state <= ST_INDEX;
         end
+        ST_INDEX: state <= ST_READ;
         ST_READ:  state <= ST_BYTE;
         ST_BYTE:  state <= ST_RULE;
         ST_RULE:  state <= ST_WRITE;
@@ -94,7 +92,8 @@ module pau_decision
   end
 
   // HISTORY ADDRESS AND THRESHOLDS
-  // The block index by*BW + bx is formed over two cycles to keep the multiply alone in its stage.
+  // The variance is taken in the first cycle after the result, which keeps the activity FIFO
+  // from filling when the next block is loaded. The block index by*BW + bx takes two cycles.
   logic [10:0] row_base;              // by * wblk
   logic [7:0]  hist_addr;
   logic [3:0]  hist_lane;             // byte within the history word
@@ -112,7 +111,7 @@ module pau_decision
       change     <= 1'b0;
       static_now <= 1'b0;
     end else begin
-      if (state == ST_PROD) begin
+      if (state == ST_VAR) begin
         row_base   <= 11'(res.by) * 11'(frm_snap.wblk);
         change     <= res.no_ref | (res.best_sad > frm_snap.change_thr);
         static_now <= !res.no_ref & (res.zero_sad <= frm_snap.static_thr);
