@@ -14,8 +14,6 @@ module pau_activity (
 );
 
   // STAGE VALIDS
-  logic in_valid;
-  logic in_last;
   logic sq_valid;
   logic sq_last;
   logic row_valid;
@@ -27,8 +25,6 @@ module pau_activity (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      in_valid   <= 1'b0;
-      in_last    <= 1'b0;
       sq_valid   <= 1'b0;
       sq_last    <= 1'b0;
       row_valid  <= 1'b0;
@@ -38,10 +34,8 @@ module pau_activity (
       prod_valid <= 1'b0;
       sum_valid  <= 1'b0;
     end else begin
-      in_valid   <= act_pix_valid;
-      in_last    <= act_pix_valid & act_pix_last;
-      sq_valid   <= in_valid;
-      sq_last    <= in_last;
+      sq_valid   <= act_pix_valid;
+      sq_last    <= act_pix_valid & act_pix_last;
       row_valid  <= sq_valid;
       row_last   <= sq_last;
       if (row_valid)
@@ -52,32 +46,15 @@ module pau_activity (
     end
   end
 
-  // INPUT REGISTER
-  logic        clk_in;
-  logic [63:0] in_pix;
-
-  pau_clock_gate u_cg_in (
-    .clk    (clk),
-    .en     (act_pix_valid | !rst_n),
-    .test_en(scan_en),
-    .gclk   (clk_in)
-  );
-
-  always_ff @(posedge clk_in) begin
-    if (!rst_n)
-      in_pix <= '0;
-    else
-      in_pix <= act_pix;
-  end
-
   // SQUARES AND HALF-ROW SUMS
+  // The loader registers the tapped row, so the squares start straight from the inputs.
   logic             clk_sq;
   logic [7:0][15:0] sq_pix;
   logic [1:0][9:0]  sq_s1;
 
   pau_clock_gate u_cg_sq (
     .clk    (clk),
-    .en     (in_valid | !rst_n),
+    .en     (act_pix_valid | !rst_n),
     .test_en(scan_en),
     .gclk   (clk_sq)
   );
@@ -88,10 +65,10 @@ module pau_activity (
       sq_s1  <= '0;
     end else begin
       for (int i = 0; i < 8; i++)
-        sq_pix[i] <= 16'(in_pix[8*i +: 8]) * 16'(in_pix[8*i +: 8]);
+        sq_pix[i] <= 16'(act_pix[8*i +: 8]) * 16'(act_pix[8*i +: 8]);
       for (int h = 0; h < 2; h++)
-        sq_s1[h] <= 10'(in_pix[32*h +: 8]) + 10'(in_pix[32*h+8 +: 8])
-                  + 10'(in_pix[32*h+16 +: 8]) + 10'(in_pix[32*h+24 +: 8]);
+        sq_s1[h] <= 10'(act_pix[32*h +: 8]) + 10'(act_pix[32*h+8 +: 8])
+                  + 10'(act_pix[32*h+16 +: 8]) + 10'(act_pix[32*h+24 +: 8]);
     end
   end
 
