@@ -1,0 +1,756 @@
+// Four-by-four luma decimator with the decimated stream and the row queue.
+module pau_decim
+  import pau_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         rst_tag_n,
+  input  logic         scan_en,
+
+  // BEATS FROM THE PIXEL INPUT
+  input  logic         px_valid,
+  output logic         px_ready,
+  input  logic [63:0]  px_data,
+  input  logic         px_sof,
+  input  logic         px_eol,
+  input  logic         px_eof,
+  input  logic         px_cut,
+  input  snapshot_t    px_snap,
+
+  // DECIMATED LINES
+  output logic [127:0] dec_tdata,
+  output logic         dec_tvalid,
+  input  logic         dec_tready,
+  output logic [8:0]   dec_tuser,
+  output logic         dec_tlast,
+
+  // CURRENT BUFFER WRITE
+  output logic         cb_wr_valid,
+  output logic         cb_wr_slot,
+  output logic [2:0]   cb_wr_line,
+  output logic [5:0]   cb_wr_word,
+  output logic [127:0] cb_wr_data,
+
+  // ROW QUEUE
+  output logic         rq_valid,
+  input  logic         rq_ready,
+  output row_entry_t   rq_data,
+  input  logic         row_done,
+  input  logic         row_done_slot,
+
+  // REFERENCE REQUEST
+  output logic         rreq_valid,
+  input  logic         rreq_ready,
+  output logic [7:0]   rreq_tag,
+  output logic [5:0]   rreq_wblk,
+  output logic [7:0]   rreq_hrow
+);
+
+  typedef enum logic [2:0] {
+    ST_IDLE  = 3'd0,                   // no frame open, start of frame expected
+    ST_OPEN  = 3'd1,                   // taking beats
+    ST_DRAIN = 3'd2,                   // sums pipeline empties after an event beat
+    ST_SLOT  = 3'd3,                   // next row's slot still busy
+    ST_READ  = 3'd4,                   // quarter line read back to dec_ and the buffer
+    ST_ROW   = 3'd5,                   // ROW entry push
+    ST_CLOSE = 3'd6                    // CLOSE entry push
+  } state_t;
+
+  state_t      state;
+  state_t      state_d;
+  logic        take;
+  logic        beat_in;
+  logic        sof_take;
+
+  assign take = px_valid & px_ready;
+  assign beat_in = take & !px_cut;
+  assign sof_take = take & px_sof;
+
+  // FRAME STATE
+  snapshot_t   frame_snap;
+  logic [7:0]  frame_tag;
+  logic        frame_has_ref;
+  logic        frame_first;            // next entry is the frame's first
+  logic        event_cut;
+  logic        event_last;
+  logic [8:0]  qline;                  // quarter line being built
+  logic [1:0]  line_phase;             // input line within the quarter line
+  logic        next_slot;
+  logic [1:0]  slot_busy;
+  logic [7:0]  tag_count;
+  logic        prev_whole;
+  logic [5:0]  prev_wblk;
+  logic [7:0]  prev_hrow;
+  logic [7:0]  prev_tag;
+  logic        has_ref_now;
+  logic        snap_gclk;
+
+  assign has_ref_now = prev_whole && (px_snap.wblk == prev_wblk) && (px_snap.hrow == prev_hrow);
+
+  pau_clock_gate u_snap_gate (
+    .clk    (clk),
+    .en     (sof_take || !rst_n),
+    .test_en(scan_en),
+    .gclk   (snap_gclk)
+  );
+
+  always_ff @(posedge snap_gclk) begin
+    frame_snap <= px_snap;
+  end
+
+  // The tag counter survives a core reset.
+  always_ff @(posedge clk) begin
+    if (!rst_tag_n)
+      tag_count <= '0;
+    else if (rst_n && sof_take)
+      tag_count <= tag_count + 8'd1;
+  end
+
+  // HORIZONTAL SUMS
+  logic [9:0]  hsum0;
+  logic [9:0]  hsum1;
+
+  assign hsum0 = 10'(px_data[7:0]) + 10'(px_data[15:8]) + 10'(px_data[23:16]) + 10'(px_data[31:24]);
+  assign hsum1 = 10'(px_data[39:32]) + 10'(px_data[47:40]) + 10'(px_data[55:48]) + 10'(px_data[63:56]);
+
+  // SUMS WORD ASSEMBLY
+  // Five sums a word and two a beat: the word boundary falls inside every
+  // fifth beat (phase 2), whose second sum opens the next word.
+  logic [2:0]  phase;
+  logic [6:0]  word;
+  logic [9:0]  assembly [4];
+  logic        flush_pending;            // partial word left by a line ending at phase 2
+  logic [6:0]  flush_addr;
+  logic [1:0]  flush_type;
+  logic        word_full;
+  logic        sums_read;
+  logic [6:0]  sums_read_addr;
+  logic        s2_load;
+  logic [1:0]  s2_type_d;
+  logic [6:0]  s2_addr_d;
+  logic [9:0]  s2_h_d [5];
+
+  assign word_full = (phase == 3'd2) || (phase == 3'd4) || px_eol;
+
+  always_comb begin
+    s2_load = 1'b0;
+    s2_type_d = line_phase;
+    s2_addr_d = word;
+    for (int k = 0; k < 4; k++)
+      s2_h_d[k] = assembly[k];
+    s2_h_d[4] = hsum1;
+    if (flush_pending) begin
+      s2_load = 1'b1;
+      s2_type_d = flush_type;
+      s2_addr_d = flush_addr;
+    end else if (beat_in && word_full) begin
+      s2_load = 1'b1;
+      case (phase)
+        3'd0: begin
+          s2_h_d[0] = hsum0;
+          s2_h_d[1] = hsum1;
+        end
+        3'd1: begin
+          s2_h_d[2] = hsum0;
+          s2_h_d[3] = hsum1;
+        end
+        3'd2: begin
+          s2_h_d[4] = hsum0;
+        end
+        3'd3: begin
+          s2_h_d[1] = hsum0;
+          s2_h_d[2] = hsum1;
+        end
+        default: begin
+          s2_h_d[3] = hsum0;
+          s2_h_d[4] = hsum1;
+        end
+      endcase
+    end
+  end
+
+  // Line 4j writes fresh sums and reads nothing.
+  always_comb begin
+    sums_read = 1'b0;
+    sums_read_addr = word;
+    if (flush_pending) begin
+      sums_read = (flush_type != 2'd0);
+      sums_read_addr = flush_addr;
+    end else if (beat_in && word_full) begin
+      sums_read = (line_phase != 2'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_in) begin
+      case (phase)
+        3'd0: begin
+          assembly[0] <= hsum0;
+          assembly[1] <= hsum1;
+        end
+        3'd1: begin
+          assembly[2] <= hsum0;
+          assembly[3] <= hsum1;
+        end
+        3'd2: begin
+          assembly[0] <= hsum1;
+        end
+        3'd3: begin
+          assembly[1] <= hsum0;
+          assembly[2] <= hsum1;
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // SUMS PIPELINE
+  // s2: the macro returns the old sums; s3: new sums; write: macro write port.
+  logic        s2_valid;
+  logic [1:0]  s2_type;
+  logic [6:0]  s2_addr;
+  logic [9:0]  s2_h [5];
+  logic        s3_valid;
+  logic [1:0]  s3_type;
+  logic [6:0]  s3_addr;
+  logic [11:0] s3_sum [5];
+  logic [11:0] s3_sum_d [5];
+  logic        wr_valid;
+  logic        wr_valid_d;
+  logic [6:0]  wr_addr;
+  logic [6:0]  wr_addr_d;
+  logic [63:0] wr_data;
+  logic [63:0] wr_data_d;
+  logic [63:0] sums_rdata;
+  logic        s2_gclk;
+  logic        s3_gclk;
+  logic        wr_gclk;
+
+  pau_clock_gate u_s2_gate (
+    .clk    (clk),
+    .en     (s2_load || !rst_n),
+    .test_en(scan_en),
+    .gclk   (s2_gclk)
+  );
+
+  always_ff @(posedge s2_gclk) begin
+    s2_type <= s2_type_d;
+    s2_addr <= s2_addr_d;
+    for (int k = 0; k < 5; k++)
+      s2_h[k] <= s2_h_d[k];
+  end
+
+  always_comb begin
+    for (int k = 0; k < 5; k++) begin
+      if (s2_type == 2'd0)
+        s3_sum_d[k] = 12'(s2_h[k]);
+      else
+        s3_sum_d[k] = sums_rdata[12*k +: 12] + 12'(s2_h[k]);
+    end
+  end
+
+  pau_clock_gate u_s3_gate (
+    .clk    (clk),
+    .en     (s2_valid || !rst_n),
+    .test_en(scan_en),
+    .gclk   (s3_gclk)
+  );
+
+  always_ff @(posedge s3_gclk) begin
+    s3_type <= s2_type;
+    s3_addr <= s2_addr;
+    for (int k = 0; k < 5; k++)
+      s3_sum[k] <= s3_sum_d[k];
+  end
+
+  // PIXEL PACKING
+  // Line 4j+3 rounds its five sums and packs the quarter pixels eight to a
+  // word back into the sums macro. Packed word m never overtakes a sums word
+  // still to be read in that line, because 8m + 7 <= 5a + 4 gives m < a.
+  logic [2:0]  pack_pos;
+  logic [6:0]  pack_word;
+  logic [7:0]  pack_buf [8];
+  logic [7:0]  pack_buf_d [8];
+  logic [7:0]  pack_merged [8];
+  logic [7:0]  quarter_pix [5];
+  logic        pack_step;
+  logic        pack_full;
+  logic        pack_gclk;
+
+  assign pack_step = s3_valid && (s3_type == 2'd3);
+  assign pack_full = (pack_pos >= 3'd3);
+
+  always_comb begin
+    for (int k = 0; k < 5; k++)
+      quarter_pix[k] = s3_sum[k][11:4] + 8'(s3_sum[k][3]);
+    for (int i = 0; i < 8; i++) begin
+      logic [2:0] offset;
+      offset = 3'(i) - pack_pos;
+      pack_buf_d[i] = pack_buf[i];
+      pack_merged[i] = pack_buf[i];
+      if (offset <= 3'd4)
+        pack_buf_d[i] = quarter_pix[offset];
+      if (3'(i) >= pack_pos)
+        pack_merged[i] = quarter_pix[offset];
+    end
+  end
+
+  pau_clock_gate u_pack_gate (
+    .clk    (clk),
+    .en     (pack_step || !rst_n),
+    .test_en(scan_en),
+    .gclk   (pack_gclk)
+  );
+
+  always_ff @(posedge pack_gclk) begin
+    for (int i = 0; i < 8; i++)
+      pack_buf[i] <= pack_buf_d[i];
+  end
+
+  always_comb begin
+    wr_valid_d = 1'b0;
+    wr_addr_d = s3_addr;
+    wr_data_d = {4'd0, s3_sum[4], s3_sum[3], s3_sum[2], s3_sum[1], s3_sum[0]};
+    if (pack_step) begin
+      wr_valid_d = pack_full;
+      wr_addr_d = pack_word;
+      for (int i = 0; i < 8; i++)
+        wr_data_d[8*i +: 8] = pack_merged[i];
+    end else if (s3_valid) begin
+      wr_valid_d = 1'b1;
+    end
+  end
+
+  pau_clock_gate u_wr_gate (
+    .clk    (clk),
+    .en     (wr_valid_d || !rst_n),
+    .test_en(scan_en),
+    .gclk   (wr_gclk)
+  );
+
+  always_ff @(posedge wr_gclk) begin
+    wr_addr <= wr_addr_d;
+    wr_data <= wr_data_d;
+  end
+
+  // READ BACK
+  // A finished quarter line goes out only after its last input beat, so a
+  // cut frame never sends part of a quarter line.
+  logic [6:0]  read_index;
+  logic [6:0]  read_last;
+  logic        read_all;
+  logic        read_issue;
+  logic        read_room;
+  logic        ret_valid;
+  logic        ret_odd;
+  logic [5:0]  ret_word;
+  logic [63:0] low_half;
+  logic        low_gclk;
+  logic [1:0]  out_count;
+  logic        word_push;
+  logic        word_sof;
+  logic        word_last;
+
+  assign read_last = {frame_snap.wblk, 1'b0} - 7'd1;
+  assign read_room = ({1'b0, out_count} + {2'b0, ret_valid && ret_odd}) <= 3'd1;
+  assign read_issue = (state == ST_READ) && !read_all && (read_index[0] || read_room);
+  assign word_push = ret_valid && ret_odd;
+  assign word_sof = (qline == 9'd0) && (ret_word == 6'd0);
+  assign word_last = (ret_word == frame_snap.wblk - 6'd1);
+
+  pau_clock_gate u_low_gate (
+    .clk    (clk),
+    .en     ((ret_valid && !ret_odd) || !rst_n),
+    .test_en(scan_en),
+    .gclk   (low_gclk)
+  );
+
+  always_ff @(posedge low_gclk) begin
+    low_half <= sums_rdata;
+  end
+
+  // SUMS MACRO
+  pau_sram_2p u_psum (
+    .clk  (clk),
+    .ren  (sums_read || read_issue),
+    .raddr(read_issue ? read_index : sums_read_addr),
+    .rdata(sums_rdata),
+    .wen  (wr_valid),
+    .waddr(wr_addr),
+    .wdata(wr_data)
+  );
+
+  // CURRENT BUFFER WRITE
+  logic cb_gclk;
+
+  pau_clock_gate u_cb_gate (
+    .clk    (clk),
+    .en     (word_push || !rst_n),
+    .test_en(scan_en),
+    .gclk   (cb_gclk)
+  );
+
+  always_ff @(posedge cb_gclk) begin
+    cb_wr_data <= {sums_rdata, low_half};
+    cb_wr_slot <= next_slot;
+    cb_wr_line <= qline[2:0];
+    cb_wr_word <= ret_word;
+  end
+
+  // OUTPUT FIFO
+  typedef struct packed {
+    logic [8:0]   user;
+    logic         last;
+    logic [127:0] data;
+  } out_beat_t;
+
+  out_beat_t   out_mem [2];
+  out_beat_t   out_in;
+  logic        out_wptr;
+  logic        out_rptr;
+  logic        out_load;
+  logic        port_gclk;
+
+  assign out_in.user = {frame_tag, word_sof};
+  assign out_in.last = word_last;
+  assign out_in.data = {sums_rdata, low_half};
+  assign out_load = (out_count != 2'd0) && (!dec_tvalid || dec_tready);
+
+  for (genvar i = 0; i < 2; i++) begin : g_out
+    logic      gclk;
+    out_beat_t entry;
+
+    pau_clock_gate u_gate (
+      .clk    (clk),
+      .en     ((word_push && out_wptr == 1'(i)) || !rst_n),
+      .test_en(scan_en),
+      .gclk   (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      entry <= out_in;
+    end
+
+    assign out_mem[i] = entry;
+  end
+
+  pau_clock_gate u_port_gate (
+    .clk    (clk),
+    .en     (out_load || !rst_n),
+    .test_en(scan_en),
+    .gclk   (port_gclk)
+  );
+
+  always_ff @(posedge port_gclk) begin
+    dec_tdata <= out_mem[out_rptr].data;
+    dec_tuser <= out_mem[out_rptr].user;
+    dec_tlast <= out_mem[out_rptr].last;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_wptr <= 1'b0;
+      out_rptr <= 1'b0;
+      out_count <= '0;
+      dec_tvalid <= 1'b0;
+    end else begin
+      out_count <= out_count + {1'b0, word_push} - {1'b0, out_load};
+      if (word_push)
+        out_wptr <= !out_wptr;
+      if (out_load)
+        out_rptr <= !out_rptr;
+      if (out_load)
+        dec_tvalid <= 1'b1;
+      else if (dec_tready)
+        dec_tvalid <= 1'b0;
+    end
+  end
+
+  // ROW QUEUE
+  row_entry_t  rq_mem [RQ_DEPTH];
+  row_entry_t  rq_in;
+  logic [1:0]  rq_wptr;
+  logic [1:0]  rq_rptr;
+  logic [1:0]  rq_count;
+  logic [1:0]  rq_count_d;
+  logic        rq_push;
+  logic        rq_pop;
+
+  assign rq_push = ((state == ST_ROW) || (state == ST_CLOSE)) && (rq_count != 2'(RQ_DEPTH));
+  assign rq_pop = rq_valid && rq_ready;
+  assign rq_count_d = rq_count + {1'b0, rq_push} - {1'b0, rq_pop};
+  assign rq_data = rq_mem[rq_rptr];
+
+  always_comb begin
+    rq_in.close = (state == ST_CLOSE);
+    rq_in.first = frame_first;
+    rq_in.short_frame = (state == ST_CLOSE) && event_cut;
+    rq_in.has_ref = frame_has_ref;
+    rq_in.tag = frame_tag;
+    rq_in.row = (state == ST_CLOSE) ? 6'd0 : qline[8:3];
+    rq_in.slot = next_slot;
+    rq_in.lines = (state == ST_CLOSE) ? 4'd0 : {1'b0, qline[2:0]} + 4'd1;
+    rq_in.snap = frame_snap;
+  end
+
+  for (genvar i = 0; i < RQ_DEPTH; i++) begin : g_rq
+    logic       gclk;
+    row_entry_t entry;
+
+    pau_clock_gate u_gate (
+      .clk    (clk),
+      .en     ((rq_push && rq_wptr == 2'(i)) || !rst_n),
+      .test_en(scan_en),
+      .gclk   (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      entry <= rq_in;
+    end
+
+    assign rq_mem[i] = entry;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rq_wptr <= '0;
+      rq_rptr <= '0;
+      rq_count <= '0;
+      rq_valid <= 1'b0;
+    end else begin
+      rq_count <= rq_count_d;
+      rq_valid <= (rq_count_d != 2'd0);
+      if (rq_push)
+        rq_wptr <= (rq_wptr == 2'(RQ_DEPTH - 1)) ? 2'd0 : rq_wptr + 2'd1;
+      if (rq_pop)
+        rq_rptr <= (rq_rptr == 2'(RQ_DEPTH - 1)) ? 2'd0 : rq_rptr + 2'd1;
+    end
+  end
+
+  // CONTROL
+  logic pipe_empty;
+  logic event_beat;
+  logic read_done;
+  logic row_end;
+  logic slot_take;
+  logic slot_drop;
+  logic ready_d;
+  logic rreq_done;
+
+  assign pipe_empty = !flush_pending && !s2_valid && !s3_valid && !wr_valid;
+  assign event_beat = px_cut || (px_eol && line_phase == 2'd3);
+  assign read_done = read_all && !ret_valid;
+  assign row_end = (qline[2:0] == 3'd7) || event_last;
+  assign slot_take = (state == ST_SLOT) && !slot_busy[next_slot];
+  assign slot_drop = (state == ST_DRAIN) && pipe_empty && event_cut && (qline[2:0] != 3'd0);
+
+  always_comb begin
+    state_d = state;
+    case (state)
+      ST_IDLE: begin
+        if (sof_take)
+          state_d = px_cut ? ST_DRAIN : ST_OPEN;
+      end
+      ST_OPEN: begin
+        if (take && event_beat)
+          state_d = ST_DRAIN;
+      end
+      ST_DRAIN: begin
+        if (pipe_empty) begin
+          if (event_cut)
+            state_d = ST_CLOSE;
+          else if (qline[2:0] == 3'd0)
+            state_d = ST_SLOT;
+          else
+            state_d = ST_READ;
+        end
+      end
+      ST_SLOT: begin
+        if (slot_take)
+          state_d = ST_READ;
+      end
+      ST_READ: begin
+        if (read_done)
+          state_d = row_end ? ST_ROW : ST_OPEN;
+      end
+      ST_ROW: begin
+        if (rq_push)
+          state_d = event_last ? ST_CLOSE : ST_OPEN;
+      end
+      ST_CLOSE: begin
+        if (rq_push)
+          state_d = ST_IDLE;
+      end
+      default: begin
+        state_d = ST_IDLE;
+      end
+    endcase
+  end
+
+  // A start of frame is taken one cycle after the state settles in idle, so
+  // that the reference decision sees the previous frame's close.
+  always_comb begin
+    ready_d = 1'b0;
+    if (state_d == ST_OPEN)
+      ready_d = 1'b1;
+    else if (state == ST_IDLE && state_d == ST_IDLE)
+      ready_d = px_valid && px_sof && !take && (!has_ref_now || rreq_done || (rreq_valid && rreq_ready));
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= ST_IDLE;
+      px_ready <= 1'b0;
+      rreq_valid <= 1'b0;
+      rreq_done <= 1'b0;
+      rreq_tag <= '0;
+      rreq_wblk <= '0;
+      rreq_hrow <= '0;
+      event_cut <= 1'b0;
+      event_last <= 1'b0;
+      frame_tag <= '0;
+      frame_has_ref <= 1'b0;
+      frame_first <= 1'b0;
+      prev_whole <= 1'b0;
+      prev_wblk <= '0;
+      prev_hrow <= '0;
+      prev_tag <= '0;
+      next_slot <= 1'b0;
+      slot_busy <= '0;
+      qline <= '0;
+      line_phase <= '0;
+      phase <= '0;
+      word <= '0;
+      flush_pending <= 1'b0;
+      flush_addr <= '0;
+      flush_type <= '0;
+      s2_valid <= 1'b0;
+      s3_valid <= 1'b0;
+      wr_valid <= 1'b0;
+      pack_pos <= '0;
+      pack_word <= '0;
+      read_index <= '0;
+      read_all <= 1'b0;
+      ret_valid <= 1'b0;
+      ret_odd <= 1'b0;
+      ret_word <= '0;
+      cb_wr_valid <= 1'b0;
+    end else begin
+      state <= state_d;
+      px_ready <= ready_d;
+
+      // reference request
+      if (rreq_valid && rreq_ready) begin
+        rreq_valid <= 1'b0;
+        rreq_done <= 1'b1;
+      end else if (state == ST_IDLE && px_valid && px_sof && has_ref_now && !rreq_done && !rreq_valid) begin
+        rreq_valid <= 1'b1;
+        rreq_tag <= prev_tag;
+        rreq_wblk <= px_snap.wblk;
+        rreq_hrow <= px_snap.hrow;
+      end
+      if (sof_take)
+        rreq_done <= 1'b0;
+
+      // frame start
+      if (take) begin
+        event_cut <= px_cut;
+        event_last <= px_eof;
+      end
+      if (sof_take) begin
+        frame_tag <= tag_count;
+        frame_has_ref <= has_ref_now;
+        frame_first <= 1'b1;
+      end
+
+      // sums word position
+      if (beat_in) begin
+        if (px_eol) begin
+          phase <= '0;
+          word <= '0;
+          line_phase <= line_phase + 2'd1;
+          if (phase == 3'd2) begin
+            flush_pending <= 1'b1;
+            flush_addr <= word + 7'd1;
+            flush_type <= line_phase;
+          end
+        end else begin
+          phase <= (phase == 3'd4) ? 3'd0 : phase + 3'd1;
+          if (word_full)
+            word <= word + 7'd1;
+        end
+      end
+      if (flush_pending)
+        flush_pending <= 1'b0;
+
+      // pipeline valids
+      s2_valid <= s2_load;
+      s3_valid <= s2_valid;
+      wr_valid <= wr_valid_d;
+
+      // packer
+      if (state == ST_DRAIN && pipe_empty) begin
+        pack_pos <= '0;
+        pack_word <= '0;
+      end else if (pack_step) begin
+        pack_pos <= pack_pos + 3'd5;
+        if (pack_full)
+          pack_word <= pack_word + 7'd1;
+      end
+
+      // read back
+      if (state == ST_DRAIN) begin
+        read_index <= '0;
+        read_all <= 1'b0;
+      end else if (read_issue) begin
+        read_index <= read_index + 7'd1;
+        if (read_index == read_last)
+          read_all <= 1'b1;
+      end
+      ret_valid <= read_issue;
+      ret_odd <= read_index[0];
+      ret_word <= read_index[6:1];
+      cb_wr_valid <= word_push;
+
+      // slots
+      for (int s = 0; s < 2; s++) begin
+        if (row_done && row_done_slot == 1'(s))
+          slot_busy[s] <= 1'b0;
+      end
+      if (slot_take)
+        slot_busy[next_slot] <= 1'b1;
+      if (slot_drop)
+        slot_busy[next_slot] <= 1'b0;
+
+      // quarter line and entries
+      if (state == ST_READ && read_done && !row_end)
+        qline <= qline + 9'd1;
+      if (state == ST_ROW && rq_push) begin
+        qline <= qline + 9'd1;
+        next_slot <= !next_slot;
+        frame_first <= 1'b0;
+      end
+      if (state == ST_CLOSE && rq_push) begin
+        prev_whole <= !event_cut;
+        prev_wblk <= frame_snap.wblk;
+        prev_hrow <= frame_snap.hrow;
+        prev_tag <= frame_tag;
+        qline <= '0;
+        line_phase <= '0;
+        phase <= '0;
+        word <= '0;
+      end
+    end
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(take && state == ST_IDLE && !px_sof));
+      assert (!(take && state != ST_IDLE && px_sof));
+      assert (!(flush_pending && beat_in && word_full));
+    end
+  end
+
+endmodule
