@@ -117,9 +117,10 @@ module pau_cfg
       write_hit[r] = write_pending & (write_word == 10'(r));
   end
 
-  function automatic logic [31:0] merge_bytes(input logic [31:0] old_value);
+  function automatic logic [31:0] merge_bytes(input logic [31:0] old_value, input logic [31:0] data,
+                                               input logic [3:0] strobes);
     for (int b = 0; b < 4; b++)
-      merge_bytes[8*b +: 8] = write_strb[b] ? write_data[8*b +: 8] : old_value[8*b +: 8];
+      merge_bytes[8*b +: 8] = strobes[b] ? data[8*b +: 8] : old_value[8*b +: 8];
   endfunction
 
   // READ VALUES
@@ -152,7 +153,7 @@ module pau_cfg
   logic commit;
   logic [31:0] ctrl_merged;
 
-  assign ctrl_merged = merge_bytes(reg_value[A_CTRL]);
+  assign ctrl_merged = merge_bytes(reg_value[A_CTRL], write_data, write_strb);
   assign commit      = write_hit[A_CTRL] & ctrl_merged[1];
 
   always_ff @(posedge clk) begin
@@ -193,7 +194,7 @@ module pau_cfg
   logic [5:0]  work_wblk;
   logic [7:0]  work_hrow;
 
-  assign geometry_merged = merge_bytes(reg_value[A_GEOMETRY]);
+  assign geometry_merged = merge_bytes(reg_value[A_GEOMETRY], write_data, write_strb);
   assign wblk_clamped = (geometry_merged[5:0] < 6'd2) ? 6'd2
                       : (geometry_merged[5:0] > 6'(MAX_WBLK)) ? 6'(MAX_WBLK)
                       : geometry_merged[5:0];
@@ -214,7 +215,7 @@ module pau_cfg
   logic [31:0] change_merged;
   logic [13:0] work_change_thr;
 
-  assign change_merged = merge_bytes(reg_value[A_CHANGE_THR]);
+  assign change_merged = merge_bytes(reg_value[A_CHANGE_THR], write_data, write_strb);
 
   always_ff @(posedge gate_clk[1]) begin
     if (!rst_n)
@@ -227,7 +228,7 @@ module pau_cfg
   logic [13:0] work_static_thr;
   logic [6:0]  work_static_frames;
 
-  assign static_merged = merge_bytes(reg_value[A_STATIC]);
+  assign static_merged = merge_bytes(reg_value[A_STATIC], write_data, write_strb);
 
   always_ff @(posedge gate_clk[2]) begin
     if (!rst_n) begin
@@ -242,7 +243,7 @@ module pau_cfg
   logic [31:0] scene_merged;
   logic [11:0] work_scene_thr;
 
-  assign scene_merged = merge_bytes(reg_value[A_SCENE_THR]);
+  assign scene_merged = merge_bytes(reg_value[A_SCENE_THR], write_data, write_strb);
 
   always_ff @(posedge gate_clk[3]) begin
     if (!rst_n)
@@ -255,7 +256,7 @@ module pau_cfg
   logic [15:0] work_var_thr0;
   logic [15:0] work_var_thr1;
 
-  assign var01_merged = merge_bytes(reg_value[A_VAR_THR01]);
+  assign var01_merged = merge_bytes(reg_value[A_VAR_THR01], write_data, write_strb);
 
   always_ff @(posedge gate_clk[4]) begin
     if (!rst_n) begin
@@ -270,7 +271,7 @@ module pau_cfg
   logic [31:0] var2_merged;
   logic [15:0] work_var_thr2;
 
-  assign var2_merged = merge_bytes(reg_value[A_VAR_THR2]);
+  assign var2_merged = merge_bytes(reg_value[A_VAR_THR2], write_data, write_strb);
 
   always_ff @(posedge gate_clk[5]) begin
     if (!rst_n)
@@ -288,7 +289,7 @@ module pau_cfg
       if (!rst_n)
         value <= DEFAULTS.qtable[32*k +: 32];
       else
-        value <= merge_bytes(reg_value[A_QTABLE0 + 4'(k)]);
+        value <= merge_bytes(reg_value[A_QTABLE0 + 4'(k)], write_data, write_strb);
     end
 
     assign work_qtable[32*k +: 32] = value;
@@ -296,7 +297,7 @@ module pau_cfg
 
   logic [31:0] irq_enable_merged;
 
-  assign irq_enable_merged = merge_bytes(reg_value[A_IRQ_ENABLE]);
+  assign irq_enable_merged = merge_bytes(reg_value[A_IRQ_ENABLE], write_data, write_strb);
 
   always_ff @(posedge gate_clk[10]) begin
     if (!rst_n)

@@ -68,7 +68,15 @@ module pau_rec_out
   end
 
   // PORT REGISTERS
-  logic clk_out;
+  logic        clk_out;
+  logic [64:0] head;
+
+  always_comb begin
+    head = entry[0];
+    for (int i = 1; i < SLOTS; i++)
+      if (read_slot == 3'(i))
+        head = entry[i];
+  end
 
   pau_clock_gate u_cg_out (
     .clk    (clk),
@@ -81,7 +89,7 @@ module pau_rec_out
     if (!rst_n)
       {rec_tlast, rec_tdata} <= '0;
     else
-      {rec_tlast, rec_tdata} <= entry[read_slot];
+      {rec_tlast, rec_tdata} <= head;
   end
 
   always_ff @(posedge clk) begin
