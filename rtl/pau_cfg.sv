@@ -69,7 +69,7 @@ module pau_cfg
   };
 
   // WRITE CHANNELS
-  // AW and W are taken together: the ready rises one cycle after both valids are seen.
+  // AW and W are taken together. Their ready rises one cycle after both valids are seen.
   logic        write_ready;
   logic        write_fire;
   logic        write_pending;
