@@ -120,7 +120,13 @@ module pau_cur_buf
   logic [127:0] ret_word;
   logic [63:0]  ret_pixels;
 
-  assign ret_word = macro_q[ret_macro];
+  always_comb begin
+    case (ret_macro)
+      2'd1: ret_word = macro_q[1];
+      2'd2: ret_word = macro_q[2];
+      default: ret_word = macro_q[0];
+    endcase
+  end
   assign ret_pixels = ret_half ? ret_word[127:64] : ret_word[63:0];
 
   // BLOCK REGISTER

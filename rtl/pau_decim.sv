@@ -67,10 +67,13 @@ module pau_decim
   assign sof_take = take & px_sof;
 
   // FRAME STATE
-  snapshot_t   frame_snap;
+  logic [5:0]  frame_wblk;
+  logic [7:0]  frame_hrow;
   logic [7:0]  frame_tag;
   logic        frame_has_ref;
   logic        frame_first;            // next entry is the frame's first
+  logic        frame_open;
+  logic [1:0]  frame_entry;            // snapshot table entry of the open frame
   logic        event_cut;
   logic        event_last;
   logic [8:0]  qline;                  // quarter line being built
@@ -83,19 +86,49 @@ module pau_decim
   logic [7:0]  prev_hrow;
   logic [7:0]  prev_tag;
   logic        has_ref_now;
-  logic        snap_gclk;
 
   assign has_ref_now = prev_whole && (px_snap.wblk == prev_wblk) && (px_snap.hrow == prev_hrow);
 
-  pau_clock_gate u_snap_gate (
-    .clk    (clk),
-    .en     (sof_take || !rst_n),
-    .test_en(scan_en),
-    .gclk   (snap_gclk)
-  );
+  // SNAPSHOT TABLE
+  // Queue entries share one snapshot per frame. A table entry is free when
+  // neither the open frame nor a queued entry points at it, and a start of
+  // frame waits for a free one.
+  snapshot_t   snap_table [3];
+  logic [2:0]  table_used;
+  logic        table_free;
+  logic [1:0]  table_pick;
+  logic [2:0]  rq_held;                // queue positions holding an entry
+  logic [1:0]  rq_entry_of [3];
 
-  always_ff @(posedge snap_gclk) begin
-    frame_snap <= px_snap;
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      table_used[i] = frame_open && frame_entry == 2'(i);
+      for (int q = 0; q < 3; q++) begin
+        if (rq_held[q] && rq_entry_of[q] == 2'(i))
+          table_used[i] = 1'b1;
+      end
+    end
+  end
+
+  assign table_free = !(&table_used);
+  assign table_pick = !table_used[0] ? 2'd0 : !table_used[1] ? 2'd1 : 2'd2;
+
+  for (genvar i = 0; i < 3; i++) begin : g_table
+    logic      gclk;
+    snapshot_t entry;
+
+    pau_clock_gate u_gate (
+      .clk    (clk),
+      .en     ((sof_take && table_pick == 2'(i)) || !rst_n),
+      .test_en(scan_en),
+      .gclk   (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      entry <= px_snap;
+    end
+
+    assign snap_table[i] = entry;
   end
 
   // The tag counter survives a core reset.
@@ -286,13 +319,18 @@ module pau_decim
       quarter_pix[k] = s3_sum[k][11:4] + 8'(s3_sum[k][3]);
     for (int i = 0; i < 8; i++) begin
       logic [2:0] offset;
+      logic [7:0] incoming;
       offset = 3'(i) - pack_pos;
-      pack_buf_d[i] = pack_buf[i];
-      pack_merged[i] = pack_buf[i];
-      if (offset <= 3'd4)
-        pack_buf_d[i] = quarter_pix[offset];
-      if (3'(i) >= pack_pos)
-        pack_merged[i] = quarter_pix[offset];
+      case (offset)
+        3'd0: incoming = quarter_pix[0];
+        3'd1: incoming = quarter_pix[1];
+        3'd2: incoming = quarter_pix[2];
+        3'd3: incoming = quarter_pix[3];
+        3'd4: incoming = quarter_pix[4];
+        default: incoming = pack_buf[i];
+      endcase
+      pack_buf_d[i] = incoming;
+      pack_merged[i] = (3'(i) >= pack_pos) ? incoming : pack_buf[i];
     end
   end
 
@@ -347,17 +385,17 @@ module pau_decim
   logic [5:0]  ret_word;
   logic [63:0] low_half;
   logic        low_gclk;
-  logic [1:0]  out_count;
   logic        word_push;
+  logic        hold_valid;
   logic        word_sof;
   logic        word_last;
 
-  assign read_last = {frame_snap.wblk, 1'b0} - 7'd1;
-  assign read_room = ({1'b0, out_count} + {2'b0, ret_valid && ret_odd}) <= 3'd1;
+  assign read_last = {frame_wblk, 1'b0} - 7'd1;
+  assign read_room = (2'(hold_valid) + 2'(dec_tvalid) + 2'(ret_valid && ret_odd)) <= 2'd1;
   assign read_issue = (state == ST_READ) && !read_all && (read_index[0] || read_room);
   assign word_push = ret_valid && ret_odd;
   assign word_sof = (qline == 9'd0) && (ret_word == 6'd0);
-  assign word_last = (ret_word == frame_snap.wblk - 6'd1);
+  assign word_last = (ret_word == frame_wblk - 6'd1);
 
   pau_clock_gate u_low_gate (
     .clk    (clk),
@@ -381,59 +419,40 @@ module pau_decim
     .wdata(wr_data)
   );
 
-  // CURRENT BUFFER WRITE
-  logic cb_gclk;
-
-  pau_clock_gate u_cb_gate (
-    .clk    (clk),
-    .en     (word_push || !rst_n),
-    .test_en(scan_en),
-    .gclk   (cb_gclk)
-  );
-
-  always_ff @(posedge cb_gclk) begin
-    cb_wr_data <= {sums_rdata, low_half};
-    cb_wr_slot <= next_slot;
-    cb_wr_line <= qline[2:0];
-    cb_wr_word <= ret_word;
-  end
-
-  // OUTPUT FIFO
+  // OUTPUT BUFFER
+  // One word waits in the hold register behind the port register. The
+  // current buffer takes its write from the hold register in the cycle after
+  // the push, before the next push can come.
   typedef struct packed {
     logic [8:0]   user;
     logic         last;
     logic [127:0] data;
   } out_beat_t;
 
-  out_beat_t   out_mem [2];
-  out_beat_t   out_in;
-  logic        out_wptr;
-  logic        out_rptr;
+  out_beat_t   hold;
+  logic        hold_gclk;
   logic        out_load;
   logic        port_gclk;
 
-  assign out_in.user = {frame_tag, word_sof};
-  assign out_in.last = word_last;
-  assign out_in.data = {sums_rdata, low_half};
-  assign out_load = (out_count != 2'd0) && (!dec_tvalid || dec_tready);
+  assign out_load = hold_valid && (!dec_tvalid || dec_tready);
 
-  for (genvar i = 0; i < 2; i++) begin : g_out
-    logic      gclk;
-    out_beat_t entry;
+  pau_clock_gate u_hold_gate (
+    .clk    (clk),
+    .en     (word_push || !rst_n),
+    .test_en(scan_en),
+    .gclk   (hold_gclk)
+  );
 
-    pau_clock_gate u_gate (
-      .clk    (clk),
-      .en     ((word_push && out_wptr == 1'(i)) || !rst_n),
-      .test_en(scan_en),
-      .gclk   (gclk)
-    );
-
-    always_ff @(posedge gclk) begin
-      entry <= out_in;
-    end
-
-    assign out_mem[i] = entry;
+  always_ff @(posedge hold_gclk) begin
+    hold.user <= {frame_tag, word_sof};
+    hold.last <= word_last;
+    hold.data <= {sums_rdata, low_half};
+    cb_wr_slot <= next_slot;
+    cb_wr_line <= qline[2:0];
+    cb_wr_word <= ret_word;
   end
+
+  assign cb_wr_data = hold.data;
 
   pau_clock_gate u_port_gate (
     .clk    (clk),
@@ -443,23 +462,20 @@ module pau_decim
   );
 
   always_ff @(posedge port_gclk) begin
-    dec_tdata <= out_mem[out_rptr].data;
-    dec_tuser <= out_mem[out_rptr].user;
-    dec_tlast <= out_mem[out_rptr].last;
+    dec_tdata <= hold.data;
+    dec_tuser <= hold.user;
+    dec_tlast <= hold.last;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_wptr <= 1'b0;
-      out_rptr <= 1'b0;
-      out_count <= '0;
+      hold_valid <= 1'b0;
       dec_tvalid <= 1'b0;
     end else begin
-      out_count <= out_count + {1'b0, word_push} - {1'b0, out_load};
       if (word_push)
-        out_wptr <= !out_wptr;
-      if (out_load)
-        out_rptr <= !out_rptr;
+        hold_valid <= 1'b1;
+      else if (out_load)
+        hold_valid <= 1'b0;
       if (out_load)
         dec_tvalid <= 1'b1;
       else if (dec_tready)
@@ -468,19 +484,29 @@ module pau_decim
   end
 
   // ROW QUEUE
-  row_entry_t  rq_mem [RQ_DEPTH];
-  row_entry_t  rq_in;
-  logic [1:0]  rq_wptr;
-  logic [1:0]  rq_rptr;
-  logic [1:0]  rq_count;
-  logic [1:0]  rq_count_d;
-  logic        rq_push;
-  logic        rq_pop;
+  typedef struct packed {
+    logic         close;
+    logic         first;
+    logic         short_frame;
+    logic         has_ref;
+    logic [7:0]   tag;
+    logic [5:0]   row;
+    logic         slot;
+    logic [3:0]   lines;
+    logic [1:0]   snap_entry;
+  } queue_entry_t;
 
-  assign rq_push = ((state == ST_ROW) || (state == ST_CLOSE)) && (rq_count != 2'(RQ_DEPTH));
+  queue_entry_t rq_mem [3];
+  queue_entry_t rq_in;
+  queue_entry_t rq_head;
+  logic [1:0]   rq_wptr;
+  logic [1:0]   rq_rptr;
+  logic [2:0]   rq_held_d;
+  logic         rq_push;
+  logic         rq_pop;
+
+  assign rq_push = ((state == ST_ROW) || (state == ST_CLOSE)) && !(&rq_held);
   assign rq_pop = rq_valid && rq_ready;
-  assign rq_count_d = rq_count + {1'b0, rq_push} - {1'b0, rq_pop};
-  assign rq_data = rq_mem[rq_rptr];
 
   always_comb begin
     rq_in.close = (state == ST_CLOSE);
@@ -491,40 +517,69 @@ module pau_decim
     rq_in.row = (state == ST_CLOSE) ? 6'd0 : qline[8:3];
     rq_in.slot = next_slot;
     rq_in.lines = (state == ST_CLOSE) ? 4'd0 : {1'b0, qline[2:0]} + 4'd1;
-    rq_in.snap = frame_snap;
+    rq_in.snap_entry = frame_entry;
   end
 
-  for (genvar i = 0; i < RQ_DEPTH; i++) begin : g_rq
-    logic       gclk;
-    row_entry_t entry;
+  always_comb begin
+    case (rq_rptr)
+      2'd1: rq_head = rq_mem[1];
+      2'd2: rq_head = rq_mem[2];
+      default: rq_head = rq_mem[0];
+    endcase
+  end
 
-    pau_clock_gate u_gate (
-      .clk    (clk),
-      .en     ((rq_push && rq_wptr == 2'(i)) || !rst_n),
-      .test_en(scan_en),
-      .gclk   (gclk)
-    );
+  always_comb begin
+    rq_data.close = rq_head.close;
+    rq_data.first = rq_head.first;
+    rq_data.short_frame = rq_head.short_frame;
+    rq_data.has_ref = rq_head.has_ref;
+    rq_data.tag = rq_head.tag;
+    rq_data.row = rq_head.row;
+    rq_data.slot = rq_head.slot;
+    rq_data.lines = rq_head.lines;
+    case (rq_head.snap_entry)
+      2'd1: rq_data.snap = snap_table[1];
+      2'd2: rq_data.snap = snap_table[2];
+      default: rq_data.snap = snap_table[0];
+    endcase
+  end
 
-    always_ff @(posedge gclk) begin
-      entry <= rq_in;
+  for (genvar q = 0; q < 3; q++) begin : g_rq
+    assign rq_entry_of[q] = rq_mem[q].snap_entry;
+  end
+
+  always_comb begin
+    for (int q = 0; q < 3; q++) begin
+      rq_held_d[q] = rq_held[q];
+      if (rq_push && rq_wptr == 2'(q))
+        rq_held_d[q] = 1'b1;
+      else if (rq_pop && rq_rptr == 2'(q))
+        rq_held_d[q] = 1'b0;
     end
+  end
 
-    assign rq_mem[i] = entry;
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < 3; q++) begin
+      if (!rst_n)
+        rq_mem[q] <= '0;
+      else if (rq_push && rq_wptr == 2'(q))
+        rq_mem[q] <= rq_in;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rq_wptr <= '0;
       rq_rptr <= '0;
-      rq_count <= '0;
+      rq_held <= '0;
       rq_valid <= 1'b0;
     end else begin
-      rq_count <= rq_count_d;
-      rq_valid <= (rq_count_d != 2'd0);
+      rq_held <= rq_held_d;
+      rq_valid <= (rq_held_d != 3'd0);
       if (rq_push)
-        rq_wptr <= (rq_wptr == 2'(RQ_DEPTH - 1)) ? 2'd0 : rq_wptr + 2'd1;
+        rq_wptr <= (rq_wptr == 2'd2) ? 2'd0 : rq_wptr + 2'd1;
       if (rq_pop)
-        rq_rptr <= (rq_rptr == 2'(RQ_DEPTH - 1)) ? 2'd0 : rq_rptr + 2'd1;
+        rq_rptr <= (rq_rptr == 2'd2) ? 2'd0 : rq_rptr + 2'd1;
     end
   end
 
@@ -595,7 +650,7 @@ module pau_decim
     if (state_d == ST_OPEN)
       ready_d = 1'b1;
     else if (state == ST_IDLE && state_d == ST_IDLE)
-      ready_d = px_valid && px_sof && !take && (!has_ref_now || rreq_done || (rreq_valid && rreq_ready));
+      ready_d = px_valid && px_sof && !take && table_free && (!has_ref_now || rreq_done || (rreq_valid && rreq_ready));
   end
 
   always_ff @(posedge clk) begin
@@ -610,6 +665,10 @@ module pau_decim
       event_cut <= 1'b0;
       event_last <= 1'b0;
       frame_tag <= '0;
+      frame_wblk <= '0;
+      frame_hrow <= '0;
+      frame_open <= 1'b0;
+      frame_entry <= '0;
       frame_has_ref <= 1'b0;
       frame_first <= 1'b0;
       prev_whole <= 1'b0;
@@ -660,6 +719,10 @@ module pau_decim
       end
       if (sof_take) begin
         frame_tag <= tag_count;
+        frame_wblk <= px_snap.wblk;
+        frame_hrow <= px_snap.hrow;
+        frame_open <= 1'b1;
+        frame_entry <= table_pick;
         frame_has_ref <= has_ref_now;
         frame_first <= 1'b1;
       end
@@ -733,9 +796,10 @@ module pau_decim
       end
       if (state == ST_CLOSE && rq_push) begin
         prev_whole <= !event_cut;
-        prev_wblk <= frame_snap.wblk;
-        prev_hrow <= frame_snap.hrow;
+        prev_wblk <= frame_wblk;
+        prev_hrow <= frame_hrow;
         prev_tag <= frame_tag;
+        frame_open <= 1'b0;
         qline <= '0;
         line_phase <= '0;
         phase <= '0;
