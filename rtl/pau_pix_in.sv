@@ -106,16 +106,12 @@ module pau_pix_in
   end
 
   // SNAPSHOT
-  logic      snap_load;
-  logic      snap_reload;
   logic      snap_gclk;
   snapshot_t snap_port;
 
-  assign snap_load = port_sof | snap_reload;
-
   pau_clock_gate u_snap_gate (
     .clk    (clk),
-    .en     (snap_load | !rst_n),
+    .en     (port_sof || !rst_n),
     .test_en(scan_en),
     .gclk   (snap_gclk)
   );
@@ -128,7 +124,7 @@ module pau_pix_in
     if (!rst_n) begin
       col_last <= '0;
       line_last <= '0;
-    end else if (snap_load) begin
+    end else if (port_sof) begin
       col_last <= {cfg_snap.wblk - 6'd1, 3'b111};
       line_last <= {cfg_snap.hrow - 8'd1, 3'b111};
     end
@@ -206,7 +202,6 @@ module pau_pix_in
     emit_cut = 1'b0;
     err = 1'b0;
     fifo_pop = 1'b0;
-    snap_reload = 1'b0;
     in_frame_d = in_frame;
     if (head_valid) begin
       if (head.user && in_frame) begin
@@ -218,11 +213,9 @@ module pau_pix_in
           in_frame_d = 1'b0;
         end
       end else if (head.user) begin
-        // A start of frame taken in mid-frame did not pass the port's gate.
-        // It waits here, and the snapshot follows the committed set meanwhile.
-        if (!head.gated && !gate_open_q) begin
-          snap_reload = 1'b1;
-        end else if (out_free) begin
+        // A start of frame taken in mid-frame did not pass the port's gate,
+        // so it waits here. Its snapshot is the one taken at the port.
+        if (out_free && (head.gated || gate_open_q)) begin
           emit = 1'b1;
           emit_sof = 1'b1;
           fifo_pop = 1'b1;
