@@ -36,31 +36,29 @@ module pau_ref_ring (
 
   localparam int DEPTH = 3;
 
-  function automatic logic [1:0] next_index(input logic [1:0] index);
-    next_index = (index == 2'(DEPTH - 1)) ? 2'd0 : index + 2'd1;
-  endfunction
-
   // REQUEST QUEUE
-  // One entry per frame that has a reference, in frame order. The receive
-  // offset counts the entries from the head whose reference is complete or broken.
-  logic [DEPTH-1:0][7:0] entry_tag;
-  logic [DEPTH-1:0][5:0] entry_wblk;
-  logic [DEPTH-1:0][8:0] entry_hq;        // reference lines, 2 HROW
-  logic [DEPTH-1:0][9:0] entry_start;     // running number of line 0
-  logic [DEPTH-1:0][8:0] entry_lines;     // complete lines
-  logic [DEPTH-1:0]      entry_started;
-  logic [DEPTH-1:0]      entry_broken;
-  logic [1:0]            head;
-  logic [1:0]            count;
-  logic [1:0]            rx_offset;
-  logic [1:0]            tail;
-  logic [1:0]            rx;
-  logic                  push;
-  logic                  rx_valid;
-  logic                  rx_active;
+  // One entry per frame that has a reference, in frame order. Four entries are
+  // kept so that the pointers wrap freely, and at most three are in use. The
+  // receive offset counts the entries from the head whose reference is
+  // complete or broken.
+  logic [3:0][7:0] entry_tag;
+  logic [3:0][5:0] entry_wblk;
+  logic [3:0][8:0] entry_hq;              // reference lines, 2 HROW
+  logic [3:0][9:0] entry_start;           // running number of line 0
+  logic [3:0][8:0] entry_lines;           // complete lines
+  logic [3:0]      entry_started;
+  logic [3:0]      entry_broken;
+  logic [1:0]      head;
+  logic [1:0]      count;
+  logic [1:0]      rx_offset;
+  logic [1:0]      tail;
+  logic [1:0]      rx;
+  logic            push;
+  logic            rx_valid;
+  logic            rx_active;
 
-  assign tail = (count == 2'd0) ? head : (count == 2'd1) ? next_index(head) : next_index(next_index(head));
-  assign rx = (rx_offset == 2'd0) ? head : (rx_offset == 2'd1) ? next_index(head) : next_index(next_index(head));
+  assign tail = head + count;
+  assign rx = head + rx_offset;
   assign rreq_ready = count != 2'(DEPTH);
   assign push = rreq_valid && rreq_ready;
   assign rx_valid = rx_offset < count;
@@ -128,20 +126,34 @@ module pau_ref_ring (
 
   // FREEING RULE
   // Line m may be written only when m < K + 32, with K the oldest line still
-  // needed. The difference is taken modulo 1024 and read as signed, because K
-  // can pass m when the head reference broke early.
+  // needed: line min(keep, complete lines) of the head reference. The clip to
+  // the complete lines matters only for a broken head, whose later rows read
+  // nothing, and keeps the next reference from overwriting its own first lines.
+  // K never falls, so it is registered and a value one cycle old is safe.
+  logic [8:0] head_keep;
   logic [9:0] head_start;
   logic [9:0] oldest;
   logic [9:0] ahead;
   logic [9:0] ahead_next;
   logic [9:0] line_count_next;
+  logic       bank_busy;
 
+  assign head_keep = (ring_keep_from < entry_lines[head]) ? ring_keep_from : entry_lines[head];
   assign head_start = entry_started[head] ? entry_start[head] : line_count;
-  assign oldest = head_start + {1'b0, ring_keep_from};
-  assign ahead = line_count - oldest;
-  assign free_ok = ahead[9] || (ahead < 10'd32);
 
-  assign write_go = data_beat && free_ok && !ring_rd_en[in_bank];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      oldest <= '0;
+    end else begin
+      oldest <= head_start + {1'b0, head_keep};
+    end
+  end
+
+  assign ahead = line_count - oldest;
+  assign free_ok = ahead < 10'd32;
+  assign bank_busy = |(ring_rd_en & (5'b00001 << in_bank));
+
+  assign write_go = data_beat && free_ok && !bank_busy;
   assign consume = write_go || error_drop || discard;
   assign rx_error = error_keep || error_drop;
   assign rx_start = !entry_started[rx] && (write_go || error_drop);
@@ -189,7 +201,7 @@ module pau_ref_ring (
       count <= count_next;
       rx_offset <= rx_offset_next;
       if (ring_release) begin
-        head <= next_index(head);
+        head <= head + 2'd1;
       end
       if (push) begin
         entry_started[tail] <= 1'b0;
@@ -247,7 +259,7 @@ module pau_ref_ring (
 
   assign in_valid_next = (in_valid && !consume) || (ref_tvalid && ref_tready);
   assign ahead_next = line_count_next - oldest;
-  assign free_next = ahead_next[9] || (ahead_next < 10'd32);
+  assign free_next = ahead_next < 10'd32;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

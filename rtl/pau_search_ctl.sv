@@ -199,13 +199,8 @@ module pau_search_ctl #(
   // The head entry still holds the frame's first row when its first block
   // starts, because a row has at least four blocks.
   always_ff @(posedge clk) begin
-    if ((block_go && desc_first) || (close_go && rq_data.first)) begin
-      frm_snap <= rq_data.snap;
-    end
-  end
-
-  always_ff @(posedge clk) begin
     if (!rst_n) begin
+      frm_snap <= '0;
       frm_tag <= '0;
       frm_has_ref <= 1'b0;
       ring_keep_from <= '0;
@@ -217,6 +212,9 @@ module pau_search_ctl #(
     end else begin
       ring_release <= close_go && rq_data.has_ref;
       close_valid <= close_go;
+      if ((block_go && desc_first) || (close_go && rq_data.first)) begin
+        frm_snap <= rq_data.snap;
+      end
       if (block_go && desc_first) begin
         frm_tag <= desc_tag;
         frm_has_ref <= desc_has_ref;
