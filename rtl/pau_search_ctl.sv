@@ -70,7 +70,7 @@ module pau_search_ctl #(
 
   localparam int PASSES = (65 + LANES - 1) / LANES;   // passes per dy
   localparam int ZERO_PASS = 32 / LANES;              // pass of the dy = 0 row holding dx = 0
-  localparam logic [3:0] FLIGHT = 4'd15;              // cycles from a row's issue to a quiet decision unit
+  localparam logic [3:0] FLIGHT = 4'd15;              // row issue to result is 12 cycles, 13 with a wire stage
 
   // NEXT BLOCK DESCRIPTOR
   logic       desc_valid;
