@@ -53,9 +53,11 @@ configuration      ``pau_cfg``         AXI4-Lite register file on ``clk_ctrl``
 =================  ==================  =============================================
 
 The search control, window network, lanes and compare tree sit under one
-``pau_search`` instance (``u_search``). The window network and compare tree
-keep the instance names ``u_search/u_window`` and ``u_search/u_cmp_tree`` in
-the flat netlist, because the worst-path report selects paths by them.
+``pau_search`` instance (``u_search``), with the lanes as the instance array
+``u_search/u_lane[0]`` to ``u_search/u_lane[LANES-1]``. The window network and
+compare tree keep the instance names ``u_search/u_window`` and
+``u_search/u_cmp_tree`` in the flat netlist, because the worst-path report
+selects paths by them.
 
 Every macro, clock gate and reset synchronizer is instantiated through the
 wrappers ``pau_sram_sp``, ``pau_sram_2p``, ``pau_clock_gate`` and
@@ -122,9 +124,14 @@ pixels, so halves round up. Input lines 4j to 4j+3 form quarter line j.
 The partial sums of one quarter line's columns are kept in the two-port macro
 between input lines. A 4x4 sum is at most 16 x 255 = 4,080, so 12 bits hold
 it, and five sums fit one 64-bit word. Line 4j writes fresh sums, lines 4j+1
-and 4j+2 read, add and write back, and line 4j+3 reads, adds and produces the
-quarter line. The decimator writes one 128-bit word (16 quarter pixels) to
-``dec_`` and to the current buffer for every 8 beats of line 4j+3.
+and 4j+2 read, add and write back, and line 4j+3 reads, adds and rounds them.
+
+Line 4j+3 packs its quarter pixels eight to a word back into the same macro.
+Only after the line's last beat does the decimator read the quarter line back
+and send it on ``dec_`` and into the current buffer, one 128-bit word every
+two cycles. A cut frame therefore never sends part of a quarter line. Pixel
+input waits during the read-back, about 2.5 cycles a word or about 100 cycles
+a quarter line at full width, which costs about 8% of the input rate.
 
 Search
 ------
@@ -166,9 +173,11 @@ Pass pipeline and the 10-cycle bound
 ------------------------------------
 
 Cycle n is the cycle in which the search control's address register holds a
-pass's last reference read address (row 7). The best-candidate register must
-hold that pass's result by cycle n+10. The pipeline writes it at n+9 and
-keeps one cycle for a wire stage if placement needs one.
+pass's last reference read address (row 7). At ``pau_search``'s ports it is
+the cycle in which ``ring_rd_en`` and ``ring_rd_addr`` carry that address. The
+best-candidate register must hold that pass's result by cycle n+10. The
+pipeline writes it at n+9 and keeps one cycle for a wire stage if placement
+needs one.
 
 =====  ==================================================================
 cycle  stage
@@ -191,11 +200,17 @@ The absolute differences sit in the fan-out stage and the eight-input sum has
 a stage of its own, because the kit's reduction trees run well above their
 ideal depth at SS and both together do not fit one cycle.
 
-Once a block's first pass has issued, the pass pipeline never stalls. An
-assertion in ``pau_search_ctl`` checks on every simulated cycle that each
-pass's best register is written no later than n+10. The search unit's own
-bench reads the running best at ``pau_search``'s ports (``best_strobe``,
-``best_sad``, ``best_idx``) and reports the largest latency it saw.
+Once a block's first pass has issued, the pass pipeline never stalls, and a
+block takes exactly 680 cycles at 16 lanes when credits and reference lines do
+not hold it. The block result leaves in cycle n+9 of its last pass.
+
+An assertion in ``pau_search_ctl`` matches every best-register write to the
+oldest outstanding pass on every simulated cycle. It fails when a pass reaches
+n+10 unmatched or a write comes with no pass outstanding. The search unit's
+own bench watches ``pau_search``'s ports: ``best_strobe`` is high in cycle n+9,
+the first cycle in which ``best_sad`` and ``best_idx`` (the raster index) show
+the running best after that pass. The bench reports the largest latency it
+saw. Blocks searched without a reference issue no reads and no strobe.
 
 Memories
 --------
@@ -221,12 +236,23 @@ core reset or geometry change. The frame after either has no reference and
 treats the history as empty, and the search reads only ring lines that the
 current reference has written.
 
+In a frame without a reference the decision unit writes back the other 15
+bytes of each history word as it read them, which may be memory never written.
+A four-state simulation then shows unknown values on the history macro's write
+data in the first frame. No output depends on them, because a frame with a
+reference follows a whole frame of the same geometry, which wrote every byte
+of its blocks.
+
 Partial sums
 ~~~~~~~~~~~~
 
 Word a holds quarter columns 5a to 5a+4, column 5a+k in bits ``12k+11:12k``.
 Bits 63:60 are zero. The 128 words cover 640 quarter columns, a 2560-pixel
 line. Both ports run on ``clk_core``.
+
+During line 4j+3, word m is overwritten with quarter pixels 8m to 8m+7, pixel
+8m+i in bits ``8i+7:8i``. A packed word never overtakes a sums word that the
+line has still to read, because ``8m + 7 <= 5a + 4`` gives ``m < a``.
 
 Current buffer
 ~~~~~~~~~~~~~~
@@ -272,16 +298,33 @@ the number of complete lines of the reference at its head, and the test is
 so a line of one reference never passes for a line of the next.
 
 A line with running number m may be written only when ``m < K + 32``, where K
-is the running number of the oldest line still needed. While the head
-reference is searched at block row R, K is its line ``max(0, 8R - 8)``. Before
-its search starts, K is its line 0. A row needs 24 lines, so the ring can
-take the next row's 8 new lines while the current row is searched. At the end
-of a frame the next reference's first lines fill the slots that the last
-rows have freed, and the boundary costs no wait for the reference.
+is the running number of the oldest line still needed. K is the head
+reference's line ``min(keep, lines)``, where lines is the head's count of
+complete lines and keep is ``max(0, 8R - 8)`` while the search works on block
+row R of a frame with a reference, and 0 before its search starts, in frames
+without one and from the frame's CLOSE on.
+
+The clip to the complete lines matters when a reference breaks early. The
+search then goes on through rows searched without it, and an unclipped K
+would let the next reference overwrite its own first lines before its frame
+is searched. With the clip K never decreases, so the ring registers it, and a
+value one cycle old is always on the safe side.
+
+A row needs 24 lines, so the ring can take the next row's 8 new lines while
+the current row is searched. At the end of a frame the next reference's first
+lines fill the slots that the last rows have freed, and the boundary costs no
+wait for the reference.
 
 The ring serves the search and ``ref_`` from the same banks. A bank read by
 the search in a cycle is not written in that cycle, and the write waits. At
 16 lanes the search reads at most two of the five banks a cycle.
+
+The ring holds one ``ref_`` beat in an input register and raises
+``ref_tready`` only when that register is empty, a requested reference waits
+and the freeing rule allows the line. It therefore takes at most one beat
+every two cycles. A full-size reference is 14,400 beats against 2.45 million
+cycles of search, and in exchange no beat is ever taken after its reference
+ended or broke unless another request waits.
 
 Frame tags and the reference-present rule
 -----------------------------------------
@@ -294,10 +337,15 @@ offered on ``ref_``.
 
 Frame f has a reference when all of these hold at its start:
 
-* frame f-1 ended normally on ``pix_`` (it was not cut),
-* every quarter line of f-1 was accepted on ``dec_``,
+* frame f-1 ended normally on ``pix_`` (it was not cut), so its CLOSE entry
+  was not short,
 * f-1 and f have the same WBLK and HROW,
-* no core reset came between the starts of f-1 and f.
+* no core reset came since the start of f-1.
+
+The last words of f-1 may still wait in the decimator's output buffer when f
+starts. Only a core reset can keep them from leaving on ``dec_``, and a core
+reset also takes the reference away, so every frame with a reference follows
+a frame sent whole on ``dec_``.
 
 A frame with a reference asks the ring for the tag of f-1. The ring takes
 ``ref_`` beats only while such a request waits. It starts the reference at a
@@ -330,10 +378,18 @@ missing). A cut frame is closed, not abandoned:
   on ``dec_``.
 * The frame error interrupt bit is set.
 
-After an early start of frame the beat is accepted as the first beat of the
-new frame. The new frame waits until the cut frame's CLOSE entry is in the row
-queue, so ``pix_tready`` stays low while the queue is full. After a length
-error the pixel input takes and drops beats until the next start of frame.
+A registered ``pix_tready`` cannot foresee an early start of frame, so that
+beat is accepted at once as the first beat of the new frame. Its snapshot is
+the committed set in the cycle of acceptance, even when the frame then waits
+for the enable bit or a first commit. The new frame waits inside the block
+until the cut frame's CLOSE entry is in the row queue, with ``pix_tready`` low
+for the beats behind it.
+
+After a length error the pixel input takes and drops beats until the next
+start of frame. A start-of-frame beat that also carries ``tlast`` starts a
+frame and cuts it at once. That frame gets a tag, its reference is decided
+(and requested if it has one), and it closes with a short CLOSE and a frame
+record of zero blocks.
 
 Broken references
 -----------------
@@ -343,6 +399,10 @@ last beat of a line, start of frame set on a later beat, or a tag that differs
 from the first beat's. The ring then freezes the reference's line count at the
 k lines completed before the error, sets the reference error interrupt bit
 and drops ``ref_`` beats until the next start of frame. Pixel input goes on.
+A start of frame inside a running reference both breaks it and is examined
+again as the possible start of the next requested reference, so an early
+start of the next reference is not lost. A start of frame with the requested
+tag but a wrong ``tlast`` breaks the reference at k = 0.
 
 The rest of the frame is searched with a rule that does not depend on timing.
 Block row R is searched normally when ``min(Hq, 8R + 16) <= k``. Otherwise its
@@ -414,7 +474,9 @@ Row queue and slots
 
 The row queue carries the decimator's work to the search in order. It has
 three entries: two ROW entries, one for each current-buffer slot, and room for
-one CLOSE, so a normal frame end never stalls the input.
+one CLOSE, so a normal frame end never stalls the input. The entries of one
+frame share one snapshot in a table of three, and a start of frame waits for
+a free table entry when three frames already have entries queued.
 
 * A ROW entry is pushed when a block row's real lines are all in its slot.
 * A CLOSE entry is pushed at every frame end, normal or cut. Every frame ends
@@ -424,23 +486,26 @@ one CLOSE, so a normal frame end never stalls the input.
   ROW entry also its row number, slot and real line count. A frame's record
   therefore always has an entry to travel with.
 
-The slots alternate with every block row, across frames too. The decimator
-writes a row into a slot only when that slot is free, and the slot becomes
-free when the loader has read the row's last block. Pixel input stalls when an
-entry cannot be pushed or the next row's slot is busy.
+The slots alternate with every block row, across frames too. A cut frame's
+partial row gives its slot back at the cut without a toggle, so the next row
+uses that slot again. The decimator writes a row into a slot only when that
+slot is free, and the slot becomes free when the loader has read the row's
+last block. Pixel input stalls when an entry cannot be pushed or the next
+row's slot is busy.
 
-Before the search takes the first entry of a new frame, or a CLOSE, it waits
-until its pipeline and the decision unit are idle, so that the frame's
-snapshot and flags do not change while a result of the frame is in flight.
-Each of these waits costs about 15 cycles, two a frame.
+Before the search starts a frame's first block, or takes a CLOSE, it waits
+until no row is in its issue pipeline, 15 cycles have passed since the last
+issued row or CLOSE, and the decision unit is idle. The frame's snapshot and
+flags then never change while a result of the frame is in flight. Each of
+these waits costs about 15 cycles, two a frame.
 
 Record credits
 --------------
 
-The record FIFO has 8 entries. The search holds a credit counter that starts
-at 8. Every block start takes one credit, every CLOSE takes one, and every
+The record output holds 8 records, one in the port register and seven in the
+FIFO behind it. The search holds a credit counter that starts at 8. Every block start takes one credit, every CLOSE takes one, and every
 record handshake on ``rec_`` returns one. A block or CLOSE waits for its
-credit. The FIFO can then never overflow, and since records leave within a few
+credit. The record output can then never overflow, and since records leave within a few
 cycles while ``rec_tready`` is high and blocks come at least 680 cycles apart,
 the credits never hold back the search in normal operation.
 
@@ -461,8 +526,12 @@ Resets
 
 Each clock domain has its own active-low reset pin, ``rst_core_n`` and
 ``rst_ctrl_n``, which enter through a two-flop synchronizer on their own
-clock. Every other flop resets synchronously from the synchronized reset, so
-every flop maps to a scannable flop. A clock gate's enable includes its
+clock. Every other flop with a reset takes it synchronously from the
+synchronized reset, so every flop maps to a scannable flop. The search's
+datapath registers (ring bank outputs, window, lane and accumulator registers,
+compare tree halves) have no reset. Every control register, and the best and
+result registers, have one, and no output depends on a datapath register
+before it is written. A clock gate's enable includes its
 domain's synchronized reset (``en | !rst_n``), so gated registers see clock
 edges during reset. The frame tag counter lives on ``clk_core`` but is reset
 from ``rst_ctrl_n`` through a third synchronizer on ``clk_core``.
@@ -479,6 +548,8 @@ A core reset alone:
   status, the credits, the record FIFO and the decision state,
 * drops the records that were not yet sent, ends ``dec_`` where it stood, and
   takes ``pix_`` up again at the next start of frame,
+* clears the frame and scene counts that the registers FRAME_COUNT and
+  SCENE_COUNT show,
 * leaves the configuration registers and the frame tag counter,
 * gives the next frame no reference, so the memory agent's stale frame, if
   any, is dropped by its tag.
@@ -597,8 +668,9 @@ Floorplan
 ---------
 
 The outline is a rectangle of width to height 3:2 at 46% starting
-utilization, with macros counted in the utilization. The macro area is fixed
-by the kit:
+utilization. The utilization counts cells and macros over the core, and the
+core sits 2.16 um inside the die on every side (8 rows, 40 sites). The macro
+area is fixed by the kit:
 
 ================================  =====  ===============  ============
 macro                             count  size (um)        area (um2)
@@ -608,8 +680,9 @@ macro                             count  size (um)        area (um2)
 **macros**                        10                      **12,921.2**
 ================================  =====  ===============  ============
 
-The core area is ``A = (A_cells + 12,921) / 0.46``, its width
-``sqrt(1.5 A)`` and its height ``sqrt(A / 1.5)``.
+The core area is ``A = (A_cells + 12,921) / 0.46``. The die width Wd then
+solves ``(Wd - 4.32) (Wd / 1.5 - 4.32) = A``, and the core is rounded up to
+whole sites (0.054 um) and rows (0.270 um).
 
 =========================================  ===================================
 quantity                                   value
@@ -617,66 +690,97 @@ quantity                                   value
 standard-cell area A_cells                 from the first synthesis run (the
                                            flow fills this row)
 core area A                                from A_cells
+die width x height                         from A
 core width x height                        from A
 =========================================  ===================================
 
-The plan's own estimate of about 8,000 um2 of cells gives a core near 261 by
-174 um, with the macros at 28% of it. That figure is only an estimate. The
-outline is derived from the first synthesis and frozen with the RTL.
+At the plan's own estimate of about 8,000 um2 of cells the die would be near
+267 by 178 um and the core near 262 by 173 um, with the macros at 28% of the
+core. That figure is only an estimate. The outline is derived from the first
+synthesis and frozen with the RTL.
 
-The macro row sets a lower limit on the width. Nine macros of 16.72 um and
-five pin channels of 14 um need 220.5 um, which any cell area above about
-2,000 um2 gives at 46%. The height left below the 84 um row is the array's.
+The macro row sets a lower limit on the width:
+
+==================================================  ========
+part of the row                                     width
+==================================================  ========
+nine macros of 16.72 um                             150.48 um
+four pin channels of 20 um between facing pairs      80.00 um
+four gaps of 1.08 um between pairs back to back       4.32 um
+**row**                                             **234.80 um**
+==================================================  ========
+
+A core of that width needs about 3,800 um2 of cells at 46%, well below any
+likely synthesis result. The history macro at the east end has no partner,
+and its pins face the core east of the row. The row is 84 um high, and the
+height below it is the array's.
 
 Placement follows the data flow:
 
-* The nine 256x128 macros stand in one row along the north edge, west to
-  east: the current buffer, the reference ring, then the history. Their pins
-  lie on one long edge on M4. Orientations are N or FN, so that read data
-  leaves at the south end of each pin edge, and neighbouring macros face each
-  other in pairs across shared pin channels at least 14 um wide.
-* The two-port macro stands on the west edge beside the decimator.
+* The nine 256x128 macros stand in one row along the north edge, their tops
+  under the core edge, west to east: the current buffer, the reference ring,
+  then the history. Their pins lie on one long edge on M4. Even places are
+  mirrored (FN, pins east) and odd places are not (N, pins west), so read
+  data leaves at the south end of each pin edge and each pair faces a shared
+  pin channel. Soft blockages keep logic out of the channels and leave room
+  for repair buffers.
+* The two-port macro stands on the west edge, its top 30.24 um below the
+  macro row, mirrored so that its pins face the decimator.
 * The window network lies directly below the ring, the lanes in a row below it
   across the ring's width, and the compare tree at the middle of the lane row.
 * The decision unit and the record FIFO lie east of the lanes, and the
   configuration unit in the south near its pins.
 
-Pins follow the same flow:
+Pins follow the same flow. Pins on the north and south edges are on M5, and
+those on the east and west edges on M4.
 
-=====================================  ======  ====
-interface                              side    pins
-=====================================  ======  ====
-``pix_``                               west    68
-``ref_`` and ``dec_``                  north   280
-``rec_``                               east    67
-``cfg_``, clocks, resets and scan      south   128
-=====================================  ======  ====
-
-The clock pins sit at the middle of the south edge.
+=================================  ======  ====  =====================================
+interface                          side    pins  position
+=================================  ======  ====  =====================================
+``pix_``                           west    68
+``ref_``                           north   140   over the ring
+``dec_``                           north   140   over the current buffer, beside the
+                                                 decimator
+``rec_``                           east    67
+clocks, resets, ``scan_en``        south   5     middle of the edge, ``clk_core`` at
+                                                 the centre
+``cfg_``                           south   107   a 40 um span east of the clocks
+scan chains                        south   16    at the middle of each chain's strip
+=================================  ======  ====  =====================================
 
 Power grid and IR drop
 ----------------------
 
 Signals route on M1 to M7, and M8 and M9 carry only power. The grid runs from
 the M1 and M2 rails through straps on M5 to M7 to a mesh on M8 and M9, which
-holds the block's supply pins. M5 straps run over every macro's M4 supply
-pins.
+holds the block's supply pins on M9.
+
+===============  ========  ========  ==========================================
+layer            width     pitch     use
+===============  ========  ========  ==========================================
+M1, M2           0.018 um  rows      cell rails
+M5               0.12 um   10.8 um   straps over the cells
+M5 over macros   0.12 um   4.32 um   straps across each macro's M4 supply pins
+M6               0.288 um  10.8 um   straps
+M7               0.544 um  21.6 um   straps
+M8, M9           1.6 um    25 um     mesh and supply pins, pitch per rail
+===============  ========  ========  ==========================================
 
 The static drop is at most 3% per rail at SS, which is 18.9 mV on each of VDD
 and VSS. The macros count 5 mW for each 256x128 and 3 mW for the two-port,
 48 mW in all, and the cells count the power of the sustained workload's
 activity.
 
-The macro row is the dense part. Its 45 mW over the row's 220.5 by 84 um is
-about 2.4 W/mm2, or 6.1 mW (9.6 mA) for every 50 by 50 um. We assume the
+The macro row is the dense part. Its 45 mW over the row's 234.8 by 84 um is
+about 2.3 W/mm2, or 5.7 mW (9.1 mA) for every 50 by 50 um. We assume the
 chip's bumps on a 50 um pitch per rail, each landing on the M9 straps under
-its pad, and analyse the drop with those feed points. The M8 and M9 straps
-over the macro row therefore run no wider apart than 50 um, so that every bump
-lands on a strap and no cell is more than about 35 um of mesh from a feed.
-The block is flat, and the bumps feed it directly, so the whole 3% is the
-block's.
+its pad, and analyse the drop with those feed points. The M8 and M9 straps run
+at 25 um a rail, half the bump pitch, so every bump lands on a strap wherever
+the chip's pads fall, and no cell is more than about 35 um of mesh from a
+feed. The block is flat, and the bumps feed it directly, so the whole 3% is
+the block's.
 
-We share the 18.9 mV out as follows:
+We plan the 18.9 mV as follows. Sign-off checks only the total.
 
 =========================================  ======
 part of the grid                           budget
@@ -714,8 +818,9 @@ LANES  passes per block   cycles per block  frame at 2560x1440
 =====  =================  ================  ======================
 
 The search is the slow stage. At one beat a cycle a full frame of pixels
-takes 460,800 cycles, and a block row of pixels (32 lines) 10,240 cycles,
-against 54,400 cycles to search a block row of 80 blocks. At 240 frames/s the
+takes 460,800 cycles. A block row of pixels (32 lines) takes 10,240 cycles
+plus about 800 for the read-back of its eight quarter lines, about 11,000
+cycles against 54,400 cycles to search a block row of 80 blocks. At 240 frames/s the
 source delivers a block row every 92,600 cycles, so the search keeps pace with
 the source and the decimator stays at most one row ahead.
 
@@ -732,5 +837,27 @@ to 7,000 buffers. We count cells at the first synthesis, measure the growth on
 a trial run through placement, clock tree and hold repair, and then set LANES
 to the allowed value whose placed count comes nearest 50,000. The outline is
 derived from that area.
+
+Trial syntheses of single units at SS give these counts. They are estimates
+from unit constraints, not the block's first synthesis:
+
+========================  ======  =========
+unit                      cells   registers
+========================  ======  =========
+``pau_pix_in``            1,070   490
+``pau_decim``             3,832   1,601
+``pau_cur_buf``           2,655   1,119
+``pau_ref_ring``          2,626   992
+``pau_search``, 12 lanes  10,155  2,226
+``pau_search``, 16 lanes  11,786  2,583
+``pau_search``, 20 lanes  14,552  3,035
+========================  ======  =========
+
+The search comes out well under its share of the plan (30,500 cells for the
+lanes, window network, compare tree and control). The decimator and current
+buffer come out above theirs (6,500 against 4,000). About 2,100 of those
+cells are inverters behind flops, because the kit's only allowed flops have
+an inverted output, and the plan's sizing did not count them. The two 512-bit
+block registers alone take 2,048 cells.
 
 SLVT cells are at most 28% of the cells. LVT is the main flavour.
