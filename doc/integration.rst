@@ -97,8 +97,8 @@ The memory agent stores what the block sends on ``dec_`` and returns it on
 The agent cannot know which frames the block will search without a reference,
 after a core reset or a geometry change, and it need not. When the block next
 asks for a reference, it takes and drops every beat before the start of frame
-with the tag it wants, one beat a cycle. An unwanted frame costs only the time
-to drain it.
+with the tag it wants, at one beat every two cycles. An unwanted frame costs
+only the time to drain it, about 29,000 cycles at full size.
 
 The block waits for a requested reference without limit. An agent that never
 sends it stops the search, and with it ``pix_``, until a core reset.

@@ -84,27 +84,39 @@ geometry (the specification, Frame geometry). The first beat of the frame
 has ``pix_tuser`` set, and the last beat of every line has ``pix_tlast`` set.
 A frame is complete when the ``tlast`` beat of its last line is taken.
 
-A start of frame is taken only when the committed set is valid (a commit
-since the last control reset), the enable bit is set, and the cut frame
-before it, if any, is closed. The beat waits with ``pix_tready`` low until
-then. The configuration snapshot is taken in the cycle the start-of-frame beat
-is accepted.
+``pix_tready`` is a register, so it follows the conditions below one cycle
+late. Between frames (after a complete frame, or after a core reset) it is low
+until the committed set is valid (a commit since the last control reset) and
+the enable bit is set. Then a beat with ``pix_tuser`` starts a frame, and a
+beat without it is taken and dropped. The configuration snapshot is the
+committed set in the cycle the start-of-frame beat is accepted.
 
-Other beats are handled as follows:
+After every accepted start of frame ``pix_tready`` is low until the decimator
+has taken that frame start, a few cycles in normal operation. It stays low
+longer while the previous frame's CLOSE waits for room in the row queue, while
+the frame's reference request waits for room, or while three frames already
+have entries queued.
+
+Beats that break the framing are handled as follows:
 
 =====================================================  =========================================
 beat                                                   outcome
 =====================================================  =========================================
-``tuser`` on a beat that is not a frame's first        the current frame is cut, and the beat
-                                                       starts the next frame under the rules
-                                                       above, frame error event
+``tuser`` on a beat that is not a frame's first        the current frame is cut, and the beat is
+                                                       accepted at once as the next frame's
+                                                       first beat, with the snapshot of that
+                                                       cycle, frame error event
 ``tlast`` early, or missing on a line's last beat      the frame is cut, beats are taken and
                                                        dropped until the next ``tuser``, frame
                                                        error event
-beat without ``tuser`` between frames (after a         taken and dropped, no event
-complete frame, after a length error, after a core
-reset)
+``tuser`` together with ``tlast``                      a frame starts and is cut at once, with a
+                                                       frame record of zero blocks, frame error
+                                                       event
 =====================================================  =========================================
+
+The frame that follows a cut waits inside the block until the enable bit and
+a valid committed set allow it and the cut frame's CLOSE is queued.
+``pix_tready`` is low for the beats behind it until then.
 
 A cut frame is closed as the specification describes under Cut frames.
 
@@ -133,8 +145,10 @@ previous frame, with the same ``tuser`` and ``tlast``. Which frames have one
 is the specification's reference-present rule (Frame tags and the
 reference-present rule).
 
-``ref_tready`` is high only while a frame with a reference waits for beats,
-and then only when the ring can place a write. Beats are handled as follows:
+``ref_tready`` is a register. It is high only while a requested reference
+waits for beats, the ring's one-beat input register is empty and the ring can
+place the next line, so the ring takes at most one beat every two cycles.
+Beats are handled as follows:
 
 ==================================================  ==========================================
 beat, while a reference is requested                outcome
@@ -143,15 +157,20 @@ start of frame with the requested tag               starts the reference
 any beat before that start (no start of frame,      taken and dropped, no event
 or another tag)
 beat of the reference in order                      written to the ring
-``tlast`` early or missing, start of frame          the reference breaks (the specification,
-within the reference, or a different tag            Broken references), reference error
-                                                    event, beats dropped until the next start
-                                                    of frame
+``tlast`` early or missing, or a different tag      the reference breaks (the specification,
+                                                    Broken references), reference error
+                                                    event, the beat is dropped
+start of frame within the reference                 the reference breaks, reference error
+                                                    event, and the beat is examined again as
+                                                    the start of the next requested reference
 beat after the last line of the reference and       taken and dropped, no event
 before the next requested start
 remaining beat of a reference whose frame has        taken and dropped without checks, no
 already closed (a cut frame)                        event
 ==================================================  ==========================================
+
+After a break the ring drops the broken reference's remaining beats while a
+later request waits. With no request waiting, ``ref_tready`` stays low.
 
 The block waits for a requested reference for as long as it takes. A core
 reset clears every request, and ``ref_tready`` then stays low until a frame
@@ -269,7 +288,9 @@ Interrupts
 
 Each event sets its IRQ_STATUS bit. ``cfg_irq`` is the OR of
 ``IRQ_STATUS & IRQ_ENABLE``, registered, so it follows a change of either by
-one control cycle.
+one control cycle. The bits record that an event happened, not how many.
+Two pixel framing events less than two core cycles apart (a start of frame
+that also carries ``tlast``) set the bit once.
 
 ==================  =======================================================
 bit                 set by
