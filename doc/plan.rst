@@ -326,6 +326,103 @@ every two cycles. A full-size reference is 14,400 beats against 2.45 million
 cycles of search, and in exchange no beat is ever taken after its reference
 ended or broke unless another request waits.
 
+Row queue and slots
+-------------------
+
+The row queue carries the decimator's work to the search in order. It has
+three entries: two ROW entries, one for each current-buffer slot, and room for
+one CLOSE, so a normal frame end never stalls the input. The entries of one
+frame share one snapshot in a table of three, and a start of frame waits for
+a free table entry when three frames already have entries queued.
+
+* A ROW entry is pushed when a block row's real lines are all in its slot.
+* A CLOSE entry is pushed at every frame end, normal or cut. Every frame ends
+  with exactly one CLOSE, even a frame cut before its first block row
+  completed.
+* Each entry carries the frame's tag, reference flag and snapshot, and a
+  ROW entry also its row number, slot and real line count. A frame's record
+  therefore always has an entry to travel with.
+
+The slots alternate with every block row, across frames too. A cut frame's
+partial row gives its slot back at the cut without a toggle, so the next row
+uses that slot again. The decimator writes a row into a slot only when that
+slot is free, and the slot becomes free when the loader has read the row's
+last block. Pixel input stalls when an entry cannot be pushed or the next
+row's slot is busy.
+
+Before the search starts a frame's first block, or takes a CLOSE, it waits
+until no row is in its issue pipeline, 15 cycles have passed since the last
+issued row or CLOSE, and the decision unit is idle. The frame's snapshot and
+flags then never change while a result of the frame is in flight. Each of
+these waits costs about 15 cycles, two a frame.
+
+Record credits
+--------------
+
+The record output holds 8 records, one in the port register and seven in the
+FIFO behind it. The search holds a credit counter that starts at 8. Every block start takes one credit, every CLOSE takes one, and every
+record handshake on ``rec_`` returns one. A block or CLOSE waits for its
+credit. The record output can then never overflow, and since records leave within a few
+cycles while ``rec_tready`` is high and blocks come at least 680 cycles apart,
+the credits never hold back the search in normal operation.
+
+Flow control
+------------
+
+The search starts a block only when all of these hold:
+
+* the block is in the next-block register,
+* its reference lines are in the ring (see Reference lines and the ring), or
+  the frame has no reference, or the reference broke,
+* a record credit is free.
+
+There is no other flow control inside the search.
+
+Decision
+--------
+
+For each block the decision unit computes, with the frame's snapshot:
+
+* ``static_now = !no_ref && zero_sad <= static_thr``
+* ``count = static_now ? min(old_count + 1, 127) : 0``
+* ``static = static_now && count >= static_frames``
+* ``change = no_ref || best_sad > change_thr``
+* ``var_class`` = 0, 1, 2 or 3 as the variance is below var_thr0, below
+  var_thr1, below var_thr2, or none of these
+* ``qoffset`` = entry ``{static, change, last_change, var_class}`` of the
+  quantizer table (a 5-bit index)
+
+It writes ``{change, count}`` back to the history and adds ``change`` to the
+frame's scene count. The variance is ``(64 * S2 - S1 * S1) >> 12`` over the
+block's 64 pixels (S1 the sum, S2 the sum of squares), which is the population
+variance rounded down and fits 16 bits. In a padded block row the variance
+counts the repeated lines, as the loader presents them.
+
+Every reported block writes its history byte, no-reference blocks included
+(they write change 1 and count 0). A cut frame writes only the rows it
+reports.
+
+At the frame's CLOSE the decision unit sends the frame record and clears the
+scene count. The scene flag is set when the count is at least scene_thr.
+
+Configuration and the commit rule
+---------------------------------
+
+Software writes the working registers and then writes the commit bit, which
+copies every working register into the committed set at the control edge at
+which that write takes effect (the edge at which its ``bvalid`` rises). The core takes a snapshot of the committed set in the cycle it
+accepts a frame's first beat. A frame therefore sees all of one commit or all
+of the one before.
+
+A commit and an accepted start of frame at the same edge do not mix. The frame
+takes the committed set as it was before that edge, and the commit applies to
+the next frame.
+
+The core holds ``pix_tready`` low at a start of frame until the first commit
+after a control reset, and while the enable bit is clear. The enable bit is
+live, not committed. Clearing it stops the block at the next frame boundary
+and never in mid-frame.
+
 Frame tags and the reference-present rule
 -----------------------------------------
 
@@ -362,6 +459,13 @@ for the tag of N+1, so the ring drops all of N and waits for N+1.
 The history follows the same rule. A frame with a reference reads the history
 that the previous frame wrote. A frame without one treats every block's
 history byte as zero.
+
+No-reference blocks
+-------------------
+
+A block of a frame without a reference, or of a row after its reference broke,
+gives best SAD 0, dx = dy = 0, zero-motion SAD 0 and the no-reference flag. The
+decision unit sets its change flag and clears its static count.
 
 Cut frames
 ----------
@@ -416,110 +520,6 @@ reference is still arriving. The ring then releases the reference and drops
 the rest of it without checks, so a framing error in those lines raises no
 event and sets no flag. Whether such an error is seen depends on when it
 arrives, and the order is free.
-
-No-reference blocks
--------------------
-
-A block of a frame without a reference, or of a row after its reference broke,
-gives best SAD 0, dx = dy = 0, zero-motion SAD 0 and the no-reference flag. The
-decision unit sets its change flag and clears its static count.
-
-Decision
---------
-
-For each block the decision unit computes, with the frame's snapshot:
-
-* ``static_now = !no_ref && zero_sad <= static_thr``
-* ``count = static_now ? min(old_count + 1, 127) : 0``
-* ``static = static_now && count >= static_frames``
-* ``change = no_ref || best_sad > change_thr``
-* ``var_class`` = 0, 1, 2 or 3 as the variance is below var_thr0, below
-  var_thr1, below var_thr2, or none of these
-* ``qoffset`` = entry ``{static, change, last_change, var_class}`` of the
-  quantizer table (a 5-bit index)
-
-It writes ``{change, count}`` back to the history and adds ``change`` to the
-frame's scene count. The variance is ``(64 * S2 - S1 * S1) >> 12`` over the
-block's 64 pixels (S1 the sum, S2 the sum of squares), which is the population
-variance rounded down and fits 16 bits. In a padded block row the variance
-counts the repeated lines, as the loader presents them.
-
-Every reported block writes its history byte, no-reference blocks included
-(they write change 1 and count 0). A cut frame writes only the rows it
-reports.
-
-At the frame's CLOSE the decision unit sends the frame record and clears the
-scene count. The scene flag is set when the count is at least scene_thr.
-
-Configuration and the commit rule
----------------------------------
-
-Software writes the working registers and then writes the commit bit, which
-copies every working register into the committed set at the control edge at
-which that write takes effect (the edge at which its ``bvalid`` rises). The core takes a snapshot of the committed set in the cycle it
-accepts a frame's first beat. A frame therefore sees all of one commit or all
-of the one before.
-
-A commit and an accepted start of frame at the same edge do not mix. The frame
-takes the committed set as it was before that edge, and the commit applies to
-the next frame.
-
-The core holds ``pix_tready`` low at a start of frame until the first commit
-after a control reset, and while the enable bit is clear. The enable bit is
-live, not committed. Clearing it stops the block at the next frame boundary
-and never in mid-frame.
-
-Row queue and slots
--------------------
-
-The row queue carries the decimator's work to the search in order. It has
-three entries: two ROW entries, one for each current-buffer slot, and room for
-one CLOSE, so a normal frame end never stalls the input. The entries of one
-frame share one snapshot in a table of three, and a start of frame waits for
-a free table entry when three frames already have entries queued.
-
-* A ROW entry is pushed when a block row's real lines are all in its slot.
-* A CLOSE entry is pushed at every frame end, normal or cut. Every frame ends
-  with exactly one CLOSE, even a frame cut before its first block row
-  completed.
-* Each entry carries the frame's tag, reference flag and snapshot, and a
-  ROW entry also its row number, slot and real line count. A frame's record
-  therefore always has an entry to travel with.
-
-The slots alternate with every block row, across frames too. A cut frame's
-partial row gives its slot back at the cut without a toggle, so the next row
-uses that slot again. The decimator writes a row into a slot only when that
-slot is free, and the slot becomes free when the loader has read the row's
-last block. Pixel input stalls when an entry cannot be pushed or the next
-row's slot is busy.
-
-Before the search starts a frame's first block, or takes a CLOSE, it waits
-until no row is in its issue pipeline, 15 cycles have passed since the last
-issued row or CLOSE, and the decision unit is idle. The frame's snapshot and
-flags then never change while a result of the frame is in flight. Each of
-these waits costs about 15 cycles, two a frame.
-
-Record credits
---------------
-
-The record output holds 8 records, one in the port register and seven in the
-FIFO behind it. The search holds a credit counter that starts at 8. Every block start takes one credit, every CLOSE takes one, and every
-record handshake on ``rec_`` returns one. A block or CLOSE waits for its
-credit. The record output can then never overflow, and since records leave within a few
-cycles while ``rec_tready`` is high and blocks come at least 680 cycles apart,
-the credits never hold back the search in normal operation.
-
-Flow control
-------------
-
-The search starts a block only when all of these hold:
-
-* the block is in the next-block register,
-* its reference lines are in the ring (see Reference lines and the ring), or
-  the frame has no reference, or the reference broke,
-* a record credit is free.
-
-There is no other flow control inside the search.
 
 Resets
 ------
