@@ -1,0 +1,23 @@
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+THREADS ?= 6
+CPUS ?= 0-5
+PIN := taskset -c $(CPUS)
+export PLATFORM_DIR THREADS
+
+# SYNTHESIS
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH = $(PIN) gatesyn $(SYNTH_SCRIPT)
+
+# PLACE AND ROUTE
+# The layout scripts are OpenROAD Tcl and run as they stand.
+PNR = $(PIN) laypnr -exit
+
+# EQUIVALENCE
+# The reference is the RTL as word-level cells, without the scan outputs, which the RTL
+# ties low and the chains drive.
+EQ_LIBS = $(foreach flavour,LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_*.lib*))) \
+          $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+EQ_REFERENCE = $(PIN) gatesyn ref --top pau $(foreach lib,$(EQ_LIBS),--lib $(lib)) --remove-port scan_out --threads $(THREADS)
+EQ_JOB = tools/eqcheck.yaml
+EQ_CHECK = $(PIN) eqcheck --config
