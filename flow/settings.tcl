@@ -1,0 +1,70 @@
+# KIT
+set platform $::env(PLATFORM_DIR)
+set build $::env(BUILD_DIR)
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                    $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set memory_lefs [list $platform/lef/fakeram_256x128.lef $platform/lef/fakeregfile_128x64.lef]
+
+# Timing at SS only until the clock tree is built.
+set slow_libs {}
+foreach flavour {LVT SLVT} {
+    foreach group {SEQ INVBUF SIMPLE AO OA} {
+        lappend slow_libs [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_SS_nldm_*.lib*]
+    }
+}
+lappend slow_libs $platform/lib/NLDM/fakeram_256x128.lib $platform/lib/NLDM/fakeregfile_128x64.lib
+
+# The flow times the scan enable instead of holding it, so shift paths get hold repair.
+set scan_en_free 1
+set sdc_file constraints/pau_func.sdc
+
+# FLOORPLAN
+set utilization 0.46             ;# cells and memories over the core
+set aspect 1.5                   ;# die width over height
+set core_margin 2.16             ;# 8 rows, 40 sites, 45 M4 tracks
+set snap 2.16                    ;# common step of rows, sites and M4 tracks
+
+# MACROS
+set memory_row_units {u_cur_buf u_ref_ring u_decision}   ;# west to east along the north edge
+set partial_sum_unit u_decim
+set channel 16.0                 ;# pin channel between two memories that face each other
+set back_gap 1.08                ;# between memories back to back, kept free of rows
+set macro_halo 2.16              ;# rows kept clear around every memory
+set west_memory_gap 30.24        ;# partial sums macro below the memory row
+
+# PINS
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+set clock_pin_gap 4.32           ;# clk_ctrl and the resets beside clk_core
+
+# TAPS
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# POWER GRID
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 10.8
+set m6_width 0.288
+set m6_pitch 10.8
+set m7_width 0.544
+set m7_pitch 21.6
+set top_width 1.6
+set top_pitch 25.0               ;# per rail on M8 and M9, under the 50 um bump pitch
+set memory_m5_pitch 4.32
+
+# SCAN
+set scan_cells {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_chain_clocks {clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_ctrl}
+set scan_band 5.4                ;# row band height of the serpentine within a chain's strip
+set synchronizer_first {u_rst_*.stage1*}
+
+# PLACEMENT
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.55
+set max_fanout 24
