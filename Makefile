@@ -42,7 +42,7 @@ floorplan: synth
 
 place: floorplan
 	$(call stage,place,$(SETTINGS) flow/place.tcl $(BUILD)/6_pdn.odb,$(PNR) flow/place.tcl)
-	@grep -h '^SCAN\|^TIMING' $(BUILD)/logs/place.log
+	@grep -h '^SCAN\|^TIMING\|^CELLS' $(BUILD)/logs/place.log
 
 # CHECKS
 check-floorplan: place

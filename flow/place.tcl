@@ -184,6 +184,24 @@ report_checks -path_delay min -group_path_count 2 -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout
 report_design_area
 
+# CELL COUNT
+# Taps and memories are left out; the SLVT share counts cells.
+set placed 0
+set placed_area 0.0
+set slvt 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+        continue
+    }
+    incr placed
+    set placed_area [expr {$placed_area + double([$master getWidth]) * [$master getHeight] / $units / $units}]
+    if {[string match *_SL [$master getName]]} {
+        incr slvt
+    }
+}
+puts [format "CELLS %d placed, %.1f um2, SLVT %.1f%%" $placed $placed_area [expr {100.0 * $slvt / $placed}]]
+
 write_db $build/7_place.odb
 write_def $build/7_place.def
 write_verilog $build/7_place.v
