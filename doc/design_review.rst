@@ -85,7 +85,8 @@ yet run".
      - serious
      - Cells counted at first synthesis, growth measured through tree and
        hold repair, then LANES set nearest 50,000 placed cells.
-     - runs record of the sizing decision, not yet run
+     - first synthesis count in run r01 (28,448 cells, 30,603 placed). The
+       run through tree and hold repair that sets LANES is not yet run
    * - R9
      - Control registers near the south clock pins at about 120 ps latency
        and core registers at about 300 ps: every control-to-core path needs

@@ -122,7 +122,11 @@ the block's figure must be checked again.
 Hand-off views
 --------------
 
-The Makefile builds the hand-off views from the routed database:
+The Makefile is to build the hand-off views from the routed database. The
+layout has so far been run through placement only, so none of them has been
+built yet.
+
+The views are:
 
 ================================  =====================================================
 view                              content

@@ -618,7 +618,9 @@ opens every clock gate through its test enable. In ``func``, ``scan_en`` is 0.
 
 Every flop is replaced by a scan flop and stitched into one of 8 chains
 (``scan_in[7:0]`` to ``scan_out[7:0]``). Chains 0 to 6 hold the core flops and
-chain 7 the control flops, so each chain stays within one clock domain. No
+chain 7 the control flops, so each chain stays within one clock domain. At
+the first placement the core chains held 1,135 flops each and the control
+chain 581, so a full load takes 1,135 shift cycles (11.4 us at 100 MHz). No
 chain ends on the first stage of a synchronizer. The tester holds both reset
 pins inactive during shift. The scan
 ports stand in the RTL from the start with ``scan_out`` tied low, and the
@@ -684,35 +686,38 @@ The core area is ``A = (A_cells + 12,921) / 0.46``. The die width Wd then
 solves ``(Wd - 4.32) (Wd / 1.5 - 4.32) = A``, and the core is rounded up to
 whole sites (0.054 um) and rows (0.270 um).
 
+The floorplan step computes the outline from the synthesized netlist and
+prints it. The first synthesis run (r01 in the runs record) gave:
+
 =========================================  ===================================
 quantity                                   value
 =========================================  ===================================
-standard-cell area A_cells                 from the first synthesis run (the
-                                           flow fills this row)
-core area A                                from A_cells
-die width x height                         from A
-core width x height                        from A
+standard-cell area A_cells                 4,600.5 um2, first synthesis run
+core area A                                38,091 um2
+die width x height                         244.46 x 163.08 um
+core width x height                        240.14 x 158.76 um, after rounding
+utilization                                46.0%, macros 33.9% of the core
 =========================================  ===================================
 
-At the plan's own estimate of about 8,000 um2 of cells the die would be near
-267 by 178 um and the core near 262 by 173 um, with the macros at 28% of the
-core. That figure is only an estimate. The outline is derived from the first
-synthesis and frozen with the RTL.
+The plan's estimate was about 8,000 um2 of cells and a die near 267 by 178 um.
+The cell area changes with every synthesis until the RTL is frozen, and the
+outline is frozen with it.
 
 The macro row sets a lower limit on the width:
 
-==================================================  ========
+==================================================  ===========
 part of the row                                     width
-==================================================  ========
+==================================================  ===========
 nine macros of 16.72 um                             150.48 um
-four pin channels of 20 um between facing pairs      80.00 um
-four gaps of 1.08 um between pairs back to back       4.32 um
-**row**                                             **234.80 um**
-==================================================  ========
+four pin channels of 16 um between facing pairs     64.00 um
+four gaps of 1.08 um between pairs back to back     4.32 um
+**row**                                             **218.80 um**
+==================================================  ===========
 
-A core of that width needs about 3,800 um2 of cells at 46%, well below any
-likely synthesis result. The history macro at the east end has no partner,
-and its pins face the core east of the row. The row is 84 um high, and the
+A core of that width needs about 1,600 um2 of cells at 46%, well below the
+first synthesis. At the r01 outline the row ends 21 um short of the core's
+east edge, which leaves the history macro, the last in the row and without a
+partner, room for its pins to face east. The row is 84 um high, and the
 height below it is the array's.
 
 Placement follows the data flow:
@@ -771,8 +776,8 @@ and VSS. The macros count 5 mW for each 256x128 and 3 mW for the two-port,
 48 mW in all, and the cells count the power of the sustained workload's
 activity.
 
-The macro row is the dense part. Its 45 mW over the row's 234.8 by 84 um is
-about 2.3 W/mm2, or 5.7 mW (9.1 mA) for every 50 by 50 um. We assume the
+The macro row is the dense part. Its 45 mW over the row's 218.8 by 84 um is
+about 2.4 W/mm2, or 6.1 mW (9.7 mA) for every 50 by 50 um. We assume the
 chip's bumps on a 50 um pitch per rail, each landing on the M9 straps under
 its pad, and analyse the drop with those feed points. The M8 and M9 straps run
 at 25 um a rail, half the bump pitch, so every bump lands on a strap wherever
@@ -830,7 +835,7 @@ cycles a block over a frame in which no input waits.
 Sizing
 ------
 
-The synthesized estimate at 16 lanes is about 45,000 cells. The 50,000-cell
+The plan estimated about 45,000 synthesized cells at 16 lanes. The 50,000-cell
 figure counts cells as placed, with the tree and hold buffers. About 1,400
 macro input pins need 50 ps of hold each, so hold repair alone may add 4,000
 to 7,000 buffers. We count cells at the first synthesis, measure the growth on
@@ -838,26 +843,23 @@ a trial run through placement, clock tree and hold repair, and then set LANES
 to the allowed value whose placed count comes nearest 50,000. The outline is
 derived from that area.
 
-Trial syntheses of single units at SS give these counts. They are estimates
-from unit constraints, not the block's first synthesis:
+=============================  ==================  ==================================
+quantity, 16 lanes             plan                first run (r01)
+=============================  ==================  ==================================
+synthesized cells              about 45,000        28,448
+registers                                          8,526
+placed cells                   about 50,000 final  30,603, before tree and hold repair
+SLVT share                     at most 28%         2.2%
+=============================  ==================  ==================================
 
-========================  ======  =========
-unit                      cells   registers
-========================  ======  =========
-``pau_pix_in``            1,070   490
-``pau_decim``             3,832   1,601
-``pau_cur_buf``           2,655   1,119
-``pau_ref_ring``          2,626   992
-``pau_search``, 12 lanes  10,155  2,226
-``pau_search``, 16 lanes  11,786  2,583
-``pau_search``, 20 lanes  14,552  3,035
-========================  ======  =========
+The design is well under the plan's estimate. Trial syntheses of the search
+alone give 10,155, 11,786 and 14,552 cells at 12, 16 and 20 lanes, so a step
+of four lanes moves the count by about 2,000 to 2,800 cells. LANES stays at 16
+until the trial run through the clock tree and hold repair gives the growth.
 
-The search comes out well under its share of the plan (30,500 cells for the
-lanes, window network, compare tree and control). The decimator and current
-buffer come out above theirs (6,500 against 4,000). About 2,100 of those
-cells are inverters behind flops, because the kit's only allowed flops have
-an inverted output, and the plan's sizing did not count them. The two 512-bit
-block registers alone take 2,048 cells.
+The decimator and current buffer come out above their share of the plan
+(about 6,500 cells against 4,000). About 2,100 of these are inverters behind
+flops, because the kit's only flops with a scan twin have an inverted output,
+and the plan's sizing did not count them.
 
-SLVT cells are at most 28% of the cells. LVT is the main flavour.
+LVT is the main flavour.
