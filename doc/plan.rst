@@ -863,3 +863,39 @@ flops, because the kit's only flops with a scan twin have an inverted output,
 and the plan's sizing did not count them.
 
 LVT is the main flavour.
+
+Verification
+------------
+
+A reference model in Python implements decimation, search, activity and
+decision as written here. It writes the stimulus and the expected ``dec_``
+beats and records of each committed test case. The top-level testbench is
+self-checking, drives the block from those cases, acts as the memory agent,
+and compares every ``dec_`` beat and record. Its runs:
+
+==============  ==============================================================
+run             content
+==============  ==============================================================
+``workload``    sustained workload, prints ``FIGURE block_cycles`` over a frame
+                in which no input waits, and gives the activity for power
+``stalls``      random stalls on every stream
+``resets``      each reset alone in mid-traffic and in mid-reference, control
+                resets at several offsets into a write, both together, and an
+                access in the first cycle after each, all at the minimum length
+``commit_sof``  a commit taking effect at the edge of a frame start
+``rec_stall``   ``rec_tready`` held low across frame ends
+``geometry``    a geometry change and a frame without a reference
+``hd1080``      a padded last block row
+``full_width``  80 blocks a row and the ends of the dx range
+``cut_pix``     early start of frame and length error on ``pix_``, a cut
+                frame with no complete row
+``ref_break``   a reference broken after 20 lines
+``static``      static counts and flags over five frames
+==============  ==============================================================
+
+The search unit has its own bench at ``pau_search``'s ports, which checks
+every block against a golden search and prints ``FIGURE search_latency``,
+the largest distance from a pass's last read address to its best-register
+write. A scan shift simulation through every chain and a four-state
+simulation in which no control output is unknown after reset belong to the
+project's own scripts. Neither exists yet.
