@@ -150,7 +150,10 @@ yet run".
      - 8-bit frame tag on ``dec_tuser`` and ``ref_tuser``. The ring drops any
        reference whose tag is not the previous frame's, and the tag counter
        survives a core reset.
-     - bench ``resets``, not yet run
+     - bench ``resets`` (core resets in mid-frame and in mid-reference, with
+       the agent still offering the rest of the stale reference), not yet
+       run. The exact order of this case, a reset before the first ``ref_``
+       beat of N, is not a run of its own
    * - S2
      - A framing error on ``ref_`` in mid-frame deadlocks the block.
      - serious
