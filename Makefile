@@ -13,11 +13,11 @@ all: place
 
 # STAGES
 # A stage runs again only when the hash of its command and inputs differs from the one
-# stamped by its last good run.
+# stamped by its last good run, or when its output is missing.
 define stage
 	@mkdir -p $(BUILD)/logs $(BUILD)/stamps
 	@sum=$$({ echo '$(3)'; cat $(2); } | sha256sum | cut -d' ' -f1); \
-	if [ -f $(BUILD)/stamps/$(1) ] && [ "$$sum" = "$$(cat $(BUILD)/stamps/$(1))" ]; then \
+	if [ -f $(4) ] && [ -f $(BUILD)/stamps/$(1) ] && [ "$$sum" = "$$(cat $(BUILD)/stamps/$(1))" ]; then \
 	    echo "$(1): inputs unchanged"; \
 	else \
 	    echo "$(1): running, log in $(BUILD)/logs/$(1).log"; \
@@ -28,20 +28,20 @@ define stage
 endef
 
 synth:
-	$(call stage,synth,$(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FILES),$(SYNTH) $(BUILD_DIR)/synth $(RTL_FILES))
+	$(call stage,synth,$(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FILES),$(SYNTH) $(BUILD_DIR)/synth $(RTL_FILES),$(BUILD)/synth/pau.v)
 	@grep -E '^(cells|registers|area|worst|total)' $(BUILD)/synth/results.txt
 
 floorplan: synth
-	$(call stage,floorplan,$(SETTINGS) flow/floorplan.tcl $(BUILD)/synth/pau.v,$(PNR) flow/floorplan.tcl)
-	$(call stage,scan,$(SETTINGS) flow/scan.tcl $(BUILD)/1_floorplan.odb,$(PNR) flow/scan.tcl)
-	$(call stage,macros,$(SETTINGS) flow/macros.tcl $(BUILD)/2_scan.odb,$(PNR) flow/macros.tcl)
-	$(call stage,pins,$(SETTINGS) flow/pins.tcl $(BUILD)/3_macros.odb,$(PNR) flow/pins.tcl)
-	$(call stage,tap,$(SETTINGS) flow/tap.tcl $(BUILD)/4_pins.odb,$(PNR) flow/tap.tcl)
-	$(call stage,pdn,$(SETTINGS) flow/pdn.tcl $(BUILD)/5_tap.odb,$(PNR) flow/pdn.tcl)
+	$(call stage,floorplan,$(SETTINGS) flow/floorplan.tcl $(BUILD)/synth/pau.v,$(PNR) flow/floorplan.tcl,$(BUILD)/1_floorplan.odb)
+	$(call stage,scan,$(SETTINGS) flow/scan.tcl $(BUILD)/1_floorplan.odb,$(PNR) flow/scan.tcl,$(BUILD)/2_scan.odb)
+	$(call stage,macros,$(SETTINGS) flow/macros.tcl $(BUILD)/2_scan.odb,$(PNR) flow/macros.tcl,$(BUILD)/3_macros.odb)
+	$(call stage,pins,$(SETTINGS) flow/pins.tcl $(BUILD)/3_macros.odb,$(PNR) flow/pins.tcl,$(BUILD)/4_pins.odb)
+	$(call stage,tap,$(SETTINGS) flow/tap.tcl $(BUILD)/4_pins.odb,$(PNR) flow/tap.tcl,$(BUILD)/5_tap.odb)
+	$(call stage,pdn,$(SETTINGS) flow/pdn.tcl $(BUILD)/5_tap.odb,$(PNR) flow/pdn.tcl,$(BUILD)/6_pdn.odb)
 	@grep -h '^FLOORPLAN\|^SCAN' $(BUILD)/logs/floorplan.log $(BUILD)/logs/scan.log
 
 place: floorplan
-	$(call stage,place,$(SETTINGS) flow/place.tcl $(BUILD)/6_pdn.odb,$(PNR) flow/place.tcl)
+	$(call stage,place,$(SETTINGS) flow/place.tcl $(BUILD)/6_pdn.odb,$(PNR) flow/place.tcl,$(BUILD)/7_place.odb)
 	@grep -h '^SCAN\|^TIMING\|^CELLS' $(BUILD)/logs/place.log
 
 # CHECKS
