@@ -105,6 +105,21 @@ foreach inst $partial_sums {
     }
 }
 
+# Every memory lies inside the core and clear of the others.
+foreach inst $memories {
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        fail "[$inst getName] lies outside the core"
+    }
+    foreach other $memories {
+        set other_box [$other getBBox]
+        if {$other ne $inst && [$box xMax] > [$other_box xMin] && [$box xMin] < [$other_box xMax] &&
+            [$box yMax] > [$other_box yMin] && [$box yMin] < [$other_box yMax]} {
+            fail "[$inst getName] overlaps [$other getName]"
+        }
+    }
+}
+
 # KEEP-OUTS
 # No cell may stand within the halo of a memory.
 set halo [expr {round(($macro_halo - 0.01) * $units)}]
@@ -217,6 +232,19 @@ foreach supply {VDD VSS} {
     if {"M9" ni $top} {
         fail "$supply has no block pin on M9"
     }
+}
+
+# SUPPLIES
+set open_supplies 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            incr open_supplies
+        }
+    }
+}
+if {$open_supplies} {
+    fail "$open_supplies supply pins of cells are on no net"
 }
 
 # SCAN CHAINS
@@ -334,4 +362,4 @@ if {$failures} {
     puts "CHECK FAILED: $failures findings"
     exit 1
 }
-puts "CHECK PASSED: floorplan, pins, memories, keep-outs, layers and [llength $scan_chain_clocks] scan chains"
+puts "CHECK PASSED: floorplan, pins, memories, keep-outs, supplies, layers and [llength $scan_chain_clocks] scan chains"
