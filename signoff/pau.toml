@@ -45,3 +45,41 @@ scheme = "other"
 from = ["rst_core_n", "rst_ctrl_n"]
 modes = ["shift"]
 reason = "in scan shift the synchronizers are chain elements and the resets are held inactive by the tester"
+
+# SCAN PORTS AND SCAN SHIFT
+# The scan ports get half a core period each way, against the clock of their chain.
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+# In scan shift the stream and configuration ports keep their functional budgets.
+[[timing.port]]
+name = "pix_*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "ref_*"
+modes = ["shift"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "dec_*"
+modes = ["shift"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "rec_*"
+modes = ["shift"]
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["shift"]
+input_ns = [0.0, 0.90]
+output_ns = [0.0, 0.90]
