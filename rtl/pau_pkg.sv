@@ -2,7 +2,7 @@
 package pau_pkg;
 
   // SIZES
-  localparam int LANES = 16;          // candidates per pass: 12, 16 or 20
+  localparam int LANES = 20;          // candidates per pass: 12, 16 or 20; set from the trial run
   localparam int RQ_DEPTH = 3;        // row queue: two row slots and one close
   localparam int REC_DEPTH = 8;       // record FIFO entries and credits
   localparam int MAX_WBLK = 40;       // W/64 at 2560 pixels
