@@ -11,6 +11,7 @@ estimates.
 Run              Stage reached         WNS (ps)    TNS      Hold (ps)   Overflow   DRC        Die (um2)     Cells
 ===============  ====================  ==========  =======  ==========  =========  =========  ============  =======
 r01_first_place  detailed placement    +18.5       0        +15.4       0.0996     not run    39,866        30,603
+r02_lanes        trial hold repair     +42.1       0        +10.0       n/a        not run    40,763        39,565
 ===============  ====================  ==========  =======  ==========  =========  =========  ============  =======
 
 WNS and TNS are for ``clk_core`` setup and hold for ``clk_core``, both with ideal clocks.
