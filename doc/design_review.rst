@@ -77,16 +77,17 @@ yet run".
      - Absolute differences move to the fan-out stage, the sum has its own
        stage, and the spare cycle of the 10-cycle bound stays for a wire
        stage.
-     - placed setup timing at SS, and the search unit bench's latency
-       figure, not yet run
+     - placed setup timing at SS with ideal clocks, +42.1 ps at 20 lanes
+       (run r02). Sign-off timing and the search unit bench's latency figure
+       not yet run
    * - R8
      - LANES chosen from the count after first placement misses tree and hold
        buffers, so 16 lanes may land at 54,000 to 57,000 placed cells.
      - serious
      - Cells counted at first synthesis, growth measured through tree and
        hold repair, then LANES set nearest 50,000 placed cells.
-     - first synthesis count in run r01 (28,448 cells, 30,603 placed). The
-       run through tree and hold repair that sets LANES is not yet run
+     - run r02, trial through the clock tree and hold repair: 36,735 cells
+       at 16 lanes and 39,565 at 20, so LANES is 20
    * - R9
      - Control registers near the south clock pins at about 120 ps latency
        and core registers at about 300 ps: every control-to-core path needs

@@ -89,7 +89,7 @@ The memory agent stores what the block sends on ``dec_`` and returns it on
 * It must tolerate ``ref_tready`` low for long periods. The ring takes a
   reference from the start of the frame that needs it, runs at most 32 lines
   ahead of the search, and then takes lines only as the search frees them.
-  That can hold ``ref_`` for a block row's search (about 54,000 cycles at
+  That can hold ``ref_`` for a block row's search (about 43,500 cycles at
   full width).
 * It may hold ``dec_tready`` low. The block then stalls ``pix_`` once the
   decimator's small output buffer is full.

@@ -15,8 +15,8 @@ flags, a quantizer offset and one 64-bit record per block, plus one frame
 record per frame.
 
 The block is flat on ASAP7 and closes at 1.0 GHz at SS (0.63 V, 100 C) with
-5% OCV, hold also at FF. It holds about 50,000 placed cells and ten SRAM
-macros. The ports, records and registers are specified in the interface
+5% OCV, hold also at FF. It holds ten SRAM macros and, at the trial through
+hold repair, about 40,000 placed cells. The ports, records and registers are specified in the interface
 specification. The integration notes cover what the chip must provide.
 
 Units
@@ -166,8 +166,10 @@ on equal SADs, and the running best is replaced only by a strictly lower SAD.
 The result is the lowest SAD with ties going to the lower raster index. The
 zero-motion SAD is taken from the lane that holds dx = 0 in the dy = 0 pass.
 
-LANES takes 12, 16 or 20, so that the aligner works in steps of four pixels.
-The plan is 16. It is fixed after the sizing run (see Sizing).
+LANES may be 12, 16 or 20, so that the aligner works in steps of four pixels.
+The sizing run set it to 20 (see Sizing). A dy then takes four passes, at
+dx0 = -32, -12, 8 and 28, the window holds 27 pixels, and each pass row reads
+three words from three distinct banks.
 
 Pass pipeline and the 10-cycle bound
 ------------------------------------
@@ -201,8 +203,8 @@ a stage of its own, because the kit's reduction trees run well above their
 ideal depth at SS and both together do not fit one cycle.
 
 Once a block's first pass has issued, the pass pipeline never stalls, and a
-block takes exactly 680 cycles at 16 lanes when credits and reference lines do
-not hold it. The block result leaves in cycle n+9 of its last pass.
+block takes exactly 544 cycles at 20 lanes (680 at 16, 816 at 12) when
+credits and reference lines do not hold it. The block result leaves in cycle n+9 of its last pass.
 
 An assertion in ``pau_search_ctl`` matches every best-register write to the
 oldest outstanding pass on every simulated cycle. It fails when a pass reaches
@@ -317,13 +319,14 @@ wait for the reference.
 
 The ring serves the search and ``ref_`` from the same banks. A bank read by
 the search in a cycle is not written in that cycle, and the write waits. At
-16 lanes the search reads at most two of the five banks a cycle.
+20 lanes the search reads at most three of the five banks a cycle, which
+leaves two for writes.
 
 The ring holds one ``ref_`` beat in an input register and raises
 ``ref_tready`` only when that register is empty, a requested reference waits
 and the freeing rule allows the line. It therefore takes at most one beat
-every two cycles. A full-size reference is 14,400 beats against 2.45 million
-cycles of search, and in exchange no beat is ever taken after its reference
+every two cycles. A full-size reference is 14,400 beats against about 2
+million cycles of search, and in exchange no beat is ever taken after its reference
 ended or broke unless another request waits.
 
 Row queue and slots
@@ -363,7 +366,7 @@ The record output holds 8 records, one in the port register and seven in the
 FIFO behind it. The search holds a credit counter that starts at 8. Every block start takes one credit, every CLOSE takes one, and every
 record handshake on ``rec_`` returns one. A block or CLOSE waits for its
 credit. The record output can then never overflow, and since records leave within a few
-cycles while ``rec_tready`` is high and blocks come at least 680 cycles apart,
+cycles while ``rec_tready`` is high and blocks come at least 544 cycles apart,
 the credits never hold back the search in normal operation.
 
 Flow control
@@ -618,9 +621,10 @@ opens every clock gate through its test enable. In ``func``, ``scan_en`` is 0.
 
 Every flop is replaced by a scan flop and stitched into one of 8 chains
 (``scan_in[7:0]`` to ``scan_out[7:0]``). Chains 0 to 6 hold the core flops and
-chain 7 the control flops, so each chain stays within one clock domain. At
-the first placement the core chains held 1,135 flops each and the control
-chain 581, so a full load takes 1,135 shift cycles (11.4 us at 100 MHz). No
+chain 7 the control flops, so each chain stays within one clock domain. The
+core chains are balanced by register count. At the first placement (16 lanes)
+they held 1,135 flops each and the control chain 581, so a full load took
+1,135 shift cycles (11.4 us at 100 MHz). No
 chain ends on the first stage of a synchronizer. The tester holds both reset
 pins inactive during shift. The scan
 ports stand in the RTL from the start with ``scan_out`` tied low, and the
@@ -686,22 +690,24 @@ The core area is ``A = (A_cells + 12,921) / 0.46``. The die width Wd then
 solves ``(Wd - 4.32) (Wd / 1.5 - 4.32) = A``, and the core is rounded up to
 whole sites (0.054 um) and rows (0.270 um).
 
-The floorplan step computes the outline from the synthesized netlist and
-prints it. The first synthesis run (r01 in the runs record) gave:
+The floorplan step computes the outline from the synthesized netlist on every
+run and prints it, and the runs record keeps each run's figures. The cell area
+is not a fixed number until the RTL is frozen, and the outline is frozen with
+it.
 
-=========================================  ===================================
+=========================================  ======================================
 quantity                                   value
-=========================================  ===================================
-standard-cell area A_cells                 4,600.5 um2, first synthesis run
-core area A                                38,091 um2
-die width x height                         244.46 x 163.08 um
-core width x height                        240.14 x 158.76 um, after rounding
-utilization                                46.0%, macros 33.9% of the core
-=========================================  ===================================
+=========================================  ======================================
+standard-cell area A_cells                 from the synthesis run (runs record)
+core area A                                ``(A_cells + 12,921) / 0.46``
+die and core                               from A, as above
+=========================================  ======================================
 
 The plan's estimate was about 8,000 um2 of cells and a die near 267 by 178 um.
-The cell area changes with every synthesis until the RTL is frozen, and the
-outline is frozen with it.
+The first synthesis at 16 lanes (run r01) gave 4,600.5 um2 and a core of
+240.14 by 158.76 um. The synthesis at 20 lanes (run r02) gave 4,987.5 um2, a
+core of 242.78 by 160.65 um and a die of 247.10 by 164.97 um, at 45.9%
+starting utilization.
 
 The macro row sets a lower limit on the width:
 
@@ -714,10 +720,10 @@ four gaps of 1.08 um between pairs back to back     4.32 um
 **row**                                             **218.80 um**
 ==================================================  ===========
 
-A core of that width needs about 1,600 um2 of cells at 46%, well below the
-first synthesis. At the r01 outline the row ends 21 um short of the core's
-east edge, which leaves the history macro, the last in the row and without a
-partner, room for its pins to face east. The row is 84 um high, and the
+A core of that width needs about 1,600 um2 of cells at 46%, well below any
+synthesis so far. At the 20-lane outline the row ends about 24 um short of the
+core's east edge, which leaves the history macro, the last in the row and
+without a partner, room for its pins to face east. The row is 84 um high, and the
 height below it is the array's.
 
 Placement follows the data flow:
@@ -799,20 +805,22 @@ margin                                     1.9 mV
 Throughput
 ----------
 
-At 16 lanes a block takes 17 dy x 5 passes = 85 passes of 8 cycles, 680
+At 20 lanes a block takes 17 dy x 4 passes = 68 passes of 8 cycles, 544
 cycles. A 2560x1440 frame has 3,600 blocks:
 
-=========================================  ===================
+=========================================  ============================
 quantity                                   value
-=========================================  ===================
-cycles a frame                             3,600 x 680 = 2,448,000
+=========================================  ============================
+cycles a frame, pass schedule              3,600 x 544 = 1,958,400
 frame boundaries                           about 30 cycles
-frame time at 1.0 GHz                      2.45 ms
+block rate measured by the workload        546 cycles a block (run r02)
+frame time at 1.0 GHz                      3,600 x 546 cycles = 1.97 ms
 required at 240 frames/s                   4.17 ms
-margin                                     41%
-=========================================  ===================
+margin                                     53%
+=========================================  ============================
 
-Other lane counts scale as follows:
+The plan started at 16 lanes, 680 cycles a block and 2.45 ms a frame, which
+already met the requirement with 41% to spare. Lane counts scale as follows:
 
 =====  =================  ================  ======================
 LANES  passes per block   cycles per block  frame at 2560x1440
@@ -825,9 +833,9 @@ LANES  passes per block   cycles per block  frame at 2560x1440
 The search is the slow stage. At one beat a cycle a full frame of pixels
 takes 460,800 cycles. A block row of pixels (32 lines) takes 10,240 cycles
 plus about 800 for the read-back of its eight quarter lines, about 11,000
-cycles against 54,400 cycles to search a block row of 80 blocks. At 240 frames/s the
-source delivers a block row every 92,600 cycles, so the search keeps pace with
-the source and the decimator stays at most one row ahead.
+cycles against 43,520 cycles to search a block row of 80 blocks. At 240
+frames/s the source delivers a block row every 92,600 cycles, so the search
+keeps pace with the source and the decimator stays at most one row ahead.
 
 The sustained workload measures the block rate as ``block_cycles``, the mean
 cycles a block over a frame in which no input waits.
@@ -843,25 +851,29 @@ a trial run through placement, clock tree and hold repair, and then set LANES
 to the allowed value whose placed count comes nearest 50,000. The outline is
 derived from that area.
 
-=============================  ==================  ==================================
-quantity, 16 lanes             plan                first run (r01)
-=============================  ==================  ==================================
-synthesized cells              about 45,000        28,448
-registers                                          8,526
-placed cells                   about 50,000 final  30,603, before tree and hold repair
-SLVT share                     at most 28%         2.2%
-=============================  ==================  ==================================
+The trial (run r02) gave:
 
-The design is well under the plan's estimate. Trial syntheses of the search
-alone give 10,155, 11,786 and 14,552 cells at 12, 16 and 20 lanes, so a step
-of four lanes moves the count by about 2,000 to 2,800 cells. LANES stays at 16
-until the trial run through the clock tree and hold repair gives the growth.
+=============================  ============  ======  ======
+stage                          plan, 16      16      20
+=============================  ============  ======  ======
+synthesized cells              about 45,000  28,448  31,007
+registers                                    8,526   8,955
+after placement and repair                   30,603  33,392
+after the clock tree                         31,319  33,945
+after setup and hold repair    about 50,000  36,735  39,565
+=============================  ============  ======  ======
 
-The decimator and current buffer come out above their share of the plan
-(about 6,500 cells against 4,000). About 2,100 of these are inverters behind
-flops, because the kit's only flops with a scan twin have an inverted output,
-and the plan's sizing did not count them.
+Neither count reaches 50,000, so LANES is 20, the allowed value nearest. We
+add no logic to reach a size. The trial's clock tree did not yet hang the
+macros' clock pins on the register tree, so its hold count is high, and a
+better tree lowers both columns without changing their order.
 
+The decimator and current buffer came out above their share of the plan in
+unit trials (about 6,500 cells against 4,000). About 2,100 of these are
+inverters behind flops, because the kit's only flops with a scan twin have an
+inverted output, and the plan's sizing did not count them.
+
+SLVT cells are at most 28% of the cells, and the first placement used 2.2%.
 LVT is the main flavour.
 
 Verification
