@@ -60,15 +60,19 @@ registers, and the minimum is 0 ps both ways. Every port is modelled with a
 ``BUFx2_ASAP7_75t_L`` driver and a 10 fF load, and every port has a register
 next to it.
 
-=========================  =====  =========  ===========
-interface                  side   clock      budget
-=========================  =====  =========  ===========
-``pix_``                   west   clk_core   450 ps
-``ref_``, ``dec_``         north  clk_core   550 ps
-``rec_``                   east   clk_core   400 ps
-``cfg_`` and ``cfg_irq``   south  clk_ctrl   900 ps
-clocks, resets, scan       south
-=========================  =====  =========  ===========
+=============================  =====  ============  ===========
+interface                      side   clock         budget
+=============================  =====  ============  ===========
+``pix_``                       west   clk_core      450 ps
+``ref_``, ``dec_``             north  clk_core      550 ps
+``rec_``                       east   clk_core      400 ps
+``cfg_`` and ``cfg_irq``       south  clk_ctrl      900 ps
+``scan_in``, ``scan_out`` 0-6  south  clk_core      500 ps
+``scan_in``, ``scan_out`` 7    south  clk_ctrl      500 ps
+clocks, resets, ``scan_en``    south
+=============================  =====  ============  ===========
+
+The interfaces keep these budgets in scan shift too.
 
 ``scan_en`` must be 0 in functional mode and 1 throughout scan shift. It
 changes only while the clocks are stopped.
