@@ -21,3 +21,9 @@ EQ_LIBS = $(foreach flavour,LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,$(w
 EQ_REFERENCE = $(PIN) gatesyn ref --top pau $(foreach lib,$(EQ_LIBS),--lib $(lib)) --remove-port scan_out --threads $(THREADS)
 EQ_JOB = tools/eqcheck.yaml
 EQ_CHECK = $(PIN) eqcheck --config
+
+# SIMULATION
+# $(call simulate,TOP) runs the testbench TOP in four states. Netlists run from X with
+# the kit's cell models and without their timing blocks.
+simulate = $(PIN) poppy sim --top $(1) --seed 1
+simulate_gates = $(PIN) poppy sim -nospecify --top $(1) --seed 1
