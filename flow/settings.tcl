@@ -18,6 +18,16 @@ foreach flavour {LVT SLVT} {
 }
 lappend slow_libs $platform/lib/NLDM/fakeram_256x128.lib $platform/lib/NLDM/fakeregfile_128x64.lib
 
+# From the clock tree on, hold is repaired at FF as well. The memories have one view,
+# which serves both corners.
+set fast_libs {}
+foreach flavour {LVT SLVT} {
+    foreach group {SEQ INVBUF SIMPLE AO OA} {
+        lappend fast_libs [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_FF_nldm_*.lib*]
+    }
+}
+lappend fast_libs $platform/lib/NLDM/fakeram_256x128.lib $platform/lib/NLDM/fakeregfile_128x64.lib
+
 # The flow times the scan enable instead of holding it, so shift paths get hold repair.
 set scan_en_free 1
 set sdc_file constraints/pau_func.sdc
@@ -68,3 +78,30 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.55
 set max_fanout 24
+
+# CLOCK TREE
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_skew 40                ;# ps within a tree, with the tool's reserve for routing
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_match 10               ;# ps between the two trees' mean arrivals
+set memory_clock_buffer BUFx12f_ASAP7_75t_L
+set memory_clock_lead 25         ;# ps ahead of the registers' mean arrival
+set memory_branch_step 80        ;# um between repeaters on a memory's clock branch
+set branch_stage_delay 40        ;# ps a repeater and its wire, for choosing the tap
+set trunk_layers M6-M7           ;# clock nets that reach no register
+set setup_margin 15              ;# ps at SS, kept for the routed wires
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set hold_margin 4                ;# ps at SS and FF; scan shift paths sit near zero
+
+# ROUTING
+set route_adjustments {}         ;# layer range and share, from the congestion map
+set filler_cells {}
+foreach flavour {L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend filler_cells ${cell}_ASAP7_75t_$flavour
+    }
+}
+
+# HAND-OFF
+set physical_cells {TAPCELL* FILLER* DECAP*}

@@ -1,0 +1,299 @@
+source flow/settings.tcl
+
+# LIBRARIES AT SS AND FF
+define_corners slow fast
+foreach lib $slow_libs {
+    read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+    read_liberty -corner fast $lib
+}
+read_db $build/7_place.odb
+read_sdc $sdc_file
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $signal_layers -clock $trunk_layers
+set_dont_use {DFF* DHL* DLL* ICG* SDFL* *x1p*_ASAP7* *xp*_ASAP7*}
+set_thread_count $::env(THREADS)
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# CLOCK GATES BESIDE THEIR REGISTERS
+# Timing-driven placement pulls a gate toward its enable logic, up to 120 um from the
+# registers it clocks. Each gate goes to the middle of its registers, so that its own
+# subtree stays short and the gated branches balance against the free ones.
+set moved 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            lassign [centre [$iterm getInst]] x y
+            incr sum_x $x
+            incr sum_y $y
+            incr count
+        }
+    }
+    if {$count} {
+        $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+        incr moved
+    }
+}
+puts "CTS $moved clock gates moved to their registers"
+detailed_placement
+
+# MEMORY CLOCK PINS
+# The tree builder would give the memories a short tree of their own, about 200 ps ahead
+# of the registers. Their clock pins leave the clock net here and join the register tree
+# once it is built.
+set clock_net [$block findNet clk_core]
+set memory_pins {}
+foreach iterm [$clock_net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend memory_pins $iterm
+    }
+}
+foreach iterm $memory_pins {
+    $iterm disconnect
+}
+puts "CTS [llength $memory_pins] memory clock pins taken off clk_core"
+
+# TREES
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_skew
+
+# MEAN ARRIVALS
+proc mean_arrival {clock} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {[string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+            incr count
+        }
+    }
+    expr {$sum / $count}
+}
+proc arrival_at {inst pin} {
+    get_property [get_pins [$inst getName]/$pin] arrival_max_rise
+}
+estimate_parasitics -placement
+set core_mean [mean_arrival clk_core]
+set control_mean [mean_arrival clk_ctrl]
+puts [format "CTS mean arrival at SS: clk_core %.1f ps, clk_ctrl %.1f ps" $core_mean $control_mean]
+
+# CONTROL TREE DELAY
+# The control registers sit beside the clock pins, so their tree comes out shorter than
+# the core tree. Buffers at its root bring its mean arrival to the core's, which keeps
+# the skew between the two clocks within the budget at both corners.
+set root [[$block findInst clkbuf_0_clk_ctrl] getBBox]
+set added 0
+while {$core_mean - $control_mean > $clock_match / 2 && $added < 8} {
+    insert_buffer -buffer_cell $clock_delay_buffer -net clk_ctrl -buffer_name clkdelay_ctrl \
+        -net_name clkdelay_ctrl -location [list [expr {double([$root xMin]) / $units}] [expr {double([$root yMin]) / $units}]]
+    incr added
+    detailed_placement
+    estimate_parasitics -placement
+    set control_mean [mean_arrival clk_ctrl]
+}
+puts [format "CTS %d buffers at the control root, mean arrival now %.1f ps" $added $control_mean]
+
+# MEMORIES ON THE REGISTER TREE
+# Each memory is fed from the core tree at the level whose arrival, plus a short branch
+# of its own, lands a little ahead of the registers' mean, which eases hold into the
+# memories. The branch starts beside a buffer of the ungated tree and ends at the
+# memory's clock pin, with a repeater every branch step.
+proc ungated {net} {
+    while {1} {
+        if {[llength [$net getBTerms]]} {
+            return 1
+        }
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            return 0
+        }
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            return 0
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set drives_registers 0
+    foreach iterm [$net getITerms] {
+        if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+            set drives_registers 1
+            break
+        }
+    }
+    if {$drives_registers && [ungated [[$inst findITerm A] getNet]]} {
+        lappend leaves $inst
+    }
+}
+puts "CTS [llength $leaves] ungated leaf buffers on the core tree"
+
+set db [ord::get_db]
+set memory_target [expr {$core_mean - $memory_clock_lead}]
+set halo [expr {round(($macro_halo + 1.0) * $units)}]
+set step [expr {round($memory_branch_step * $units)}]
+set memories {}
+foreach iterm $memory_pins {
+    dict lappend memories [[$iterm getInst] getName] $iterm
+}
+dict for {name pins} $memories {
+    set box [[$block findInst $name] getBBox]
+    set pin_box [[lindex $pins 0] getBBox]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    if {[$pin_box xMin] - [$box xMin] < [$box xMax] - [$pin_box xMax]} {
+        set pin_x [expr {[$box xMin] - $halo}]
+    } else {
+        set pin_x [expr {[$box xMax] + $halo}]
+    }
+
+    set nearest ""
+    set best 0
+    foreach leaf $leaves {
+        lassign [centre $leaf] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$nearest eq "" || $distance < $best} {
+            set nearest $leaf
+            set best $distance
+        }
+    }
+
+    # Walk up from the leaf and keep the tap whose estimate comes nearest the target.
+    set tap $nearest
+    set chosen ""
+    while {$tap ne ""} {
+        lassign [centre $tap] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        set repeaters [expr {max(1, int(ceil(double($distance) / $step)))}]
+        set estimate [expr {[arrival_at $tap A] + ($repeaters + 1) * $branch_stage_delay}]
+        if {$chosen eq "" || abs($estimate - $memory_target) < abs($chosen_estimate - $memory_target)} {
+            set chosen $tap
+            set chosen_estimate $estimate
+            set chosen_repeaters $repeaters
+        }
+        set driver [driver_of [[$tap findITerm A] getNet]]
+        set tap [expr {$driver ne "" ? [$driver getInst] : ""}]
+    }
+
+    lassign [centre $chosen] tap_x tap_y
+    set tag [regsub -all {[^A-Za-z0-9]+} $name _]
+    set net [[$chosen findITerm A] getNet]
+    for {set stage 0} {$stage <= $chosen_repeaters} {incr stage} {
+        set buffer [odb::dbInst_create $block [$db findMaster $memory_clock_buffer] clkmem_${tag}_$stage]
+        [$buffer findITerm A] connect $net
+        set net [odb::dbNet_create $block clkmem_${tag}_$stage]
+        $net setSigType CLOCK
+        [$buffer findITerm Y] connect $net
+        set share [expr {double($stage) / $chosen_repeaters}]
+        $buffer setLocation [expr {round($tap_x + $share * ($pin_x - $tap_x))}] [expr {round($tap_y + $share * ($pin_y - $tap_y))}]
+        $buffer setPlacementStatus PLACED
+    }
+    foreach iterm $pins {
+        $iterm connect $net
+    }
+    puts [format "CTS %s fed beside %s with %d buffers, estimate %.1f ps" $name [$chosen getName] \
+        [expr {$chosen_repeaters + 1}] $chosen_estimate]
+}
+global_connect
+detailed_placement
+
+# TREE FIGURES
+proc report_trees {} {
+    foreach corner {slow fast} {
+        puts "CTS latency and skew at $corner"
+        report_clock_latency -corner $corner -digits 1
+        report_clock_skew -corner $corner -digits 1
+    }
+}
+estimate_parasitics -placement
+dict for {name pins} $memories {
+    foreach iterm $pins {
+        puts [format "CTS %s/%s arrival %.1f ps" $name [[$iterm getMTerm] getName] \
+            [arrival_at [$iterm getInst] [[$iterm getMTerm] getName]]]
+    }
+}
+report_trees
+
+# REPAIR
+# Port budgets count from the registers' mean clock arrival, so the constraints are read
+# again now that the tree is built.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+
+# The kit's delay cells are barred with the other weak cells, but they pad hold with a
+# third of the cells that buffers take.
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+detailed_placement
+check_placement
+
+# TIMING AT SS AND FF
+estimate_parasitics -placement
+report_trees
+proc report_clock {clock check corner} {
+    set worst [get_property [find_timing_paths -path_group $clock -path_delay $check -corner $corner] slack]
+    set failing [find_timing_paths -path_group $clock -path_delay $check -corner $corner \
+        -group_path_count 1000000 -slack_max 0.0]
+    set total 0.0
+    foreach path $failing {
+        set total [expr {$total + [get_property $path slack]}]
+    }
+    puts [format "TIMING %s %s %s: worst %.1f ps, total negative %.1f ps, %d failing ends" \
+        $clock $check $corner $worst $total [llength $failing]]
+}
+foreach corner {slow fast} {
+    foreach clock {clk_core clk_ctrl} {
+        report_clock $clock max $corner
+        report_clock $clock min $corner
+    }
+}
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -group_path_count 5 -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout
+report_design_area
+
+# CELL COUNT
+set placed 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && [$master getType] ne "CORE_WELLTAP"} {
+        incr placed
+    }
+}
+puts "CELLS $placed placed"
+
+write_db $build/8_cts.odb
