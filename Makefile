@@ -7,7 +7,7 @@ SDC_FILES := constraints/pau_func.sdc constraints/pau_shift.sdc constraints/pau_
 SETTINGS := flow/settings.tcl $(SDC_FILES)
 
 .PHONY: all ci synth floorplan place eqcheck early picture check-floorplan check-floorplan-fault \
-        signoff-ci cts route gds signoff clean
+        signoff-ci cts route eco final gds views signoff clean
 
 all: place
 
@@ -76,10 +76,45 @@ picture: place
 
 ci: signoff-ci place check-floorplan check-floorplan-fault eqcheck early
 
-# NOT BUILT YET
-cts route gds signoff:
-	@echo "$@: this stage is not built yet; the flow ends at global placement"
-	@exit 1
+# CLOCK TREE TO HAND-OFF
+cts: place
+	$(call stage,cts,$(SETTINGS) flow/cts.tcl $(BUILD)/7_place.odb,$(PNR) flow/cts.tcl,$(BUILD)/8_cts.odb)
+	@grep -h '^CTS .*arrival\|^CTS .*root\|^TIMING\|^CELLS' $(BUILD)/logs/cts.log | tail -22
+
+route: cts
+	$(call stage,route,$(SETTINGS) flow/route.tcl $(BUILD)/8_cts.odb,$(PNR) flow/route.tcl,$(BUILD)/9_route.odb)
+	@grep -h '^TIMING\|^ROUTE\|GRT-9011\|Number of violations' $(BUILD)/logs/route.log | tail -12
+
+eco: route
+	$(call stage,eco,$(SETTINGS) flow/eco.tcl $(BUILD)/9_route.odb $(BUILD)/9_route.spef,$(PNR) flow/eco.tcl,$(BUILD)/10_eco.odb)
+	@grep -h '^ECO' $(BUILD)/logs/eco.log
+
+final: eco
+	$(call stage,final,$(SETTINGS) flow/final.tcl $(BUILD)/10_eco.odb,$(PNR) flow/final.tcl,$(BUILD)/final/pau.def)
+
+# The layout is streamed with the kit's layer map. The memories have no layout in the
+# kit and stay black boxes.
+comma := ,
+empty :=
+space := $(empty) $(empty)
+KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+           $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+           $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+KIT_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+GDS_MERGE = $(PIN) klayout -zz -r flow/gds.py -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+            -rd def_file=$(BUILD)/final/pau.def -rd gds_out=$(BUILD)/final/pau.gds -rd top=pau \
+            -rd lef_files=$(subst $(space),$(comma),$(strip $(KIT_LEFS))) \
+            -rd cell_gds=$(subst $(space),$(comma),$(strip $(KIT_GDS))) -rd allow_empty=fake
+
+gds: final
+	$(call stage,gds,flow/gds.py $(BUILD)/final/pau.def,$(GDS_MERGE),$(BUILD)/final/pau.gds)
+
+views: final
+	$(call stage,views_ss,$(SETTINGS) flow/views.tcl $(BUILD)/10_eco.odb $(BUILD)/final/pau_ss.spef,VIEW_CORNER=slow $(PNR) flow/views.tcl,$(BUILD)/final/pau_ss.lib)
+	$(call stage,views_ff,$(SETTINGS) flow/views.tcl $(BUILD)/10_eco.odb $(BUILD)/final/pau_ff.spef,VIEW_CORNER=fast $(PNR) flow/views.tcl,$(BUILD)/final/pau_ff.lib)
+
+signoff: gds views
+	signoff run signoff/pau.toml -j 8 --out $(BUILD)/signoff/full
 
 clean:
 	rm -rf $(BUILD)/*
