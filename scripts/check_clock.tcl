@@ -1,0 +1,158 @@
+source flow/settings.tcl
+
+set corner $::env(CHECK_CORNER)
+set parasitics $::env(CHECK_SPEF)
+set insertion_limit [dict create clk_core $::env(INSERTION_CORE_PS) clk_ctrl $::env(INSERTION_CTRL_PS)]
+set skew_limit $::env(CLOCK_SKEW_PS)
+
+# One corner a session, so that each view keeps its own parasitics and delays.
+foreach flavour {LVT SLVT} {
+    foreach group {SEQ INVBUF SIMPLE AO OA} {
+        read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_2*.lib*]
+    }
+}
+read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+read_db $::env(CHECK_DB)
+
+set ::clock_tree_built 1
+read_sdc constraints/pau_func.sdc
+
+# PARASITICS
+# Placement estimates serve only a trial tree without routes, and every line says so.
+if {$parasitics eq "placement"} {
+    source $platform/setRC.tcl
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+    set source "placement estimate, not extracted"
+} else {
+    read_spef $parasitics
+    set source "extracted, [file tail $parasitics]"
+}
+
+# The limits bind the tree itself, so the 5% derates of the constraints are taken off
+# here. They are reported beside it, since the timing checks see the derated figures.
+set derated_latest [dict create]
+foreach clock {clk_core clk_ctrl} {
+    set latest 0.0
+    foreach pin [all_registers -clock_pins -clock $clock] {
+        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    }
+    dict set derated_latest $clock $latest
+}
+unset_timing_derate
+
+# SINKS
+# Register clock pins come from the timer. The memories' clock pins are found by their
+# masters' signal type too, since the timer does not count a write clock without a timing
+# check as a register clock. The database escapes brackets in names and the timer does not.
+set block [ord::get_db_block]
+set macro_pins {}
+set macros [dict create]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    dict set macros [string map {\\ ""} [$inst getName]] 1
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [string match *clk [[$iterm getMTerm] getName]]} {
+            lappend macro_pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        }
+    }
+}
+if {[llength $macro_pins] == 0} {
+    puts "FAIL no memory clock pins found"
+    exit 1
+}
+
+set failures 0
+set sinks [dict create]
+foreach clock {clk_core clk_ctrl} {
+    foreach pin [all_registers -clock_pins -clock $clock] {
+        if {[dict exists $macros [get_full_name [get_property $pin instance]]]} {
+            continue
+        }
+        dict lappend sinks $clock.registers $pin
+    }
+}
+foreach pin $macro_pins {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1} {
+        puts "FAIL memory clock pin [get_full_name $pin] is on [llength $clocks] clocks"
+        incr failures
+        continue
+    }
+    dict lappend sinks [get_name $clocks].macros $pin
+}
+
+# MEASURE
+proc spread {pins} {
+    set earliest 1e9
+    set latest -1e9
+    foreach pin $pins {
+        set early [get_property $pin arrival_min_rise]
+        set late [get_property $pin arrival_max_rise]
+        if {abs($early) > 1e6 || abs($late) > 1e6} {
+            puts "FAIL [get_full_name $pin] has no clock arrival"
+            incr ::failures
+            continue
+        }
+        set earliest [expr {min($earliest, $early)}]
+        set latest [expr {max($latest, $late)}]
+    }
+    list [llength $pins] $earliest $latest
+}
+
+puts "CLOCK corner $corner, parasitics $source, design $::env(CHECK_DB)"
+puts "CLOCK judged on the register and memory clock pins together, in ps, without derates"
+puts [format "CLOCK %-9s %-10s %6s %9s %9s %7s %10s %7s %s" clock sinks count earliest latest skew insertion skew ""]
+puts [format "CLOCK %-9s %-10s %6s %9s %9s %7s %10s %7s %s" "" "" "" "" "" "" limit limit result]
+set all_sinks {}
+foreach clock {clk_core clk_ctrl} {
+    set pins {}
+    foreach group {registers macros} {
+        if {[dict exists $sinks $clock.$group]} {
+            set group_pins [dict get $sinks $clock.$group]
+            lappend pins {*}$group_pins
+            lassign [spread $group_pins] count earliest latest
+            puts [format "CLOCK %-9s %-10s %6d %9.1f %9.1f %7.1f" $clock $group $count $earliest $latest [expr {$latest - $earliest}]]
+        }
+    }
+    if {![dict exists $sinks $clock.registers]} {
+        puts "FAIL no register clock pins on $clock"
+        incr failures
+    }
+    lappend all_sinks {*}$pins
+    lassign [spread $pins] count earliest latest
+    set skew [expr {$latest - $earliest}]
+    set result PASS
+    if {$latest > [dict get $insertion_limit $clock] || $skew > $skew_limit} {
+        set result FAIL
+        incr failures
+    }
+    puts [format "CLOCK %-9s %-10s %6d %9.1f %9.1f %7.1f %10.0f %7.0f %s" $clock judged $count $earliest $latest $skew \
+        [dict get $insertion_limit $clock] $skew_limit $result]
+}
+lassign [spread $all_sinks] count earliest latest
+set skew [expr {$latest - $earliest}]
+set result [expr {$skew > $skew_limit ? "FAIL" : "PASS"}]
+if {$result eq "FAIL"} {
+    incr failures
+}
+puts [format "CLOCK %-9s %-10s %6d %9.1f %9.1f %7.1f %10s %7.0f %s" between judged $count $earliest $latest $skew "" $skew_limit $result]
+# The insertion counts from the clock edge at the driving cell outside the port, as the
+# timer sees it. The arrival at the tree's first input shows that share.
+foreach clock {clk_core clk_ctrl} {
+    set root 0.0
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_ports $clock]]] {
+        set root [expr {max($root, [get_property $pin arrival_max_rise])}]
+    }
+    puts [format "CLOCK %s arrival at the tree's first input %.1f ps, with the 5%% derates latest sink %.1f ps" \
+        $clock $root [dict get $derated_latest $clock]]
+}
+
+if {$failures} {
+    puts "CHECK FAILED: $failures findings at $corner"
+    exit 1
+}
+puts "CHECK PASSED: clock insertion and skew at $corner"
