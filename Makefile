@@ -118,3 +118,123 @@ signoff: gds views
 
 clean:
 	rm -rf $(BUILD)/*
+
+# OWN CHECKS
+# What sign-off does not measure: scan shift through every chain, unknown control outputs
+# after reset, clock insertion and skew, utilization and SLVT share, and the worst paths of
+# the window network and compare tree. They read the final views unless told otherwise.
+.PHONY: own-checks own-checks-faults check-scan-shift check-reset-x check-clock check-clock-ss check-clock-ff \
+        check-area report-window-paths \
+        check-scan-shift-fault check-reset-x-fault check-clock-fault check-area-fault report-window-paths-fault
+
+CHECK_DIR = $(BUILD)/checks
+CHECK_DB ?= $(BUILD)/10_eco.odb
+CHECK_NETLIST ?= $(BUILD)/final/pau.v
+CHECK_SPEF_SS ?= $(BUILD)/final/pau_ss.spef
+CHECK_SPEF_FF ?= $(BUILD)/final/pau_ff.spef
+SCAN_RECORD ?= $(BUILD)/logs/place.log
+
+# LIMITS
+INSERTION_CORE_PS = 350
+INSERTION_CTRL_PS = 420
+CLOCK_SKEW_PS = 80
+SLVT_LIMIT_PCT = 28
+PATH_UNITS = u_search.u_window.* u_search.u_cmp_tree.*
+
+CELL_MODELS = $(filter-out %/dff.v,$(wildcard $(PLATFORM_DIR)/verilog/stdcell/*.v))
+MACRO_MODELS = tb/models/fakeram_256x128.v tb/models/fakeregfile_128x64.v
+CHECK_TIMEOUT = timeout 900
+CLOCK_ENV = CHECK_DB=$(CHECK_DB) INSERTION_CORE_PS=$(INSERTION_CORE_PS) INSERTION_CTRL_PS=$(INSERTION_CTRL_PS) \
+            CLOCK_SKEW_PS=$(CLOCK_SKEW_PS)
+AREA_ENV = CHECK_DB=$(CHECK_DB) SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT)
+PATHS_ENV = CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF_SS) REPORT=$(abspath $(CHECK_DIR))/window_paths.txt
+
+# $(call run_check,NAME,COMMAND,PASS LINE,SHOWN LINES) passes only when COMMAND succeeds
+# and prints its pass line, so a crash, a time-out or a missing section fails.
+define run_check
+	@mkdir -p $(CHECK_DIR)
+	@echo "$(1): log in $(CHECK_DIR)/$(1).log"
+	@$(2) > $(CHECK_DIR)/$(1).log 2>&1; status=$$?; \
+	grep -h '$(4)\|^FAIL\|FAILED\|PASSED' $(CHECK_DIR)/$(1).log; \
+	if [ $$status -ne 0 ] || ! grep -q '^$(3)' $(CHECK_DIR)/$(1).log; then echo "$(1): FAILED"; exit 1; fi
+endef
+
+# $(call expect_failure,NAME,COMMAND,FINDING) passes only when COMMAND fails with the
+# finding that its bad input was made to cause.
+define expect_failure
+	@mkdir -p $(CHECK_DIR)
+	@if $(2) > $(CHECK_DIR)/$(1).log 2>&1; then \
+	    echo "$(1): the check passed a known-bad input"; exit 1; \
+	elif ! grep -q '$(3)' $(CHECK_DIR)/$(1).log; then \
+	    tail -5 $(CHECK_DIR)/$(1).log; echo "$(1): the check failed, but not on the fault"; exit 1; \
+	else \
+	    grep -h '^FAIL\|FAIL$$\|FAILED' $(CHECK_DIR)/$(1).log; echo "$(1): the check caught the fault, as it must"; \
+	fi
+endef
+
+own-checks: check-scan-shift check-reset-x check-clock check-area report-window-paths
+
+own-checks-faults: check-scan-shift-fault check-reset-x-fault check-clock-fault check-area-fault report-window-paths-fault
+
+# SCAN SHIFT
+# The kit models only its RVT cells, so a run-time copy is renamed to each flavour used.
+# Only the first copy defines the shared primitives, which the kit guards by macros.
+$(CHECK_DIR)/cells.v: $(CELL_MODELS)
+	@mkdir -p $(CHECK_DIR)
+	@test -n "$(CELL_MODELS)" || { echo "no cell models in $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }
+	for flavour in L SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $(CELL_MODELS) || exit 1; done > $@
+
+# The stitched lengths come from the placement log, where the chains were made.
+$(CHECK_DIR)/scan_lengths.f: $(SCAN_RECORD)
+	@mkdir -p $(CHECK_DIR)
+	sed -n 's/^SCAN chain \([0-9]*\) on [a-z_]*: \([0-9]*\) registers.*/+length\1=\2/p' $(SCAN_RECORD) > $@
+
+SCAN_SHIFT = $(CHECK_TIMEOUT) $(call simulate_gates,scan_shift_tb) $(CHECK_DIR)/cells.v $(MACRO_MODELS) \
+             $(1) tb/scan_shift_tb.sv -f $(CHECK_DIR)/scan_lengths.f
+
+check-scan-shift: $(CHECK_DIR)/cells.v $(CHECK_DIR)/scan_lengths.f
+	$(call run_check,scan_shift,$(call SCAN_SHIFT,$(CHECK_NETLIST)),SCAN SHIFT PASSED,^SCAN)
+
+check-scan-shift-fault: $(CHECK_DIR)/cells.v $(CHECK_DIR)/scan_lengths.f
+	python3 tests/faults/scan_chain_swap.py $(CHECK_NETLIST) $(CHECK_DIR)/scan_fault.v
+	$(call expect_failure,scan_shift_fault,$(call SCAN_SHIFT,$(CHECK_DIR)/scan_fault.v),^FAIL chain 0)
+
+# RESET
+RESET_X = $(CHECK_TIMEOUT) $(call simulate,reset_x_tb) $(1) tb/models/*.v tb/reset_x_tb.sv
+
+check-reset-x:
+	$(call run_check,reset_x,$(call RESET_X,$(RTL_FILES)),RESET X PASSED,^RESET)
+
+check-reset-x-fault:
+	rm -rf $(CHECK_DIR)/rtl_fault && mkdir -p $(CHECK_DIR)/rtl_fault
+	cp -r rtl $(CHECK_DIR)/rtl_fault/
+	patch -s -p1 -d $(CHECK_DIR)/rtl_fault < tests/faults/rec_tvalid_no_reset.patch
+	$(call expect_failure,reset_x_fault,$(call RESET_X,$(addprefix $(CHECK_DIR)/rtl_fault/,$(RTL_FILES))),^FAIL rec_tvalid)
+
+# CLOCK TREE
+check-clock: check-clock-ss check-clock-ff
+
+check-clock-ss:
+	$(call run_check,clock_ss,$(CLOCK_ENV) CHECK_CORNER=SS CHECK_SPEF=$(CHECK_SPEF_SS) $(CHECK_TIMEOUT) $(PNR) scripts/check_clock.tcl,CHECK PASSED,^CLOCK)
+
+check-clock-ff:
+	$(call run_check,clock_ff,$(CLOCK_ENV) CHECK_CORNER=FF CHECK_SPEF=$(CHECK_SPEF_FF) $(CHECK_TIMEOUT) $(PNR) scripts/check_clock.tcl,CHECK PASSED,^CLOCK)
+
+# No tree can reach a 100 ps insertion, so the check must fail on it.
+check-clock-fault:
+	$(call expect_failure,clock_fault,$(CLOCK_ENV) INSERTION_CORE_PS=100 CHECK_CORNER=FF CHECK_SPEF=$(CHECK_SPEF_FF) $(CHECK_TIMEOUT) $(PNR) scripts/check_clock.tcl,clk_core *judged.*FAIL)
+
+# UTILIZATION AND SLVT
+check-area:
+	$(call run_check,area,$(AREA_ENV) $(CHECK_TIMEOUT) $(PNR) scripts/check_area.tcl,CHECK PASSED,^AREA)
+
+check-area-fault:
+	$(call expect_failure,area_fault,$(AREA_ENV) CHECK_FAULT=tests/faults/slvt_swap.tcl $(CHECK_TIMEOUT) $(PNR) scripts/check_area.tcl,^FAIL SLVT share)
+
+# WINDOW NETWORK AND COMPARE TREE
+report-window-paths:
+	$(call run_check,window_paths,$(PATHS_ENV) PATH_UNITS='$(PATH_UNITS)' $(CHECK_TIMEOUT) $(PNR) scripts/report_window_paths.tcl,REPORT WRITTEN,^PATHS)
+
+# Instance names in the flat netlist join levels with '.', so names written with '/' match nothing.
+report-window-paths-fault:
+	$(call expect_failure,window_paths_fault,$(PATHS_ENV) REPORT=$(abspath $(CHECK_DIR))/window_paths_fault.txt PATH_UNITS='$(subst .,/,$(PATH_UNITS))' $(CHECK_TIMEOUT) $(PNR) scripts/report_window_paths.tcl,^FAIL no instances match)
