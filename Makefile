@@ -184,18 +184,20 @@ $(CHECK_DIR)/cells.v: $(CELL_MODELS)
 	@test -n "$(CELL_MODELS)" || { echo "no cell models in $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }
 	for flavour in L SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $(CELL_MODELS) || exit 1; done > $@
 
-# The stitched lengths come from the placement log, where the chains were made.
-$(CHECK_DIR)/scan_lengths.f: $(SCAN_RECORD)
-	@mkdir -p $(CHECK_DIR)
-	sed -n 's/^SCAN chain \([0-9]*\) on [a-z_]*: \([0-9]*\) registers.*/+length\1=\2/p' $(SCAN_RECORD) > $@
+# The stitched lengths come from the placement log, where the chains were made. They are
+# read afresh on every run, so that they always belong to the record given.
+SCAN_LENGTHS = sed -n 's/^SCAN chain \([0-9]*\) on [a-z_]*: \([0-9]*\) registers.*/+length\1=\2/p' \
+               $(SCAN_RECORD) > $(CHECK_DIR)/scan_lengths.f
 
 SCAN_SHIFT = $(CHECK_TIMEOUT) $(call simulate_gates,scan_shift_tb) $(CHECK_DIR)/cells.v $(MACRO_MODELS) \
              $(1) tb/scan_shift_tb.sv -f $(CHECK_DIR)/scan_lengths.f
 
-check-scan-shift: $(CHECK_DIR)/cells.v $(CHECK_DIR)/scan_lengths.f
+check-scan-shift: $(CHECK_DIR)/cells.v
+	$(SCAN_LENGTHS)
 	$(call run_check,scan_shift,$(call SCAN_SHIFT,$(CHECK_NETLIST)),SCAN SHIFT PASSED,^SCAN)
 
-check-scan-shift-fault: $(CHECK_DIR)/cells.v $(CHECK_DIR)/scan_lengths.f
+check-scan-shift-fault: $(CHECK_DIR)/cells.v
+	$(SCAN_LENGTHS)
 	python3 tests/faults/scan_chain_swap.py $(CHECK_NETLIST) $(CHECK_DIR)/scan_fault.v
 	$(call expect_failure,scan_shift_fault,$(call SCAN_SHIFT,$(CHECK_DIR)/scan_fault.v),^FAIL chain 0)
 
