@@ -602,9 +602,11 @@ module pau_search_ctl #(
       pass_age <= '0;
     end else begin
       pass_age <= {pass_wait[8:0], pass_sent};
-      assert (!pass_wait[9]);
-      assert (!best_strobe || pass_matched);
     end
   end
+
+  // Checked only once the synchronized reset is a known 1, so a four-state start is not a miss.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !pass_wait[9]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !best_strobe || pass_matched);
 
 endmodule
