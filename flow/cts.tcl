@@ -33,6 +33,50 @@ proc driver_of {net} {
     return ""
 }
 
+# PORT BUFFERS
+# Every switching port must meet a buffer before any logic. A port whose net reaches
+# logic directly, or an output whose net also feeds logic inside, gets a buffer of its
+# own beside its pin.
+set db [ord::get_db]
+set core [$block getCoreArea]
+set port_master [$db findMaster $port_buffer]
+set buffered 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in {clk_core clk_ctrl}} {
+        continue
+    }
+    set direct [expr {[$bterm getIoType] eq "OUTPUT" && [llength [$net getITerms]] > 1}]
+    foreach iterm [$net getITerms] {
+        if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+            set direct 1
+        }
+    }
+    if {!$direct} {
+        continue
+    }
+    set tag [regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]
+    set buffer [odb::dbInst_create $block $port_master port_$tag]
+    set port_net [odb::dbNet_create $block port_$tag]
+    $bterm disconnect
+    $bterm connect $port_net
+    if {[$bterm getIoType] eq "OUTPUT"} {
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $port_net
+    } else {
+        [$buffer findITerm A] connect $port_net
+        [$buffer findITerm Y] connect $net
+    }
+    set pin [$bterm getBBox]
+    set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$port_master getWidth])}]
+    set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$port_master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr buffered
+}
+global_connect
+puts "CTS $buffered ports buffered"
+
 # CLOCK GATES BESIDE THEIR REGISTERS
 # Timing-driven placement pulls a gate toward its enable logic, up to 120 um from the
 # registers it clocks. Each gate goes to the middle of its registers, so that its own
@@ -161,7 +205,6 @@ foreach inst [$block getInsts] {
 }
 puts "CTS [llength $leaves] ungated leaf buffers on the core tree"
 
-set db [ord::get_db]
 set memory_target [expr {$core_mean - $memory_clock_lead}]
 set halo [expr {round(($macro_halo + 1.0) * $units)}]
 set step [expr {round($memory_branch_step * $units)}]
@@ -228,6 +271,37 @@ dict for {name pins} $memories {
 }
 global_connect
 detailed_placement
+
+# BRANCH CORRECTION
+# The stage estimate can miss by half a stage or more. A memory clocked early by more
+# than half a stage gets one more buffer at the end of its branch.
+estimate_parasitics -placement
+dict for {name pins} $memories {
+    set tag [regsub -all {[^A-Za-z0-9]+} $name _]
+    set iterm [lindex $pins 0]
+    for {set extra 0} {$extra < 2} {incr extra} {
+        set arrival [arrival_at [$iterm getInst] [[$iterm getMTerm] getName]]
+        if {$arrival > $memory_target - $branch_stage_delay / 2} {
+            break
+        }
+        set last [[driver_of [$iterm getNet]] getInst]
+        set buffer [odb::dbInst_create $block [$db findMaster $memory_clock_buffer] clkmem_${tag}_extra$extra]
+        [$buffer findITerm A] connect [$iterm getNet]
+        set net [odb::dbNet_create $block clkmem_${tag}_extra$extra]
+        $net setSigType CLOCK
+        [$buffer findITerm Y] connect $net
+        foreach pin $pins {
+            $pin connect $net
+        }
+        lassign [centre $last] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        global_connect
+        detailed_placement
+        estimate_parasitics -placement
+        puts [format "CTS %s was clocked at %.1f ps, one more buffer on its branch" $name $arrival]
+    }
+}
 
 # TREE FIGURES
 proc report_trees {} {

@@ -80,13 +80,14 @@ set place_density 0.55
 set max_fanout 24
 
 # CLOCK TREE
+set port_buffer BUFx2_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_skew 40                ;# ps within a tree, with the tool's reserve for routing
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_match 10               ;# ps between the two trees' mean arrivals
 set memory_clock_buffer BUFx12f_ASAP7_75t_L
-set memory_clock_lead 25         ;# ps ahead of the registers' mean arrival
+set memory_clock_lead 10         ;# ps ahead of the registers' mean arrival
 set memory_branch_step 80        ;# um between repeaters on a memory's clock branch
 set branch_stage_delay 40        ;# ps a repeater and its wire, for choosing the tap
 set trunk_layers M6-M7           ;# clock nets that reach no register
