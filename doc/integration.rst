@@ -126,30 +126,37 @@ the block's figure must be checked again.
 Hand-off views
 --------------
 
-The Makefile is to build the hand-off views from the routed database. The
-layout has so far been run through placement only, so none of them has been
-built yet.
+The Makefile builds the hand-off views from the final database. ``make
+signoff`` builds all of them from a clean checkout and then runs sign-off. The
+runs record says which of them a run has built.
 
-The views are:
+==================  ===================================================  ==========
+view                content                                              target
+==================  ===================================================  ==========
+netlist             the scan-inserted netlist, without physical-only     ``final``
+                    cells
+DEF                 the placed and routed layout                         ``final``
+LEF                 abstract with pins, obstructions and the M8 and M9   ``final``
+                    supply pins
+SPEF                extracted parasitics at SS and FF                    ``final``,
+                                                                         ``views``
+SDC                 constraints for ``func`` as written from the final    ``final``
+                    database, and the project's own ``shift``
+                    constraints
+Liberty, SS and FF  timing model of the block at both corners            ``views``
+GDS                 the layout streamed with the kit's layer map         ``gds``
+==================  ===================================================  ==========
 
-================================  =====================================================
-view                              content
-================================  =====================================================
-GDS                               the full layout, macros merged
-LEF                               abstract with pins, obstructions on M1 to M7, and the
-                                  M8 and M9 supply pins
-Liberty, SS and FF                timing model of the block at both corners
-netlist                           the scan-inserted netlist
-SPEF                              extracted parasitics
-SDC                               constraints for ``func`` and ``shift``
-================================  =====================================================
+The kit has no layout for its SRAM macros, so they stay black boxes in the
+GDS. The chip must merge the memories' own layout when it has one.
 
 These reports come with the views:
 
 * insertion delay and skew of ``clk_core`` and ``clk_ctrl`` at SS and FF,
-* the worst twenty paths through the window network (``u_search/u_window``)
-  and the compare tree (``u_search/u_cmp_tree``) at SS, with wire and cell
-  delay given apart.
+* the worst twenty paths through the window network and the compare tree at
+  SS, with wire and cell delay given apart. The flat netlist joins hierarchy
+  levels with a dot, so these instances are ``u_search.u_window`` and
+  ``u_search.u_cmp_tree`` there.
 
 The kit's SRAM macros have only a typical Liberty view. Timing derates them by
 10%, and every figure that rests on them, the block's Liberty models

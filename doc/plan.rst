@@ -54,10 +54,10 @@ configuration      ``pau_cfg``         AXI4-Lite register file on ``clk_ctrl``
 
 The search control, window network, lanes and compare tree sit under one
 ``pau_search`` instance (``u_search``), with the lanes as the instance array
-``u_search/u_lane[0]`` to ``u_search/u_lane[LANES-1]``. The window network and
-compare tree keep the instance names ``u_search/u_window`` and
-``u_search/u_cmp_tree`` in the flat netlist, because the worst-path report
-selects paths by them.
+``u_lane[0]`` to ``u_lane[LANES-1]`` inside it. The window network and compare
+tree keep their instance names in the flat netlist (``u_search.u_window`` and
+``u_search.u_cmp_tree``, levels joined by a dot), because the worst-path
+report selects paths by them.
 
 Every macro, clock gate and reset synchronizer is instantiated through the
 wrappers ``pau_sram_sp``, ``pau_sram_2p``, ``pau_clock_gate`` and
@@ -908,6 +908,17 @@ run             content
 The search unit has its own bench at ``pau_search``'s ports, which checks
 every block against a golden search and prints ``FIGURE search_latency``,
 the largest distance from a pass's last read address to its best-register
-write. A scan shift simulation through every chain and a four-state
-simulation in which no control output is unknown after reset belong to the
-project's own scripts. Neither exists yet.
+write.
+
+The project's own checks (``make own-checks``) cover the rest:
+
+* a scan shift simulation through every chain of the stitched netlist,
+* a four-state simulation in which no control output is unknown after both
+  resets,
+* insertion delay and skew of both clocks at SS and FF,
+* utilization and the SLVT share,
+* the worst twenty paths through the window network and the compare tree,
+  with wire and cell delay apart.
+
+Each check also has a known-bad input on which it must fail
+(``make own-checks-faults``).
