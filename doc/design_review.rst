@@ -61,7 +61,7 @@ yet run".
      - Each gate's enable includes its domain's synchronized reset. The
        minimum reset length counts the latch cycle.
      - bench ``resets`` at the minimum length and the four-state simulation
-       after reset, not yet run
+       after reset (``make check-reset-x``), not yet run
    * - R6
      - A start of frame between the writes of a multi-register update takes
        half of it.
@@ -95,8 +95,8 @@ yet run".
      - serious
      - One latency target for both trees (about 320 ps at SS), skew between
        the clocks held to 80 ps at SS and FF.
-     - the project's clock insertion and skew script at SS and FF, not yet
-       run
+     - the project's clock check (``make check-clock``) at SS and FF, not
+       yet run
    * - M1
      - Heights in multiples of 32 rule out 1920x1080 and 1280x720.
      - minor
@@ -117,7 +117,8 @@ yet run".
      - Location stitching may end a chain on a synchronizer's first stage.
      - minor
      - No chain ends on a synchronizer's first stage.
-     - sign-off crossing check and the scan shift simulation, not yet run
+     - sign-off crossing check and the scan shift simulation
+       (``make check-scan-shift``), not yet run
    * - M5
      - A control reset alone leaves a master waiting for a cancelled
        response.
@@ -130,7 +131,7 @@ yet run".
      - minor
      - Clock at the middle of the south edge, M7 trunk, M5 wire estimate,
        macro clocks on the register tree, gates beside their registers.
-     - the project's clock insertion and skew script, not yet run
+     - the project's clock check (``make check-clock``), not yet run
    * - M7
      - The drop over the macro row (about 2.4 W/mm2) depends on an unstated
        feed model.
