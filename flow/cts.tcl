@@ -40,6 +40,7 @@ proc driver_of {net} {
 set db [ord::get_db]
 set core [$block getCoreArea]
 set port_master [$db findMaster $port_buffer]
+set port_buffers {}
 set buffered 0
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
@@ -53,6 +54,9 @@ foreach bterm [$block getBTerms] {
         }
     }
     if {!$direct} {
+        foreach iterm [$net getITerms] {
+            lappend port_buffers [$iterm getInst]
+        }
         continue
     }
     set tag [regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]
@@ -72,10 +76,17 @@ foreach bterm [$block getBTerms] {
     set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$port_master getHeight])}]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+    lappend port_buffers $buffer
     incr buffered
 }
 global_connect
-puts "CTS $buffered ports buffered"
+
+# Repair would take out a lone buffer between a port and one register as useless, so
+# the port buffers, new and old, are kept as they are.
+foreach buffer $port_buffers {
+    $buffer setDoNotTouch 1
+}
+puts "CTS $buffered ports buffered, [llength $port_buffers] port buffers kept"
 
 # CLOCK GATES BESIDE THEIR REGISTERS
 # Timing-driven placement pulls a gate toward its enable logic, up to 120 um from the
