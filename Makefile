@@ -7,7 +7,7 @@ SDC_FILES := constraints/pau_func.sdc constraints/pau_shift.sdc constraints/pau_
 SETTINGS := flow/settings.tcl $(SDC_FILES)
 
 .PHONY: all ci synth floorplan place eqcheck early picture check-floorplan check-floorplan-fault \
-        signoff-ci cts route eco final gds views signoff clean
+        signoff-ci cts route eco final gds views picture-final signoff clean
 
 all: place
 
@@ -73,6 +73,10 @@ signoff-ci:
 
 picture: place
 	QT_QPA_PLATFORM=offscreen PICTURE=$(BUILD)/pau_place.png openroad -no_init -exit scripts/picture.tcl > $(BUILD)/logs/picture.log 2>&1
+
+picture-final: final
+	QT_QPA_PLATFORM=offscreen PICTURE=$(BUILD)/pau_layout.png PICTURE_DEF=$(BUILD)/final/pau.def \
+	    openroad -no_init -exit scripts/picture.tcl > $(BUILD)/logs/picture_final.log 2>&1
 
 ci: signoff-ci place check-floorplan check-floorplan-fault eqcheck early
 

@@ -4,7 +4,11 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $memory_lefs] {
     read_lef $lef
 }
-read_def $build/7_place.def
+set design $build/7_place.def
+if {[info exists ::env(PICTURE_DEF)]} {
+    set design $::env(PICTURE_DEF)
+}
+read_def $design
 
 # Cells and memories without the power grid, which would hide them.
 save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
