@@ -161,7 +161,7 @@ module pau_tb;
   int           records_seen = 0;
 
   // AXI4-LITE MASTER
-  logic [43:0]  wr_q[$];                // {addr, data}
+  logic [47:0]  wr_q[$];                // {strobe, addr, data}
   logic [11:0]  rd_q[$];
   int           wr_pushed = 0;
   int           wr_finished = 0;
@@ -176,9 +176,12 @@ module pau_tb;
   bit           w_seen = 1'b0;
   logic [11:0]  wr_addr = '0;
   logic [31:0]  wr_data = '0;
+  logic [3:0]   wr_strobe = 4'hF;
   longint       wr_handshake_edge = -1;
   longint       b_rise_edge = -1;
   bit           b_was_valid = 1'b0;
+  bit           r_was_valid = 1'b0;
+  longint       r_rise_edge = -1;
   int           b_latency = -1;
   bit           b_latency_varies = 1'b0;
   logic [31:0]  rd_last = '0;
@@ -495,10 +498,10 @@ module pau_tb;
     if (wr_state == 1 && aw_seen && w_seen)
       wr_state = 2;
     if (wr_state == 0 && wr_q.size() > 0) begin
-      {wr_addr, wr_data} = wr_q.pop_front();
+      {wr_strobe, wr_addr, wr_data} = wr_q.pop_front();
       cfg_awaddr = wr_addr;
       cfg_wdata = wr_data;
-      cfg_wstrb = 4'hF;
+      cfg_wstrb = wr_strobe;
       cfg_awvalid = 1'b1;
       cfg_wvalid = 1'b1;
       aw_seen = 1'b0;
@@ -562,11 +565,22 @@ module pau_tb;
       mirror_write(wr_addr, wr_data);
     end
     b_was_valid = rst_ctrl_n && cfg_bvalid === 1'b1;
+    if (rst_ctrl_n && cfg_rvalid === 1'b1 && !r_was_valid)
+      r_rise_edge = ctrl_edges;
+    r_was_valid = rst_ctrl_n && cfg_rvalid === 1'b1;
   endfunction
 
   task automatic axi_write(logic [11:0] addr, logic [31:0] data);
     int ticket = wr_pushed;
-    wr_q.push_back({addr, data});
+    wr_q.push_back({4'hF, addr, data});
+    wr_pushed++;
+    while (wr_finished <= ticket)
+      @(tick);
+  endtask
+
+  task automatic axi_write_strobe(logic [11:0] addr, logic [31:0] data, logic [3:0] strobe);
+    int ticket = wr_pushed;
+    wr_q.push_back({strobe, addr, data});
     wr_pushed++;
     while (wr_finished <= ticket)
       @(tick);
@@ -593,12 +607,12 @@ module pau_tb;
     bit any = 1'b0;
     foreach (cfg_q[i])
       if (int'(cfg_q[i][51:44]) == frame) begin
-        wr_q.push_back(cfg_q[i][43:0]);
+        wr_q.push_back({4'hF, cfg_q[i][43:0]});
         wr_pushed++;
         any = 1'b1;
       end
     if (any || frame == 0) begin
-      wr_q.push_back({REG_CTRL, 32'h3});
+      wr_q.push_back({4'hF, REG_CTRL, 32'h3});
       wr_pushed++;
     end
   endfunction
@@ -1087,7 +1101,7 @@ module pau_tb;
     align_target = -1;
     align_presented = 1'b0;
     align_mode = 1;
-    wr_q.push_back({REG_CTRL, 32'h3});
+    wr_q.push_back({4'hF, REG_CTRL, 32'h3});
     wr_pushed++;
     pix_stop_frame = 2;
     pix_stopped = 1'b0;
@@ -1104,7 +1118,7 @@ module pau_tb;
     align_target = -1;
     align_presented = 1'b0;
     align_mode = 2;
-    wr_q.push_back({REG_CTRL, 32'h3});
+    wr_q.push_back({4'hF, REG_CTRL, 32'h3});
     wr_pushed++;
     pix_stop_frame = -1;
     pix_stopped = 1'b0;
@@ -1115,7 +1129,130 @@ module pau_tb;
       fail("write response latency varies, so the commit edge cannot be placed");
 
     wait_case_done();
-    check_idle_registers("commit_sof");
+    expect_read(REG_FRAME_COUNT, 32'(frame_records & 16'hFFFF), "commit_sof, FRAME_COUNT");
+    check_register_file();
+    reapply_config(0);
+    check_enable_hold();
+  endtask
+
+  // REGISTER FILE
+  task automatic expect_irq(logic expected, string what);
+    wait_cycles(6);
+    if (cfg_irq !== expected)
+      fail($sformatf("%s: cfg_irq %b, expected %b", what, cfg_irq, expected));
+  endtask
+
+  // Field masks, clamping, byte strobes, read-only and unmapped addresses,
+  // interrupt enables and write-1-to-clear, and a read meeting a write on
+  // one register. Runs while the block is idle with IRQ_STATUS nonzero.
+  task automatic check_register_file();
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [11:0] rw_addr[10] = '{REG_CHANGE_THR, REG_STATIC, REG_SCENE_THR, REG_VAR_THR01, REG_VAR_THR2,
+                                 REG_QTABLE0, REG_QTABLE0 + 12'd4, REG_QTABLE0 + 12'd8, REG_QTABLE0 + 12'd12,
+                                 REG_IRQ_ENABLE};
+    logic [31:0] rw_mask[10] = '{32'h0000_3FFF, 32'h007F_3FFF, 32'h0000_0FFF, 32'hFFFF_FFFF, 32'h0000_FFFF,
+                                 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h0000_000F};
+
+    // Interrupt enables, one source at a time
+    axi_read(REG_IRQ_STATUS, status);
+    if (status[0] !== 1'b1)
+      fail("register check needs the frame-done interrupt set");
+    axi_write(REG_IRQ_ENABLE, 32'h0);
+    expect_irq(1'b0, "every interrupt disabled");
+    for (int i = 0; i < 4; i++) begin
+      axi_write(REG_IRQ_ENABLE, 32'(1 << i));
+      expect_irq(status[i], $sformatf("only interrupt %0d enabled", i));
+    end
+
+    // Write-1-to-clear honours wstrb[0] and clears only the bits written
+    axi_write_strobe(REG_IRQ_STATUS, 32'hF, 4'b1110);
+    expect_read(REG_IRQ_STATUS, status, "IRQ_STATUS after a clear without wstrb[0]");
+    axi_write(REG_IRQ_STATUS, 32'h0);
+    expect_read(REG_IRQ_STATUS, status, "IRQ_STATUS after writing zeros");
+    axi_write(REG_IRQ_STATUS, 32'h1);
+    expect_read(REG_IRQ_STATUS, status & 32'hE, "IRQ_STATUS after clearing bit 0 alone");
+    axi_write(REG_IRQ_ENABLE, 32'hF);
+    expect_irq(status[3:1] != 0, "IRQ_STATUS with bit 0 cleared");
+    axi_write(REG_IRQ_STATUS, 32'hF);
+    expect_irq(1'b0, "IRQ_STATUS cleared");
+    irq_expect = '0;
+
+    // Field masks
+    for (int i = 0; i < 10; i++) begin
+      axi_write(rw_addr[i], 32'hFFFF_FFFF);
+      expect_read(rw_addr[i], rw_mask[i], "register written with ones");
+      axi_write(rw_addr[i], 32'h5A5A_5A5A);
+      expect_read(rw_addr[i], 32'h5A5A_5A5A & rw_mask[i], "register written with a pattern");
+    end
+    axi_write(REG_CTRL, 32'hFFFF_FFFD);
+    expect_read(REG_CTRL, 32'h1, "CTRL with enable set and commit clear");
+
+    // Byte strobes
+    axi_write(REG_VAR_THR01, 32'h0);
+    axi_write_strobe(REG_VAR_THR01, 32'h1122_3344, 4'b0101);
+    expect_read(REG_VAR_THR01, 32'h0022_0044, "VAR_THR01 after a write of bytes 0 and 2");
+    axi_write_strobe(REG_VAR_THR01, 32'hAABB_CCDD, 4'b1010);
+    expect_read(REG_VAR_THR01, 32'hAA22_CC44, "VAR_THR01 after a write of bytes 1 and 3");
+
+    // Geometry clamping
+    axi_write(REG_GEOMETRY, 32'hFFFF_FFFF);
+    expect_read(REG_GEOMETRY, 32'h00B4_0028, "GEOMETRY written above its range");
+    axi_write(REG_GEOMETRY, 32'h0);
+    expect_read(REG_GEOMETRY, 32'h0008_0002, "GEOMETRY written below its range");
+    axi_write(REG_GEOMETRY, 32'h0011_0005);
+    expect_read(REG_GEOMETRY, 32'h0011_0005, "GEOMETRY written in range");
+
+    // Read-only and unmapped addresses
+    axi_read(REG_FRAME_COUNT, data);
+    axi_write(REG_FRAME_COUNT, ~data);
+    expect_read(REG_FRAME_COUNT, data, "FRAME_COUNT after a write");
+    axi_write(REG_STATUS, 32'h0);
+    expect_read(REG_STATUS, 32'h1, "STATUS after a write");
+    axi_write(12'h040, 32'hFFFF_FFFF);
+    expect_read(12'h040, 32'h0, "unmapped address 0x040");
+    expect_read(12'hFFC, 32'h0, "unmapped address 0xFFC");
+    expect_read(REG_CHANGE_THR + 12'h3, 32'h5A5A_5A5A & 32'h0000_3FFF, "CHANGE_THR at an unaligned address");
+
+    // A read and a write of one register taking effect at one control edge
+    // read the value before the write; the edges are measured, not assumed.
+    axi_write(REG_VAR_THR2, 32'h0000_1111);
+    wr_q.push_back({4'hF, REG_VAR_THR2, 32'h0000_2222});
+    wr_pushed++;
+    rd_q.push_back(REG_VAR_THR2);
+    rd_pushed++;
+    while (wr_finished != wr_pushed || rd_finished != rd_pushed)
+      @(tick);
+    if (r_rise_edge <= b_rise_edge && rd_last !== 32'h1111)
+      fail($sformatf("read at control edge %0d, write at edge %0d: read 0x%08h, expected the old 0x1111", r_rise_edge,
+                     b_rise_edge, rd_last));
+    if (r_rise_edge > b_rise_edge && rd_last !== 32'h2222)
+      fail($sformatf("read at control edge %0d after the write at edge %0d: read 0x%08h, expected 0x2222", r_rise_edge,
+                     b_rise_edge, rd_last));
+    $display("registers: a read and a write issued together take effect at control edges %0d and %0d", r_rise_edge,
+             b_rise_edge);
+  endtask
+
+  // The enable bit is clear, so the case's first start of frame must wait
+  // with pix_tready low until it is set again.
+  task automatic check_enable_hold();
+    int waited = 0;
+    axi_write(REG_CTRL, 32'h0);
+    pulse_core_reset();
+    wait_cycles(4);
+    irq_expect = '0;
+    arm_case(1'b1);
+    while (waited < 400) begin
+      @(tick);
+      if (pix_tvalid && pix_tready)
+        fail("start of frame taken while the enable bit is clear");
+      waited++;
+    end
+    if (case_sofs != 0 || !pix_tvalid)
+      fail("start of frame not offered while the enable bit is clear");
+    axi_write(REG_CTRL, 32'h1);
+    wait_case_done();
+    check_idle_registers("case after the enable bit was set");
   endtask
 
   task automatic wait_for_ready_pix();
@@ -1130,7 +1267,7 @@ module pau_tb;
   // out together at the first control edge with the pin high.
   task automatic ctrl_reset_accesses();
     logic [31:0] data;
-    wr_q.push_back({REG_IRQ_ENABLE, 32'hF});
+    wr_q.push_back({4'hF, REG_IRQ_ENABLE, 32'hF});
     wr_pushed++;
     rd_q.push_back(REG_CHANGE_THR);
     rd_pushed++;
@@ -1200,7 +1337,7 @@ module pau_tb;
       hold_sof_for_ctrl_reset();
       if (pix_sofs > 2)
         break;
-      wr_q.push_back({REG_VAR_THR2, 32'h0000_0400});
+      wr_q.push_back({4'hF, REG_VAR_THR2, 32'h0000_0400});
       wr_pushed++;
       while (!cfg_awvalid)
         @(tick);
