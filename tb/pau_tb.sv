@@ -141,6 +141,8 @@ module pau_tb;
   logic [7:0]   case_tag[256];
   int           case_sofs = 0;
   bit           case_active = 1'b0;
+  bit           case_has_ref[256];      // from the no-reference bit of each expected frame record
+  bit           case_ref_requested = 1'b0;
   longint       last_sof_cycle = 0;
 
   // OUTPUT CHECKERS
@@ -289,6 +291,7 @@ module pau_tb;
 
   task automatic load_case(string name);
     logic [139:0] values[$];
+    int frame;
     string dir = {case_root, "/", name};
 
     read_hex({dir, "/pix.hex"}, 17, 1 << 30, values);
@@ -307,8 +310,14 @@ module pau_tb;
 
     read_hex({dir, "/rec.hex"}, 17, 1 << 30, values);
     rec_exp.delete();
-    foreach (values[i])
+    frame = 0;
+    foreach (values[i]) begin
       rec_exp.push_back(values[i][64:0]);
+      if (values[i][64]) begin
+        case_has_ref[frame] = !values[i][52];
+        frame++;
+      end
+    end
 
     read_hex({dir, "/cfg.hex"}, 13, 1 << 30, values);
     cfg_q.delete();
@@ -626,6 +635,7 @@ module pau_tb;
     pix_cfg_pushed = 1'b0;
     case_sofs = 0;
     case_active = 1'b1;
+    case_ref_requested = 1'b0;
     dec_idx = 0;
     rec_idx = 0;
     dec_check_on = 1'b1;
@@ -827,6 +837,8 @@ module pau_tb;
     tag_wblk[tag_count] = committed_wblk;
     tag_hrow[tag_count] = committed_hrow;
     if (case_active) begin
+      if (case_has_ref[case_sofs])
+        case_ref_requested = 1'b1;
       case_tag[case_sofs] = tag_count;
       case_index_of_tag[tag_count] = case_sofs;
       case_sofs++;
@@ -851,6 +863,8 @@ module pau_tb;
         note_sof();
     end
     ref_will = ref_tvalid && ref_tready;
+    if (ref_will && case_active && !case_ref_requested)
+      fail("ref_ beat taken before any frame of the case asked for a reference");
     if (ref_will) begin
       ref_taken_total++;
       last_progress = cycle;
@@ -1407,6 +1421,7 @@ module pau_tb;
       tag_hrow[i] = 180;
       case_index_of_tag[i] = -1;
       case_tag[i] = '0;
+      case_has_ref[i] = 1'b0;
     end
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
