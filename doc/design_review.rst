@@ -7,8 +7,12 @@ serious findings R1 to R9 and the minor findings M1 to M8. The second, on the
 corrected plan and its binding decisions, gave S1 to S5. Every fix below is
 part of the specification and plan.
 
-A covering run that does not exist yet, or has not been run, is marked "not
-yet run".
+The bench results are from the eleven runs of the top-level testbench and
+seeds 1 and 2 of the search unit bench, all run in Verilator at commit
+be1c760. Every run passed, the workload printed ``block_cycles 546`` and the
+search unit bench ``search_latency 9``. The four-state simulator was not used
+for these results. A covering run that does not exist yet, or has not been
+run, is marked "not yet run".
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +30,7 @@ yet run".
      - serious
      - Reference-present rule. A frame without a reference takes no ``ref_``
        beats and reports no-reference blocks with the change flag.
-     - bench ``resets`` and ``geometry``, not yet run
+     - bench ``resets`` and ``geometry``, pass
    * - R2
      - Ring slots numbered by line within the frame let a stale reference's
        lines pass the readiness check at 256x128, and serialize the refill at
@@ -35,8 +39,10 @@ yet run".
      - Running line numbers across frames, slot = number mod 32, readiness
        and freeing by comparison. Current-buffer slots alternate across
        frames.
-     - bench ``geometry`` (back-to-back small frames) and ``workload``
-       (``block_cycles`` at full height), not yet run
+     - bench ``workload``, ``static`` and ``stalls`` (back-to-back frames at
+       256x128, exactly the ring's 32 lines) and the search unit bench (a
+       48-line reference that wraps the ring), pass. The block rate is
+       measured at 256x128 only, and at full height it is not yet run
    * - R3
      - A cut frame leaves its last row incomplete and the search waits for
        ever. A core reset in mid-reference leaves the ring off by the words
@@ -45,14 +51,16 @@ yet run".
      - Framing on ``ref_`` and ``dec_``. Cut frames are closed with a short
        frame record and the next frame has no reference. The ring drops beats
        until a start of frame with the requested tag.
-     - bench ``cut_pix``, ``ref_break`` and ``resets``, not yet run
+     - bench ``cut_pix``, ``ref_break`` and ``resets`` (core reset while a
+       reference moves), pass
    * - R4
      - Record FIFO room checked at block start while the last record is still
        in flight: with ``rec_tready`` low the third record overflows.
      - serious
      - Credit counter, one credit a block start, returned on each record
        handshake (changed by S3).
-     - bench ``rec_stall``, not yet run
+     - bench ``rec_stall`` and ``cut_pix``, and the search unit bench's
+       check that no more than 8 records are ever owed, pass
    * - R5
      - Synchronous reset of gated registers with the gate closed: a control
        reset leaves registers unchanged, a core reset leaves a partial scene
@@ -60,8 +68,9 @@ yet run".
      - serious
      - Each gate's enable includes its domain's synchronized reset. The
        minimum reset length counts the latch cycle.
-     - bench ``resets`` at the minimum length and the four-state simulation
-       after reset (``make check-reset-x``), not yet run
+     - bench ``resets``, each reset alone and both together at exactly 8
+       cycles, pass. The four-state simulation after reset
+       (``make check-reset-x``) is not yet run
    * - R6
      - A start of frame between the writes of a multi-register update takes
        half of it.
@@ -69,7 +78,7 @@ yet run".
      - Working registers and a commit bit. The core snapshots only the
        committed set, and a commit at the edge of a frame start applies to the
        next frame.
-     - bench ``commit_sof``, not yet run
+     - bench ``commit_sof``, pass
    * - R7
      - Absolute differences and the eight-input sum in one stage need 1,015
        to 1,235 ps at SS.
@@ -78,8 +87,8 @@ yet run".
        stage, and the spare cycle of the 10-cycle bound stays for a wire
        stage.
      - placed setup timing at SS with ideal clocks, +42.1 ps at 20 lanes
-       (run r02). Sign-off timing and the search unit bench's latency figure
-       not yet run
+       (run r02). Search unit bench, 9 cycles from last address to best
+       register, pass. Sign-off timing is not yet run
    * - R8
      - LANES chosen from the count after first placement misses tree and hold
        buffers, so 16 lanes may land at 54,000 to 57,000 placed cells.
@@ -101,18 +110,19 @@ yet run".
      - Heights in multiples of 32 rule out 1920x1080 and 1280x720.
      - minor
      - H a multiple of 8, the last block row padded.
-     - bench ``hd1080``, not yet run
+     - bench ``hd1080``, pass
    * - M2
      - Widths that are odd multiples of 32 end lines in half a word.
      - minor
      - W a multiple of 64.
-     - bench ``geometry`` and ``full_width``, not yet run
+     - bench ``geometry`` and ``full_width``, pass
    * - M3
      - Edge blocks read words -2 and 40, the latter in the next slot or past
        address 255.
      - minor
      - Read addresses clamped, invalid lanes masked.
-     - bench ``full_width`` and the search unit bench, not yet run
+     - bench ``full_width`` and the search unit bench, which checks every
+       ring read address, pass
    * - M4
      - Location stitching may end a chain on a synchronizer's first stage.
      - minor
@@ -143,7 +153,7 @@ yet run".
      - "One frame ahead" cannot hold with two current slots.
      - minor
      - The decimator runs at most one block row ahead of the search.
-     - bench ``workload`` and ``stalls``, not yet run
+     - bench ``workload`` and ``stalls``, pass
    * - S1
      - Frame N decimated whole, core reset before the agent's first ``ref_``
        beat, N+1 has no reference, the agent still offers N, and N+2 is
@@ -153,29 +163,31 @@ yet run".
        reference whose tag is not the previous frame's, and the tag counter
        survives a core reset.
      - bench ``resets`` (core resets in mid-frame and in mid-reference, with
-       the agent still offering the rest of the stale reference), not yet
-       run. The exact order of this case, a reset before the first ``ref_``
+       the agent still offering the rest of the stale reference), pass. The exact order of this case, a reset before the first ``ref_``
        beat of N, is not a run of its own
    * - S2
      - A framing error on ``ref_`` in mid-frame deadlocks the block.
      - serious
      - The broken reference's remaining rows are searched as no-reference
        blocks by a rule on its completed line count, and pixel input goes on.
-     - bench ``ref_break``, not yet run
+     - bench ``ref_break`` and the search unit bench (a break at a random
+       line on every seed), pass
    * - S3
      - A cut frame's frame record has no credit and can overflow the record
        FIFO.
      - serious
      - Every frame ends with a CLOSE entry, which takes one credit (in place
        of the plan's two credits at the last block).
-     - bench ``cut_pix`` and ``rec_stall``, not yet run
+     - bench ``cut_pix`` with long ``rec_tready`` holds, and the search unit
+       bench's credit check, pass
    * - S4
      - Paths between ``clk_core`` and ``clk_ctrl`` were signed off with no
        allowance for skew between the two clock ports.
      - serious
      - 30 ps port-to-port allowance, stated in the integration notes and
        added to the inter-clock uncertainty in both directions.
-     - setup and hold timing in ``func`` at SS and FF, not yet run
+     - setup and hold timing in ``func`` at SS and FF with the allowance in
+       the constraints, not yet run
    * - S5
      - A frame cut before its first block row completes has nothing to carry
        its frame record.
@@ -183,4 +195,5 @@ yet run".
      - A CLOSE entry with the frame's snapshot goes through the ordered row
        queue (depth 3). After an early start of frame, pixel input waits until
        the queue has room.
-     - bench ``cut_pix``, not yet run
+     - bench ``cut_pix`` (frame 3, a short frame record of zero blocks), and
+       the search unit bench (a CLOSE as a frame's first entry), pass
