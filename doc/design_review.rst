@@ -163,8 +163,9 @@ run, is marked "not yet run".
        reference whose tag is not the previous frame's, and the tag counter
        survives a core reset.
      - bench ``resets`` (core resets in mid-frame and in mid-reference, with
-       the agent still offering the rest of the stale reference), pass. The exact order of this case, a reset before the first ``ref_``
-       beat of N, is not a run of its own
+       the agent still offering the rest of the stale reference), pass.
+       The exact order of this case, a reset before the first ``ref_`` beat
+       of N, is not a run of its own
    * - S2
      - A framing error on ``ref_`` in mid-frame deadlocks the block.
      - serious

@@ -204,7 +204,8 @@ ideal depth at SS and both together do not fit one cycle.
 
 Once a block's first pass has issued, the pass pipeline never stalls, and a
 block takes exactly 544 cycles at 20 lanes (680 at 16, 816 at 12) when
-credits and reference lines do not hold it. The block result leaves in cycle n+9 of its last pass.
+credits and reference lines do not hold it. The block result leaves in cycle
+n+9 of its last pass.
 
 An assertion in ``pau_search_ctl`` matches every best-register write to the
 oldest outstanding pass on every simulated cycle. It fails when a pass reaches
