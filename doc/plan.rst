@@ -14,10 +14,11 @@ variance, and the decision unit turns the results into change and static
 flags, a quantizer offset and one 64-bit record per block, plus one frame
 record per frame.
 
-The block is flat on ASAP7 and closes at 1.0 GHz at SS (0.63 V, 100 C) with
-5% OCV, hold also at FF. It holds ten SRAM macros and, at the trial through
-hold repair, about 40,000 placed cells. The ports, records and registers are specified in the interface
-specification. The integration notes cover what the chip must provide.
+The block is flat on ASAP7 and closes at 1.0 GHz at SS (0.63 V, 100 C) with 5%
+OCV, hold also at FF. It holds ten SRAM macros and, at the trial through hold
+repair, about 40,000 placed cells. The ports, records and registers are
+specified in the interface specification. The integration notes cover what the
+chip must provide.
 
 Units
 -----
@@ -323,12 +324,12 @@ the search in a cycle is not written in that cycle, and the write waits. At
 20 lanes the search reads at most three of the five banks a cycle, which
 leaves two for writes.
 
-The ring holds one ``ref_`` beat in an input register and raises
-``ref_tready`` only when that register is empty, a requested reference waits
-and the freeing rule allows the line. It therefore takes at most one beat
-every two cycles. A full-size reference is 14,400 beats against about 2
-million cycles of search, and in exchange no beat is ever taken after its reference
-ended or broke unless another request waits.
+The ring holds one ``ref_`` beat in an input register and raises ``ref_tready``
+only when that register is empty, a requested reference waits and the freeing
+rule allows the line. It therefore takes at most one beat every two cycles. A
+full-size reference is 14,400 beats against about 2 million cycles of search,
+and in exchange no beat is ever taken after its reference ended or broke unless
+another request waits.
 
 Row queue and slots
 -------------------
@@ -364,11 +365,12 @@ Record credits
 --------------
 
 The record output holds 8 records, one in the port register and seven in the
-FIFO behind it. The search holds a credit counter that starts at 8. Every block start takes one credit, every CLOSE takes one, and every
-record handshake on ``rec_`` returns one. A block or CLOSE waits for its
-credit. The record output can then never overflow, and since records leave within a few
-cycles while ``rec_tready`` is high and blocks come at least 544 cycles apart,
-the credits never hold back the search in normal operation.
+FIFO behind it. The search holds a credit counter that starts at 8. Every block
+start takes one credit, every CLOSE takes one, and every record handshake on
+``rec_`` returns one. A block or CLOSE waits for its credit. The record output
+can then never overflow, and since records leave within a few cycles while
+``rec_tready`` is high and blocks come at least 544 cycles apart, the credits
+never hold back the search in normal operation.
 
 Flow control
 ------------
@@ -414,9 +416,9 @@ Configuration and the commit rule
 
 Software writes the working registers and then writes the commit bit, which
 copies every working register into the committed set at the control edge at
-which that write takes effect (the edge at which its ``bvalid`` rises). The core takes a snapshot of the committed set in the cycle it
-accepts a frame's first beat. A frame therefore sees all of one commit or all
-of the one before.
+which that write takes effect (the edge at which its ``bvalid`` rises). The
+core takes a snapshot of the committed set in the cycle it accepts a frame's
+first beat. A frame therefore sees all of one commit or all of the one before.
 
 A commit and an accepted start of frame at the same edge do not mix. The frame
 takes the committed set as it was before that edge, and the commit applies to
@@ -724,8 +726,8 @@ four gaps of 1.08 um between pairs back to back     4.32 um
 A core of that width needs about 1,600 um2 of cells at 46%, well below any
 synthesis so far. At the 20-lane outline the row ends about 24 um short of the
 core's east edge, which leaves the history macro, the last in the row and
-without a partner, room for its pins to face east. The row is 84 um high, and the
-height below it is the array's.
+without a partner, room for its pins to face east. The row is 84 um high, and
+the height below it is the array's.
 
 Placement follows the data flow:
 
