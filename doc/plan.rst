@@ -531,16 +531,16 @@ Resets
 ------
 
 Each clock domain has its own active-low reset pin, ``rst_core_n`` and
-``rst_ctrl_n``, which enter through a two-flop synchronizer on their own
-clock. Every other flop with a reset takes it synchronously from the
-synchronized reset, so every flop maps to a scannable flop. The search's
-datapath registers (ring bank outputs, window, lane and accumulator registers,
-compare tree halves) have no reset. Every control register, and the best and
-result registers, have one, and no output depends on a datapath register
-before it is written. A clock gate's enable includes its
-domain's synchronized reset (``en | !rst_n``), so gated registers see clock
-edges during reset. The frame tag counter lives on ``clk_core`` but is reset
-from ``rst_ctrl_n`` through a third synchronizer on ``clk_core``.
+``rst_ctrl_n``, which enter through a two-flop synchronizer on their own clock.
+Every other flop with a reset takes it synchronously from the synchronized
+reset, so every flop maps to a scannable flop. The search's datapath registers
+(ring bank outputs, window, lane and accumulator registers, compare tree
+halves) have no reset. Every control register, and the best and result
+registers, have one, and no output depends on a datapath register before it is
+written. A clock gate's enable includes its domain's synchronized reset
+(``en | !rst_n``), so gated registers see clock edges during reset. The frame
+tag counter lives on ``clk_core`` but is reset from ``rst_ctrl_n`` through a
+third synchronizer on ``clk_core``.
 
 A domain is in reset while its synchronized reset is low. Then none of its
 ports accepts or offers a transfer: every ready and valid output of the domain
