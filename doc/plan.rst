@@ -626,10 +626,9 @@ Every flop is replaced by a scan flop and stitched into one of 8 chains
 (``scan_in[7:0]`` to ``scan_out[7:0]``). Chains 0 to 6 hold the core flops and
 chain 7 the control flops, so each chain stays within one clock domain. The
 core chains are balanced by register count. At the first placement (16 lanes)
-they held 1,135 flops each and the control chain 581, so a full load took
-1,135 shift cycles (11.4 us at 100 MHz). No
-chain ends on the first stage of a synchronizer. The tester holds both reset
-pins inactive during shift. The scan
+they held 1,135 flops each and the control chain 581, so a full load took 1,135
+shift cycles (11.4 us at 100 MHz). No chain ends on the first stage of a
+synchronizer. The tester holds both reset pins inactive during shift. The scan
 ports stand in the RTL from the start with ``scan_out`` tied low, and the
 chains are stitched by location after the first placement.
 
@@ -649,7 +648,8 @@ clock          period  setup / hold uncertainty     insertion   skew
 
 The chip divides ``clk_ctrl`` from ``clk_core`` and delivers both with rising
 edges aligned. Both clocks are created on their ports with aligned waveforms
-and timed as synchronous. There is no asynchronous crossing in the block.
+and timed as synchronous. Apart from the two reset pins, there is no
+asynchronous crossing in the block.
 
 Paths between the clocks see the skew of two separate trees. We build both
 trees to one latency target, about 320 ps at SS, and hold the skew between
