@@ -259,6 +259,8 @@ Register notes:
 * GEOMETRY, the thresholds and the quantizer table are working registers.
   Reads return the working value. The core uses only the committed set
   (the specification, Configuration and the commit rule).
+* A write to CTRL sets the enable bit from bit 0 as well, so a commit while
+  running is a write of 3. A write of 2 commits and clears the enable bit.
 * A GEOMETRY write clamps WBLK to 2 to 40 and HROW to 8 to 180, and a read
   returns the clamped value.
 * Quantizer offset i (0 to 31) is bits ``4 (i % 8) + 3`` to ``4 (i % 8)`` of
