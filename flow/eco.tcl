@@ -49,6 +49,12 @@ proc report_timing_state {} {
 read_spef $build/9_route.spef
 set misses [report_timing_state]
 
+# Sign-off's extraction reads some clock nets a few ps slower at FF than this one, so
+# ends that meet hold by less than the margin count as misses too.
+set narrow [llength [find_timing_paths -path_delay min -group_path_count 100000 -slack_max $eco_hold_margin]]
+puts "ECO $narrow ends within $eco_hold_margin ps of a hold miss"
+incr misses $narrow
+
 # REPAIR ROUND
 # Only what still fails is repaired: the fill comes out, the changed nets are routed
 # again and the fill goes back. Without a miss the routed design passes unchanged.
@@ -58,9 +64,17 @@ if {$misses} {
     repair_design
     repair_timing -setup -setup_margin 0
 
-    # A margin of zero would also pad the ends that meet hold narrowly, over a thousand
-    # of them. Just under zero, only the failing ends get cells.
+
+    # With a margin of zero or more the repair also pads every end that meets hold
+    # narrowly, over a thousand cells. The margin is carried by the hold uncertainty
+    # instead, so that only the ends within it get cells, and the constraints are read
+    # again after.
+    set_clock_uncertainty -hold [expr {$hold_uncertainty + $eco_hold_margin}] [get_clocks {clk_core clk_ctrl}]
+    set crossing [expr {$crossing_hold_uncertainty + $eco_hold_margin}]
+    set_clock_uncertainty -from clk_core -to clk_ctrl -hold $crossing
+    set_clock_uncertainty -from clk_ctrl -to clk_core -hold $crossing
     repair_timing -hold -hold_margin -0.01
+    read_sdc $sdc_file
     detailed_placement
     global_route -end_incremental
     filler_placement $filler_cells

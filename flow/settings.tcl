@@ -104,5 +104,10 @@ foreach flavour {L SL} {
     }
 }
 
+# ECO
+set eco_hold_margin 6            ;# ps, the spread between this extraction and sign-off's
+set hold_uncertainty 10          ;# ps, as the constraints give it within each clock
+set crossing_hold_uncertainty 40 ;# ps, between the clocks
+
 # HAND-OFF
 set physical_cells {TAPCELL* FILLER* DECAP*}
