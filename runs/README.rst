@@ -2,18 +2,21 @@ Runs
 ====
 
 Each run of the layout flow that decided something has a record in this folder. Timing
-is at SS (0.63 V, 100 C) with the functional constraints. Until the clock tree is built,
-clocks are ideal and parasitics are estimated from placement, so the slacks below are
-not sign-off figures. Figures that rest on the memories' typical-only views are
-estimates.
+is at SS (0.63 V, 100 C) with the functional constraints. Figures that rest on the
+memories' typical-only views are estimates.
 
-===============  ====================  ==========  =======  ==========  =========  =========  ============  =======
-Run              Stage reached         WNS (ps)    TNS      Hold (ps)   Overflow   DRC        Die (um2)     Cells
-===============  ====================  ==========  =======  ==========  =========  =========  ============  =======
-r01_first_place  detailed placement    +18.5       0        +15.4       0.0996     not run    39,866        30,603
-r02_lanes        trial hold repair     +42.1       0        +10.0       n/a        not run    40,763        39,565
-===============  ====================  ==========  =======  ==========  =========  =========  ============  =======
+=================  ====================  ==========  =======  ==========  =========  =========  ============  =======
+Run                Stage reached         WNS (ps)    TNS      Hold (ps)   Overflow   DRC        Die (um2)     Cells
+=================  ====================  ==========  =======  ==========  =========  =========  ============  =======
+r01_first_place    detailed placement    +18.5       0        +15.4       0.0996     not run    39,866        30,603
+r02_clock_tree     GDS, sign-off timing  +57.0       0        +1.2        0          0          40,764        37,966
+r03_port_buffers   GDS, sign-off timing  +53.3       0        +1.1        0          0          40,764        37,999
+=================  ====================  ==========  =======  ==========  =========  =========  ============  =======
 
-WNS and TNS are for ``clk_core`` setup and hold for ``clk_core``, both with ideal clocks.
-Overflow is the global placer's final density overflow; no global route has been run.
-Cells are placed standard cells without taps; the die is 244.46 by 163.08 um.
+For r01, WNS and TNS are for ``clk_core`` setup and hold for ``clk_core``, both with ideal
+clocks and placement estimates, and overflow is the global placer's final density
+overflow. From r02 on the figures are sign-off's, on extracted parasitics with
+propagated clocks: WNS and TNS at SS, hold at FF, which is the worse corner. Overflow is
+then the global router's final overflow and DRC the router's final violation count.
+Cells are placed standard cells without taps, fill and memories. The die was 244.46 by
+163.08 um at 16 lanes and is 247.10 by 164.97 um at 20.
