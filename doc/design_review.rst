@@ -86,9 +86,9 @@ run, is marked "not yet run".
      - Absolute differences move to the fan-out stage, the sum has its own
        stage, and the spare cycle of the 10-cycle bound stays for a wire
        stage.
-     - placed setup timing at SS with ideal clocks, +42.1 ps at 20 lanes
-       (run r02). Search unit bench, 9 cycles from last address to best
-       register, pass. Sign-off timing is not yet run
+     - sign-off setup timing at SS on extracted parasitics, +53.3 ps (run
+       r03), pass. Search unit bench, 9 cycles from last address to best
+       register, pass
    * - R8
      - LANES chosen from the count after first placement misses tree and hold
        buffers, so 16 lanes may land at 54,000 to 57,000 placed cells.
@@ -104,8 +104,9 @@ run, is marked "not yet run".
      - serious
      - One latency target for both trees (about 320 ps at SS), skew between
        the clocks held to 80 ps at SS and FF.
-     - the project's clock check (``make check-clock``) at SS and FF, not
-       yet run
+     - sign-off clock checks (run r03): mean arrival at SS 277 ps core and
+       282 ps control, skew 34 ps, pass. The project's own clock check
+       (``make check-clock``) at SS and FF is not yet run
    * - M1
      - Heights in multiples of 32 rule out 1920x1080 and 1280x720.
      - minor
@@ -141,7 +142,9 @@ run, is marked "not yet run".
      - minor
      - Clock at the middle of the south edge, M7 trunk, M5 wire estimate,
        macro clocks on the register tree, gates beside their registers.
-     - the project's clock check (``make check-clock``), not yet run
+     - sign-off clock checks (run r03), core mean arrival 277 ps at SS,
+       pass. The project's own clock check (``make check-clock``) is not yet
+       run
    * - M7
      - The drop over the macro row (about 2.4 W/mm2) depends on an unstated
        feed model.
@@ -187,8 +190,10 @@ run, is marked "not yet run".
      - serious
      - 30 ps port-to-port allowance, stated in the integration notes and
        added to the inter-clock uncertainty in both directions.
-     - setup and hold timing in ``func`` at SS and FF with the allowance in
-       the constraints, not yet run
+     - sign-off setup and hold timing in ``func`` with the allowance in the
+       constraints (run r03): +53.3 ps at SS, +1.1 ps hold at FF, pass. The
+       first round of r03 missed hold by 3.5 ps on a control-to-core path,
+       and the ECO round closed it
    * - S5
      - A frame cut before its first block row completes has nothing to carry
        its frame record.
