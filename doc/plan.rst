@@ -656,6 +656,23 @@ trees to one latency target, about 320 ps at SS, and hold the skew between
 the two clocks' registers to 80 ps at SS and FF, as within each clock. At
 320 ps the core tree keeps 30 ps below its 350 ps cap.
 
+The trees are built from the floorplan:
+
+* The core clock enters at the middle of the south edge, with ``clk_ctrl``
+  and the resets beside it. Trunk nets, which reach no register, route on M6
+  and M7, and clock wires are estimated with M5's resistance.
+* Each clock gate is moved to the middle of the registers it clocks before
+  the tree is built.
+* The memories' clock pins hang on the ungated register tree, each on a short
+  branch of its own that starts at the level whose arrival plus the branch
+  comes nearest the registers' mean.
+* The control registers sit near the clock pins, so their tree alone would
+  arrive about 70 ps early. Buffers at its root bring its mean to the core's.
+
+The routed runs so far (run r03) give a mean arrival at SS of 277 ps for
+``clk_core`` and 282 ps for ``clk_ctrl``, with 34 ps of skew, against the
+350 ps and 420 ps caps and 80 ps of skew.
+
 The chip may deliver the two clock ports up to 30 ps apart. The constraints
 add this 30 ps as inter-clock uncertainty on every path between the clocks, in
 both directions and for setup and hold, on top of the capturing clock's own
