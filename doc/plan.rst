@@ -15,8 +15,8 @@ flags, a quantizer offset and one 64-bit record per block, plus one frame
 record per frame.
 
 The block is flat on ASAP7 and closes at 1.0 GHz at SS (0.63 V, 100 C) with 5%
-OCV, hold also at FF. It holds ten SRAM macros and, at the trial through hold
-repair, about 40,000 placed cells. The ports, records and registers are
+OCV, hold also at FF. It holds ten SRAM macros and, in the first routed runs,
+about 38,000 placed cells. The ports, records and registers are
 specified in the interface specification. The integration notes cover what the
 chip must provide.
 
@@ -885,8 +885,9 @@ after setup and hold repair    about 50,000  36,735  39,565
 
 Neither count reaches 50,000, so LANES is 20, the allowed value nearest. We
 add no logic to reach a size. The trial's clock tree did not yet hang the
-macros' clock pins on the register tree, so its hold count is high, and a
-better tree lowers both columns without changing their order.
+macros' clock pins on the register tree, so its hold count is high. With the
+tree built from the floorplan, the first routed runs at 20 lanes (r02, r03)
+placed about 38,000 cells.
 
 The decimator and current buffer came out above their share of the plan in
 unit trials (about 6,500 cells against 4,000). About 2,100 of these are
