@@ -57,7 +57,7 @@ Port timing
 Each interface has one budget for all its signals in both directions, ready
 signals included. It is counted from the mean clock arrival at the block's
 registers, and the minimum is 0 ps both ways. Every port is modelled with a
-``BUFx2_ASAP7_75t_L`` driver and a 10 fF load. Inside, every port has a
+``BUFx2_ASAP7_75t_L`` driver and a 10 fF load. Inside, every signal port has a
 buffer beside its pin ahead of any logic, and a register next to it.
 
 =============================  =====  ============  ===========
