@@ -7,6 +7,45 @@ synth = "build/synth/pau.v"
 def = "build/final/pau.def"
 gds = "build/final/pau.gds"
 
+# SUPPLY FEEDS
+# The chip's bumps stand on a 50 um pitch per rail, VDD and VSS offset by half a pitch
+# both ways. Each lands on the M9 strap under its 16 um pad, fed at three points along it.
+[power]
+sources.VDD = [
+    ["M9", 20.66, 24.0], ["M9", 20.66, 30.0], ["M9", 20.66, 36.0],
+    ["M9", 70.66, 24.0], ["M9", 70.66, 30.0], ["M9", 70.66, 36.0],
+    ["M9", 120.66, 24.0], ["M9", 120.66, 30.0], ["M9", 120.66, 36.0],
+    ["M9", 170.66, 24.0], ["M9", 170.66, 30.0], ["M9", 170.66, 36.0],
+    ["M9", 220.66, 24.0], ["M9", 220.66, 30.0], ["M9", 220.66, 36.0],
+    ["M9", 20.66, 74.0], ["M9", 20.66, 80.0], ["M9", 20.66, 86.0],
+    ["M9", 70.66, 74.0], ["M9", 70.66, 80.0], ["M9", 70.66, 86.0],
+    ["M9", 120.66, 74.0], ["M9", 120.66, 80.0], ["M9", 120.66, 86.0],
+    ["M9", 170.66, 74.0], ["M9", 170.66, 80.0], ["M9", 170.66, 86.0],
+    ["M9", 220.66, 74.0], ["M9", 220.66, 80.0], ["M9", 220.66, 86.0],
+    ["M9", 20.66, 124.0], ["M9", 20.66, 130.0], ["M9", 20.66, 136.0],
+    ["M9", 70.66, 124.0], ["M9", 70.66, 130.0], ["M9", 70.66, 136.0],
+    ["M9", 120.66, 124.0], ["M9", 120.66, 130.0], ["M9", 120.66, 136.0],
+    ["M9", 170.66, 124.0], ["M9", 170.66, 130.0], ["M9", 170.66, 136.0],
+    ["M9", 220.66, 124.0], ["M9", 220.66, 130.0], ["M9", 220.66, 136.0],
+]
+sources.VSS = [
+    ["M9", 33.16, 49.0], ["M9", 33.16, 55.0], ["M9", 33.16, 61.0],
+    ["M9", 83.16, 49.0], ["M9", 83.16, 55.0], ["M9", 83.16, 61.0],
+    ["M9", 133.16, 49.0], ["M9", 133.16, 55.0], ["M9", 133.16, 61.0],
+    ["M9", 183.16, 49.0], ["M9", 183.16, 55.0], ["M9", 183.16, 61.0],
+    ["M9", 233.16, 49.0], ["M9", 233.16, 55.0], ["M9", 233.16, 61.0],
+    ["M9", 33.16, 99.0], ["M9", 33.16, 105.0], ["M9", 33.16, 111.0],
+    ["M9", 83.16, 99.0], ["M9", 83.16, 105.0], ["M9", 83.16, 111.0],
+    ["M9", 133.16, 99.0], ["M9", 133.16, 105.0], ["M9", 133.16, 111.0],
+    ["M9", 183.16, 99.0], ["M9", 183.16, 105.0], ["M9", 183.16, 111.0],
+    ["M9", 233.16, 99.0], ["M9", 233.16, 105.0], ["M9", 233.16, 111.0],
+    ["M9", 33.16, 149.0], ["M9", 33.16, 155.0], ["M9", 33.16, 161.0],
+    ["M9", 83.16, 149.0], ["M9", 83.16, 155.0], ["M9", 83.16, 161.0],
+    ["M9", 133.16, 149.0], ["M9", 133.16, 155.0], ["M9", 133.16, 161.0],
+    ["M9", 183.16, 149.0], ["M9", 183.16, 155.0], ["M9", 183.16, 161.0],
+    ["M9", 233.16, 149.0], ["M9", 233.16, 155.0], ["M9", 233.16, 161.0],
+]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/pau_func.sdc"]
