@@ -70,7 +70,6 @@ module pau_search_tb;
   longint       cycle = 0;
   longint       last_progress = 0;
   bit           failed = 1'b0;
-  bit           finished = 1'b0;
   logic [31:0]  rng = 32'h1;
   event         tick;
 
@@ -109,7 +108,6 @@ module pau_search_tb;
   load_t        load_expect[$];
   load_t        load_current;
   load_t        next_block;
-  load_t        work_block;
   bit           ld_will = 1'b0;
   logic         ld_taken_slot = 1'b0;
   logic [6:0]   ld_taken_bx = '0;
@@ -498,7 +496,6 @@ module pau_search_tb;
   function automatic void step_loader();
     if (swap_will) begin
       swap_will = 1'b0;
-      work_block = next_block;
       blk_pixels = next_pixels;
       next_full = 1'b0;
     end

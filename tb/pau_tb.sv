@@ -143,7 +143,6 @@ module pau_tb;
   bit           case_active = 1'b0;
   bit           case_has_ref[256];      // from the no-reference bit of each expected frame record
   bit           case_ref_requested = 1'b0;
-  longint       last_sof_cycle = 0;
 
   // OUTPUT CHECKERS
   bit           dec_check_on = 1'b0;
@@ -187,7 +186,6 @@ module pau_tb;
   int           b_latency = -1;
   bit           b_latency_varies = 1'b0;
   logic [31:0]  rd_last = '0;
-  bit           rd_aborted = 1'b0;
 
   // REGISTER MIRROR
   int           working_wblk = 40;
@@ -404,7 +402,6 @@ module pau_tb;
     end
     if (rd_state != 0) begin
       rd_state = 0;
-      rd_aborted = 1'b1;
       rd_finished++;
     end
     b_was_valid = 1'b0;
@@ -559,7 +556,6 @@ module pau_tb;
       if (cfg_rresp !== 2'b00)
         fail($sformatf("read response %b", cfg_rresp));
       rd_last = cfg_rdata;
-      rd_aborted = 1'b0;
       rd_state = 0;
       rd_finished++;
       last_progress = cycle;
@@ -611,7 +607,7 @@ module pau_tb;
       fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h", what, addr, data, expected));
   endtask
 
-  // Pushes the writes of one case frame; frame 0 always ends with a commit.
+  // Pushes the writes of one case frame. Frame 0 always ends with a commit.
   function automatic void push_frame_writes(int frame);
     bit any = 1'b0;
     foreach (cfg_q[i])
@@ -747,7 +743,7 @@ module pau_tb;
     ref_tvalid = 1'b1;
   endfunction
 
-  // A frame is kept once all its quarter lines are out; the broken
+  // A frame is kept once all its quarter lines are out, and the broken
   // reference of the case loses the last beat of one line.
   function automatic void capture_dec(logic [137:0] beat);
     int wblk;
@@ -845,7 +841,6 @@ module pau_tb;
     end else begin
       case_index_of_tag[tag_count] = -1;
     end
-    last_sof_cycle = cycle;
     if (debug)
       $display("cycle %0d: start of frame with tag %0d, case frame %0d, geometry %0d x %0d", cycle, tag_count,
                case_active ? case_sofs - 1 : -1, tag_wblk[tag_count], tag_hrow[tag_count]);
@@ -956,8 +951,7 @@ module pau_tb;
 
   // Status and interrupt registers once every output of the case is out.
   task automatic check_idle_registers(string what);
-    logic [31:0] data;
-    expect_read(REG_STATUS, 32'h1, {what, ", STATUS"});
+    expect_read(REG_STATUS, 32'(committed_valid), {what, ", STATUS"});
     expect_read(REG_FRAME_COUNT, 32'(frame_records & 16'hFFFF), {what, ", FRAME_COUNT"});
     expect_read(REG_SCENE_COUNT, 32'(last_scene_count), {what, ", SCENE_COUNT"});
     expect_read(REG_IRQ_STATUS, 32'(irq_expect), {what, ", IRQ_STATUS"});
@@ -1228,8 +1222,8 @@ module pau_tb;
     expect_read(12'hFFC, 32'h0, "unmapped address 0xFFC");
     expect_read(REG_CHANGE_THR + 12'h3, 32'h5A5A_5A5A & 32'h0000_3FFF, "CHANGE_THR at an unaligned address");
 
-    // A read and a write of one register taking effect at one control edge
-    // read the value before the write; the edges are measured, not assumed.
+    // A read and a write of one register that take effect at one control
+    // edge read the value before the write. Both edges are measured.
     axi_write(REG_VAR_THR2, 32'h0000_1111);
     wr_q.push_back({4'hF, REG_VAR_THR2, 32'h0000_2222});
     wr_pushed++;
@@ -1247,23 +1241,35 @@ module pau_tb;
              b_rise_edge);
   endtask
 
-  // The enable bit is clear, so the case's first start of frame must wait
-  // with pix_tready low until it is set again.
-  task automatic check_enable_hold();
+  // With the enable bit clear, a start of frame must wait with pix_tready
+  // low, both the first one after a core reset and one after a whole frame.
+  task automatic hold_sof_while_disabled(string where);
     int waited = 0;
+    while (waited < 400) begin
+      @(tick);
+      if (pix_tvalid && pix_tready)
+        fail($sformatf("start of frame taken %s while the enable bit is clear", where));
+      waited++;
+    end
+    if (!pix_tvalid || !pix_tuser)
+      fail($sformatf("no start of frame offered %s", where));
+  endtask
+
+  task automatic check_enable_hold();
     axi_write(REG_CTRL, 32'h0);
     pulse_core_reset();
     wait_cycles(4);
     irq_expect = '0;
+    pix_stop_frame = 1;
     arm_case(1'b1);
-    while (waited < 400) begin
+    hold_sof_while_disabled("after a core reset");
+    axi_write(REG_CTRL, 32'h1);
+    while (!pix_stopped)
       @(tick);
-      if (pix_tvalid && pix_tready)
-        fail("start of frame taken while the enable bit is clear");
-      waited++;
-    end
-    if (case_sofs != 0 || !pix_tvalid)
-      fail("start of frame not offered while the enable bit is clear");
+    axi_write(REG_CTRL, 32'h0);
+    pix_stop_frame = -1;
+    pix_stopped = 1'b0;
+    hold_sof_while_disabled("after a whole frame");
     axi_write(REG_CTRL, 32'h1);
     wait_case_done();
     check_idle_registers("case after the enable bit was set");
@@ -1280,7 +1286,6 @@ module pau_tb;
   // The first-cycle accesses after a control reset: a write and a read go
   // out together at the first control edge with the pin high.
   task automatic ctrl_reset_accesses();
-    logic [31:0] data;
     wr_q.push_back({4'hF, REG_IRQ_ENABLE, 32'hF});
     wr_pushed++;
     rd_q.push_back(REG_CHANGE_THR);
@@ -1320,7 +1325,6 @@ module pau_tb;
   task automatic test_resets();
     int offset;
     int ctrl_resets;
-    logic [31:0] data;
     load_case("small");
     if (sof_index.size() < 2)
       fail("resets needs a case with two frames");
