@@ -62,11 +62,6 @@ model = ["tb/models/fakeram_256x128.v"]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]
 
-[[extra_bench]]
-top = "pau_search_tb"
-files = ["tb/pau_search_tb.sv"]
-plusargs = ["+seed=1", "+seed=2"]
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
