@@ -116,7 +116,10 @@ two-port, 48 mW of macros in all.
 
 We assume the chip's bumps on a 50 um pitch per rail, each landing on the M9
 straps under its pad, and analyse the drop with those points as the only
-feeds. The M8 and M9 straps run no wider apart than 50 um, so every bump
+feeds. The analysis places 15 bumps a rail over the die, in five columns and
+three rows, with the VSS bumps offset from the VDD bumps, and takes each bump
+as a 16 um pad on its strap. The sign-off configuration lists the exact
+positions. The M8 and M9 straps run no wider apart than 50 um, so every bump
 position lands on a strap. The whole 3% is the block's, from the M9 landing
 to the cell rails. The drop in the bumps and the package is the chip's. If the
 chip cannot place bumps over the block at that pitch, its own grid above the

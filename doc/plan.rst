@@ -803,13 +803,16 @@ and VSS. The macros count 5 mW for each 256x128 and 3 mW for the two-port,
 activity.
 
 The macro row is the dense part. Its 45 mW over the row's 218.8 by 84 um is
-about 2.4 W/mm2, or 6.1 mW (9.7 mA) for every 50 by 50 um. We assume the
-chip's bumps on a 50 um pitch per rail, each landing on the M9 straps under
-its pad, and analyse the drop with those feed points. The M8 and M9 straps run
-at 25 um a rail, half the bump pitch, so every bump lands on a strap wherever
-the chip's pads fall, and no cell is more than about 35 um of mesh from a
-feed. The block is flat, and the bumps feed it directly, so the whole 3% is
-the block's.
+about 2.4 W/mm2, or 6.1 mW (9.7 mA) for every 50 by 50 um. We assume the chip's
+bumps on a 50 um pitch per rail, each landing on the M9 straps under its pad,
+and analyse the drop with those feed points. Sign-off places 15 bumps a rail
+over the die (five columns by three rows, 50 um apart), the VSS bumps offset
+from the VDD bumps, and feeds each at three points along the M9 strap under its
+16 um pad. The M8 and M9 straps run at 25 um a rail, half the bump pitch, so
+every bump lands on a strap wherever the chip's pads fall. With these feeds the
+farthest point of the die lies about 44 um from a VDD bump and 64 um from a VSS
+bump, both at corners of the die. The block is flat, and the bumps feed it
+directly, so the whole 3% is the block's.
 
 We plan the 18.9 mV as follows. Sign-off checks only the total.
 
