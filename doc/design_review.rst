@@ -140,8 +140,9 @@ run, is marked "not yet run".
    * - M6
      - Core insertion near 320 to 360 ps against 350 ps.
      - minor
-     - Clock at the middle of the south edge, M7 trunk, M5 wire estimate,
-       macro clocks on the register tree, gates beside their registers.
+     - Clock at the middle of the south edge, trunk on M6 and M7, M5 wire
+       estimate, macro clocks on the register tree, gates beside their
+       registers.
      - sign-off clock checks (run r03), core mean arrival 277 ps at SS,
        pass. The project's own clock check (``make check-clock``) is not yet
        run
@@ -150,7 +151,8 @@ run, is marked "not yet run".
        feed model.
      - minor
      - Bumps assumed on a 50 um pitch per rail at the M9 straps, M8 and M9
-       straps over the row no wider apart.
+       straps at 25 um a rail. The sign-off configuration feeds the grid at
+       those bump positions only.
      - sign-off static IR-drop check, not yet run
    * - M8
      - "One frame ahead" cannot hold with two current slots.
