@@ -6,7 +6,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SDC_FILES := constraints/pau_func.sdc constraints/pau_shift.sdc constraints/pau_common.sdc
 SETTINGS := flow/settings.tcl $(SDC_FILES)
 
-.PHONY: all ci synth floorplan place eqcheck early picture check-floorplan check-floorplan-fault \
+.PHONY: search-bench all ci synth floorplan place eqcheck early picture check-floorplan check-floorplan-fault \
         signoff-ci cts route eco final gds views picture-final signoff clean
 
 all: place
@@ -69,7 +69,18 @@ early: place
 	signoff run signoff/pau.toml --early $(BUILD)/7_place.def
 
 signoff-ci:
-	signoff run signoff/pau.toml --only lock,design,bench
+	signoff run signoff/pau.toml --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/ci
+
+# SEARCH UNIT BENCH
+# The pass latency bench of the search unit runs in the four-state simulator, two seeds.
+SEARCH_BENCH_FILES = $(filter-out rtl/pau.sv,$(RTL_FILES)) tb/models/*.v tb/pau_search_tb.sv
+search-bench:
+	@mkdir -p $(BUILD)/logs
+	for seed in 1 2; do \
+	    $(call simulate,pau_search_tb) $(SEARCH_BENCH_FILES) +seed=$$seed > $(BUILD)/logs/search_bench_$$seed.log 2>&1 || { tail -20 $(BUILD)/logs/search_bench_$$seed.log; exit 1; }; \
+	    grep -q '^BENCH PASS' $(BUILD)/logs/search_bench_$$seed.log || { tail -20 $(BUILD)/logs/search_bench_$$seed.log; exit 1; }; \
+	    grep -h '^FIGURE' $(BUILD)/logs/search_bench_$$seed.log; \
+	done
 
 picture: place
 	QT_QPA_PLATFORM=offscreen PICTURE=$(BUILD)/pau_place.png openroad -no_init -exit scripts/picture.tcl > $(BUILD)/logs/picture.log 2>&1
@@ -78,7 +89,7 @@ picture-final: final
 	QT_QPA_PLATFORM=offscreen PICTURE=$(BUILD)/pau_layout.png PICTURE_DEF=$(BUILD)/final/pau.def \
 	    openroad -no_init -exit scripts/picture.tcl > $(BUILD)/logs/picture_final.log 2>&1
 
-ci: signoff-ci place check-floorplan check-floorplan-fault eqcheck early
+ci: signoff-ci search-bench place check-floorplan check-floorplan-fault eqcheck early
 
 # CLOCK TREE TO HAND-OFF
 cts: place
