@@ -59,17 +59,21 @@ foreach bterm [$block getBTerms] {
         }
         continue
     }
+    # The port keeps its own net, so that the net's name stays the port's in the
+    # netlist and in the parasitics. Its cells move to a new net behind the buffer.
     set tag [regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]
-    set buffer [odb::dbInst_create $block $port_master port_$tag]
-    set port_net [odb::dbNet_create $block port_$tag]
-    $bterm disconnect
-    $bterm connect $port_net
+    set buffer [odb::dbInst_create $block $port_master port_buffer_$tag]
+    set inner [odb::dbNet_create $block port_net_$tag]
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+    }
     if {[$bterm getIoType] eq "OUTPUT"} {
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $port_net
-    } else {
-        [$buffer findITerm A] connect $port_net
+        [$buffer findITerm A] connect $inner
         [$buffer findITerm Y] connect $net
+    } else {
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $inner
     }
     set pin [$bterm getBBox]
     set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$port_master getWidth])}]
@@ -164,7 +168,7 @@ set root [[$block findInst clkbuf_0_clk_ctrl] getBBox]
 set added 0
 while {$core_mean - $control_mean > $clock_match / 2 && $added < 8} {
     insert_buffer -buffer_cell $clock_delay_buffer -net clk_ctrl -buffer_name clkdelay_ctrl \
-        -net_name clkdelay_ctrl -location [list [expr {double([$root xMin]) / $units}] [expr {double([$root yMin]) / $units}]]
+        -net_name clkdelay_ctrl_out -location [list [expr {double([$root xMin]) / $units}] [expr {double([$root yMin]) / $units}]]
     incr added
     detailed_placement
     estimate_parasitics -placement
@@ -267,7 +271,7 @@ dict for {name pins} $memories {
     for {set stage 0} {$stage <= $chosen_repeaters} {incr stage} {
         set buffer [odb::dbInst_create $block [$db findMaster $memory_clock_buffer] clkmem_${tag}_$stage]
         [$buffer findITerm A] connect $net
-        set net [odb::dbNet_create $block clkmem_${tag}_$stage]
+        set net [odb::dbNet_create $block clkmem_${tag}_${stage}_out]
         $net setSigType CLOCK
         [$buffer findITerm Y] connect $net
         set share [expr {double($stage) / $chosen_repeaters}]
@@ -298,7 +302,7 @@ dict for {name pins} $memories {
         set last [[driver_of [$iterm getNet]] getInst]
         set buffer [odb::dbInst_create $block [$db findMaster $memory_clock_buffer] clkmem_${tag}_extra$extra]
         [$buffer findITerm A] connect [$iterm getNet]
-        set net [odb::dbNet_create $block clkmem_${tag}_extra$extra]
+        set net [odb::dbNet_create $block clkmem_${tag}_extra${extra}_out]
         $net setSigType CLOCK
         [$buffer findITerm Y] connect $net
         foreach pin $pins {
