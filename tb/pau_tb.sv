@@ -112,6 +112,7 @@ module pau_tb;
   int           pix_cfg_ticket = 0;     // writes that must finish before the start of frame
   bit           pix_sof_hold = 1'b0;
   int           pix_stop_frame = -1;
+  int           pix_stop_beat = -1;
   bit           pix_stopped = 1'b0;
   bit           pix_will = 1'b0;
   longint       pix_taken_total = 0;
@@ -656,6 +657,10 @@ module pau_tb;
     pix_tdata = {rand32(), rand32()};
     if (!pix_run || pix_idx >= pix_q.size())
       return;
+    if (pix_idx == pix_stop_beat) begin
+      pix_stopped = 1'b1;
+      return;
+    end
     beat = pix_q[pix_idx];
 
     if (beat[64]) begin
@@ -1257,11 +1262,10 @@ module pau_tb;
 
   task automatic check_enable_hold();
     axi_write(REG_CTRL, 32'h0);
-    pulse_core_reset();
-    wait_cycles(4);
     irq_expect = '0;
     pix_stop_frame = 1;
-    arm_case(1'b1);
+    fresh_on_core_release = 1'b1;
+    pulse_core_reset();
     hold_sof_while_disabled("after a core reset");
     axi_write(REG_CTRL, 32'h1);
     while (!pix_stopped)
@@ -1409,13 +1413,88 @@ module pau_tb;
     return value;
   endfunction
 
+  // Beats of the case that cut a frame on pix_: an early start of frame, or
+  // a tlast early or missing, found from each frame's committed geometry.
+  function automatic void find_pixel_errors(ref int errors[$]);
+    int frame = -1;
+    int wblk = 40;
+    int hrow = 180;
+    bit in_frame = 1'b0;
+    int column = 0;
+    int line = 0;
+    bit last;
+    errors.delete();
+    foreach (pix_q[i]) begin
+      if (pix_q[i][64]) begin
+        if (in_frame)
+          errors.push_back(i);
+        frame++;
+        foreach (cfg_q[j])
+          if (int'(cfg_q[j][51:44]) == frame && cfg_q[j][43:32] == REG_GEOMETRY) begin
+            wblk = clamp(int'(cfg_q[j][5:0]), 2, MAX_WBLK);
+            hrow = clamp(int'(cfg_q[j][23:16]), 8, MAX_HROW);
+          end
+        in_frame = 1'b1;
+        column = 0;
+        line = 0;
+      end
+      if (!in_frame)
+        continue;
+      last = column == 8 * wblk - 1;
+      if (pix_q[i][65] != last) begin
+        errors.push_back(i);
+        in_frame = 1'b0;
+        continue;
+      end
+      column = last ? 0 : column + 1;
+      if (last)
+        line++;
+      if (line == 8 * hrow)
+        in_frame = 1'b0;
+    end
+  endfunction
+
+  // Each cut on pix_ must raise the pixel framing interrupt by itself, so the
+  // bit is cleared before every erroneous beat and polled after it.
+  task automatic check_pixel_error_events();
+    int errors[$];
+    logic [31:0] status;
+    int polls;
+    find_pixel_errors(errors);
+    foreach (errors[i]) begin
+      pix_stop_beat = errors[i];
+      while (!pix_stopped)
+        @(tick);
+      axi_write(REG_IRQ_STATUS, 32'h4);
+      axi_read(REG_IRQ_STATUS, status);
+      if (status[2] !== 1'b0)
+        fail($sformatf("pixel framing interrupt set before the framing error at pixel beat %0d", errors[i]));
+      pix_stop_beat = -1;
+      pix_stopped = 1'b0;
+      while (pix_idx <= errors[i])
+        @(tick);
+      polls = 0;
+      do begin
+        axi_read(REG_IRQ_STATUS, status);
+        polls++;
+      end while (!status[2] && polls < 40);
+      if (!status[2])
+        fail($sformatf("no pixel framing interrupt after the framing error at pixel beat %0d", errors[i]));
+    end
+    if (errors.size() > 0)
+      $display("%s: %0d framing errors on pix_, each raised the interrupt", case_loaded, errors.size());
+  endtask
+
   task automatic test_case(string name);
     load_case(name);
     // Long rec_tready holds let the record FIFO fill, so a CLOSE of a cut
     // frame can wait for its credit.
     if (name == "cut_pix")
       rec_bursts = 1'b1;
-    run_case(name, name);
+    start_case();
+    check_pixel_error_events();
+    wait_case_done();
+    check_idle_registers(name);
   endtask
 
   // SEQUENCE
