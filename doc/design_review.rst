@@ -8,8 +8,8 @@ corrected plan and its binding decisions, gave S1 to S5. Every fix below is
 part of the specification and plan.
 
 The bench results are from the eleven runs of the top-level testbench and
-seeds 1 and 2 of the search unit bench, all run in Verilator at commit
-be1c760. Every run passed, the workload printed ``block_cycles 546`` and the
+seeds 1 and 2 of the search unit bench, all run in Verilator at commits
+be1c760 and 1835632. Every run passed, the workload printed ``block_cycles 546`` and the
 search unit bench ``search_latency 9``. The four-state simulator was not used
 for these results. A covering run that does not exist yet, or has not been
 run, is marked "not yet run".
