@@ -233,7 +233,7 @@ module pau_activity (
   assign act_var   = fifo_head;
 
   // A push into a full FIFO would lose a block's variance.
-  fifo_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  fifo_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                                   fifo_push |-> !fifo_tail_valid || fifo_pop);
 
 endmodule

@@ -228,10 +228,7 @@ module pau_cur_buf
   end
 
   // CHECKS
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(blk_swap && next_state != NEXT_FULL));
-    end
-  end
+  swap_when_full: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !(blk_swap && next_state != NEXT_FULL));
 
 endmodule

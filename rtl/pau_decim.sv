@@ -809,12 +809,11 @@ module pau_decim
   end
 
   // CHECKS
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(take && state == ST_IDLE && !px_sof));
-      assert (!(take && state != ST_IDLE && px_sof));
-      assert (!(flush_pending && beat_in && word_full));
-    end
-  end
+  frame_starts_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !(take && state == ST_IDLE && !px_sof));
+  no_start_in_frame: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !(take && state != ST_IDLE && px_sof));
+  no_beat_in_flush: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !(flush_pending && beat_in && word_full));
 
 endmodule

@@ -265,7 +265,7 @@ module pau_decision
   end
 
   // A result may arrive only while the unit is idle.
-  result_overrun: assert property (@(posedge clk) disable iff (!rst_n)
+  result_overrun: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                                    res_valid |-> dec_idle);
 
 endmodule

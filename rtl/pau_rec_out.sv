@@ -100,7 +100,7 @@ module pau_rec_out
   end
 
   // Credits in the search bound the records in flight, so a push never meets a full FIFO.
-  fifo_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  fifo_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                                   recq_valid |-> (stored != 3'(SLOTS)) || out_load);
 
 endmodule
