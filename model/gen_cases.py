@@ -229,6 +229,50 @@ def case_static():
     return frames, None
 
 
+def case_edges():
+    # Each 32-line band slides left by 8 more quarter pixels than the band below
+    # it, so block column k of band 4 - k finds its match exactly at the left edge.
+    def bands(width, height):
+        layers = [Layer(901, motion=(0, 1))]
+        for band in range(height // 32):
+            dx = -32 + 8 * (band % 4)
+            layers.append(Layer(910 + band, (-1024, 32 * band, 2048 + width, 32), (dx, 0),
+                                base=100 + 12 * band))
+        return layers
+
+    configs = [
+        geometry_config(192, 128, change_thr=300, static_thr=48, static_frames=1,
+                        scene_thr=12, var_thr=(64, 256, 1024),
+                        qtable=random_qtable(SEED + 10)),
+        geometry_config(384, 64, change_thr=350, static_thr=40, static_frames=1,
+                        scene_thr=20, var_thr=(50, 300, 1500),
+                        qtable=random_qtable(SEED + 11)),
+    ]
+    frames = []
+    for cfg, count in ((configs[0], 3), (configs[1], 2)):
+        scene = bands(cfg.width, cfg.height)
+        if cfg.width > 192:
+            # Right edge: content enters from the left and leaves on the right
+            scene.append(Layer(920, (cfg.width - 96, 8, 160, 48), (12, 1), base=60, contrast=(40, 200)))
+        for t in range(count):
+            frames.append(model.Frame(cfg, render(scene, cfg.width, cfg.height, len(frames))))
+    return frames, None
+
+
+def case_ref_reuse():
+    width, height = 128, 64
+    cfg = geometry_config(width, height, change_thr=300, static_thr=48, static_frames=1,
+                          scene_thr=10, var_thr=(64, 256, 1024),
+                          qtable=random_qtable(SEED + 12))
+    scene = [
+        Layer(1001, motion=(3, -1)),
+        Layer(1002, (24, 8, 64, 40), (-4, 2), base=90),
+    ]
+    frames = [model.Frame(cfg, render(scene, width, height, t)) for t in range(6)]
+    frames[1].ref_break_lines = 6
+    return frames, (1, 6)
+
+
 CASES = [
     ("workload", case_workload),
     ("small", case_small),
@@ -238,6 +282,8 @@ CASES = [
     ("ref_break", case_ref_break),
     ("geometry", case_geometry),
     ("static", case_static),
+    ("edges", case_edges),
+    ("ref_reuse", case_ref_reuse),
 ]
 
 
