@@ -46,7 +46,8 @@
       "+test=full_width",
       "+test=cut_pix",
       "+test=ref_break",
-      "+test=static"
+      "+test=static",
+      "+test=edges"
     ]
   },
   "spec": "doc/plan.rst",

@@ -133,6 +133,8 @@ module pau_tb;
   bit           cap_active = 1'b0;
   int           cap_need = 0;
   logic [7:0]   cap_tag = '0;
+  int           ref_hold_frame = -1;    // case frame whose start releases the held references
+  longint       ref_hold_until = -1;
 
   // FRAME TAGS
   logic [7:0]   tag_count = '0;         // mirror of the block's tag counter
@@ -742,6 +744,12 @@ module pau_tb;
     ref_tdata = {rand32(), rand32(), rand32(), rand32()};
     if (ref_beats.size() == 0)
       return;
+    if (ref_hold_frame >= 0) begin
+      if (case_sofs > ref_hold_frame && ref_hold_until < 0)
+        ref_hold_until = cycle + 200;
+      if (ref_hold_until < 0 || cycle < ref_hold_until)
+        return;
+    end
     if (ref_gap_pct > 0 && chance(ref_gap_pct))
       return;
     {ref_tlast, ref_tuser, ref_tdata} = ref_beats[0];
@@ -1497,6 +1505,22 @@ module pau_tb;
     check_idle_registers(name);
   endtask
 
+  // The broken reference is held back until the next frame of the case has
+  // started, so that frame's request is queued before the break. Later
+  // requests then wrap the request queue and reuse the broken one's entry.
+  task automatic test_ref_break();
+    test_case("ref_break");
+    pulse_core_reset();
+    load_case("ref_reuse");
+    if (ctl_word[1] == 32'hFFFF_FFFF)
+      fail("ref_reuse needs a broken reference");
+    ref_hold_frame = int'(ctl_word[1]) + 1;
+    ref_hold_until = -1;
+    start_case();
+    wait_case_done();
+    check_idle_registers("ref_reuse");
+  endtask
+
   // SEQUENCE
   initial begin
     for (int i = 0; i < 256; i++) begin
@@ -1530,7 +1554,8 @@ module pau_tb;
       "resets":     test_resets();
       "commit_sof": test_commit_sof();
       "rec_stall":  test_rec_stall();
-      "geometry", "hd1080", "full_width", "cut_pix", "ref_break", "static":
+      "ref_break":  test_ref_break();
+      "geometry", "hd1080", "full_width", "cut_pix", "static", "edges":
         test_case(test_name);
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
