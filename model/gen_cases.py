@@ -273,6 +273,30 @@ def case_ref_reuse():
     return frames, (1, 6)
 
 
+def case_sof_burst():
+    width, height = 128, 64
+    settings = dict(change_thr=300, static_thr=48, static_frames=1, var_thr=(64, 256, 1024))
+    configs = [
+        geometry_config(width, height, scene_thr=10, qtable=random_qtable(SEED + 13), **settings),
+        # A scene threshold of 0 sets the scene flag even on a frame of zero blocks
+        geometry_config(width, height, scene_thr=0, qtable=random_qtable(SEED + 14), **settings),
+    ]
+    scene = [
+        Layer(1101, motion=(1, 2)),
+        Layer(1102, (40, 24, 48, 32), (-5, 0), base=150),
+    ]
+    frames = []
+    for t in range(5):
+        cfg = configs[1] if t == 4 else configs[0]
+        frame = model.Frame(cfg, render(scene, width, height, t))
+        if t in (1, 2, 3):
+            # Start of frame and tlast on one beat: the frame is cut at once
+            frame.length_error_line = 0
+            frame.short_beats = 1
+        frames.append(frame)
+    return frames, None
+
+
 CASES = [
     ("workload", case_workload),
     ("small", case_small),
@@ -284,6 +308,7 @@ CASES = [
     ("static", case_static),
     ("edges", case_edges),
     ("ref_reuse", case_ref_reuse),
+    ("sof_burst", case_sof_burst),
 ]
 
 
