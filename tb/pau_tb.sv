@@ -1463,21 +1463,24 @@ module pau_tb;
   endfunction
 
   // Each cut on pix_ must raise the pixel framing interrupt by itself, so the
-  // bit is cleared before every erroneous beat and polled after it.
+  // bit is cleared before every erroneous beat and polled after it. The next
+  // stop is set as the driver is released, because two erroneous beats may
+  // follow each other directly.
   task automatic check_pixel_error_events();
     int errors[$];
     logic [31:0] status;
     int polls;
     find_pixel_errors(errors);
+    if (errors.size() > 0)
+      pix_stop_beat = errors[0];
     foreach (errors[i]) begin
-      pix_stop_beat = errors[i];
       while (!pix_stopped)
         @(tick);
       axi_write(REG_IRQ_STATUS, 32'h4);
       axi_read(REG_IRQ_STATUS, status);
       if (status[2] !== 1'b0)
         fail($sformatf("pixel framing interrupt set before the framing error at pixel beat %0d", errors[i]));
-      pix_stop_beat = -1;
+      pix_stop_beat = (i + 1 < errors.size()) ? errors[i + 1] : -1;
       pix_stopped = 1'b0;
       while (pix_idx <= errors[i])
         @(tick);
@@ -1503,6 +1506,17 @@ module pau_tb;
     check_pixel_error_events();
     wait_case_done();
     check_idle_registers(name);
+  endtask
+
+  // In sof_burst, three frames of one beat (tuser with tlast) follow a whole
+  // frame, so the third start of frame waits inside the block until the
+  // whole frame has closed. The next frame's commit and start of frame are
+  // offered during that wait.
+  task automatic test_cut_pix();
+    test_case("cut_pix");
+    rec_bursts = 1'b0;
+    pulse_core_reset();
+    test_case("sof_burst");
   endtask
 
   // The broken reference is held back until the next frame of the case has
@@ -1555,7 +1569,8 @@ module pau_tb;
       "commit_sof": test_commit_sof();
       "rec_stall":  test_rec_stall();
       "ref_break":  test_ref_break();
-      "geometry", "hd1080", "full_width", "cut_pix", "static", "edges":
+      "cut_pix":    test_cut_pix();
+      "geometry", "hd1080", "full_width", "static", "edges":
         test_case(test_name);
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
