@@ -10,7 +10,8 @@ part of the specification and plan.
 The bench results are from the eleven runs of the top-level testbench and
 seeds 1 and 2 of the search unit bench, all run in Verilator at commits
 be1c760 and 1835632. Every run passed, the workload printed ``block_cycles 546`` and the
-search unit bench ``search_latency 9``. The four-state simulator was not used
+search unit bench ``search_latency 9``. The ``edges`` run was added later and
+passed at commit 016f79f. The four-state simulator was not used
 for these results. A covering run that does not exist yet, or has not been
 run, is marked "not yet run".
 
@@ -122,8 +123,9 @@ run, is marked "not yet run".
        address 255.
      - minor
      - Read addresses clamped, invalid lanes masked.
-     - bench ``full_width`` and the search unit bench, which checks every
-       ring read address, pass
+     - bench ``full_width``, ``edges`` (best candidates exactly at the left
+       edge, widths 192 and 384) and the search unit bench, which checks
+       every ring read address, pass
    * - M4
      - Location stitching may end a chain on a synchronizer's first stage.
      - minor
