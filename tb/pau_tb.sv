@@ -1341,6 +1341,25 @@ module pau_tb;
     if (sof_index.size() < 2)
       fail("resets needs a case with two frames");
 
+    // Core reset once frame 1 is out whole on dec_ and before any beat of its
+    // reference is taken. The agent goes on offering frame 1, which no frame
+    // asks for, ahead of the fresh frame 0, so the ring must drop it by its tag.
+    start_case();
+    while (case_sofs < 2)
+      @(tick);
+    pix_sof_hold = 1'b1;
+    while (cap_active || cap_tag != case_tag[1] || ref_len_q.size() == 0)
+      @(tick);
+    $display("resets: core reset with frame 1 whole on dec_ and %0d frames queued at the agent", ref_len_q.size());
+    fresh_on_core_release = 1'b1;
+    pulse_core_reset();
+    pix_sof_hold = 1'b0;
+    wait_case_done();
+    check_idle_registers("resets, case after a reset with a stale reference queued");
+
+    // A core reset while idle, so the next frame 0 has no reference again
+    pulse_core_reset();
+
     // Core reset alone in the middle of a frame, then the case afresh
     start_case();
     wait_inside_frame(1, 10, 90);
