@@ -169,10 +169,11 @@ run, is marked "not yet run".
      - 8-bit frame tag on ``dec_tuser`` and ``ref_tuser``. The ring drops any
        reference whose tag is not the previous frame's, and the tag counter
        survives a core reset.
-     - bench ``resets`` (core resets in mid-frame and in mid-reference, with
-       the agent still offering the rest of the stale reference), pass.
-       The exact order of this case, a reset before the first ``ref_`` beat
-       of N, is not a run of its own
+     - bench ``resets``, pass. Its first phase is this exact order: a core
+       reset after frame 1 is out whole and before any beat of its reference
+       is taken, with the agent still offering it ahead of the fresh frame 0.
+       With the ring's tag check removed in a copy of the RTL, the run fails at
+       record 9. Later phases reset in mid-frame and in mid-reference
    * - S2
      - A framing error on ``ref_`` in mid-frame deadlocks the block.
      - serious
