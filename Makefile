@@ -50,7 +50,7 @@ check-floorplan: place
 
 # The committed fault must make the check fail; this target passes only if it does.
 check-floorplan-fault: place
-	@if CHECK_FAULT=tests/cases/floorplan_fault.tcl $(PNR) scripts/check_floorplan.tcl > $(BUILD)/logs/check_fault.log 2>&1; then \
+	@if CHECK_FAULT=tests/cases/faults/floorplan_fault.tcl $(PNR) scripts/check_floorplan.tcl > $(BUILD)/logs/check_fault.log 2>&1; then \
 	    echo "the floorplan check passed a known-bad floorplan"; exit 1; \
 	else \
 	    grep '^FAIL\|^CHECK FAILED' $(BUILD)/logs/check_fault.log; echo "the floorplan check caught the fault, as it must"; \
@@ -213,7 +213,7 @@ check-scan-shift: $(CHECK_DIR)/cells.v
 
 check-scan-shift-fault: $(CHECK_DIR)/cells.v
 	$(SCAN_LENGTHS)
-	python3 tests/faults/scan_chain_swap.py $(CHECK_NETLIST) $(CHECK_DIR)/scan_fault.v
+	python3 tests/cases/faults/scan_chain_swap.py $(CHECK_NETLIST) $(CHECK_DIR)/scan_fault.v
 	$(call expect_failure,scan_shift_fault,$(call SCAN_SHIFT,$(CHECK_DIR)/scan_fault.v),^FAIL chain 0)
 
 # RESET
@@ -225,7 +225,7 @@ check-reset-x:
 check-reset-x-fault:
 	rm -rf $(CHECK_DIR)/rtl_fault && mkdir -p $(CHECK_DIR)/rtl_fault
 	cp -r rtl $(CHECK_DIR)/rtl_fault/
-	patch -s -p1 -d $(CHECK_DIR)/rtl_fault < tests/faults/rec_tvalid_no_reset.patch
+	patch -s -p1 -d $(CHECK_DIR)/rtl_fault < tests/cases/faults/rec_tvalid_no_reset.patch
 	$(call expect_failure,reset_x_fault,$(call RESET_X,$(addprefix $(CHECK_DIR)/rtl_fault/,$(RTL_FILES))),^FAIL rec_tvalid)
 
 # CLOCK TREE
@@ -246,7 +246,7 @@ check-area:
 	$(call run_check,area,$(AREA_ENV) $(CHECK_TIMEOUT) $(PNR) scripts/check_area.tcl,CHECK PASSED,^AREA)
 
 check-area-fault:
-	$(call expect_failure,area_fault,$(AREA_ENV) CHECK_FAULT=tests/faults/slvt_swap.tcl $(CHECK_TIMEOUT) $(PNR) scripts/check_area.tcl,^FAIL SLVT share)
+	$(call expect_failure,area_fault,$(AREA_ENV) CHECK_FAULT=tests/cases/faults/slvt_swap.tcl $(CHECK_TIMEOUT) $(PNR) scripts/check_area.tcl,^FAIL SLVT share)
 
 # WINDOW NETWORK AND COMPARE TREE
 report-window-paths:
