@@ -16,9 +16,9 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch -offset 2.7
 add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $m6_pitch -offset 2.7
-add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset 5.4
-add_pdn_stripe -grid core -layer M8 -width $top_width -pitch $top_pitch -offset 6.0
-add_pdn_stripe -grid core -layer M9 -width $top_width -pitch $top_pitch -offset 6.0
+add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset $m7_offset
+add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -offset 6.0
+add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -offset 6.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -34,7 +34,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # The grid's halo is half the rows' keep-out, so the core straps still reach the last rail.
 define_pdn_grid -name memories -macro -cells {fakeram_256x128 fakeregfile_128x64} \
     -voltage_domains CORE -halo [expr {$macro_halo / 2}]
-add_pdn_stripe -grid memories -layer M5 -width $m5_width -pitch $memory_m5_pitch -offset 1.08
+add_pdn_stripe -grid memories -layer M5 -width $memory_m5_width -pitch $memory_m5_pitch -offset 1.08
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
 

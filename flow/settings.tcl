@@ -60,12 +60,16 @@ set rail_width 0.018
 set m5_width 0.12
 set m5_pitch 10.8
 set m6_width 0.288
-set m6_pitch 10.8
+set m6_pitch 5.4
 set m7_width 0.544
-set m7_pitch 21.6
-set top_width 1.6
-set top_pitch 25.0               ;# per rail on M8 and M9, under the 50 um bump pitch
-set memory_m5_pitch 4.32
+set m7_pitch 10.8
+set m7_offset 2.7                ;# puts a strap of each rail over the two-port memory
+set m8_width 2.0                 ;# the layer's widest
+set m8_pitch 6.25
+set m9_width 8.0
+set m9_pitch 25.0                ;# per rail, under the 50 um bump pitch
+set memory_m5_width 0.312
+set memory_m5_pitch 2.16
 
 # SCAN
 set scan_cells {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
