@@ -66,8 +66,8 @@ set m7_pitch 10.8
 set m7_offset 2.7                ;# puts a strap of each rail over the two-port memory
 set m8_width 2.0                 ;# the layer's widest
 set m8_pitch 6.25
-set m9_width 8.0
-set m9_pitch 25.0                ;# per rail, under the 50 um bump pitch
+set m9_width 2.0                 ;# the deck's widest
+set m9_pitch 6.25
 set memory_m5_width 0.312
 set memory_m5_pitch 2.16
 
