@@ -128,8 +128,12 @@ views: final
 	$(call stage,views_ss,$(SETTINGS) flow/views.tcl $(BUILD)/10_eco.odb $(BUILD)/final/pau_ss.spef,VIEW_CORNER=slow $(PNR) flow/views.tcl,$(BUILD)/final/pau_ss.lib)
 	$(call stage,views_ff,$(SETTINGS) flow/views.tcl $(BUILD)/10_eco.odb $(BUILD)/final/pau_ff.spef,VIEW_CORNER=fast $(PNR) flow/views.tcl,$(BUILD)/final/pau_ff.lib)
 
+# The project's own checks run whatever the sign-off verdict, and either failing fails.
 signoff: gds views
-	signoff run signoff/pau.toml -j 8 --out $(BUILD)/signoff/full
+	status=0; \
+	signoff run signoff/pau.toml -j 8 --out $(BUILD)/signoff/full || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/*

@@ -9,6 +9,7 @@ memories' typical-only views are estimates.
 Run                Stage reached         WNS (ps)    TNS      Hold (ps)   Overflow   DRC        Die (um2)     Cells
 =================  ====================  ==========  =======  ==========  =========  =========  ============  =======
 r01_first_place    detailed placement    +18.5       0        +15.4       0.0996     not run    39,866        30,603
+r01b_lanes         trial hold repair     +42.1       0        +10.0       n/a        not run    40,764        39,565
 r02_clock_tree     GDS, sign-off timing  +57.0       0        +1.2        0          0          40,764        37,966
 r03_port_buffers   GDS, sign-off timing  +53.3       0        +1.1        0          0          40,764        37,999
 r04_full_signoff   GDS, whole sign-off   +42.8       0        +5.7        0          0          40,764        38,018
@@ -20,4 +21,7 @@ overflow. From r02 on the figures are sign-off's, on extracted parasitics with
 propagated clocks: WNS and TNS at SS, hold at FF, which is the worse corner. Overflow is
 then the global router's final overflow and DRC the router's final violation count.
 Cells are placed standard cells without taps, fill and memories. The die was 244.46 by
-163.08 um at 16 lanes and is 247.10 by 164.97 um at 20.
+163.08 um at 16 lanes and is 247.10 by 164.97 um at 20. Run r01b is a trial that decided the
+lane count, with the stock clock tree and placement estimates, at 20 lanes; its
+16-lane figures are in its record. The project's own checks on the r04 layout are in
+r05_own_checks.

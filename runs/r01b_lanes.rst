@@ -1,4 +1,4 @@
-r02: sizing the lane count
+r01b: sizing the lane count
 ==========================
 
 The plan sets the lane count from the final placed cell count: of the allowed values
