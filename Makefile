@@ -6,7 +6,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SDC_FILES := constraints/pau_func.sdc constraints/pau_shift.sdc constraints/pau_common.sdc
 SETTINGS := flow/settings.tcl $(SDC_FILES)
 
-.PHONY: search-bench all ci synth floorplan place eqcheck early picture check-floorplan check-floorplan-fault \
+.PHONY: search-bench all ci synth floorplan place equivalence early picture check-floorplan check-floorplan-fault \
         signoff-ci cts route eco final gds views picture-final signoff clean
 
 all: place
@@ -56,8 +56,8 @@ check-floorplan-fault: place
 	    grep '^FAIL\|^CHECK FAILED' $(BUILD)/logs/check_fault.log; echo "the floorplan check caught the fault, as it must"; \
 	fi
 
-EQ_DIR = $(realpath $(BUILD))/eqcheck
-eqcheck: place
+EQ_DIR = $(realpath $(BUILD))/equivalence
+equivalence: place
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	NETLIST_OUT=$(EQ_DIR)/in/net.v $(PNR) scripts/eq_netlist.tcl > $(BUILD)/logs/eq_netlist.log 2>&1
 	$(EQ_REFERENCE) -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(BUILD)/logs/eq_reference.log 2>&1
@@ -89,7 +89,7 @@ picture-final: final
 	QT_QPA_PLATFORM=offscreen PICTURE=$(BUILD)/pau_layout.png PICTURE_DEF=$(BUILD)/final/pau.def \
 	    openroad -no_init -exit scripts/picture.tcl > $(BUILD)/logs/picture_final.log 2>&1
 
-ci: signoff-ci search-bench place check-floorplan check-floorplan-fault eqcheck early
+ci: signoff-ci search-bench place check-floorplan check-floorplan-fault equivalence early
 
 # CLOCK TREE TO HAND-OFF
 cts: place
