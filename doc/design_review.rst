@@ -11,9 +11,15 @@ The bench results are from the eleven runs of the top-level testbench and
 seeds 1 and 2 of the search unit bench, all run in Verilator at commits
 be1c760 and 1835632. Every run passed, the workload printed ``block_cycles 546`` and the
 search unit bench ``search_latency 9``. The ``edges`` run was added later and
-passed at commit 016f79f. The four-state simulator was not used
-for these results. A covering run that does not exist yet, or has not been
-run, is marked "not yet run".
+passed at commit 016f79f.
+
+The layout results are from run r04, the whole sign-off of the routed block on
+the RTL frozen at commit 800a719, and from run r05, the project's own checks
+on the r04 layout. Run r04 passed every check. Its benches covered 99.4% of
+lines and 98.3% of branches, and its mutant check caught 26 of 30 mutants in
+one draw and 18 of 20 in the control draw. Only the four-state check of run
+r05 used the four-state simulator. A covering run that does not exist yet, or
+has not been run, is marked "not yet run".
 
 .. list-table::
    :header-rows: 1
@@ -70,8 +76,9 @@ run, is marked "not yet run".
      - Each gate's enable includes its domain's synchronized reset. The
        minimum reset length counts the latch cycle.
      - bench ``resets``, each reset alone and both together at exactly 8
-       cycles, pass. The four-state simulation after reset
-       (``make check-reset-x``) is not yet run
+       cycles, pass. Four-state simulation after both resets
+       (``make check-reset-x``, run r05): all 16 control outputs known for
+       400 cycles, pass
    * - R6
      - A start of frame between the writes of a multi-register update takes
        half of it.
@@ -87,9 +94,10 @@ run, is marked "not yet run".
      - Absolute differences move to the fan-out stage, the sum has its own
        stage, and the spare cycle of the 10-cycle bound stays for a wire
        stage.
-     - sign-off setup timing at SS on extracted parasitics, +53.3 ps (run
-       r03), pass. Search unit bench, 9 cycles from last address to best
-       register, pass
+     - sign-off setup timing at SS on extracted parasitics, +42.8 ps (run
+       r04), pass. Worst path through the window network and compare tree
+       at SS, +136.2 ps with 10.1 ps of its 783.8 ps in wires (run r05).
+       Search unit bench, 9 cycles from last address to best register, pass
    * - R8
      - LANES chosen from the count after first placement misses tree and hold
        buffers, so 16 lanes may land at 54,000 to 57,000 placed cells.
@@ -97,7 +105,8 @@ run, is marked "not yet run".
      - Cells counted at first synthesis, growth measured through tree and
        hold repair, then LANES set nearest 50,000 placed cells.
      - run r02, trial through the clock tree and hold repair: 36,735 cells
-       at 16 lanes and 39,565 at 20, so LANES is 20
+       at 16 lanes and 39,565 at 20, so LANES is 20. The signed-off layout
+       (run r04) places 38,018 cells
    * - R9
      - Control registers near the south clock pins at about 120 ps latency
        and core registers at about 300 ps: every control-to-core path needs
@@ -105,9 +114,10 @@ run, is marked "not yet run".
      - serious
      - One latency target for both trees (about 320 ps at SS), skew between
        the clocks held to 80 ps at SS and FF.
-     - sign-off clock checks (run r03): mean arrival at SS 277 ps core and
-       282 ps control, skew 34 ps, pass. The project's own clock check
-       (``make check-clock``) at SS and FF is not yet run
+     - sign-off clock checks (run r04): mean arrival at SS 283 ps, skew
+       37 ps, pass. Own clock check (``make check-clock``, run r05): skew
+       between the clocks 64.4 ps at SS and 43.4 ps at FF, ``clk_ctrl``
+       273.1 to 294.8 ps at SS against ``clk_core`` 246.6 to 310.9 ps, pass
    * - M1
      - Heights in multiples of 32 rule out 1920x1080 and 1280x720.
      - minor
@@ -130,8 +140,9 @@ run, is marked "not yet run".
      - Location stitching may end a chain on a synchronizer's first stage.
      - minor
      - No chain ends on a synchronizer's first stage.
-     - sign-off crossing check and the scan shift simulation
-       (``make check-scan-shift``), not yet run
+     - sign-off crossing check (run r04), pass. Scan shift simulation
+       through all 8 chains of the r04 netlist (``make check-scan-shift``,
+       run r05), 2,714 shift cycles, pass
    * - M5
      - A control reset alone leaves a master waiting for a cancelled
        response.
@@ -145,17 +156,20 @@ run, is marked "not yet run".
      - Clock at the middle of the south edge, trunk on M6 and M7, M5 wire
        estimate, macro clocks on the register tree, gates beside their
        registers.
-     - sign-off clock checks (run r03), core mean arrival 277 ps at SS,
-       pass. The project's own clock check (``make check-clock``) is not yet
-       run
+     - sign-off clock checks (run r04), mean arrival 283 ps at SS, pass.
+       Own clock check (run r05): ``clk_core`` insertion 246.6 to 310.9 ps
+       at SS and 144.9 to 188.3 ps at FF against 350 ps, pass
    * - M7
      - The drop over the macro row (about 2.4 W/mm2) depends on an unstated
        feed model.
      - minor
      - Bumps assumed on a 50 um pitch per rail at the M9 straps, M8 and M9
-       straps at 25 um a rail. The sign-off configuration feeds the grid at
-       those bump positions only.
-     - sign-off static IR-drop check, not yet run
+       straps at 6.25 um a rail, so every pad lands on two or three straps of
+       its rail. The sign-off configuration feeds the grid at those bump
+       positions only.
+     - sign-off static IR-drop check (run r04): 2.27% on VDD and 1.79% on
+       VSS against 3%, pass. With the earlier 1.6 um straps on a 25 um pitch
+       the first whole run gave 18.0% on VDD at the two-port memory
    * - M8
      - "One frame ahead" cannot hold with two current slots.
      - minor
@@ -196,7 +210,7 @@ run, is marked "not yet run".
      - 30 ps port-to-port allowance, stated in the integration notes and
        added to the inter-clock uncertainty in both directions.
      - sign-off setup and hold timing in ``func`` with the allowance in the
-       constraints (run r03): +53.3 ps at SS, +1.1 ps hold at FF, pass. The
+       constraints (run r04): +42.8 ps at SS, +5.7 ps hold at FF, pass. The
        first round of r03 missed hold by 3.5 ps on a control-to-core path,
        and the ECO round closed it
    * - S5
