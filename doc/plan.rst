@@ -15,8 +15,8 @@ flags, a quantizer offset and one 64-bit record per block, plus one frame
 record per frame.
 
 The block is flat on ASAP7 and closes at 1.0 GHz at SS (0.63 V, 100 C) with 5%
-OCV, hold also at FF. It holds ten SRAM macros and, in the first routed runs,
-about 38,000 placed cells. The ports, records and registers are
+OCV, hold also at FF. It holds ten SRAM macros and, in the signed-off layout,
+38,018 placed cells. The ports, records and registers are
 specified in the interface specification. The integration notes cover what the
 chip must provide.
 
@@ -669,9 +669,20 @@ The trees are built from the floorplan:
 * The control registers sit near the clock pins, so their tree alone would
   arrive about 70 ps early. Buffers at its root bring its mean to the core's.
 
-The routed runs so far (run r03) give a mean arrival at SS of 277 ps for
-``clk_core`` and 282 ps for ``clk_ctrl``, with 34 ps of skew, against the
-350 ps and 420 ps caps and 80 ps of skew.
+Sign-off on the final layout (run r04) gives a mean arrival of 283 ps at SS
+and 37 ps of skew. The project's own clock check on the same layout (run r05)
+measures the insertion delay of every register of each clock:
+
+=============  ================  =====  ================  =====
+clock          SS insertion      skew   FF insertion      skew
+=============  ================  =====  ================  =====
+``clk_core``   246.6 to 310.9    64.4   144.9 to 188.3    43.4
+``clk_ctrl``   273.1 to 294.8    21.7   156.2 to 167.5    11.3
+between them                     64.4                     43.4
+=============  ================  =====  ================  =====
+
+All figures are in ps and lie within the 350 ps and 420 ps caps and 80 ps of
+skew.
 
 The chip may deliver the two clock ports up to 30 ps apart. The constraints
 add this 30 ps as inter-clock uncertainty on every path between the clocks, in
@@ -711,23 +722,24 @@ solves ``(Wd - 4.32) (Wd / 1.5 - 4.32) = A``, and the core is rounded up to
 whole sites (0.054 um) and rows (0.270 um).
 
 The floorplan step computes the outline from the synthesized netlist on every
-run and prints it, and the runs record keeps each run's figures. The cell area
-is not a fixed number until the RTL is frozen, and the outline is frozen with
-it.
+run and prints it, and the runs record keeps each run's figures. The RTL is
+frozen at commit 800a719 with LANES = 20, and the outline is frozen with it:
 
 =========================================  ======================================
 quantity                                   value
 =========================================  ======================================
-standard-cell area A_cells                 from the synthesis run (runs record)
+standard-cell area A_cells                 4,987.5 um2 (run r02)
 core area A                                ``(A_cells + 12,921) / 0.46``
-die and core                               from A, as above
+core                                       242.784 x 160.65 um (39,003.2 um2)
+die                                        247.104 x 164.97 um (40,764.7 um2)
+starting utilization                       45.9%
+width to height                            1.498
 =========================================  ======================================
 
 The plan's estimate was about 8,000 um2 of cells and a die near 267 by 178 um.
 The first synthesis at 16 lanes (run r01) gave 4,600.5 um2 and a core of
-240.14 by 158.76 um. The synthesis at 20 lanes (run r02) gave 4,987.5 um2, a
-core of 242.78 by 160.65 um and a die of 247.10 by 164.97 um, at 45.9%
-starting utilization.
+240.14 by 158.76 um. The core is rounded up to whole sites and rows, so the
+frozen outline's utilization comes out just below 46%.
 
 The macro row sets a lower limit on the width:
 
@@ -791,11 +803,21 @@ layer            width     pitch     use
 ===============  ========  ========  ==========================================
 M1, M2           0.018 um  rows      cell rails
 M5               0.12 um   10.8 um   straps over the cells
-M5 over macros   0.12 um   4.32 um   straps across each macro's M4 supply pins
-M6               0.288 um  10.8 um   straps
-M7               0.544 um  21.6 um   straps
-M8, M9           1.6 um    25 um     mesh and supply pins, pitch per rail
+M5 over macros   0.312 um  2.16 um   straps across each macro's M4 supply pins
+M6               0.288 um  5.4 um    straps
+M7               0.544 um  10.8 um   straps, one of each rail over the
+                                     two-port macro
+M8               2.0 um    6.25 um   mesh, the layer's widest strap
+M9               2.0 um    6.25 um   mesh and supply pins
 ===============  ========  ========  ==========================================
+
+Pitches are per rail. M9 is held to 2.0 um because the DRC deck allows no
+wider strap on it, although the technology LEF sets no limit. The first grid
+had M8 and M9 straps of 1.6 um on a 25 um pitch, M7 on 21.6 um and the macro
+straps on 4.32 um. In the first whole sign-off it gave a drop of 18.0% on VDD
+and 11.0% on VSS, worst at the two-port macro, which is 8.4 um wide and drew
+its current through one or two straps of each rail. The grid above is the
+result of that run (run r04).
 
 The static drop is at most 3% per rail at SS, which is 18.9 mV on each of VDD
 and VSS. The macros count 5 mW for each 256x128 and 3 mW for the two-port,
@@ -806,13 +828,14 @@ The macro row is the dense part. Its 45 mW over the row's 218.8 by 84 um is
 about 2.4 W/mm2, or 6.1 mW (9.7 mA) for every 50 by 50 um. We assume the chip's
 bumps on a 50 um pitch per rail, each landing on the M9 straps under its pad,
 and analyse the drop with those feed points. Sign-off places 15 bumps a rail
-over the die (five columns by three rows, 50 um apart), the VSS bumps offset
-from the VDD bumps, and feeds each at three points along the M9 strap under its
-16 um pad. The M8 and M9 straps run at 25 um a rail, half the bump pitch, so
-every bump lands on a strap wherever the chip's pads fall. With these feeds the
-farthest point of the die lies about 44 um from a VDD bump and 64 um from a VSS
-bump, both at corners of the die. The block is flat, and the bumps feed it
-directly, so the whole 3% is the block's.
+over the die (five columns by three rows, 50 um apart), the VSS rows half a
+pitch above the VDD rows and 12.5 um east of them. The M9 straps run at
+6.25 um a rail, so every 16 um pad covers two or three straps of its rail
+wherever the chip's pads fall, and sign-off feeds each of them at nine points
+along the pad. With these feeds the farthest point of the die lies about 52 um
+from the centre of a VDD bump and 56 um from the centre of a VSS bump, both at
+corners of the die. The block is flat, and the bumps feed it directly, so the
+whole 3% is the block's.
 
 We plan the 18.9 mV as follows. Sign-off checks only the total.
 
@@ -824,6 +847,11 @@ M5 to M7 straps and via stacks             6 mV
 M1 and M2 rails to the cells               5 mV
 margin                                     1.9 mV
 =========================================  ======
+
+Run r04 measured 92.2 mW on the sustained workload, 79.0 mW of it in the
+macros, where the plan counted 48 mW. The macros' figure includes their own
+Liberty power on top of the 5 mW and 3 mW. The static drop came out at 2.27%
+on VDD and 1.79% on VSS.
 
 Throughput
 ----------
