@@ -17,7 +17,7 @@ The layout results are from run r04, the whole sign-off of the routed block on
 the RTL frozen at commit 800a719, and from run r05, the project's own checks
 on the r04 layout. Run r04 passed every check. Its benches covered 99.4% of
 lines and 98.3% of branches, and its mutant check caught 26 of 30 mutants in
-one draw and 18 of 20 in the control draw. Only the four-state check of run
+the ``all`` draw and 18 of 20 in the ``control`` draw. Only the four-state check of run
 r05 used the four-state simulator. A covering run that does not exist yet, or
 has not been run, is marked "not yet run".
 

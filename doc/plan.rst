@@ -627,8 +627,9 @@ Every flop is replaced by a scan flop and stitched into one of 8 chains
 chain 7 the control flops, so each chain stays within one clock domain. The
 core chains are balanced by register count. At the first placement (16 lanes)
 they held 1,135 flops each and the control chain 581, so a full load took 1,135
-shift cycles (11.4 us at 100 MHz). No chain ends on the first stage of a
-synchronizer. The tester holds both reset pins inactive during shift. The scan
+shift cycles (11.4 us at 100 MHz). On the signed-off netlist the shift
+simulation passes through all 8 chains in 2,714 shift cycles (run r05). No
+chain ends on the first stage of a synchronizer. The tester holds both reset pins inactive during shift. The scan
 ports stand in the RTL from the start with ``scan_out`` tied low, and the
 chains are stitched by location after the first placement.
 
@@ -917,16 +918,16 @@ after setup and hold repair    about 50,000  36,735  39,565
 Neither count reaches 50,000, so LANES is 20, the allowed value nearest. We
 add no logic to reach a size. The trial's clock tree did not yet hang the
 macros' clock pins on the register tree, so its hold count is high. With the
-tree built from the floorplan, the first routed runs at 20 lanes (r02, r03)
-placed about 38,000 cells.
+tree built from the floorplan, the routed runs at 20 lanes placed about
+38,000 cells, and the signed-off layout (run r04) places 38,018.
 
 The decimator and current buffer came out above their share of the plan in
 unit trials (about 6,500 cells against 4,000). About 2,100 of these are
 inverters behind flops, because the kit's only flops with a scan twin have an
 inverted output, and the plan's sizing did not count them.
 
-SLVT cells are at most 28% of the cells, and the first placement used 2.2%.
-LVT is the main flavour.
+SLVT cells are at most 28% of the cells. The first placement used 2.2% and
+the signed-off layout uses 1.46% (run r05). LVT is the main flavour.
 
 Verification
 ------------
@@ -943,34 +944,65 @@ run             content
 ``workload``    sustained workload, prints ``FIGURE block_cycles`` over a frame
                 in which no input waits, and gives the activity for power
 ``stalls``      random stalls on every stream
-``resets``      each reset alone in mid-traffic and in mid-reference, control
-                resets at several offsets into a write, both together, and an
-                access in the first cycle after each, all at the minimum length
+``resets``      first a core reset after frame 1 is out whole and before any
+                beat of its reference is taken, so the agent offers the stale
+                frame ahead of the fresh one, then each reset alone in
+                mid-traffic and in mid-reference, control resets at several
+                offsets into a write, both together, and an access in the
+                first cycle after each, all at the minimum length
 ``commit_sof``  a commit taking effect at the edge of a frame start
 ``rec_stall``   ``rec_tready`` held low across frame ends
 ``geometry``    a geometry change and a frame without a reference
 ``hd1080``      a padded last block row
 ``full_width``  80 blocks a row and the ends of the dx range
 ``cut_pix``     early start of frame and length error on ``pix_``, a cut
-                frame with no complete row
-``ref_break``   a reference broken after 20 lines
+                frame with no complete row, then three one-beat frames after a
+                core reset
+``ref_break``   a reference broken after 20 lines, then a broken reference
+                whose request queue entry is reused
 ``static``      static counts and flags over five frames
+``edges``       best candidates exactly at the left picture edge, at widths
+                192 and 384
 ==============  ==============================================================
+
+With the ring's tag check removed in a copy of the RTL, the ``resets`` run
+fails at record 9, so its first phase does catch a stale reference.
 
 The search unit has its own bench at ``pau_search``'s ports, which checks
 every block against a golden search and prints ``FIGURE search_latency``,
 the largest distance from a pass's last read address to its best-register
 write.
 
-The project's own checks (``make own-checks``) cover the rest:
+Sign-off runs the benches with coverage and a mutant check. In run r04 they
+covered 99.4% of lines and 98.3% of branches, and the mutant check caught 26
+of 30 mutants in the ``all`` draw and 18 of 20 in the ``control`` draw.
 
-* a scan shift simulation through every chain of the stitched netlist,
-* a four-state simulation in which no control output is unknown after both
-  resets,
-* insertion delay and skew of both clocks at SS and FF,
-* utilization and the SLVT share,
-* the worst twenty paths through the window network and the compare tree,
-  with wire and cell delay apart.
+The project's own checks (``make own-checks``) cover the rest. They ran on the
+r04 layout as run r05, and all of them passed:
 
-Each check also has a known-bad input on which it must fail
-(``make own-checks-faults``).
+================================  ==========================================
+check                             result (run r05)
+================================  ==========================================
+scan shift through every chain    all 8 chains, 2,714 shift cycles
+four-state after both resets      16 control outputs known for 400 cycles
+clock insertion and skew          within 350 and 420 ps and 80 ps at SS and
+                                  FF (see Clocks)
+utilization and SLVT share        SLVT 1.46% of cells (limit 28%)
+window and compare-tree paths     worst +136.2 ps at SS, 10.1 ps of its
+                                  783.8 ps in wires
+================================  ==========================================
+
+The path check reports the worst twenty paths through the window network and
+the compare tree with wire and cell delay apart. Each check also has a
+known-bad input on which it must fail (``make own-checks-faults``).
+
+Status
+------
+
+The block is signed off by run r04, which passed every check of the sign-off
+with +42.8 ps of setup slack at SS, +5.7 ps of hold slack at FF and a static
+drop of 2.27% on VDD and 1.79% on VSS. The RTL is frozen at commit 800a719
+with LANES = 20. The die is 247.104 by 164.97 um (40,764.7 um2) and the core
+242.784 by 160.65 um (39,003.2 um2), at 45.9% starting utilization and a
+width to height of 1.498. The layout places 38,018 cells and draws 92.2 mW on
+the sustained workload.
