@@ -26,8 +26,16 @@ the chip needs no further allowance.
 Inside the block both trees are built to one latency target of about 320 ps
 at SS, with at most 350 ps for ``clk_core``, 420 ps for ``clk_ctrl`` and 80 ps
 of skew. The motion engine and rate controller balance their own trees to
-these figures. The measured insertion delay and skew of both clocks at SS and
-FF come with the hand-off.
+these figures. On the signed-off layout the project's clock check (run r05)
+measures, in ps:
+
+=============  ================  =====  ================  =====
+clock          SS insertion      skew   FF insertion      skew
+=============  ================  =====  ================  =====
+``clk_core``   246.6 to 310.9    64.4   144.9 to 188.3    43.4
+``clk_ctrl``   273.1 to 294.8    21.7   156.2 to 167.5    11.3
+between them                     64.4                     43.4
+=============  ================  =====  ================  =====
 
 In scan shift the tester drives both clock ports at 100 MHz.
 
@@ -110,28 +118,36 @@ sends it stops the search, and with it ``pix_``, until a core reset.
 Power and IR drop
 -----------------
 
-The block's supply pins are on its M8 and M9 mesh. Static IR drop is at most
-3% per rail at SS, counting 5 mW for each 256x128 macro and 3 mW for the
-two-port, 48 mW of macros in all.
+The block's supply pins are on its M8 and M9 mesh, whose straps are 2.0 um
+wide on a 6.25 um pitch per rail. Static IR drop is at most 3% per rail at
+SS, counting 5 mW for each 256x128 macro and 3 mW for the two-port on top of
+the macros' own Liberty power. The signed-off layout (run r04) draws 92.2 mW
+on the sustained workload, 79.0 mW of it in the macros, and its static drop is
+2.27% on VDD and 1.79% on VSS.
 
 We assume the chip's bumps on a 50 um pitch per rail, each landing on the M9
 straps under its pad, and analyse the drop with those points as the only
 feeds. The analysis places 15 bumps a rail over the die, in five columns and
-three rows, with the VSS bumps offset from the VDD bumps, and takes each bump
-as a 16 um pad on its strap. The sign-off configuration lists the exact
-positions. The M8 and M9 straps run no wider apart than 50 um, so every bump
-position lands on a strap. The whole 3% is the block's, from the M9 landing
-to the cell rails. The drop in the bumps and the package is the chip's. If the
+three rows, with the VSS rows half a pitch above the VDD rows and 12.5 um east
+of them. Each bump is a 16 um pad that joins the two or three M9 straps of its
+rail under it, fed at nine points along the pad. The sign-off configuration
+lists the exact positions. The straps are 6.25 um apart per rail, so every
+bump position lands on straps of its rail. The whole 3% is the block's, from
+the M9 landing to the cell rails. The drop in the bumps and the package is the chip's. If the
 chip cannot place bumps over the block at that pitch, its own grid above the
 block must hold the drop at the M9 straps to what 50 um bumps would give, and
-the block's figure must be checked again.
+the block's figure must be checked again. The worst point on VSS is at the
+two-port macro on the west edge, and a different phase of the bump grid
+against the straps moves the drop there.
 
 Hand-off views
 --------------
 
 The Makefile builds the hand-off views from the final database. ``make
 signoff`` builds all of them from a clean checkout and then runs sign-off. The
-runs record says which of them a run has built.
+signed-off layout is that of run r04, which went through GDS and the whole
+sign-off on the RTL frozen at commit 800a719. Its die is 247.104 by 164.97 um
+and its core 242.784 by 160.65 um.
 
 ==================  ===================================================  ==========
 view                content                                              target
@@ -155,11 +171,13 @@ GDS. The chip must merge the memories' own layout when it has one.
 
 These reports come with the views:
 
-* insertion delay and skew of ``clk_core`` and ``clk_ctrl`` at SS and FF,
+* insertion delay and skew of ``clk_core`` and ``clk_ctrl`` at SS and FF
+  (see Clocks),
 * the worst twenty paths through the window network and the compare tree at
   SS, with wire and cell delay given apart. The flat netlist joins hierarchy
   levels with a dot, so these instances are ``u_search.u_window`` and
-  ``u_search.u_cmp_tree`` there.
+  ``u_search.u_cmp_tree`` there. The worst of them (run r05) has +136.2 ps of
+  slack, with 10.1 ps of its 783.8 ps in wires.
 
 The kit's SRAM macros have only a typical Liberty view. Timing derates them by
 10%, and every figure that rests on them, the block's Liberty models
