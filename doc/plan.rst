@@ -684,7 +684,7 @@ between them                     64.4                     43.4
 
 All figures are in ps, measured without derates, and lie within the 350 ps
 and 420 ps caps and 80 ps of skew. The memories' clock pins arrive first and
-set the earliest figures. With the 5% late derate the latest core register
+set the earliest figures. With the 5% late derate the latest core clock pin
 reads 326.5 ps, still under its cap.
 
 The chip may deliver the two clock ports up to 30 ps apart. The constraints
