@@ -13,6 +13,7 @@ r01b_lanes         trial hold repair     +42.1       0        +10.0       n/a   
 r02_clock_tree     GDS, sign-off timing  +57.0       0        +1.2        0          0          40,764        37,966
 r03_port_buffers   GDS, sign-off timing  +53.3       0        +1.1        0          0          40,764        37,999
 r04_full_signoff   GDS, whole sign-off   +42.8       0        +5.7        0          0          40,764        38,018
+r06_clean_rebuild  GDS, whole sign-off   +42.8       0        +5.7        0          0          40,764        38,018
 =================  ====================  ==========  =======  ==========  =========  =========  ============  =======
 
 For r01, WNS and TNS are for ``clk_core`` setup and hold for ``clk_core``, both with ideal
