@@ -96,3 +96,12 @@ load_ff = 10
 figure = "frame_ms"
 value = "bench_block_cycles * 3600 / 1000000"
 max = 4.166
+
+# OUTLINE
+# Frozen with the RTL: a die of 247.104 x 164.97 um, width to height 3:2, sized
+# from the first synthesis at 46% starting utilization. The bounds allow only
+# rounding of the figure.
+[[goal]]
+figure = "die_area_um2"
+min = 40760
+max = 40770
