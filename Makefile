@@ -1,4 +1,5 @@
 include tools/tools.mk
+include $(wildcard make/*.mk)
 
 BUILD := build
 export BUILD_DIR := $(abspath $(BUILD))
@@ -7,6 +8,7 @@ SDC_FILES := constraints/pau_func.sdc constraints/pau_shift.sdc constraints/pau_
 SETTINGS := flow/settings.tcl $(SDC_FILES)
 
 .PHONY: search-bench all ci synth floorplan place equivalence early picture check-floorplan check-floorplan-fault \
+        sources check-sources check-sources-fault \
         signoff-ci cts route eco final gds views picture-final signoff clean
 
 all: place
@@ -56,6 +58,25 @@ check-floorplan-fault: place
 	    grep '^FAIL\|^CHECK FAILED' $(BUILD)/logs/check_fault.log; echo "the floorplan check caught the fault, as it must"; \
 	fi
 
+# SUPPLY FEEDS
+# The sign-off's feed points follow the bump rule on the placed grid's M9 straps.
+SOURCES = python3 scripts/bump_sources.py $(BUILD)/7_place.def
+sources: place
+	$(SOURCES) signoff/pau.sources.toml --as-named build/7_place.def
+
+check-sources: place
+	$(SOURCES) signoff/pau.sources.toml --as-named build/7_place.def --check
+
+# One feed point moved by a strap pitch must make the comparison fail.
+check-sources-fault: place
+	@mkdir -p $(BUILD)/checks
+	sed '0,/17.535, 12.0/s//23.785, 12.0/' signoff/pau.sources.toml > $(BUILD)/checks/sources_fault.toml
+	@if $(SOURCES) $(BUILD)/checks/sources_fault.toml --as-named build/7_place.def --check; then \
+	    echo "the feed point comparison passed a moved point"; exit 1; \
+	else \
+	    echo "the feed point comparison caught the moved point, as it must"; \
+	fi
+
 EQ_DIR = $(realpath $(BUILD))/equivalence
 equivalence: place
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
@@ -89,7 +110,7 @@ picture-final: final
 	QT_QPA_PLATFORM=offscreen PICTURE=$(BUILD)/pau_layout.png PICTURE_DEF=$(BUILD)/final/pau.def \
 	    openroad -no_init -exit scripts/picture.tcl > $(BUILD)/logs/picture_final.log 2>&1
 
-ci: signoff-ci search-bench place check-floorplan check-floorplan-fault equivalence early
+ci: signoff-ci search-bench place check-floorplan check-floorplan-fault check-sources check-sources-fault equivalence early
 
 # CLOCK TREE TO HAND-OFF
 cts: place
@@ -124,9 +145,7 @@ GDS_MERGE = $(PIN) klayout -zz -r flow/gds.py -rd tech_file=$(PLATFORM_DIR)/KLay
 gds: final
 	$(call stage,gds,flow/gds.py $(BUILD)/final/pau.def,$(GDS_MERGE),$(BUILD)/final/pau.gds)
 
-views: final
-	$(call stage,views_ss,$(SETTINGS) flow/views.tcl $(BUILD)/10_eco.odb $(BUILD)/final/pau_ss.spef,VIEW_CORNER=slow $(PNR) flow/views.tcl,$(BUILD)/final/pau_ss.lib)
-	$(call stage,views_ff,$(SETTINGS) flow/views.tcl $(BUILD)/10_eco.odb $(BUILD)/final/pau_ff.spef,VIEW_CORNER=fast $(PNR) flow/views.tcl,$(BUILD)/final/pau_ff.lib)
+# The hand-off views and reports are made by make/handoff.mk.
 
 # The project's own checks run whatever the sign-off verdict, and either failing fails.
 signoff: gds views

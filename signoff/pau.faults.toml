@@ -1,0 +1,1 @@
+# FAULTS FROM THE DESIGN REVIEW
