@@ -8,7 +8,7 @@ SDC_FILES := constraints/pau_func.sdc constraints/pau_shift.sdc constraints/pau_
 SETTINGS := flow/settings.tcl $(SDC_FILES)
 
 .PHONY: search-bench all ci synth floorplan place equivalence early picture check-floorplan check-floorplan-fault \
-        sources check-sources check-sources-fault \
+        check-outline-fault sources check-sources check-sources-fault \
         signoff-ci cts route eco final gds views picture-final signoff clean
 
 all: place
@@ -77,6 +77,16 @@ check-sources-fault: place
 	    echo "the feed point comparison caught the moved point, as it must"; \
 	fi
 
+# A die one site narrower than the frozen outline must fail the check.
+check-outline-fault: place
+	@if CHECK_FAULT=tests/cases/faults/outline_fault.tcl $(PNR) scripts/check_floorplan.tcl > $(BUILD)/logs/check_outline_fault.log 2>&1; then \
+	    echo "the floorplan check passed a changed outline"; exit 1; \
+	elif ! grep -q '^FAIL die' $(BUILD)/logs/check_outline_fault.log; then \
+	    tail -5 $(BUILD)/logs/check_outline_fault.log; echo "the floorplan check failed, but not on the outline"; exit 1; \
+	else \
+	    grep '^FAIL die' $(BUILD)/logs/check_outline_fault.log; echo "the floorplan check caught the changed outline, as it must"; \
+	fi
+
 EQ_DIR = $(realpath $(BUILD))/equivalence
 equivalence: place
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
@@ -110,7 +120,7 @@ picture-final: final
 	QT_QPA_PLATFORM=offscreen PICTURE=$(BUILD)/pau_layout.png PICTURE_DEF=$(BUILD)/final/pau.def \
 	    openroad -no_init -exit scripts/picture.tcl > $(BUILD)/logs/picture_final.log 2>&1
 
-ci: signoff-ci search-bench place check-floorplan check-floorplan-fault check-sources check-sources-fault equivalence early
+ci: signoff-ci search-bench place check-floorplan check-floorplan-fault check-outline-fault check-sources check-sources-fault equivalence early
 
 # CLOCK TREE TO HAND-OFF
 cts: place
@@ -162,7 +172,7 @@ clean:
 # after reset, clock insertion and skew, utilization and SLVT share, and the worst paths of
 # the window network and compare tree. They read the final views unless told otherwise.
 .PHONY: own-checks own-checks-faults check-scan-shift check-reset-x check-clock check-clock-ss check-clock-ff \
-        check-area report-window-paths \
+        check-area report-window-paths report-hold report-hold-fault \
         check-scan-shift-fault check-reset-x-fault check-clock-fault check-area-fault report-window-paths-fault
 
 CHECK_DIR = $(BUILD)/checks
@@ -210,9 +220,10 @@ define expect_failure
 	fi
 endef
 
-own-checks: check-scan-shift check-reset-x check-clock check-area report-window-paths
+own-checks: check-scan-shift check-reset-x check-clock check-area report-window-paths report-hold
 
-own-checks-faults: check-scan-shift-fault check-reset-x-fault check-clock-fault check-area-fault report-window-paths-fault
+own-checks-faults: check-scan-shift-fault check-reset-x-fault check-clock-fault check-area-fault report-window-paths-fault \
+                   report-hold-fault
 
 # SCAN SHIFT
 # The kit models only its RVT cells, so a run-time copy is renamed to each flavour used.
@@ -278,3 +289,17 @@ report-window-paths:
 # Instance names in the flat netlist join levels with '.', so names written with '/' match nothing.
 report-window-paths-fault:
 	$(call expect_failure,window_paths_fault,$(PATHS_ENV) REPORT=$(abspath $(CHECK_DIR))/window_paths_fault.txt PATH_UNITS='$(subst .,/,$(PATH_UNITS))' $(CHECK_TIMEOUT) $(PNR) scripts/report_window_paths.tcl,^FAIL no instances match)
+
+# HOLD AT FF
+# The worst hold ends at FF in both modes, by kind, start and end unit, and the count of
+# ends under the chip's 10 ps. A report: the figure that is judged is the sign-off's.
+HOLD_TARGET_PS = 10
+HOLD_ENV = CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF_FF) CHECK_CORNER=FF HOLD_TARGET_PS=$(HOLD_TARGET_PS)
+
+report-hold:
+	$(call run_check,hold_func,$(HOLD_ENV) CHECK_MODE=func REPORT=$(abspath $(CHECK_DIR))/hold_ff_func.txt $(CHECK_TIMEOUT) $(PNR) scripts/report_hold_paths.tcl,REPORT WRITTEN,^HOLD)
+	$(call run_check,hold_shift,$(HOLD_ENV) CHECK_MODE=shift REPORT=$(abspath $(CHECK_DIR))/hold_ff_shift.txt $(CHECK_TIMEOUT) $(PNR) scripts/report_hold_paths.tcl,REPORT WRITTEN,^HOLD)
+
+# Parasitics of another design annotate no net, so the report must refuse to rank paths.
+report-hold-fault:
+	$(call expect_failure,hold_fault,$(HOLD_ENV) CHECK_SPEF=tests/cases/faults/foreign.spef CHECK_MODE=func REPORT=$(abspath $(CHECK_DIR))/hold_fault.txt $(CHECK_TIMEOUT) $(PNR) scripts/report_hold_paths.tcl,^FAIL)

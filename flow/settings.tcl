@@ -35,6 +35,7 @@ set sdc_file constraints/pau_func.sdc
 # FLOORPLAN
 set utilization 0.46             ;# cells and memories over the core
 set aspect 1.5                   ;# die width over height
+set frozen_die {247.104 164.97}  ;# um, the outline frozen with the RTL
 set core_margin 2.16             ;# 8 rows, 40 sites, 45 M4 tracks
 set snap 2.16                    ;# common step of rows, sites and M4 tracks
 
@@ -97,7 +98,7 @@ set branch_stage_delay 40        ;# ps a repeater and its wire, for choosing the
 set trunk_layers M6-M7           ;# clock nets that reach no register
 set setup_margin 15              ;# ps at SS, kept for the routed wires
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-set hold_margin 4                ;# ps at SS and FF; scan shift paths sit near zero
+set hold_margin 14               ;# ps at SS and FF, ahead of routing
 
 # ROUTING
 set route_adjustments {}         ;# layer range and share, from the congestion map
@@ -109,7 +110,7 @@ foreach flavour {L SL} {
 }
 
 # ECO
-set eco_hold_margin 6            ;# ps, the spread between this extraction and sign-off's
+set eco_hold_margin 12           ;# ps at FF, the chip-level hold loss with 2 ps of extraction spread
 set hold_uncertainty 10          ;# ps, as the constraints give it within each clock
 set crossing_hold_uncertainty 40 ;# ps, between the clocks
 

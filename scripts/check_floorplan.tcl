@@ -47,6 +47,17 @@ if {abs($die_width / $die_height - $aspect) > 0.01} {
     fail [format "die %.2f x %.2f um is not %.1f:1" $die_width $die_height $aspect]
 }
 
+# The outline is frozen: width, height and their ratio must match to the database unit.
+lassign $frozen_die frozen_width frozen_height
+if {[$die dx] != round($frozen_width * $units) || [$die dy] != round($frozen_height * $units)} {
+    fail [format "die %.3f x %.3f um differs from the frozen %.3f x %.3f um" \
+        $die_width $die_height $frozen_width $frozen_height]
+}
+if {[$die dx] * round($frozen_height * $units) != [$die dy] * round($frozen_width * $units)} {
+    fail [format "die ratio %.6f differs from the frozen %.6f" \
+        [expr {$die_width / $die_height}] [expr {$frozen_width / $frozen_height}]]
+}
+
 # MEMORY ROW
 set row {}
 set partial_sums {}
