@@ -164,6 +164,16 @@ module pau_tb;
   int           frame_block_count[$];
   int           records_seen = 0;
 
+  // BLOCK RATE
+  // A block takes exactly 17 dy rows of ceil(65 / LANES) passes of eight
+  // cycles when neither credits nor reference lines hold it, and the ring
+  // takes the next row's lines while a row is searched. In a run where no
+  // input waits, block records of one frame therefore leave exactly that far
+  // apart.
+  localparam int BLOCK_CYCLES = 17 * ((65 + LANES - 1) / LANES) * 8;
+  bit           rate_check_on = 1'b0;
+  longint       last_block_cycle = -1;
+
   // AXI4-LITE MASTER
   logic [47:0]  wr_q[$];                // {strobe, addr, data}
   logic [11:0]  rd_q[$];
@@ -377,6 +387,7 @@ module pau_tb;
     dec_stalled = 1'b0;
     rec_stalled = 1'b0;
     case_active = 1'b0;
+    last_block_cycle = -1;
     if (fresh_on_core_release)
       pix_run = 1'b0;
   endfunction
@@ -827,8 +838,13 @@ module pau_tb;
       frame_record_cycle.push_back(cycle);
       frame_block_count.push_back(block_records_in_frame);
       block_records_in_frame = 0;
+      last_block_cycle = -1;
     end else begin
       block_records_in_frame++;
+      if (rate_check_on && last_block_cycle >= 0 && cycle - last_block_cycle != BLOCK_CYCLES)
+        fail($sformatf("block record %0d of its frame came %0d cycles after the one before it, a block takes %0d",
+                       block_records_in_frame - 1, cycle - last_block_cycle, BLOCK_CYCLES));
+      last_block_cycle = cycle;
     end
     if (!rec_check_on)
       return;
@@ -1034,6 +1050,7 @@ module pau_tb;
     int blocks;
     int frames;
     load_case("workload");
+    rate_check_on = 1'b1;
     run_case("workload", "workload");
     frames = frame_record_cycle.size();
     if (frames < 2)
@@ -1517,6 +1534,8 @@ module pau_tb;
 
   task automatic test_case(string name);
     load_case(name);
+    // The pixel framing checks stop the driver inside frames, and the record holds wait.
+    rate_check_on = name != "cut_pix" && name != "sof_burst";
     // Long rec_tready holds let the record FIFO fill, so a CLOSE of a cut
     // frame can wait for its credit.
     if (name == "cut_pix")
@@ -1543,6 +1562,7 @@ module pau_tb;
   // requests then wrap the request queue and reuse the broken one's entry.
   task automatic test_ref_break();
     test_case("ref_break");
+    rate_check_on = 1'b0;
     pulse_core_reset();
     load_case("ref_reuse");
     if (ctl_word[1] == 32'hFFFF_FFFF)
