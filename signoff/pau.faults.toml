@@ -1,1 +1,19 @@
 # FAULTS FROM THE DESIGN REVIEW
+# Each patch is a deliberate test bug in a copy of the RTL. The benches build from the
+# sources, so no build step is needed.
+
+# A pass's best register written 11 cycles after its last read address (bound: 10).
+# Records are unchanged, so only the bound's assertion in the search control can fail.
+[[fault]]
+patch = "tests/faults/pass_latency_11.patch"
+fails = "bench"
+
+# Second review, S1: the ring's tag check removed.
+[[fault]]
+patch = "tests/faults/ref_tag_unchecked.patch"
+fails = "bench"
+
+# Second review, S3: a CLOSE takes no record credit.
+[[fault]]
+patch = "tests/faults/close_without_credit.patch"
+fails = "bench"
