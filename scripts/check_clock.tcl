@@ -5,6 +5,17 @@ set parasitics $::env(CHECK_SPEF)
 set insertion_limit [dict create clk_core $::env(INSERTION_CORE_PS) clk_ctrl $::env(INSERTION_CTRL_PS)]
 set skew_limit $::env(CLOCK_SKEW_PS)
 
+# REPORT FILE
+# With REPORT set, the table is also written there, but only once every section is in.
+set report_lines {}
+proc show {line} {
+    puts $line
+    lappend ::report_lines $line
+}
+if {[info exists ::env(REPORT)]} {
+    file delete -force $::env(REPORT)
+}
+
 # One corner a session, so that each view keeps its own parasitics and delays.
 foreach flavour {LVT SLVT} {
     foreach group {SEQ INVBUF SIMPLE AO OA} {
@@ -103,10 +114,10 @@ proc spread {pins} {
     list [llength $pins] $earliest $latest
 }
 
-puts "CLOCK corner $corner, parasitics $source, design $::env(CHECK_DB)"
-puts "CLOCK judged on the register and memory clock pins together, in ps, without derates"
-puts [format "CLOCK %-9s %-10s %6s %9s %9s %7s %10s %7s %s" clock sinks count earliest latest skew insertion skew ""]
-puts [format "CLOCK %-9s %-10s %6s %9s %9s %7s %10s %7s %s" "" "" "" "" "" "" limit limit result]
+show "CLOCK corner $corner, parasitics $source, design $::env(CHECK_DB)"
+show "CLOCK judged on the register and memory clock pins together, in ps, without derates"
+show [format "CLOCK %-9s %-10s %6s %9s %9s %7s %10s %7s %s" clock sinks count earliest latest skew insertion skew ""]
+show [format "CLOCK %-9s %-10s %6s %9s %9s %7s %10s %7s %s" "" "" "" "" "" "" limit limit result]
 set all_sinks {}
 foreach clock {clk_core clk_ctrl} {
     set pins {}
@@ -115,7 +126,7 @@ foreach clock {clk_core clk_ctrl} {
             set group_pins [dict get $sinks $clock.$group]
             lappend pins {*}$group_pins
             lassign [spread $group_pins] count earliest latest
-            puts [format "CLOCK %-9s %-10s %6d %9.1f %9.1f %7.1f" $clock $group $count $earliest $latest [expr {$latest - $earliest}]]
+            show [format "CLOCK %-9s %-10s %6d %9.1f %9.1f %7.1f" $clock $group $count $earliest $latest [expr {$latest - $earliest}]]
         }
     }
     if {![dict exists $sinks $clock.registers]} {
@@ -130,7 +141,7 @@ foreach clock {clk_core clk_ctrl} {
         set result FAIL
         incr failures
     }
-    puts [format "CLOCK %-9s %-10s %6d %9.1f %9.1f %7.1f %10.0f %7.0f %s" $clock judged $count $earliest $latest $skew \
+    show [format "CLOCK %-9s %-10s %6d %9.1f %9.1f %7.1f %10.0f %7.0f %s" $clock judged $count $earliest $latest $skew \
         [dict get $insertion_limit $clock] $skew_limit $result]
 }
 lassign [spread $all_sinks] count earliest latest
@@ -139,7 +150,7 @@ set result [expr {$skew > $skew_limit ? "FAIL" : "PASS"}]
 if {$result eq "FAIL"} {
     incr failures
 }
-puts [format "CLOCK %-9s %-10s %6d %9.1f %9.1f %7.1f %10s %7.0f %s" between judged $count $earliest $latest $skew "" $skew_limit $result]
+show [format "CLOCK %-9s %-10s %6d %9.1f %9.1f %7.1f %10s %7.0f %s" between judged $count $earliest $latest $skew "" $skew_limit $result]
 # The insertion counts from the clock edge at the driving cell outside the port, as the
 # timer sees it. The arrival at the tree's first input shows that share.
 foreach clock {clk_core clk_ctrl} {
@@ -147,7 +158,7 @@ foreach clock {clk_core clk_ctrl} {
     foreach pin [get_pins -of_objects [get_nets -of_objects [get_ports $clock]]] {
         set root [expr {max($root, [get_property $pin arrival_max_rise])}]
     }
-    puts [format "CLOCK %s arrival at the tree's first input %.1f ps, with the 5%% derates latest sink %.1f ps" \
+    show [format "CLOCK %s arrival at the tree's first input %.1f ps, with the 5%% derates latest sink %.1f ps" \
         $clock $root [dict get $derated_latest $clock]]
 }
 
@@ -155,4 +166,9 @@ if {$failures} {
     puts "CHECK FAILED: $failures findings at $corner"
     exit 1
 }
-puts "CHECK PASSED: clock insertion and skew at $corner"
+show "CHECK PASSED: clock insertion and skew at $corner"
+if {[info exists ::env(REPORT)]} {
+    set out [open $::env(REPORT) w]
+    puts $out [join $report_lines \n]
+    close $out
+}

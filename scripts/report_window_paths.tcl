@@ -3,6 +3,7 @@ source flow/settings.tcl
 set parasitics $::env(CHECK_SPEF)
 set report_file $::env(REPORT)
 set wanted 20
+file delete -force $report_file
 
 foreach lib $slow_libs {
     read_liberty $lib
@@ -13,6 +14,10 @@ read_db $::env(CHECK_DB)
 set clock_sinks [llength [get_pins -of_objects [get_nets -of_objects [get_ports clk_core]]]]
 set ::clock_tree_built [expr {$clock_sinks < 100}]
 set clocks [expr {$::clock_tree_built ? "propagated" : "ideal, no clock tree"}]
+
+# The paths are judged as sign-off judges the mode, with scan_en held at 0. The layout
+# flow's free enable would add the scan shift paths between neighbouring registers.
+set ::scan_en_free 0
 read_sdc constraints/pau_func.sdc
 
 # PARASITICS
@@ -27,18 +32,22 @@ if {$parasitics eq "placement"} {
     set source "extracted, [file tail $parasitics]"
 }
 
+proc cells_of {pattern} {
+    set found [get_cells -quiet $pattern]
+    if {[llength $found] == 0} {
+        puts "FAIL no instances match $pattern"
+        exit 1
+    }
+    return $found
+}
+
 # PATHS
 # The netlist is flat and only registers keep their unit's name, so a path belongs to the
 # window network or the compare tree when it starts or ends at one of their registers.
 set units $::env(PATH_UNITS)
 set cells {}
 foreach unit $units {
-    set found [get_cells -quiet $unit]
-    if {[llength $found] == 0} {
-        puts "FAIL no instances match $unit"
-        exit 1
-    }
-    lappend cells {*}$found
+    lappend cells {*}[cells_of $unit]
 }
 
 set candidates [dict create]
@@ -68,9 +77,7 @@ proc instance_of {pin} {
     get_full_name [get_property $pin instance]
 }
 
-set rows {}
-foreach entry [lrange $ranked 0 [expr {$wanted - 1}]] {
-    set path [lindex $entry 1]
+proc path_row {path} {
     set start [get_property $path startpoint]
     set end [get_property $path endpoint]
     set points [get_property $path points]
@@ -117,11 +124,77 @@ foreach entry [lrange $ranked 0 [expr {$wanted - 1}]] {
         puts [format "FAIL the path to %s has %.1f ps of cell and %.1f ps of wire delay" [get_full_name $end] $cell $wire]
         exit 1
     }
-    lappend rows [list [get_property $path slack] $data $cell $wire $stages [get_full_name $start] [get_full_name $end]]
+    list [get_property $path slack] $data $cell $wire $stages [get_full_name $start] [get_full_name $end]
+}
+
+proc format_row {rank row} {
+    lassign $row slack data cell wire stages start end
+    format "%4d %7.1f %7.1f %7.1f %7.1f %5.1f%% %6d" $rank $slack $data $cell $wire [expr {100.0 * $wire / $data}] $stages
+}
+
+set rows {}
+foreach entry [lrange $ranked 0 [expr {$wanted - 1}]] {
+    lappend rows [path_row [lindex $entry 1]]
+}
+
+# RING TO LANES
+# The ring's read data reach the lane registers over three register stages: the memory read
+# into the ring's output registers, bank select and aligner into the window register, and
+# the fan-out with the differences into the lane registers. No single path spans them, so
+# each stage is searched from one register group to the data pins of the next, with the
+# worst path of every endpoint, and the worst of all stages are listed together. The scan
+# flops check their scan input in every mode, so ends at SI would bring in the chain's
+# stitching, and only D pins count.
+set route {}
+if {[info exists ::env(RING_ROUTE)]} {
+    set route $::env(RING_ROUTE)
+}
+set ring_wanted 10
+set ring_rows {}
+set stage_lines {}
+if {[llength $route] > 0} {
+    if {[llength $route] < 2} {
+        puts "FAIL the ring route names [llength $route] register group, at least two are needed"
+        exit 1
+    }
+    set groups [lmap pattern $route {cells_of $pattern}]
+    set ring_candidates {}
+    for {set stage 1} {$stage < [llength $route]} {incr stage} {
+        set from [lindex $route [expr {$stage - 1}]]
+        set to [lindex $route $stage]
+        set data_pins {}
+        foreach pin [get_pins -of_objects [lindex $groups $stage]] {
+            if {[get_name $pin] eq "D"} {
+                lappend data_pins $pin
+            }
+        }
+        if {[llength $data_pins] == 0} {
+            puts "FAIL no data pins on $to"
+            exit 1
+        }
+        set paths [find_timing_paths -from [lindex $groups [expr {$stage - 1}]] -to $data_pins \
+                       -path_delay max -group_path_count $ring_wanted -endpoint_path_count 1 -sort_by_slack]
+        if {[llength $paths] == 0} {
+            puts "FAIL no setup path from $from to $to"
+            exit 1
+        }
+        lappend stage_lines [format "%d %7.1f  %s -> %s" $stage [get_property [lindex $paths 0] slack] $from $to]
+        foreach path $paths {
+            lappend ring_candidates [list [get_property $path slack] $stage $path]
+        }
+    }
+    set ring_ranked [lsort -real -index 0 $ring_candidates]
+    if {[llength $ring_ranked] < $ring_wanted} {
+        puts "FAIL only [llength $ring_ranked] paths along the ring route"
+        exit 1
+    }
+    foreach entry [lrange $ring_ranked 0 [expr {$ring_wanted - 1}]] {
+        lappend ring_rows [list [lindex $entry 1] [path_row [lindex $entry 2]]]
+    }
 }
 
 # REPORT
-set out [open $report_file w]
+set out [open $report_file.part w]
 foreach channel [list stdout $out] {
     puts $channel "PATHS worst $wanted setup paths that start or end at [join $units { or }], SS, func"
     puts $channel "PATHS parasitics $source, clocks $clocks, design $::env(CHECK_DB)"
@@ -129,10 +202,25 @@ foreach channel [list stdout $out] {
     puts $channel [format "PATHS %4s %7s %7s %7s %7s %6s %6s  %s" rank slack data cell wire wire% cells "startpoint -> endpoint"]
     set rank 0
     foreach row $rows {
-        lassign $row slack data cell wire stages start end
-        puts $channel [format "PATHS %4d %7.1f %7.1f %7.1f %7.1f %5.1f%% %6d  %s -> %s" [incr rank] $slack $data $cell $wire \
-            [expr {100.0 * $wire / $data}] $stages $start $end]
+        puts $channel "PATHS [format_row [incr rank] $row]  [lindex $row 5] -> [lindex $row 6]"
+    }
+    if {[llength $ring_rows] == 0} {
+        continue
+    }
+    puts $channel ""
+    puts $channel "RING worst $ring_wanted setup paths along the ring route, one an endpoint, SS, func"
+    puts $channel "RING stage  worst  from -> to"
+    foreach line $stage_lines {
+        puts $channel "RING    $line"
+    }
+    puts $channel [format "RING %4s %7s %7s %7s %7s %6s %6s %5s  %s" rank slack data cell wire wire% cells stage "startpoint -> endpoint"]
+    set rank 0
+    foreach entry $ring_rows {
+        lassign $entry stage row
+        puts $channel "RING [format_row [incr rank] $row] [format %5d $stage]  [lindex $row 5] -> [lindex $row 6]"
     }
 }
 close $out
-puts "REPORT WRITTEN: $report_file, $wanted paths"
+file rename -force $report_file.part $report_file
+set written [expr {$wanted + [llength $ring_rows]}]
+puts "REPORT WRITTEN: $report_file, $written paths"
