@@ -13,7 +13,6 @@ file mkdir $final
 # Taps, decaps and fillers have no logic and stay out of the netlist.
 write_def $final/pau.def
 write_verilog -remove_cells $physical_cells $final/pau.v
-write_sdc $final/pau.sdc
 write_abstract_lef $final/pau.lef
 
 # PARASITICS
