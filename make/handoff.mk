@@ -1,7 +1,7 @@
 # HAND-OFF VIEWS
 # Every view and report comes from the routed database, directly or through the final
 # stage's layout, netlist, abstract and parasitics, and lands in one folder with a manifest.
-.PHONY: handoff-faults
+.PHONY: picture-units handoff-faults
 
 HANDOFF = $(BUILD)/handoff
 HANDOFF_DB = $(BUILD)/10_eco.odb
@@ -56,6 +56,16 @@ define WRITE_MANIFEST
   $(call MANIFEST_ROW,reports/window_paths_ss.txt,SS,func,window and compare-tree paths and the ring route from the database and pau_ss.spef) \
 }
 endef
+
+# UNIT PICTURE
+# The highlights need the GUI, which stays open after a script error and exits with 0 in
+# any case. A time-out bounds it, and the log and the picture decide.
+picture-units: final
+	rm -f $(BUILD)/pau_units.png
+	QT_QPA_PLATFORM=offscreen PICTURE=$(BUILD)/pau_units.png PICTURE_DEF=$(BUILD)/final/pau.def \
+	    timeout 600 $(PIN) openroad -no_init -gui scripts/picture_units.tcl > $(BUILD)/logs/picture_units.log 2>&1
+	@grep '^UNITS\|^FAIL' $(BUILD)/logs/picture_units.log
+	@! grep -q '^FAIL' $(BUILD)/logs/picture_units.log && test -s $(BUILD)/pau_units.png
 
 # HAND-OFF REPORT FAULTS
 # The ring route written with '/' matches no instance, and a route run backwards has no
