@@ -159,23 +159,25 @@ foreach entry [concat $units {{other} {clock}}] {
 puts "UNITS [llength $pending] cells without a unit, $count cells coloured"
 
 # LEGEND
-# The legend stands right of the die, in the colour of each group.
+# The legend stands right of the die, in the colour of each group. Its text has a fixed
+# size in pixels, so its place is set in pixels too. Cells without a highlight are drawn
+# only down to about 0.25 um a pixel, and the grey of the other units would vanish.
+set resolution 0.25
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set width [expr {[$die xMax] / double($dbu)}]
 set height [expr {[$die yMax] / double($dbu)}]
-set y [expr {$height - 8}]
-foreach entry $units {
-    add_label -position [list [expr {$width + 6}] $y] -anchor "left center" -color [lindex $entry 2] -size 15 \
-        [lindex $entry 3]
-    set y [expr {$y - 10}]
+set x [expr {$width + 12 * $resolution}]
+set y [expr {$height - 20 * $resolution}]
+foreach entry [concat $units {{other 0 gray "other units, clock tree"}}] {
+    add_label -position [list $x $y] -anchor "left center" -color [lindex $entry 2] -size 14 [lindex $entry 3]
+    set y [expr {$y - 24 * $resolution}]
 }
-add_label -position [list [expr {$width + 6}] $y] -anchor "left center" -color gray -size 15 "other units, clock tree"
 
 # Cells and memories only, without wires, pins or the power grid.
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Labels" visible true
-save_image -area [list 0 0 [expr {$width + 90}] $height] -resolution 0.25 $::env(PICTURE)
+save_image -area [list 0 0 [expr {$width + 300 * $resolution}] $height] -resolution $resolution $::env(PICTURE)
 exit
