@@ -32,11 +32,12 @@ views: gds
 
 # MANIFEST
 # Each file with its corner, mode and source, and a hash that ties it to this listing.
-MANIFEST_ROW = printf '%-28s %-6s %-6s %-16s %s\n' $(1) $(2) $(3) $$(sha256sum $(HANDOFF)/$(1) | cut -c1-16) '$(4)';
+MANIFEST_ROW = test -s $(HANDOFF)/$(1) || { echo "views: $(1) is missing" >&2; exit 1; }; \
+               printf '%-28s %-6s %-6s %-16s %s\n' $(1) $(2) $(3) $$(sha256sum $(HANDOFF)/$(1) | cut -c1-16) '$(4)';
 define WRITE_MANIFEST
 { set -e; \
   echo "Rigging-PAU hand-off views"; \
-  echo "commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- flow constraints scripts make || echo ', with local changes to the flow')"; \
+  echo "commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- Makefile make tools flow constraints scripts || echo ', with local changes to the flow')"; \
   echo "database $(notdir $(HANDOFF_DB)), sha256 $$(sha256sum $(HANDOFF_DB) | cut -c1-16)"; \
   echo "The SS and FF parasitics are equal: the kit has one set of extraction rules."; \
   echo ""; \
