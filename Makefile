@@ -1,5 +1,4 @@
 include tools/tools.mk
-include $(wildcard make/*.mk)
 
 BUILD := build
 export BUILD_DIR := $(abspath $(BUILD))
@@ -303,3 +302,7 @@ report-hold:
 # Parasitics of another design annotate no net, so the report must refuse to rank paths.
 report-hold-fault:
 	$(call expect_failure,hold_fault,$(HOLD_ENV) CHECK_SPEF=tests/cases/faults/foreign.spef CHECK_MODE=func REPORT=$(abspath $(CHECK_DIR))/hold_fault.txt $(CHECK_TIMEOUT) $(PNR) scripts/report_hold_paths.tcl,^FAIL)
+
+# TOPICS
+# The hand-off views and the full-frame rate have make files of their own.
+include $(wildcard make/*.mk)

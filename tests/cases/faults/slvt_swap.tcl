@@ -4,7 +4,7 @@ set db [ord::get_db]
 set turn 0
 foreach inst [[ord::get_db_block] getInsts] {
     set name [[$inst getMaster] getName]
-    if {![string match *_ASAP7_75t_L $name] || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
+    if {![string match *_ASAP7_75t_L $name] || [$inst isDoNotTouch] || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
         continue
     }
     set twin [$db findMaster [string range $name 0 end-1]SL]
