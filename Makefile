@@ -157,9 +157,10 @@ gds: final
 # The hand-off views and reports are made by make/handoff.mk.
 
 # The project's own checks run whatever the sign-off verdict, and either failing fails.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
 signoff: gds views
 	status=0; \
-	signoff run signoff/pau.toml -j 8 --out $(BUILD)/signoff/full || status=1; \
+	signoff run signoff/pau.toml -j 8 --out $(BUILD)/signoff/full $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
