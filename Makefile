@@ -7,7 +7,7 @@ SDC_FILES := constraints/pau_func.sdc constraints/pau_shift.sdc constraints/pau_
 SETTINGS := flow/settings.tcl $(SDC_FILES)
 
 .PHONY: search-bench all ci synth floorplan place equivalence early picture check-floorplan check-floorplan-fault \
-        check-outline-fault sources check-sources check-sources-fault \
+        check-outline-fault sources check-sources check-sources-fault pin-table \
         signoff-ci cts route eco final gds views picture-final signoff clean
 
 all: place
@@ -85,6 +85,11 @@ check-outline-fault: place
 	else \
 	    grep '^FAIL die' $(BUILD)/logs/check_outline_fault.log; echo "the floorplan check caught the changed outline, as it must"; \
 	fi
+
+# PIN TABLE
+# The integration notes' pin table is written from the placed layout's pins.
+pin-table: place
+	python3 scripts/pin_table.py $(BUILD)/7_place.def doc/pins.rst --as-named build/7_place.def
 
 EQ_DIR = $(realpath $(BUILD))/equivalence
 equivalence: place

@@ -8,6 +8,20 @@ must provide and what it gets. The ports and registers are specified in the
 interface specification, and the rules behind them in the specification and
 plan.
 
+Pins
+----
+
+Signal pins stand on M4 on the west and east edges and on M5 on the north and
+south edges. The streams enter where their logic is: ``pix_`` on the west,
+``ref_`` over the ring and ``dec_`` over the current buffer on the north,
+``rec_`` on the east, and ``cfg_`` with the clocks, resets and scan ports on
+the south. Within a bus the placer chose the order, so bits are interleaved
+with the other signals of their interface. The table gives each port's edge,
+layer and span, in um from the die's south-west corner, and the abstract LEF
+gives every pin's exact place.
+
+.. include:: pins.rst
+
 Clocks
 ------
 
@@ -26,16 +40,21 @@ the chip needs no further allowance.
 Inside the block both trees are built to one latency target of about 320 ps
 at SS, with at most 350 ps for ``clk_core``, 420 ps for ``clk_ctrl`` and 80 ps
 of skew. The motion engine and rate controller balance their own trees to
-these figures. On the signed-off layout the project's clock check (run r05)
-measures, in ps:
+these figures. The hand-off clock reports of the final layout (run r10 on the
+layout of run r11) give, in ps and without derates, from the clock port to
+the register and memory clock pins:
 
 =============  ================  =====  ================  =====
 clock          SS insertion      skew   FF insertion      skew
 =============  ================  =====  ================  =====
-``clk_core``   246.6 to 310.9    64.4   144.9 to 188.3    43.4
-``clk_ctrl``   273.1 to 294.8    21.7   156.2 to 167.5    11.3
-between them                     64.4                     43.4
+``clk_core``   245.9 to 310.1    64.1   144.3 to 187.8    43.5
+``clk_ctrl``   273.5 to 295.2    21.7   156.0 to 167.9    11.9
+between them                     64.1                     43.5
 =============  ================  =====  ================  =====
+
+With the 5% late derate of the constraints the latest core clock pin is at
+325.6 ps at SS. The crossings between the clocks assume at most 30 ps between
+the two clock ports, as given above, and nothing more.
 
 In scan shift the tester drives both clock ports at 100 MHz.
 
@@ -80,10 +99,46 @@ interface                      side   clock         budget
 clocks, resets, ``scan_en``    south
 =============================  =====  ============  ===========
 
-The interfaces keep these budgets in scan shift too.
+The interfaces keep these budgets in scan shift too. With them the final
+layout (run r11) leaves this much slack inside the block, in ps, at the
+interface's worst signal:
 
-``scan_en`` must be 0 in functional mode and 1 throughout scan shift. It
-changes only while the clocks are stopped.
+============  ============  ===========  =============  ============
+interface     input setup   input hold   output setup   output hold
+              at SS         at FF        at SS          at FF
+============  ============  ===========  =============  ============
+``pix_``      +129.2        +13.3        +333.4         +69.5
+``ref_``      +40.0         +13.6        +204.0         +93.0
+``dec_``      +82.4         +37.7        +169.7         +45.2
+``rec_``      +128.8        +23.7        +375.8         +42.1
+``cfg_``      +697.0        +14.9        +868.8         +51.7
+``scan_``     +257.7        +14.2        +315.3         +48.9
+============  ============  ===========  =============  ============
+
+Scan
+----
+
+Every flop is a scan flop on one of eight chains, stitched by location after
+the first global placement. The chains do not invert between ``scan_in`` and
+``scan_out``.
+
+=======  ============  ==========  =================================
+chain    clock         registers   ports
+=======  ============  ==========  =================================
+0 to 6   ``clk_core``  1,196 or    ``scan_in[6:0]``,
+                       1,197       ``scan_out[6:0]``
+7        ``clk_ctrl``  581         ``scan_in[7]``, ``scan_out[7]``
+=======  ============  ==========  =================================
+
+Chains 3 and 6 hold 1,197 registers and the other core chains 1,196. In scan
+shift (mode ``shift``) the tester drives both clock ports at 100 MHz with
+aligned edges, holds ``scan_en`` at 1, which also opens every clock gate
+through its test enable, and holds both resets inactive. The scan ports have
+500 ps budgets against their chain's clock and the stream and configuration
+ports keep theirs. Shift setup has +9,040.0 ps of slack at SS on the core
+clock and +8,697.0 ps on the control clock, and shift hold +12.3 ps at FF and
++30.6 ps at SS (run r11). ``scan_en`` must be 0 in functional mode and 1
+throughout scan shift. It changes only while the clocks are stopped.
 
 Memory agent
 ------------
@@ -118,20 +173,26 @@ sends it stops the search, and with it ``pix_``, until a core reset.
 Power and IR drop
 -----------------
 
-The block's supply pins are on its M8 and M9 mesh, whose straps are 2.0 um
-wide on a 6.25 um pitch per rail. Static IR drop is at most 3% per rail at
-SS, counting 5 mW for each 256x128 macro and 3 mW for the two-port on top of
-the macros' own Liberty power. The signed-off layout (run r04) draws 92.2 mW
-on the sustained workload, 79.0 mW of it in the macros, and its static drop is
-2.27% on VDD and 1.79% on VSS.
+The block's supply pins are the M9 straps of its mesh, 2.0 um wide on a
+6.25 um pitch per rail, VDD and VSS alternating, over the whole die. M8
+straps of the same width and pitch run across them, and M5 to M7 straps and
+the M1 and M2 rails carry the supply down to the cells. Static IR drop is at
+most 3% per rail at SS, counting 5 mW for each 256x128 macro and 3 mW for the
+two-port on top of the macros' own Liberty power. The final layout (run r11)
+draws 92.2 mW on the sustained workload at SS, 79.0 mW of it in the macros,
+which is 146 mA from the 0.63 V supply. Its static drop is 2.28% on VDD and
+1.79% on VSS.
 
 We assume the chip's bumps on a 50 um pitch per rail, each landing on the M9
 straps under its pad, and analyse the drop with those points as the only
 feeds. The analysis places 15 bumps a rail over the die, in five columns and
 three rows, with the VSS rows half a pitch above the VDD rows and 12.5 um east
 of them. Each bump is a 16 um pad that joins the two or three M9 straps of its
-rail under it, fed at nine points along the pad. The sign-off configuration
-lists the exact positions. The straps are 6.25 um apart per rail, so every
+rail under it, fed at nine points along the pad. The first VDD bump is
+centred at (20, 20) um from the die's south-west corner and the first VSS bump
+at (32.5, 45) um. The sign-off configuration's feed points are written from
+this rule and the placed grid's straps by a script that CI runs again against
+each new placement. The straps are 6.25 um apart per rail, so every
 bump position lands on straps of its rail. The whole 3% is the block's, from
 the M9 landing to the cell rails. The drop in the bumps and the package is the chip's. If the
 chip cannot place bumps over the block at that pitch, its own grid above the
@@ -143,42 +204,61 @@ against the straps moves the drop there.
 Hand-off views
 --------------
 
-The Makefile builds the hand-off views from the final database. ``make
-signoff`` builds all of them from a clean checkout and then runs sign-off. The
-signed-off layout is that of run r04, which went through GDS and the whole
-sign-off on the RTL frozen at commit 800a719. Its die is 247.104 by 164.97 um
-and its core 242.784 by 160.65 um.
+``make views``, which ``make signoff`` runs, writes every view from the final
+routed database (``10_eco.odb``) into ``build/handoff/``, with a
+``MANIFEST`` that gives each file's corner, mode, source and hash, the commit
+and the database's hash. The released layout is that of run r11, rebuilt from
+a clean checkout in the release run r12, on the RTL frozen at commit 800a719.
+Its die is 247.104 by 164.97 um and its core 242.784 by 160.65 um.
 
-==================  ===================================================  ==========
-view                content                                              target
-==================  ===================================================  ==========
-netlist             the scan-inserted netlist, without physical-only     ``final``
-                    cells
-DEF                 the placed and routed layout                         ``final``
-LEF                 abstract with pins, obstructions and the M8 and M9   ``final``
-                    supply pins
-SPEF                extracted parasitics at SS and FF                    ``final``,
-                                                                         ``views``
-SDC                 constraints for ``func`` as written from the final    ``final``
-                    database, and the project's own ``shift``
-                    constraints
-Liberty, SS and FF  timing model of the block at both corners            ``views``
-GDS                 the layout streamed with the kit's layer map         ``gds``
-==================  ===================================================  ==========
+=========================  ======  =====  =============================================
+view                       corner  mode   written from
+=========================  ======  =====  =============================================
+``pau.gds``                               the final DEF streamed with the kit's layer
+                                          map, memories as the kit's black boxes
+``pau.def``, ``pau.lef``                  the database; the LEF is an abstract with
+                                          pins, obstructions and the M9 supply pins
+``pau.v``                                 the database, scan chains stitched, without
+                                          taps, decaps and fill
+``pau_ss.spef``            SS             extraction of the database
+``pau_ff.spef``            FF             the same extraction: the kit has one set of
+                                          extraction rules
+``pau_func.sdc``                   func   the func constraints read on the database in
+                                          a session of their own and written whole
+``pau_shift.sdc``                  shift  the same for the shift constraints
+``pau_ss.lib``             SS      func   the database and ``pau_ss.spef`` in a session
+                                          of its own, from the func constraints without
+                                          port drivers, ``scan_en`` held at 0
+``pau_ff.lib``             FF      func   the same at FF with ``pau_ff.spef``
+=========================  ======  =====  =============================================
 
-The kit has no layout for its SRAM macros, so they stay black boxes in the
-GDS. The chip must merge the memories' own layout when it has one.
+Each Liberty model is written alone, because with both corners loaded the fast
+model takes the slow clock-to-output and hides hold at the top. The models
+leave the port drivers out, so that the chip's own drivers are not counted
+twice. They time the functional mode only and have no arcs on ``scan_en``.
 
-These reports come with the views:
+These reports come with the views, in ``reports/``:
 
 * insertion delay and skew of ``clk_core`` and ``clk_ctrl`` at SS and FF
   (see Clocks),
-* the worst twenty paths through the window network and the compare tree at
-  SS, with wire and cell delay given apart. The flat netlist joins hierarchy
-  levels with a dot, so these instances are ``u_search.u_window`` and
-  ``u_search.u_cmp_tree`` there. The worst of them (run r05) has +136.2 ps of
-  slack, with 10.1 ps of its 783.8 ps in wires.
+* the worst twenty setup paths through the window network and the compare
+  tree at SS, with wire and cell delay given apart. The flat netlist joins
+  hierarchy levels with a dot, so these instances are ``u_search.u_window``
+  and ``u_search.u_cmp_tree`` there. The worst (run r10) has +123.4 ps of
+  slack, with 12.2 ps of its 804.8 ps in wires, and all twenty end in the
+  compare tree,
+* the worst ten paths along the ring route, from the ring's read data
+  through the window network into the lanes' input registers, stage by
+  stage. The worst (run r10) has +176.6 ps and lies in the last stage, from
+  the window register into the lanes.
 
-The kit's SRAM macros have only a typical Liberty view. Timing derates them by
-10%, and every figure that rests on them, the block's Liberty models
-included, is an estimate.
+What rests on the memories' typical-only views
+----------------------------------------------
+
+The kit's SRAM macros have only a typical Liberty view and no layout. Timing
+derates them by 10% at every corner, and every path into or out of a macro is
+an estimate: the ring's read data, the current buffer, the partial sums and
+the decision history. Their power is their Liberty figure plus the allowance
+above, so the power and IR drop figures are estimates too, and so are the
+block's Liberty models wherever an arc passes a macro. The GDS holds the
+macros as black boxes, and the chip must merge their layout when it has one.
