@@ -104,7 +104,7 @@ early: place
 	signoff run signoff/pau.toml --early $(BUILD)/7_place.def
 
 signoff-ci:
-	signoff run signoff/pau.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci
+	signoff run signoff/pau.toml --only lock,design,bench,coverage,mutants,faults -j 8 --out $(BUILD)/signoff/ci
 
 # SEARCH UNIT BENCH
 # The pass latency bench of the search unit runs in the four-state simulator, two seeds.
