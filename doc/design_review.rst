@@ -13,12 +13,14 @@ be1c760 and 1835632. Every run passed, the workload printed ``block_cycles 546``
 search unit bench ``search_latency 9``. The ``edges`` run was added later and
 passed at commit 016f79f.
 
-The layout results are from run r04, the whole sign-off of the routed block on
-the RTL frozen at commit 800a719, and from run r05, the project's own checks
-on the r04 layout. Run r04 passed every check. Its benches covered 99.4% of
-lines and 98.3% of branches, and its mutant check caught 26 of 30 mutants in
-the ``all`` draw and 18 of 20 in the ``control`` draw. Only the four-state check of run
-r05 used the four-state simulator. A covering run that does not exist yet, or
+The layout results are from run r12, the release run, which rebuilt the
+layout of run r11 from a clean checkout on the RTL frozen at commit 800a719,
+passed every check of the sign-off and ran the project's own checks on it.
+Its benches covered 99.4% of lines and 98.3% of branches, and its mutant check
+caught 27 of 30 mutants in the ``all`` draw and 18 of 20 in the ``control``
+draw. The hazards of the second review are sign-off faults that must fail the
+bench (run r08). Only the four-state check of run r12 used the four-state
+simulator. A covering run that does not exist yet, or
 has not been run, is marked "not yet run".
 
 .. list-table::
@@ -77,7 +79,7 @@ has not been run, is marked "not yet run".
        minimum reset length counts the latch cycle.
      - bench ``resets``, each reset alone and both together at exactly 8
        cycles, pass. Four-state simulation after both resets
-       (``make check-reset-x``, run r05): all 16 control outputs known for
+       (``make check-reset-x``, run r12): all 16 control outputs known for
        400 cycles, pass
    * - R6
      - A start of frame between the writes of a multi-register update takes
@@ -94,10 +96,12 @@ has not been run, is marked "not yet run".
      - Absolute differences move to the fan-out stage, the sum has its own
        stage, and the spare cycle of the 10-cycle bound stays for a wire
        stage.
-     - sign-off setup timing at SS on extracted parasitics, +42.8 ps (run
-       r04), pass. Worst path through the window network and compare tree
-       at SS, +136.2 ps with 10.1 ps of its 783.8 ps in wires (run r05).
-       Search unit bench, 9 cycles from last address to best register, pass
+     - sign-off setup timing at SS on extracted parasitics, +40.0 ps (run
+       r12), pass. Worst path through the window network and compare tree
+       at SS, +123.4 ps with 12.2 ps of its 804.8 ps in wires (run r10).
+       Search unit bench, 9 cycles from last address to best register, pass.
+       The sign-off fault ``pass_latency_11`` (11 cycles) makes the bound's
+       assertion fire in every run of the top-level bench (run r08)
    * - R8
      - LANES chosen from the count after first placement misses tree and hold
        buffers, so 16 lanes may land at 54,000 to 57,000 placed cells.
@@ -105,8 +109,8 @@ has not been run, is marked "not yet run".
      - Cells counted at first synthesis, growth measured through tree and
        hold repair, then LANES set nearest 50,000 placed cells.
      - run r02, trial through the clock tree and hold repair: 36,735 cells
-       at 16 lanes and 39,565 at 20, so LANES is 20. The signed-off layout
-       (run r04) places 38,018 cells
+       at 16 lanes and 39,565 at 20, so LANES is 20. The released layout
+       (run r12) places 39,503 cells
    * - R9
      - Control registers near the south clock pins at about 120 ps latency
        and core registers at about 300 ps: every control-to-core path needs
@@ -114,10 +118,10 @@ has not been run, is marked "not yet run".
      - serious
      - One latency target for both trees (about 320 ps at SS), skew between
        the clocks held to 80 ps at SS and FF.
-     - sign-off clock checks (run r04): mean arrival at SS 283 ps, skew
-       37 ps, pass. Own clock check (``make check-clock``, run r05): skew
-       between the clocks 64.4 ps at SS and 43.4 ps at FF, ``clk_ctrl``
-       273.1 to 294.8 ps at SS against ``clk_core`` 246.6 to 310.9 ps, pass
+     - sign-off clock checks (run r12): mean arrival at SS 283 ps, skew
+       36 ps, pass. Own clock check (``make check-clock``, run r12): skew
+       between the clocks 64.1 ps at SS and 43.5 ps at FF, ``clk_ctrl``
+       273.5 to 295.2 ps at SS against ``clk_core`` 245.9 to 310.1 ps, pass
    * - M1
      - Heights in multiples of 32 rule out 1920x1080 and 1280x720.
      - minor
@@ -140,9 +144,9 @@ has not been run, is marked "not yet run".
      - Location stitching may end a chain on a synchronizer's first stage.
      - minor
      - No chain ends on a synchronizer's first stage.
-     - sign-off crossing check (run r04), pass. Scan shift simulation
-       through all 8 chains of the r04 netlist (``make check-scan-shift``,
-       run r05), 2,714 shift cycles, pass
+     - sign-off crossing check (run r12), pass. Scan shift simulation
+       through all 8 chains of the released netlist (``make
+       check-scan-shift``, run r12), 2,714 shift cycles, pass
    * - M5
      - A control reset alone leaves a master waiting for a cancelled
        response.
@@ -156,9 +160,9 @@ has not been run, is marked "not yet run".
      - Clock at the middle of the south edge, trunk on M6 and M7, M5 wire
        estimate, macro clocks on the register tree, gates beside their
        registers.
-     - sign-off clock checks (run r04), mean arrival 283 ps at SS, pass.
-       Own clock check (run r05): ``clk_core`` insertion 246.6 to 310.9 ps
-       at SS and 144.9 to 188.3 ps at FF against 350 ps, pass
+     - sign-off clock checks (run r12), mean arrival 283 ps at SS, pass.
+       Own clock check (run r12): ``clk_core`` insertion 245.9 to 310.1 ps
+       at SS and 144.3 to 187.8 ps at FF against 350 ps, pass
    * - M7
      - The drop over the macro row (about 2.4 W/mm2) depends on an unstated
        feed model.
@@ -167,7 +171,7 @@ has not been run, is marked "not yet run".
        straps at 6.25 um a rail, so every pad lands on two or three straps of
        its rail. The sign-off configuration feeds the grid at those bump
        positions only.
-     - sign-off static IR-drop check (run r04): 2.27% on VDD and 1.79% on
+     - sign-off static IR-drop check (run r12): 2.28% on VDD and 1.79% on
        VSS against 3%, pass. With the earlier 1.6 um straps on a 25 um pitch
        the first whole run gave 18.0% on VDD at the two-port memory
    * - M8
@@ -187,7 +191,8 @@ has not been run, is marked "not yet run".
        reset after frame 1 is out whole and before any beat of its reference
        is taken, with the agent still offering it ahead of the fresh frame 0.
        With the ring's tag check removed in a copy of the RTL, the run fails at
-       record 9. Later phases reset in mid-frame and in mid-reference
+       record 9; this is the sign-off fault ``ref_tag_unchecked`` (run r08).
+       Later phases reset in mid-frame and in mid-reference
    * - S2
      - A framing error on ``ref_`` in mid-frame deadlocks the block.
      - serious
@@ -202,7 +207,9 @@ has not been run, is marked "not yet run".
      - Every frame ends with a CLOSE entry, which takes one credit (in place
        of the plan's two credits at the last block).
      - bench ``cut_pix`` with long ``rec_tready`` holds, and the search unit
-       bench's credit check, pass
+       bench's credit check, pass. The sign-off fault
+       ``close_without_credit`` (a CLOSE taking no credit) fails the bench in
+       rec_stall and cut_pix (run r08)
    * - S4
      - Paths between ``clk_core`` and ``clk_ctrl`` were signed off with no
        allowance for skew between the two clock ports.
@@ -210,7 +217,7 @@ has not been run, is marked "not yet run".
      - 30 ps port-to-port allowance, stated in the integration notes and
        added to the inter-clock uncertainty in both directions.
      - sign-off setup and hold timing in ``func`` with the allowance in the
-       constraints (run r04): +42.8 ps at SS, +5.7 ps hold at FF, pass. The
+       constraints (run r12): +40.0 ps at SS, +12.3 ps hold at FF, pass. The
        first round of r03 missed hold by 3.5 ps on a control-to-core path,
        and the ECO round closed it
    * - S5

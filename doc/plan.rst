@@ -15,8 +15,8 @@ flags, a quantizer offset and one 64-bit record per block, plus one frame
 record per frame.
 
 The block is flat on ASAP7 and closes at 1.0 GHz at SS (0.63 V, 100 C) with 5%
-OCV, hold also at FF. It holds ten SRAM macros and, in the signed-off layout,
-38,018 placed cells. The ports, records and registers are
+OCV, hold also at FF. It holds ten SRAM macros and, in the released layout,
+39,503 placed cells. The ports, records and registers are
 specified in the interface specification. The integration notes cover what the
 chip must provide.
 
@@ -628,7 +628,7 @@ chain 7 the control flops, so each chain stays within one clock domain. The
 core chains are balanced by register count. At the first placement (16 lanes)
 they held 1,135 flops each and the control chain 581, so a full load took 1,135
 shift cycles (11.4 us at 100 MHz). On the signed-off netlist the shift
-simulation passes through all 8 chains in 2,714 shift cycles (run r05). No
+simulation passes through all 8 chains in 2,714 shift cycles (run r12). No
 chain ends on the first stage of a synchronizer. The tester holds both reset pins inactive during shift. The scan
 ports stand in the RTL from the start with ``scan_out`` tied low, and the
 chains are stitched by location after the first placement.
@@ -670,22 +670,22 @@ The trees are built from the floorplan:
 * The control registers sit near the clock pins, so their tree alone would
   arrive about 70 ps early. Buffers at its root bring its mean to the core's.
 
-Sign-off on the final layout (run r04) gives a mean arrival of 283 ps at SS
-and 37 ps of skew. The project's own clock check on the same layout (run r05)
+Sign-off on the released layout (run r12) gives a mean arrival of 283 ps at SS
+and 36 ps of skew. The project's own clock check on the same layout (run r12)
 measures the insertion delay of every register of each clock:
 
 =============  ================  =====  ================  =====
 clock          SS insertion      skew   FF insertion      skew
 =============  ================  =====  ================  =====
-``clk_core``   246.6 to 310.9    64.4   144.9 to 188.3    43.4
-``clk_ctrl``   273.1 to 294.8    21.7   156.2 to 167.5    11.3
-between them                     64.4                     43.4
+``clk_core``   245.9 to 310.1    64.1   144.3 to 187.8    43.5
+``clk_ctrl``   273.5 to 295.2    21.7   156.0 to 167.9    11.9
+between them                     64.1                     43.5
 =============  ================  =====  ================  =====
 
 All figures are in ps, measured without derates, and lie within the 350 ps
 and 420 ps caps and 80 ps of skew. The memories' clock pins arrive first and
 set the earliest figures. With the 5% late derate the latest core clock pin
-reads 326.5 ps, still under its cap.
+reads 325.6 ps, still under its cap.
 
 The chip may deliver the two clock ports up to 30 ps apart. The constraints
 add this 30 ps as inter-clock uncertainty on every path between the clocks, in
@@ -703,6 +703,12 @@ A path from ``clk_core`` to ``clk_ctrl``, or back, has one core period
 (1.0 ns) less these amounts.
 
 In ``shift`` both clocks run at 10 ns with the same uncertainties.
+
+The chip times the block flat, where hold inside a block has read 4 to 6 ps
+worse on this kit than in the block alone. The block therefore keeps every
+hold path at FF at +10 ps or more on its own. The layout repairs hold to 14 ps
+before routing and to 12 ps on the routed database, the extra 2 ps covering
+the spread between the flow's extraction and sign-off's (run r11).
 
 Floorplan
 ---------
@@ -851,9 +857,9 @@ M1 and M2 rails to the cells               5 mV
 margin                                     1.9 mV
 =========================================  ======
 
-Run r04 measured 92.2 mW on the sustained workload, 79.0 mW of it in the
+Run r12 measured 92.2 mW on the sustained workload, 79.0 mW of it in the
 macros, where the plan counted 48 mW. The macros' figure includes their own
-Liberty power on top of the 5 mW and 3 mW. The static drop came out at 2.27%
+Liberty power on top of the 5 mW and 3 mW. The static drop came out at 2.28%
 on VDD and 1.79% on VSS.
 
 Throughput
@@ -921,7 +927,8 @@ Neither count reaches 50,000, so LANES is 20, the allowed value nearest. We
 add no logic to reach a size. The trial's clock tree did not yet hang the
 macros' clock pins on the register tree, so its hold count is high. With the
 tree built from the floorplan, the routed runs at 20 lanes placed about
-38,000 cells, and the signed-off layout (run r04) places 38,018.
+38,000 cells. Hold repair to the chip's 10 ps at FF (run r11) added about 1,500
+delay cells, and the released layout (run r12) places 39,503.
 
 The decimator and current buffer came out above their share of the plan in
 unit trials (about 6,500 cells against 4,000). About 2,100 of these are
@@ -929,7 +936,7 @@ inverters behind flops, because the kit's only flops with a scan twin have an
 inverted output, and the plan's sizing did not count them.
 
 SLVT cells are at most 28% of the cells. The first placement used 2.2% and
-the signed-off layout uses 1.46% (run r05). LVT is the main flavour.
+the released layout uses 1.40% (run r12). LVT is the main flavour.
 
 Verification
 ------------
@@ -975,23 +982,28 @@ every block against a golden search and prints ``FIGURE search_latency``,
 the largest distance from a pass's last read address to its best-register
 write.
 
-Sign-off runs the benches with coverage and a mutant check. In run r04 they
-covered 99.4% of lines and 98.3% of branches, and the mutant check caught 26
-of 30 mutants in the ``all`` draw and 18 of 20 in the ``control`` draw.
+Sign-off runs the benches with coverage and a mutant check. In run r12 they
+covered 99.4% of lines and 98.3% of branches, and the mutant check caught 27
+of 30 mutants in the ``all`` draw and 18 of 20 in the ``control`` draw. The
+survivors are taken apart in run r07. The design review's three hazards (the
+10-cycle bound, the reference tag and the cut frame's record credit) are
+sign-off faults, each of which must fail the bench (run r08).
 
 The project's own checks (``make own-checks``) cover the rest. They ran on the
-r04 layout as run r05, and all of them passed:
+released layout in run r12, and all of them passed:
 
 ================================  ==========================================
-check                             result (run r05)
+check                             result (run r12)
 ================================  ==========================================
 scan shift through every chain    all 8 chains, 2,714 shift cycles
 four-state after both resets      16 control outputs known for 400 cycles
 clock insertion and skew          within 350 and 420 ps and 80 ps at SS and
                                   FF (see Clocks)
-utilization and SLVT share        SLVT 1.46% of cells (limit 28%)
-window and compare-tree paths     worst +136.2 ps at SS, 10.1 ps of its
-                                  783.8 ps in wires
+utilization and SLVT share        SLVT 1.40% of cells (limit 28%)
+window and compare-tree paths     worst +123.4 ps at SS, 12.2 ps of its
+                                  804.8 ps in wires
+hold ends at FF (a report)        worst +9.6 ps on the flow's extraction,
+                                  +12.3 ps in sign-off
 ================================  ==========================================
 
 The path check reports the worst twenty paths through the window network and
@@ -1001,10 +1013,11 @@ known-bad input on which it must fail (``make own-checks-faults``).
 Status
 ------
 
-The block is signed off by run r04, which passed every check of the sign-off
-with +42.8 ps of setup slack at SS, +5.7 ps of hold slack at FF and a static
-drop of 2.27% on VDD and 1.79% on VSS. The RTL is frozen at commit 800a719
+Release 1.0 is signed off by run r12, which rebuilt the layout of run r11 from a
+clean checkout and passed every check of the sign-off and its release bars,
+with +40.0 ps of setup slack at SS, +12.3 ps of hold slack at FF and a static
+drop of 2.28% on VDD and 1.79% on VSS. The RTL is frozen at commit 800a719
 with LANES = 20. The die is 247.104 by 164.97 um (40,764.7 um2) and the core
 242.784 by 160.65 um (39,003.2 um2), at 45.9% starting utilization and a
-width to height of 1.498. The layout places 38,018 cells and draws 92.2 mW on
+width to height of 1.498. The layout places 39,503 cells and draws 92.2 mW on
 the sustained workload.

@@ -14,6 +14,8 @@ r02_clock_tree     GDS, sign-off timing  +57.0       0        +1.2        0     
 r03_port_buffers   GDS, sign-off timing  +53.3       0        +1.1        0          0          40,764        37,999
 r04_full_signoff   GDS, whole sign-off   +42.8       0        +5.7        0          0          40,764        38,018
 r06_clean_rebuild  GDS, whole sign-off   +42.8       0        +5.7        0          0          40,764        38,018
+r11_hold_margin    GDS, whole sign-off   +40.0       0        +12.3       0          0          40,764        39,503
+r12_release        GDS, whole sign-off   +40.0       0        +12.3       0          0          40,764        39,503
 =================  ====================  ==========  =======  ==========  =========  =========  ============  =======
 
 For r01, WNS and TNS are for ``clk_core`` setup and hold for ``clk_core``, both with ideal
@@ -26,3 +28,12 @@ Cells are placed standard cells without taps, fill and memories. The die was 244
 lane count, with the stock clock tree and placement estimates, at 20 lanes; its
 16-lane figures are in its record. The project's own checks on the r04 layout are in
 r05_own_checks.
+
+The other records are not layout runs. r07_mutants takes the surviving mutants apart and
+adds the bench's block-rate check, r08_faults configures the design review's hazards as
+sign-off faults and shows each one failing the bench, r09_full_frame measures the frame
+time on two full 2560x1440 frames in RTL simulation, and r10_handoff builds the hand-off
+folder with its views and reports from the r11 layout. Run r11 raised hold at FF to the
+chip's 10 ps and ran the whole sign-off with the frozen outline goal; r12 is the release
+run, which rebuilt that layout from a clean checkout and passed the sign-off's release
+bars too.
