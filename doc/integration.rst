@@ -67,6 +67,13 @@ must be held low for at least 8 cycles of its own clock, 8 ns for the core
 reset and 16 ns for the control reset (the derivation is in the specification
 and plan, Resets). They may be asserted together or alone, at any time.
 
+The synchronizer delays the assertion as well as the release, because the
+kit's scan flops have no reset pin. The block's outputs, the ``tvalid``
+signals included, therefore keep their values for up to three clock edges
+after a reset pin falls, and at power-up they are unknown until then. A
+receiver must ignore the block's streams while the reset that it shares with
+the block is asserted.
+
 * The AXI4-Lite master, or the interconnect in front of the block, must be
   reset by ``rst_ctrl_n`` too. A control reset drops any AXI4-Lite transaction
   in progress and owes no response, so a master that kept waiting would hang.

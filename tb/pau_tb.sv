@@ -651,6 +651,7 @@ module pau_tb;
     dec_check_on = 1'b1;
     rec_check_on = 1'b1;
     block_records_in_frame = 0;
+    last_block_cycle = -1;
   endfunction
 
   function automatic void step_pix();
@@ -903,9 +904,11 @@ module pau_tb;
     rec_stalled = out_of_reset && rec_tvalid && !rec_tready;
     rec_stalled_beat = {rec_tlast, rec_tdata};
 
-    if (dec_tvalid === 1'b1 && dec_tready)
+    // The reset is synchronized on assertion too, so the outputs keep their power-up or
+    // last values for a few edges after the pin falls. Nothing is taken until it is out.
+    if (dec_tvalid === 1'b1 && dec_tready && out_of_reset)
       take_dec({dec_tlast, dec_tuser, dec_tdata});
-    if (rec_tvalid === 1'b1 && rec_tready)
+    if (rec_tvalid === 1'b1 && rec_tready && out_of_reset)
       take_rec({rec_tlast, rec_tdata});
   endfunction
 
