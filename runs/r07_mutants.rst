@@ -108,3 +108,9 @@ and all twelve runs in the four-state simulator on the same commit.
 
 Not checked: the five remaining survivors' equivalence is argued from the RTL and seen
 in the twelve runs, not proved.
+
+Later fix: the first release attempt (see r12) ran the bench on the final netlist from a
+random power-up, where a record emitted in the first cycles of reset became the rate
+check's starting point, and seven gate-level runs failed. Since commit f45ac79 the bench
+takes no beat or record until the core reset is out and starts the check afresh with each
+case. The mutant check on that bench again caught 27 of 30 and 18 of 20.
