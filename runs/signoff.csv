@@ -1,16 +1,16 @@
 name,figure,value
 pau,bench_block_cycles,546
-pau,cell_area_um2,6241.99
+pau,cell_area_um2,6346.31
 pau,core_area_um2,39003.2
 pau,die_area_um2,40764.7
 pau,excepted_endpoints,12
 pau,exceptions,3
 pau,frame_ms,1.9656
-pau,hold_slack_ns,0.006102
+pau,hold_slack_ns,0.012264
 pau,max_delays_ns,1
 pau,period_ns,1
-pau,power_mw,92.1261
-pau,setup_slack_ns,0.043192
+pau,power_mw,92.2122
+pau,setup_slack_ns,0.040046
 pau,synth_cells,30997
 pau,timed_endpoints,39042
-pau,wire_length_um,332093
+pau,wire_length_um,333691
