@@ -9,8 +9,11 @@ and one thread (``CPUS=14 THREADS=1``). The copy reran every stage from synthesi
 and the database it made has the hash ``b701286783b185f9`` (first 16 hex digits of its
 SHA-256) and 39,503 standard cells. From an empty hand-off folder the views and reports
 took 31 s. A second ``make views`` redid nothing, since every step is a stage stamped with
-the hash of its inputs. The figures below are from this database. They are to be taken
-again on the final layout.
+the hash of its inputs. The figures below are from this database. It is the layout of
+run r11, and the release run r12 rebuilt it from a clean checkout with the same hash.
+Every hand-off file of r12 but the GDS, whose header holds the time it was written, has
+the hash that the manifest of the r11 build gives, so these reports are those of the
+release.
 
 The folder
 ----------
