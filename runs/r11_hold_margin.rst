@@ -99,6 +99,12 @@ The mutant figures of this run (27 of 30 and 18 of 20) came from the testbench a
 stood while the run started; the mutant record (r07) gives the final ones. The sign-off
 had no fault entries yet. Both are run again on the release layout.
 
+The supply feed points now come from ``scripts/bump_sources.py``, which writes them from
+the bump rule of the integration notes and the placed grid's M9 straps. Its file holds
+the same 270 VDD and 405 VSS points as the former hand-typed list, compared as sets, so
+the drop analysis is fed exactly as in r04. The drop on VDD moved by 0.01 points with
+the added cells, and on VSS not at all.
+
 Per clock and interface (``python3 scripts/signoff_figures.py`` on the run's reports):
 
 ============  =============  ============  ============  ============
