@@ -1,5 +1,5 @@
 r11: hold margin for the chip, and the whole sign-off with the frozen outline
-===========================================================================
+=============================================================================
 
 The chip times this block flat, and on this kit hold inside a block has read 4 to 6 ps
 worse there than in the block alone. The block therefore keeps every hold path at FF at
@@ -12,16 +12,16 @@ Paths before the change
 10 ps by kind, start unit and end unit. On the r04 layout (rebuilt as r06, the flow's own
 extraction) 664 ends were under 10 ps:
 
-===========================================  =====  ======================================
-kind                                         ends   largest groups
-===========================================  =====  ======================================
-scan chain (flop to next flop's SI)          400    u_decim 92, u_cur_buf 68, u_search 57
-register to register, no logic              142    u_cur_buf g_next rows to work_block 129
-input port to its first register            111    pix_ into u_pix_in, ref_ into u_ref_ring
-scan input port to the chain's first flop    7      scan_in[0], scan_in[4], scan_in[1]
-memory pin                                    4      u_decim into the current buffer
-crossing between the clocks                   0
-===========================================  =====  ======================================
+=========================================  ====  ================================================
+kind                                       ends  largest groups
+=========================================  ====  ================================================
+scan chain (flop to next flop's SI)        400   u_decim 92, u_cur_buf 68, u_search 57
+register to register, no logic             142   u_cur_buf g_next rows to work_block 129
+input port to its first register           111   ``pix_`` into u_pix_in, ``ref_`` into u_ref_ring
+scan input port to the chain's first flop  7     scan_in[0], scan_in[4], scan_in[1]
+memory pin                                 4     u_decim into the current buffer
+crossing between the clocks                0
+=========================================  ====  ================================================
 
 ::
 
