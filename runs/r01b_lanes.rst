@@ -1,5 +1,5 @@
 r01b: sizing the lane count
-==========================
+===========================
 
 The plan sets the lane count from the final placed cell count: of the allowed values
 (12, 16, 20), the one whose count after placement, the clock tree and hold repair comes
