@@ -1,14 +1,36 @@
 include tools/tools.mk
 
+# CONFIGURATIONS
+# One design, two outlines: pau, the release outline, builds in build/; pau_compact, the
+# compact derivative, builds from the same scripts in build/compact/ with the settings of
+# its outline. CONFIG chooses one; the targets that serve both run each in turn.
+CONFIGS := pau pau_compact
+CONFIG ?= pau
+ifeq ($(CONFIG),pau)
 BUILD := build
+OUTLINE_SETTINGS :=
+else ifeq ($(CONFIG),pau_compact)
+BUILD := build/compact
+OUTLINE_SETTINGS := flow/outline_compact.tcl
+else
+$(error CONFIG is $(CONFIG), not one of $(CONFIGS))
+endif
+# A trial adds the settings it changes to the configuration's, and builds in a folder of
+# its own: make CONFIG=pau_compact TRIAL=NAME reads flow/trials/NAME.tcl.
+ifdef TRIAL
+BUILD := $(BUILD)/trial_$(TRIAL)
+OUTLINE_SETTINGS += flow/trials/$(TRIAL).tcl
+endif
+export OUTLINE_SETTINGS
 export BUILD_DIR := $(abspath $(BUILD))
+SIGNOFF_CONFIG := signoff/$(CONFIG).toml
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES := constraints/pau_func.sdc constraints/pau_shift.sdc constraints/pau_common.sdc
-SETTINGS := flow/settings.tcl $(SDC_FILES)
+SETTINGS := flow/settings.tcl $(OUTLINE_SETTINGS) $(SDC_FILES)
 
 .PHONY: search-bench all ci synth floorplan place equivalence early picture check-floorplan check-floorplan-fault \
-        check-outline-fault sources check-sources check-sources-fault pin-table \
-        signoff-ci cts route eco final gds views picture-final signoff clean
+        check-outline-fault check-pin-order-fault sources check-sources check-sources-fault pin-table \
+        signoff-ci ci-outline cts route eco final gds views picture-final signoff signoff-one clean
 
 all: place
 
@@ -36,7 +58,7 @@ floorplan: synth
 	$(call stage,floorplan,$(SETTINGS) flow/floorplan.tcl $(BUILD)/synth/pau.v,$(PNR) flow/floorplan.tcl,$(BUILD)/1_floorplan.odb)
 	$(call stage,scan,$(SETTINGS) flow/scan.tcl $(BUILD)/1_floorplan.odb,$(PNR) flow/scan.tcl,$(BUILD)/2_scan.odb)
 	$(call stage,macros,$(SETTINGS) flow/macros.tcl $(BUILD)/2_scan.odb,$(PNR) flow/macros.tcl,$(BUILD)/3_macros.odb)
-	$(call stage,pins,$(SETTINGS) flow/pins.tcl $(BUILD)/3_macros.odb,$(PNR) flow/pins.tcl,$(BUILD)/4_pins.odb)
+	$(call stage,pins,$(SETTINGS) flow/pins.tcl flow/pins_ordered.tcl $(BUILD)/3_macros.odb,$(PNR) flow/pins.tcl,$(BUILD)/4_pins.odb)
 	$(call stage,tap,$(SETTINGS) flow/tap.tcl $(BUILD)/4_pins.odb,$(PNR) flow/tap.tcl,$(BUILD)/5_tap.odb)
 	$(call stage,pdn,$(SETTINGS) flow/pdn.tcl $(BUILD)/5_tap.odb,$(PNR) flow/pdn.tcl,$(BUILD)/6_pdn.odb)
 	@grep -h '^FLOORPLAN\|^SCAN' $(BUILD)/logs/floorplan.log $(BUILD)/logs/scan.log
@@ -60,17 +82,18 @@ check-floorplan-fault: place
 # SUPPLY FEEDS
 # The sign-off's feed points follow the bump rule on the placed grid's M9 straps.
 SOURCES = python3 scripts/bump_sources.py $(BUILD)/7_place.def
+SOURCES_FILE = signoff/$(CONFIG).sources.toml
 sources: place
-	$(SOURCES) signoff/pau.sources.toml --as-named build/7_place.def
+	$(SOURCES) $(SOURCES_FILE) --as-named $(BUILD)/7_place.def
 
 check-sources: place
-	$(SOURCES) signoff/pau.sources.toml --as-named build/7_place.def --check
+	$(SOURCES) $(SOURCES_FILE) --as-named $(BUILD)/7_place.def --check
 
-# One feed point moved by a strap pitch must make the comparison fail.
+# The first feed point moved off its strap must make the comparison fail.
 check-sources-fault: place
 	@mkdir -p $(BUILD)/checks
-	sed '0,/17.535, 12.0/s//23.785, 12.0/' signoff/pau.sources.toml > $(BUILD)/checks/sources_fault.toml
-	@if $(SOURCES) $(BUILD)/checks/sources_fault.toml --as-named build/7_place.def --check; then \
+	sed '0,/\["M9", [0-9.]*,/s//["M9", 1.0,/' $(SOURCES_FILE) > $(BUILD)/checks/sources_fault.toml
+	@if $(SOURCES) $(BUILD)/checks/sources_fault.toml --as-named $(BUILD)/7_place.def --check; then \
 	    echo "the feed point comparison passed a moved point"; exit 1; \
 	else \
 	    echo "the feed point comparison caught the moved point, as it must"; \
@@ -86,10 +109,21 @@ check-outline-fault: place
 	    grep '^FAIL die' $(BUILD)/logs/check_outline_fault.log; echo "the floorplan check caught the changed outline, as it must"; \
 	fi
 
+# Where pins are ordered, two bits of a bus that change places must fail the check.
+check-pin-order-fault: place
+	@if CHECK_FAULT=tests/cases/faults/bit_order_fault.tcl $(PNR) scripts/check_floorplan.tcl > $(BUILD)/logs/check_pin_order_fault.log 2>&1; then \
+	    echo "the floorplan check passed two bits out of order"; exit 1; \
+	elif ! grep -q '^FAIL bus ref_tdata is not in bit order' $(BUILD)/logs/check_pin_order_fault.log; then \
+	    tail -5 $(BUILD)/logs/check_pin_order_fault.log; echo "the floorplan check failed, but not on the bit order"; exit 1; \
+	else \
+	    grep '^FAIL bus' $(BUILD)/logs/check_pin_order_fault.log; echo "the floorplan check caught the bits out of order, as it must"; \
+	fi
+
 # PIN TABLE
 # The integration notes' pin table is written from the placed layout's pins.
+PIN_TABLE = $(if $(OUTLINE_SETTINGS),doc/pins_compact.rst,doc/pins.rst)
 pin-table: place
-	python3 scripts/pin_table.py $(BUILD)/7_place.def doc/pins.rst --as-named build/7_place.def
+	python3 scripts/pin_table.py $(BUILD)/7_place.def $(PIN_TABLE) --as-named $(BUILD)/7_place.def
 
 EQ_DIR = $(realpath $(BUILD))/equivalence
 equivalence: place
@@ -101,7 +135,7 @@ equivalence: place
 	cd $(EQ_DIR) && $(EQ_CHECK) job.yaml
 
 early: place
-	signoff run signoff/pau.toml --early $(BUILD)/7_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/7_place.def --out $(BUILD)/signoff/early
 
 signoff-ci:
 	signoff run signoff/pau.toml --only lock,design,bench,coverage,mutants,faults -j 8 --out $(BUILD)/signoff/ci
@@ -124,7 +158,16 @@ picture-final: final
 	QT_QPA_PLATFORM=offscreen PICTURE=$(BUILD)/pau_layout.png PICTURE_DEF=$(BUILD)/final/pau.def \
 	    openroad -no_init -exit scripts/picture.tcl > $(BUILD)/logs/picture_final.log 2>&1
 
-ci: signoff-ci search-bench place check-floorplan check-floorplan-fault check-outline-fault check-sources check-sources-fault equivalence early
+# The design's checks run once; each outline goes through placement, its floorplan check
+# with the known-bad inputs, its feed points and the early sign-off, and the release
+# outline's placed netlist is checked against the RTL.
+ci: signoff-ci search-bench
+	$(MAKE) CONFIG=pau ci-outline equivalence
+	$(MAKE) CONFIG=pau_compact ci-outline
+
+ci-outline: place check-floorplan check-floorplan-fault check-outline-fault $(if $(OUTLINE_SETTINGS),check-pin-order-fault) \
+            check-sources check-sources-fault early
+	signoff run $(SIGNOFF_CONFIG) --only lock --out $(BUILD)/signoff/lock
 
 # CLOCK TREE TO HAND-OFF
 cts: place
@@ -163,10 +206,15 @@ gds: final
 
 # The project's own checks run whatever the sign-off verdict, and either failing fails.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
-signoff: gds views
+signoff:
 	status=0; \
-	signoff run signoff/pau.toml -j 8 --out $(BUILD)/signoff/full $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) own-checks || status=1; \
+	for config in $(CONFIGS); do $(MAKE) CONFIG=$$config signoff-one || status=1; done; \
+	exit $$status
+
+signoff-one: gds views-one
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(BUILD)/signoff/full $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) own-checks-one || status=1; \
 	exit $$status
 
 clean:
@@ -176,7 +224,7 @@ clean:
 # What sign-off does not measure: scan shift through every chain, unknown control outputs
 # after reset, clock insertion and skew, utilization and SLVT share, and the worst paths of
 # the window network and compare tree. They read the final views unless told otherwise.
-.PHONY: own-checks own-checks-faults check-scan-shift check-reset-x check-clock check-clock-ss check-clock-ff \
+.PHONY: own-checks own-checks-faults own-checks-one own-checks-faults-one check-scan-shift check-reset-x check-clock check-clock-ss check-clock-ff \
         check-area report-window-paths report-hold report-hold-fault \
         check-scan-shift-fault check-reset-x-fault check-clock-fault check-area-fault report-window-paths-fault
 
@@ -225,9 +273,19 @@ define expect_failure
 	fi
 endef
 
-own-checks: check-scan-shift check-reset-x check-clock check-area report-window-paths report-hold
+own-checks:
+	status=0; \
+	for config in $(CONFIGS); do $(MAKE) CONFIG=$$config own-checks-one || status=1; done; \
+	exit $$status
 
-own-checks-faults: check-scan-shift-fault check-reset-x-fault check-clock-fault check-area-fault report-window-paths-fault \
+own-checks-faults:
+	status=0; \
+	for config in $(CONFIGS); do $(MAKE) CONFIG=$$config own-checks-faults-one || status=1; done; \
+	exit $$status
+
+own-checks-one: check-scan-shift check-reset-x check-clock check-area report-window-paths report-hold
+
+own-checks-faults-one: check-scan-shift-fault check-reset-x-fault check-clock-fault check-area-fault report-window-paths-fault \
                    report-hold-fault
 
 # SCAN SHIFT

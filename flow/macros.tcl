@@ -67,10 +67,15 @@ for {set place 0} {$place < 8} {incr place 2} {
 
 # PARTIAL SUMS
 # The two-port memory stands on the west edge beside the decimator, mirrored so that its
-# pins face the logic.
+# pins face the logic: a gap below the memory row, or where the logic under the row is
+# too low for that gap, in the core's south-west corner.
 set regfile [$block findInst [lindex $partial_sums 0]]
 set regfile_height [expr {double([[$regfile getMaster] getHeight]) / $units}]
-set regfile_y [expr {floor(($row_y - $west_memory_gap - $regfile_height) / $snap) * $snap}]
+if {$partial_sum_place eq "south"} {
+    set regfile_y $core_ly
+} else {
+    set regfile_y [expr {floor(($row_y - $west_memory_gap - $regfile_height) / $snap) * $snap}]
+}
 place_macro -macro_name [lindex $partial_sums 0] -location [list $core_lx $regfile_y] -orientation MY -exact
 
 foreach name [concat $row_memories $partial_sums] {

@@ -46,11 +46,14 @@ set channel 16.0                 ;# pin channel between two memories that face e
 set back_gap 1.08                ;# between memories back to back, kept free of rows
 set macro_halo 2.16              ;# rows kept clear around every memory
 set west_memory_gap 30.24        ;# partial sums macro below the memory row
+set partial_sum_place row_gap    ;# row_gap: that gap below the row; south: on the core's south edge
+set min_channel 14.0             ;# um, the narrowest pin channel the floorplan check allows
 
 # PINS
 set pin_layer_vertical M5
 set pin_layer_horizontal M4
 set clock_pin_gap 4.32           ;# clk_ctrl and the resets beside clk_core
+set pin_order placer             ;# placer: the pin placer's order in each region; bits: each bus in bit order
 
 # TAPS
 set tap_cell TAPCELL_ASAP7_75t_L
@@ -116,3 +119,13 @@ set crossing_hold_uncertainty 40 ;# ps, between the clocks
 
 # HAND-OFF
 set physical_cells {TAPCELL* FILLER* DECAP*}
+
+# OUTLINE
+# The release outline is the one above. A derivative outline, and a trial on top of it,
+# name the files of the settings they change in OUTLINE_SETTINGS; each stage reads them
+# after these, in that order.
+if {[info exists ::env(OUTLINE_SETTINGS)]} {
+    foreach outline_file $::env(OUTLINE_SETTINGS) {
+        source $outline_file
+    }
+}

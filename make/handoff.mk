@@ -1,7 +1,7 @@
 # HAND-OFF VIEWS
 # Every view and report comes from the routed database, directly or through the final
 # stage's layout, netlist, abstract and parasitics, and lands in one folder with a manifest.
-.PHONY: picture-units handoff-faults
+.PHONY: views-one picture-units handoff-faults
 
 HANDOFF = $(BUILD)/handoff
 HANDOFF_DB = $(BUILD)/10_eco.odb
@@ -17,7 +17,12 @@ HANDOFF_CLOCK = $(CLOCK_ENV) CHECK_DB=$(HANDOFF_DB) CHECK_CORNER=$(1) CHECK_SPEF
 HANDOFF_PATHS = CHECK_DB=$(HANDOFF_DB) CHECK_SPEF=$(BUILD)/final/pau_ss.spef REPORT=$(HANDOFF)/reports/window_paths_ss.txt \
                 PATH_UNITS="$(PATH_UNITS)" RING_ROUTE="$(RING_ROUTE)" $(PNR) scripts/report_window_paths.tcl
 
-views: gds
+views:
+	status=0; \
+	for config in $(CONFIGS); do $(MAKE) CONFIG=$$config views-one || status=1; done; \
+	exit $$status
+
+views-one: gds
 	@mkdir -p $(HANDOFF)/reports
 	$(call stage,handoff_final,$(FINAL_VIEWS),cp -p $(FINAL_VIEWS) $(HANDOFF)/,$(HANDOFF)/pau.gds)
 	$(call stage,views_ss,$(VIEW_INPUTS) $(BUILD)/final/pau_ss.spef,VIEW_CORNER=slow $(PNR) flow/views.tcl,$(HANDOFF)/pau_ss.lib)
@@ -36,7 +41,7 @@ MANIFEST_ROW = test -s $(HANDOFF)/$(1) || { echo "views: $(1) is missing" >&2; e
                printf '%-28s %-6s %-6s %-16s %s\n' $(1) $(2) $(3) $$(sha256sum $(HANDOFF)/$(1) | cut -c1-16) '$(4)';
 define WRITE_MANIFEST
 { set -e; \
-  echo "Rigging-PAU hand-off views"; \
+  echo "Rigging-PAU hand-off views, configuration $(CONFIG)"; \
   echo "commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- Makefile make tools flow constraints scripts || echo ', with local changes to the flow')"; \
   echo "database $(notdir $(HANDOFF_DB)), sha256 $$(sha256sum $(HANDOFF_DB) | cut -c1-16)"; \
   echo "The SS and FF parasitics are equal: the kit has one set of extraction rules."; \

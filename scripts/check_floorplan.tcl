@@ -31,6 +31,8 @@ set core [$block getCoreArea]
 set die_width [microns [$die dx]]
 set die_height [microns [$die dy]]
 set core_lx [microns [$core xMin]]
+set core_ly [microns [$core yMin]]
+set core_ux [microns [$core xMax]]
 set core_uy [microns [$core yMax]]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 
@@ -104,15 +106,23 @@ foreach inst $row {
     }
     if {$place % 2 == 1} {
         set gap [microns [expr {[[$inst getBBox] xMin] - [[[lindex $row [expr {$place - 1}]] getBBox] xMax]}]]
-        if {$gap < 14.0} {
-            fail [format "pin channel west of %s is %.2f um, under 14" $name $gap]
+        if {$gap < $min_channel - 0.005} {
+            fail [format "pin channel west of %s is %.2f um, under %.2f" $name $gap $min_channel]
         }
     }
     incr place
 }
+# The last memory's pins face east, into a channel of its own before the core's edge.
+set last_gap [expr {$core_ux - [microns [[[lindex $row end] getBBox] xMax]]}]
+if {$last_gap < $min_channel - 0.005} {
+    fail [format "pin channel east of the memory row is %.2f um, under %.2f" $last_gap $min_channel]
+}
 foreach inst $partial_sums {
     if {abs([microns [[$inst getBBox] xMin]] - $core_lx) > 0.01 || [$inst getOrient] ne "MY"} {
         fail "[$inst getName] is not on the west edge with its pins facing east"
+    }
+    if {$partial_sum_place eq "south" && abs([microns [[$inst getBBox] yMin]] - $core_ly) > 0.01} {
+        fail "[$inst getName] is not on the south edge of the core"
     }
 }
 
@@ -208,6 +218,58 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
+# BIT ORDER
+# Where pins are ordered, each interface's pins stand together on their edge with no other
+# port among them, and each bus runs in bit order from its west or south end, its bits
+# next to each other.
+proc along_edge {bterm} {
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    if {[side_of $bterm] in {north south}} {
+        return [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+    return [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+if {$pin_order eq "bits"} {
+    set placed_pins {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]]} {
+            lappend placed_pins [list [$bterm getName] [side_of $bterm] [along_edge $bterm]]
+        }
+    }
+    foreach interface {pix_ ref_ dec_ rec_ cfg_} {
+        set members [lsearch -all -inline -glob -index 0 $placed_pins $interface*]
+        set edge [lindex $members 0 1]
+        set positions [lmap member $members {lindex $member 2}]
+        set low [tcl::mathfunc::min {*}$positions]
+        set high [tcl::mathfunc::max {*}$positions]
+        foreach other $placed_pins {
+            lassign $other name side position
+            if {![string match $interface* $name] && $side eq $edge && $position > $low && $position < $high} {
+                fail "port $name stands among the $interface* pins"
+            }
+        }
+        # Each bus: bits in order and next to each other in the interface's row.
+        set row [lmap member [lsort -integer -index 2 $members] {lindex $member 0}]
+        set buses {}
+        foreach name $row {
+            if {[regexp {^(.*)\[([0-9]+)\]$} $name -> bus bit]} {
+                dict lappend buses $bus $bit
+            }
+        }
+        dict for {bus bits} $buses {
+            set expected {}
+            for {set bit 0} {$bit < [llength $bits]} {incr bit} {
+                lappend expected $bit
+            }
+            set first [lsearch -exact $row "$bus\[[lindex $bits 0]\]"]
+            set last [lsearch -exact $row "$bus\[[lindex $bits end]\]"]
+            if {$bits ne $expected || $last - $first != [llength $bits] - 1} {
+                fail "bus $bus is not in bit order along its edge"
+            }
+        }
+    }
+}
+
 set clock_box [lindex [[lindex [[$block findBTerm clk_core] getBPins] 0] getBoxes] 0]
 if {abs([microns [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]] - $die_width / 2) > 1.0} {
     fail "clk_core is not at the middle of the south edge"
