@@ -159,15 +159,15 @@ picture-final: final
 	    openroad -no_init -exit scripts/picture.tcl > $(BUILD)/logs/picture_final.log 2>&1
 
 # The design's checks run once; each outline goes through placement, its floorplan check
-# with the known-bad inputs, its feed points and the early sign-off, and the release
-# outline's placed netlist is checked against the RTL.
+# with the known-bad inputs, its feed points and the early sign-off (which includes the
+# lock check of its configuration), and the release outline's placed netlist is checked
+# against the RTL.
 ci: signoff-ci search-bench
 	$(MAKE) CONFIG=pau ci-outline equivalence
 	$(MAKE) CONFIG=pau_compact ci-outline
 
 ci-outline: place check-floorplan check-floorplan-fault check-outline-fault $(if $(OUTLINE_SETTINGS),check-pin-order-fault) \
             check-sources check-sources-fault early
-	signoff run $(SIGNOFF_CONFIG) --only lock --out $(BUILD)/signoff/lock
 
 # CLOCK TREE TO HAND-OFF
 cts: place
