@@ -18,6 +18,24 @@ r11_hold_margin    GDS, whole sign-off   +40.0       0        +12.3       0     
 r12_release        GDS, whole sign-off   +40.0       0        +12.3       0          0          40,764        39,503
 =================  ====================  ==========  =======  ==========  =========  =========  ============  =======
 
+The compact derivative (configuration ``pau_compact``):
+
+=================  ====================  ==========  =======  ==========  =========  =========  ============  =======
+Run                Stage reached         WNS (ps)    TNS      Hold (ps)   Overflow   DRC        Die (um2)     Cells
+=================  ====================  ==========  =======  ==========  =========  =========  ============  =======
+r13 attempt 1      macro placement       failed      n/a      n/a         n/a        n/a        31,408        n/a
+r13 attempt 2      detailed route        +61.6       0        +25.5       0          0          31,408        39,432
+r13 attempt 3      detailed route        +26.7       0        +16.9       0          0          31,408        39,757
+r14_compact        GDS, whole sign-off   +55.8       0        +11.2       0          0          31,408        40,329
+=================  ====================  ==========  =======  ==========  =========  =========  ============  =======
+
+r13's attempts are floorplan trials: 16 um pin channels (which do not fit the core),
+10.8 um channels with ordered pins (taken on), and the same with the pin placer's order.
+Their WNS, TNS and hold are the flow's at global route after the clock tree, at SS with
+global-route parasitics, overflow is the global router's final overflow and DRC the
+router's violation count after detailed routing; cells are those after the clock tree.
+r14 gives the sign-off's figures as from r02 on above.
+
 For r01, WNS and TNS are for ``clk_core`` setup and hold for ``clk_core``, both with ideal
 clocks and placement estimates, and overflow is the global placer's final density
 overflow. From r02 on the figures are sign-off's, on extracted parasitics with

@@ -14,3 +14,18 @@ pau,setup_slack_ns,0.040046
 pau,synth_cells,30997
 pau,timed_endpoints,39042
 pau,wire_length_um,333691
+pau_compact,bench_block_cycles,546
+pau_compact,cell_area_um2,6392.32
+pau_compact,core_area_um2,29863.9
+pau_compact,die_area_um2,31408
+pau_compact,excepted_endpoints,12
+pau_compact,exceptions,3
+pau_compact,frame_ms,1.9656
+pau_compact,hold_slack_ns,0.011165
+pau_compact,max_delays_ns,1
+pau_compact,period_ns,1
+pau_compact,power_mw,92.1121
+pau_compact,setup_slack_ns,0.0558
+pau_compact,synth_cells,30997
+pau_compact,timed_endpoints,39042
+pau_compact,wire_length_um,338276
