@@ -269,3 +269,98 @@ the decision history. Their power is their Liberty figure plus the allowance
 above, so the power and IR drop figures are estimates too, and so are the
 block's Liberty models wherever an arc passes a macro. The GDS holds the
 macros as black boxes, and the chip must merge their layout when it has one.
+
+Compact derivative
+------------------
+
+The compact derivative (configuration ``pau_compact``) is the same design, RTL and
+constraints in a smaller outline, for a chip that needs the area back. Everything
+above holds for it as well, except what this section gives. Its figures are those
+of run r14 unless a line says otherwise.
+
+Die and floorplan
+~~~~~~~~~~~~~~~~~
+
+The die is 217.026 by 144.72 um (31,408 um2) and the core 212.706 by 140.4 um,
+3:2, sized at 60% starting utilization (synthesized cells and memories over the
+core) with the 2.16 um core margin of the release outline. The nine 256x128
+memories stand in one row along the north edge in the release order (current
+buffer, ring, decision history, west to east), with 10.8 um pin channels between
+facing pairs and east of the last one. The two-port partial-sum memory stands in
+the core's south-west corner. The logic fills the 54 um band under the row and the
+14.7 um strip east of it.
+
+Pins
+~~~~
+
+The pin sides and layers are those of the release outline. Each interface's pins
+stand together on their edge, with no other port among them: its handshake
+signals first, then each bus in bit order, bit 0 at the west or south end. The
+reference and decimated lines are spread over their units' memories at 0.384 um,
+records at 0.384 um on the east edge, pixels at 0.24 um on the west edge above the
+partial-sum memory, and the configuration at 0.192 um east of the clocks,
+channel by channel (write address, write data, write response, read address,
+read data, interrupt). The scan ports stand at their chains' strips, outside the
+interfaces. The floorplan check holds this order, and the table is written from
+the placed layout.
+
+.. include:: pins_compact.rst
+
+Clocks
+~~~~~~
+
+The clock ports, their frequencies, the 30 ps between them and the limits of the
+trees are as above. The hand-off clock reports of the compact layout give, in ps
+and without derates:
+
+=============  ================  =====  ================  =====
+clock          SS insertion      skew   FF insertion      skew
+=============  ================  =====  ================  =====
+``clk_core``   218.0 to 281.5    63.5   131.4 to 170.0    38.6
+``clk_ctrl``   235.8 to 256.3    20.5   137.9 to 149.8    11.9
+between them                     63.5                     38.6
+=============  ================  =====  ================  =====
+
+With the 5% late derate the latest core clock pin is at 295.6 ps at SS, about
+30 ps earlier than in the release outline, so a chip that balances its trees to
+the block must take the figures of the configuration it uses.
+
+Port timing
+~~~~~~~~~~~
+
+The budgets are those of the release outline. Worst slack of each interface,
+inputs and outputs together, in ps:
+
+=============  =============  ============
+interface      setup SS       hold FF
+=============  =============  ============
+``pix_``       +120.6         +14.8
+``ref_``       +55.8          +11.6
+``dec_``       +105.3         +29.9
+``rec_``       +143.8         +16.2
+``cfg_``       +638.5         +15.0
+scan ports     +269.9         +13.2
+=============  =============  ============
+
+Hold inside the block is at least +11.2 ps at FF, on a write-data pin of the
+current buffer.
+
+Supply and current
+~~~~~~~~~~~~~~~~~~
+
+The grid is the release outline's (M9 straps 2.0 um wide on a 6.25 um pitch per
+rail, M8 across them, M5 to M7 and the rails below), cut to the smaller die. The
+compact layout draws 92.1 mW on the sustained workload at SS, 79.0 mW of it in the
+macros, which is 146 mA from the 0.63 V supply. With the bump rule above applied to
+this grid (216 feed points a rail, written by the same script into the compact
+configuration's own feed file), the static drop is 2.06% on VDD and 2.21% on VSS.
+The worst point of both rails is at the partial-sum memory in the south-west
+corner.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make views`` writes the compact views into ``build/compact/handoff/``: the same
+files, corners and modes as the table above, from the compact layout's own routed
+database, with a manifest that names the configuration. The cell name stays
+``pau``; a chip uses one configuration.
