@@ -708,7 +708,9 @@ The chip times the block flat, where hold inside a block has read 4 to 6 ps
 worse on this kit than in the block alone. The block therefore keeps every
 hold path at FF at +10 ps or more on its own. The layout repairs hold to 14 ps
 before routing and to 12 ps on the routed database, the extra 2 ps covering
-the spread between the flow's extraction and sign-off's (run r11).
+the spread between the flow's extraction and sign-off's (run r11). The compact
+derivative's routed database is repaired to 13 ps, since its first layout showed
+a spread of 2.3 ps (run r13).
 
 Floorplan
 ---------
@@ -799,6 +801,24 @@ clocks, resets, ``scan_en``        south   5     middle of the edge, ``clk_core`
 ``cfg_``                           south   107   a 40 um span east of the clocks
 scan chains                        south   16    at the middle of each chain's strip
 =================================  ======  ====  =====================================
+
+Compact derivative
+~~~~~~~~~~~~~~~~~~
+
+A second configuration takes the same RTL into a die sized by the same rule at 60%
+starting utilization: ``A = (A_cells + 12,921) / 0.60`` gives a core of
+212.706 x 140.4 um and a die of 217.026 x 144.72 um (31,408 um2). The row of the
+table above needs 218.80 um, 6.1 um more than that core. The macros obstruct M1 to
+M4 only, so wires from their pins need a channel only to reach M5, and the compact
+outline narrows every pin channel to 10.8 um: four between facing pairs and one east
+of the history macro, 14.7 um remaining east of the row. Under the row 54 um of
+logic height remain, too little for the two-port macro's 30.24 um gap, so it moves
+to the core's south-west corner, its pins still facing the decimator. Pins keep
+their sides, but each interface stands as one group on its edge, handshake signals
+first and each bus in bit order from its west or south end: reference and
+decimated lines over their memories, pixels above the two-port macro, records
+beside the logic under the row, configuration east of the clocks. Run r13 records
+the attempts that led to this floorplan.
 
 Power grid and IR drop
 ----------------------
