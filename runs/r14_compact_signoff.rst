@@ -95,6 +95,14 @@ Own checks
   786.6 ps in wires; the ring route's worst path +179.3 ps, in its last stage,
 * hold at FF on the flow's extraction: worst +13.2 ps in both modes, no end under 10 ps.
 
+``make CONFIG=pau_compact own-checks-faults-one handoff-faults`` on the same build then
+showed every own check and hand-off report failing on its known-bad input (scan chains
+swapped, ``rec_tvalid`` without reset, a 100 ps insertion limit, an SLVT swap, unit
+names written with '/', foreign parasitics, the ring route written with '/' and run
+backwards): 8 of 8 caught. The floorplan check failed on its three known-bad inputs
+(a turned ring memory with a pin on the wrong edge, a die one site narrower, and two
+``ref_tdata`` bits out of order), and the feed point comparison on a moved point.
+
 Hand-off
 --------
 
