@@ -27,6 +27,7 @@ r13 attempt 1      macro placement       failed      n/a      n/a         n/a   
 r13 attempt 2      detailed route        +61.6       0        +25.5       0          0          31,408        39,432
 r13 attempt 3      detailed route        +26.7       0        +16.9       0          0          31,408        39,757
 r14_compact        GDS, whole sign-off   +55.8       0        +11.2       0          0          31,408        40,329
+r15_release_1_1    GDS, whole sign-off   +55.8       0        +11.2       0          0          31,408        40,329
 =================  ====================  ==========  =======  ==========  =========  =========  ============  =======
 
 r13's attempts are floorplan trials: 16 um pin channels (which do not fit the core),
@@ -34,7 +35,9 @@ r13's attempts are floorplan trials: 16 um pin channels (which do not fit the co
 Their WNS, TNS and hold are the flow's at global route after the clock tree, at SS with
 global-route parasitics, overflow is the global router's final overflow and DRC the
 router's violation count after detailed routing; cells are those after the clock tree.
-r14 gives the sign-off's figures as from r02 on above.
+r14 gives the sign-off's figures as from r02 on above. r15 is the release run of
+release 1.1: it rebuilt both configurations from a clean checkout with ``make signoff``,
+pau to the database and figures of r12 and the compact derivative to those of r14.
 
 For r01, WNS and TNS are for ``clk_core`` setup and hold for ``clk_core``, both with ideal
 clocks and placement estimates, and overflow is the global placer's final density
