@@ -1,16 +1,7 @@
-# The design, its modes, memories and listed cases, shared by both outlines: pau.toml
-# (the release outline) and pau_compact.toml (the compact derivative) include this file.
-design = "design.json"
+# The memories, inserted scan and listed cases, shared by every configuration. The
+# sources, modes and crossings of the released design are in pau.modes.toml, and those
+# of the reset ECO in pau_eco.modes.toml.
 related_clocks = [["clk_core", "clk_ctrl"]]   # clk_ctrl is divided from clk_core outside, edges aligned
-
-
-[[mode]]
-name = "func"
-sdc = ["constraints/pau_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/pau_shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"
@@ -25,14 +16,6 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in after the floorplan; the RTL ties the scan outputs low"
-
-# In scan shift the synchronizers' first stages load from the chain, so no reset crossing
-# exists there, and the tester holds both resets inactive.
-[[crossing]]
-scheme = "reset"
-from = ["rst_core_n", "rst_ctrl_n"]
-modes = ["func"]
-reason = "outside reset pins, each through a two-flop synchronizer in the clock domain it resets"
 
 # SCAN PORTS AND SCAN SHIFT
 # The scan ports get half a core period each way, against the clock of their chain.

@@ -1,4 +1,4 @@
-include = ["signoff/pau.limits.toml", "signoff/pau.design.toml", "signoff/pau.sources.toml", "signoff/pau.faults.toml"]
+include = ["signoff/pau.limits.toml", "signoff/pau.modes.toml", "signoff/pau.design.toml", "signoff/pau.sources.toml", "signoff/pau.faults.toml"]
 
 [files]
 synth = "build/synth/pau.v"

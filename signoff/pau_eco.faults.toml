@@ -1,0 +1,24 @@
+# FAULTS OF THE ECO CONFIGURATIONS
+# The bench of the ECO runs on the patched copy, so every fault remakes it.
+
+# The released RTL: without the gates the new reset checks must fail.
+[[fault]]
+name = "released_rtl"
+build = "cp rtl/pau.sv build/eco_src/rtl/pau.sv"
+fails = "bench"
+
+# The faults of the design review, planted in the sources and carried into the copy.
+[[fault]]
+patch = "tests/faults/pass_latency_11.patch"
+build = "make eco-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/ref_tag_unchecked.patch"
+build = "make eco-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/close_without_credit.patch"
+build = "make eco-src"
+fails = "bench"
