@@ -3,14 +3,26 @@ include tools/tools.mk
 # CONFIGURATIONS
 # One design, two outlines: pau, the release outline, builds in build/; pau_compact, the
 # compact derivative, builds from the same scripts in build/compact/ with the settings of
-# its outline. CONFIG chooses one; the targets that serve both run each in turn.
-CONFIGS := pau pau_compact
+# its outline. pau_eco and pau_compact_eco are the reset ECO on each release database
+# (make/eco.mk); their commands run inside the patched copy, so their build folders are
+# given whole. CONFIG chooses one; the targets that serve all run each in turn.
+CONFIGS := pau pau_compact pau_eco pau_compact_eco
 CONFIG ?= pau
 ifeq ($(CONFIG),pau)
 BUILD := build
 OUTLINE_SETTINGS :=
 else ifeq ($(CONFIG),pau_compact)
 BUILD := build/compact
+OUTLINE_SETTINGS := flow/outline_compact.tcl
+else ifeq ($(CONFIG),pau_eco)
+ECO_BASE := pau
+ECO_BASE_BUILD := build
+BUILD := $(CURDIR)/build/eco
+OUTLINE_SETTINGS :=
+else ifeq ($(CONFIG),pau_compact_eco)
+ECO_BASE := pau_compact
+ECO_BASE_BUILD := build/compact
+BUILD := $(CURDIR)/build/compact_eco
 OUTLINE_SETTINGS := flow/outline_compact.tcl
 else
 $(error CONFIG is $(CONFIG), not one of $(CONFIGS))
@@ -24,9 +36,11 @@ endif
 export OUTLINE_SETTINGS
 export BUILD_DIR := $(abspath $(BUILD))
 SIGNOFF_CONFIG := signoff/$(CONFIG).toml
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SDC_FILES := constraints/pau_func.sdc constraints/pau_shift.sdc constraints/pau_common.sdc
+DESIGN_JSON := $(if $(ECO_BASE),eco/design.json,design.json)
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+SDC_FILES := $(addprefix $(if $(ECO_BASE),build/eco_src/),constraints/pau_func.sdc constraints/pau_shift.sdc constraints/pau_common.sdc)
 SETTINGS := flow/settings.tcl $(OUTLINE_SETTINGS) $(SDC_FILES)
+TB_DIR := $(if $(ECO_BASE),build/eco_src/tb,tb)
 
 .PHONY: search-bench all ci synth floorplan place equivalence early picture check-floorplan check-floorplan-fault \
         check-outline-fault check-pin-order-fault sources check-sources check-sources-fault pin-table \
@@ -161,10 +175,12 @@ picture-final: final
 # The design's checks run once; each outline goes through placement, its floorplan check
 # with the known-bad inputs, its feed points and the early sign-off (which includes the
 # lock check of its configuration), and the release outline's placed netlist is checked
-# against the RTL.
+# against the RTL. The reset ECO's patched sources get their own lock, design and bench
+# checks and their equivalence check (make/eco.mk); its layouts are made by make signoff.
 ci: signoff-ci search-bench
 	$(MAKE) CONFIG=pau ci-outline equivalence
 	$(MAKE) CONFIG=pau_compact ci-outline
+	$(MAKE) ci-eco
 
 ci-outline: place check-floorplan check-floorplan-fault check-outline-fault $(if $(OUTLINE_SETTINGS),check-pin-order-fault) \
             check-sources check-sources-fault early
@@ -178,9 +194,12 @@ route: cts
 	$(call stage,route,$(SETTINGS) flow/route.tcl $(BUILD)/8_cts.odb,$(PNR) flow/route.tcl,$(BUILD)/9_route.odb)
 	@grep -h '^TIMING\|^ROUTE\|GRT-9011\|Number of violations' $(BUILD)/logs/route.log | tail -12
 
+# The ECO configurations take their routed database from the reset ECO (make/eco.mk).
+ifndef ECO_BASE
 eco: route
 	$(call stage,eco,$(SETTINGS) flow/eco.tcl $(BUILD)/9_route.odb $(BUILD)/9_route.spef,$(PNR) flow/eco.tcl,$(BUILD)/10_eco.odb)
 	@grep -h '^ECO' $(BUILD)/logs/eco.log
+endif
 
 final: eco
 	$(call stage,final,$(SETTINGS) flow/final.tcl $(BUILD)/10_eco.odb,$(PNR) flow/final.tcl,$(BUILD)/final/pau.def)
@@ -233,7 +252,7 @@ CHECK_DB ?= $(BUILD)/10_eco.odb
 CHECK_NETLIST ?= $(BUILD)/final/pau.v
 CHECK_SPEF_SS ?= $(BUILD)/final/pau_ss.spef
 CHECK_SPEF_FF ?= $(BUILD)/final/pau_ff.spef
-SCAN_RECORD ?= $(BUILD)/logs/place.log
+SCAN_RECORD ?= $(if $(ECO_BASE),$(ECO_BASE_BUILD),$(BUILD))/logs/place.log
 
 # LIMITS
 INSERTION_CORE_PS = 350
@@ -243,7 +262,7 @@ SLVT_LIMIT_PCT = 28
 PATH_UNITS = u_search.u_window.* u_search.u_cmp_tree.*
 
 CELL_MODELS = $(filter-out %/dff.v,$(wildcard $(PLATFORM_DIR)/verilog/stdcell/*.v))
-MACRO_MODELS = tb/models/fakeram_256x128.v tb/models/fakeregfile_128x64.v
+MACRO_MODELS = $(TB_DIR)/models/fakeram_256x128.v $(TB_DIR)/models/fakeregfile_128x64.v
 CHECK_TIMEOUT = timeout 900
 CLOCK_ENV = CHECK_DB=$(CHECK_DB) INSERTION_CORE_PS=$(INSERTION_CORE_PS) INSERTION_CTRL_PS=$(INSERTION_CTRL_PS) \
             CLOCK_SKEW_PS=$(CLOCK_SKEW_PS)
@@ -302,7 +321,7 @@ SCAN_LENGTHS = sed -n 's/^SCAN chain \([0-9]*\) on [a-z_]*: \([0-9]*\) registers
                $(SCAN_RECORD) > $(CHECK_DIR)/scan_lengths.f
 
 SCAN_SHIFT = $(CHECK_TIMEOUT) $(call simulate_gates,scan_shift_tb) $(CHECK_DIR)/cells.v $(MACRO_MODELS) \
-             $(1) tb/scan_shift_tb.sv -f $(CHECK_DIR)/scan_lengths.f
+             $(1) $(TB_DIR)/scan_shift_tb.sv -f $(CHECK_DIR)/scan_lengths.f
 
 check-scan-shift: $(CHECK_DIR)/cells.v
 	$(SCAN_LENGTHS)
@@ -314,16 +333,16 @@ check-scan-shift-fault: $(CHECK_DIR)/cells.v
 	$(call expect_failure,scan_shift_fault,$(call SCAN_SHIFT,$(CHECK_DIR)/scan_fault.v),^FAIL chain 0)
 
 # RESET
-RESET_X = $(CHECK_TIMEOUT) $(call simulate,reset_x_tb) $(1) tb/models/*.v tb/reset_x_tb.sv
+RESET_X = $(CHECK_TIMEOUT) $(call simulate,reset_x_tb) $(1) $(TB_DIR)/models/*.v $(TB_DIR)/reset_x_tb.sv
 
 check-reset-x:
 	$(call run_check,reset_x,$(call RESET_X,$(RTL_FILES)),RESET X PASSED,^RESET)
 
 check-reset-x-fault:
-	rm -rf $(CHECK_DIR)/rtl_fault && mkdir -p $(CHECK_DIR)/rtl_fault
-	cp -r rtl $(CHECK_DIR)/rtl_fault/
+	rm -rf $(CHECK_DIR)/rtl_fault && mkdir -p $(CHECK_DIR)/rtl_fault/rtl
+	cp $(RTL_FILES) $(CHECK_DIR)/rtl_fault/rtl/
 	patch -s -p1 -d $(CHECK_DIR)/rtl_fault < tests/cases/faults/rec_tvalid_no_reset.patch
-	$(call expect_failure,reset_x_fault,$(call RESET_X,$(addprefix $(CHECK_DIR)/rtl_fault/,$(RTL_FILES))),^FAIL rec_tvalid)
+	$(call expect_failure,reset_x_fault,$(call RESET_X,$(addprefix $(CHECK_DIR)/rtl_fault/rtl/,$(notdir $(RTL_FILES)))),^FAIL rec_tvalid)
 
 # CLOCK TREE
 check-clock: check-clock-ss check-clock-ff

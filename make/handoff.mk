@@ -42,7 +42,7 @@ MANIFEST_ROW = test -s $(HANDOFF)/$(1) || { echo "views: $(1) is missing" >&2; e
 define WRITE_MANIFEST
 { set -e; \
   echo "Rigging-PAU hand-off views, configuration $(CONFIG)"; \
-  echo "commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- Makefile make tools flow constraints scripts || echo ', with local changes to the flow')"; \
+  echo "commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- Makefile make tools flow constraints scripts eco || echo ', with local changes to the flow')"; \
   echo "database $(notdir $(HANDOFF_DB)), sha256 $$(sha256sum $(HANDOFF_DB) | cut -c1-16)"; \
   echo "The SS and FF parasitics are equal: the kit has one set of extraction rules."; \
   echo ""; \
@@ -53,8 +53,8 @@ define WRITE_MANIFEST
   $(call MANIFEST_ROW,pau.v,-,-,scan-inserted netlist from the database; no taps or fill) \
   $(call MANIFEST_ROW,pau_ss.spef,SS,-,extracted from the database) \
   $(call MANIFEST_ROW,pau_ff.spef,FF,-,the SS extraction; one set of rules) \
-  $(call MANIFEST_ROW,pau_func.sdc,-,func,constraints/pau_func.sdc read on the database and written whole) \
-  $(call MANIFEST_ROW,pau_shift.sdc,-,shift,constraints/pau_shift.sdc read on the database and written whole) \
+  $(call MANIFEST_ROW,pau_func.sdc,-,func,$(filter %pau_func.sdc,$(SDC_FILES)) read on the database and written whole) \
+  $(call MANIFEST_ROW,pau_shift.sdc,-,shift,$(filter %pau_shift.sdc,$(SDC_FILES)) read on the database and written whole) \
   $(call MANIFEST_ROW,pau_ss.lib,SS,func,timing model from the database and pau_ss.spef; no port drivers) \
   $(call MANIFEST_ROW,pau_ff.lib,FF,func,timing model from the database and pau_ff.spef; no port drivers) \
   $(call MANIFEST_ROW,reports/clock_ss.txt,SS,func,clock insertion and skew from the database and pau_ss.spef) \
