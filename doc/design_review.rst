@@ -229,3 +229,101 @@ has not been run, is marked "not yet run".
        the queue has room.
      - bench ``cut_pix`` (frame 3, a short frame record of zero blocks), and
        the search unit bench (a CLOSE as a frame's first entry), pass
+
+Reset ECO
+---------
+
+The reset ECO (the specification and plan, Reset ECO) was worked through the
+cases E1 to E7 below. Its fixes are part of the specification, the interface
+specification (Reset at the ports) and the integration notes (Resets). The
+layout results are from run r16, which built the first ECO layouts of both
+outlines and ran the sign-off's bench and crossing check on them. A covering
+check with no result recorded yet is marked so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The memory agent runs through a core reset. ``dec_tvalid`` or
+       ``ref_tready`` falls between two of its clock edges, and the agent's
+       valid flop can go metastable. A contract that the chip asserts the
+       reset pins synchronously does not close either, with about 120 ps
+       left at the 550 ps output budget of ``ref_`` and ``dec_`` (an
+       estimate, not measured).
+     - serious
+     - Every interface partner's port is reset with the block's reset of its
+       domain. The memory agent's port toward the block shares
+       ``rst_core_n``, and the rest of the agent may run.
+     - the bench's reset test with each reset alone in mid-traffic, the
+       stream partners in reset with the block, no result recorded yet. The
+       integration notes' rule (Resets), which binds the chip
+   * - E2
+     - The existing ``set_max_delay`` of 1000 ps from the reset ports would
+       bind the paths from ``rst_ctrl_n`` to the ``cfg_`` outputs less their
+       900 ps output budget. That leaves 100 ps for a path of four cells,
+       205.6 to 215.8 ps at SS (run r16).
+     - serious
+     - A maximum delay of its own from each reset pin to its gated outputs,
+       one period of the domain's clock plus the interface's output budget,
+       with its reason in the constraints. The existing bound stays for the
+       synchronizers.
+     - sign-off timing of both ECO layouts at SS, no result recorded yet.
+       The flow's timing after the ECO (run r16) reads each path's slack as
+       the period less its arrival, the longest 373.5 ps to ``dec_tvalid``
+   * - E3
+     - The sign-off's crossing check takes the reset pins as reaching only
+       synchronizer chains, and the ECO's plan counted on its pass for the
+       new fan-out. The check finds crossings only into registers, so it
+       cannot see the pins reach the ten gates.
+     - serious
+     - The check passes as before, since the pins reach no register but
+       their synchronizers. The entry for the gates matches no crossing,
+       with the ports or the gates as its ends, and stays in the ECO
+       configurations with its reason. The item stays open on the
+       sign-off's pending list as a tool limitation, and an own check of
+       the pins' fan-out stands in.
+     - ``signoff run --only crossings`` on the first ECO database (run
+       r16), pass without the entry, the entry matching nothing.
+       ``make check-reset-fanout`` and its known-bad database (the record
+       valid's gate on the control reset), no result recorded yet
+   * - E4
+     - The release databases are filled, so every new cell needs fill
+       removed, and the frozen check might count the filler as changed.
+     - minor
+     - New cells go only where fill was removed, and no other cell moves.
+       The frozen check counts no fill, so no exception is needed.
+     - frozen check of both ECO layouts. Run r16 added 17 cells on the
+       release outline (10 gates, 4 root cells, 3 repair buffers) and 18 on
+       the compact, and moved, removed or resized none
+   * - E5
+     - A check that an output is low when its pin falls cannot catch a
+       missing gate on ``cfg_bvalid``, ``cfg_rvalid`` or ``cfg_irq``, which
+       are rarely high at a random instant.
+     - minor
+     - Each output is driven high before its pin falls (``cfg_bvalid`` with
+       ``cfg_bready`` low, ``cfg_rvalid`` with ``cfg_rready`` low,
+       ``cfg_irq`` with an event pending, each stream stalled with data
+       waiting).
+     - the ECO bench runs, the released RTL as a fault that must fail them,
+       and mutants on the ECO RTL, no result recorded yet
+   * - E6
+     - For two or three edges after a pin falls, the logic inside records
+       handshakes that the port no longer shows. A monitor of the released
+       bench that counts them might fail.
+     - minor
+     - The specification states the window and that the synchronized reset
+       clears what was recorded in it.
+     - the released bench on the ECO RTL, which passed unchanged in the
+       sign-off's bench (run r16)
+   * - E7
+     - The ECO configurations need locked limits under their own names.
+     - minor
+     - ``pau_eco`` and ``pau_compact_eco`` limits locked, equal to those of
+       ``pau`` and ``pau_compact``.
+     - ``signoff lock``, no result recorded yet

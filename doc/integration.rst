@@ -65,7 +65,20 @@ Resets
 clocks. Each enters through a two-flop synchronizer in its own domain. Each
 must be held low for at least 8 cycles of its own clock, 8 ns for the core
 reset and 16 ns for the control reset (the derivation is in the specification
-and plan, Resets). They may be asserted together or alone, at any time.
+and plan, Resets). They may be asserted together or alone, at any time. In
+scan shift the tester holds both resets inactive.
+
+Software must commit a configuration and set the enable bit after each
+control reset, since the block takes no start of frame before that.
+
+The release layouts and the ECO layouts enter reset differently at their
+ports (the interface specification, Reset at the ports), and each has its own
+rules for the chip. A new chip should take an ECO layout.
+
+Release layouts
+~~~~~~~~~~~~~~~
+
+These rules hold for the release layouts, ``pau`` and ``pau_compact``.
 
 The synchronizer delays the assertion as well as the release, because the
 kit's scan flops have no reset pin. The block's outputs, the ``tvalid``
@@ -80,10 +93,53 @@ the block is asserted.
 * The memory agent need not share ``rst_core_n``. After a core reset the block
   drops any frame that the agent still offers on ``ref_`` by its tag, as
   described below.
-* In scan shift the tester holds both resets inactive.
 
-Software must commit a configuration and set the enable bit after each
-control reset, since the block takes no start of frame before that.
+ECO layouts
+~~~~~~~~~~~
+
+These rules hold for the ECO layouts, ``pau_eco`` and ``pau_compact_eco``.
+
+Each domain's valid and ready outputs, and ``cfg_irq``, are low from the
+falling edge of the domain's reset pin, without a clock edge, and at power-up
+for as long as the pin is low. Because they fall asynchronously, the partner
+port of every interface must be reset with the block's reset of its domain,
+which is the protocols' shared ARESETn. A partner port that kept running could
+see ``dec_tvalid`` or ``ref_tready`` fall between its clock edges, and its
+valid flop could go metastable. Asserting the pins synchronously to the clocks
+does not remove this rule (the design review, case E1).
+
+* The pixel source, the memory agent's port toward the block (its ``ref_``
+  master and ``dec_`` slave) and the record consumer must be reset with
+  ``rst_core_n``.
+* The rest of the memory agent may run through a core reset, and its storage
+  may keep its frames. The block still drops a stale frame on ``ref_`` by its
+  tag, as for the releases.
+* The AXI4-Lite master, or the interconnect in front of the block, must be
+  reset with ``rst_ctrl_n``, as for the releases.
+
+The table gives the delay from each reset pin's falling edge to its gated
+outputs, in ps. These delays come from the flow's own extraction in run r16,
+not from the sign-off's. The constraints bound each to one period of its
+domain's clock at SS, 1000 ps for the core reset and 2000 ps for the control
+reset.
+
+==============  ===============  ===========  ===========  ===========  ===========
+pin             output           ``pau_eco``  ``pau_eco``  compact      compact
+                                 SS           FF           SS           FF
+==============  ===============  ===========  ===========  ===========  ===========
+``rst_core_n``  ``pix_tready``   348.1        226.2        349.7        212.6
+``rst_core_n``  ``ref_tready``   263.5        159.4        270.0        165.2
+``rst_core_n``  ``dec_tvalid``   373.5        245.1        337.2        201.7
+``rst_core_n``  ``rec_tvalid``   272.4        144.9        225.0        134.4
+``rst_ctrl_n``  ``cfg_awready``  215.6        109.5        211.9        105.5
+``rst_ctrl_n``  ``cfg_wready``   211.2        107.7        213.5        106.5
+``rst_ctrl_n``  ``cfg_bvalid``   213.2        109.1        214.6        107.8
+``rst_ctrl_n``  ``cfg_arready``  215.8        110.3        214.4        107.8
+``rst_ctrl_n``  ``cfg_rvalid``   215.0        109.5        214.7        108.1
+``rst_ctrl_n``  ``cfg_irq``      215.4        105.0        205.6        101.4
+==============  ===============  ===========  ===========  ===========  ===========
+
+The compact columns are ``pau_compact_eco``.
 
 Port timing
 -----------
@@ -364,3 +420,34 @@ Hand-off views
 files, corners and modes as the table above, from the compact layout's own routed
 database, with a manifest that names the configuration. The cell name stays
 ``pau``; a chip uses one configuration.
+
+Reset ECO layouts
+-----------------
+
+The ECO layouts are the two release layouts with a gate added in front of the
+port buffer of each valid and ready output, and buffers on the reset nets that
+feed the gates (the specification, Reset ECO). Configuration ``pau_eco`` is
+built on the release outline and ``pau_compact_eco`` on the compact
+derivative. Placement, pins, outline, clock tree, scan chains and supply grid
+are those of their release layouts, and so are the port budgets. The reset
+rules are under Resets above.
+
+Each gated output passes its gate before its port buffer, so its path from
+the register to the port is one gate longer than in the release layout. The
+slack, clock, supply and current tables above are those of the release
+layouts, and figures of the ECO layouts are not given in these notes yet.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make views`` writes the ECO views into ``build/eco/handoff/`` for
+``pau_eco`` and ``build/compact_eco/handoff/`` for ``pau_compact_eco``, with
+the same files, corners and modes as for the releases. They differ from the
+release views as follows:
+
+* The netlist and LEF include the new cells.
+* The SDC includes the bounds from each reset pin to its gated outputs.
+* The Liberty models carry timing arcs from each reset pin to its domain's
+  gated valid and ready outputs.
+
+The memories' views are still typical only, and the cell name stays ``pau``.

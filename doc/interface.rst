@@ -8,8 +8,9 @@ specification and plan, which this page cites by section.
 The block has four AXI4-Stream interfaces on ``clk_core`` and one AXI4-Lite
 slave on ``clk_ctrl``. A stream beat moves at a rising edge of ``clk_core``
 at which ``tvalid`` and ``tready`` are both high. Every ready and valid output
-comes straight from a register, no output depends combinationally on an
-input, and every port has a register next to it.
+comes straight from a register, which in the ECO layouts passes one gate with
+its domain's reset pin (Reset at the ports). No output depends combinationally
+on any other input, and every port has a register next to it.
 
 Ports
 -----
@@ -72,9 +73,9 @@ port                      dir  width  clock        function
 Scan chains 0 to 6 hold core flops and are timed on ``clk_core``, and chain 7
 holds the control flops on ``clk_ctrl``.
 
-While a domain's synchronized reset is asserted, every ready and valid output
-of that domain is low and ``cfg_irq`` is low for the control domain. The
-``cfg_bresp`` and ``cfg_rresp`` outputs are always 00.
+The values of the ready and valid outputs and of ``cfg_irq`` during reset are
+given under Reset at the ports. The ``cfg_bresp`` and ``cfg_rresp`` outputs
+are always 00.
 
 Luma input (``pix_``)
 ---------------------
@@ -359,3 +360,50 @@ is fixed as below. Each is visible at the ports or registers as stated.
      - cannot meet, one write is in progress at a time. A commit copies
        every write whose ``bvalid`` has been seen
      -
+
+Reset at the ports
+------------------
+
+The block comes in release layouts (``pau`` and ``pau_compact``) and ECO
+layouts (``pau_eco`` and ``pau_compact_eco``), which differ only in how the
+valid and ready outputs enter reset (the specification, Reset ECO).
+
+In the release layouts a domain's ready and valid outputs, and ``cfg_irq`` for
+the control domain, are low while the domain's synchronized reset is low. That
+reset follows the pin by two or three edges of the domain's clock, so the
+outputs keep their values for two or three edges after the pin falls. At
+power-up they are unknown until the clock has run three edges with the pin
+low.
+
+In the ECO layouts these outputs are low whenever their pin is low, from the
+pin's falling edge without any clock edge, and at power-up for as long as the
+pin is low:
+
+==============  ==================================================================
+reset pin       outputs low while the pin is low
+==============  ==================================================================
+``rst_core_n``  ``pix_tready``, ``ref_tready``, ``dec_tvalid``, ``rec_tvalid``
+``rst_ctrl_n``  ``cfg_awready``, ``cfg_wready``, ``cfg_bvalid``, ``cfg_arready``,
+                ``cfg_rvalid``, ``cfg_irq``
+==============  ==================================================================
+
+Data, ``tlast``, ``tuser`` and the responses are not gated and may take any
+value during reset, as the protocols allow. The scan outputs are not gated
+either.
+
+The release is the same in both. The synchronized reset rises two or three
+edges after the pin, and the registers behind the gated outputs are then still
+in their reset state, so no output rises with the pin. Out of reset each
+gated output is the value of its register, which is the register that the
+sections above describe.
+
+In the ECO layouts the two or three edges between the pin's fall and the
+synchronized reset form a window in which the logic inside still runs. It may
+record a handshake there that the port no longer shows, for example a ``ref_``
+beat taken by the ring, or a record counted as sent, while the port shows
+``ref_tready`` or ``rec_tvalid`` low. The synchronized reset then clears every
+such handshake with the rest of the domain's state, as the release layouts
+clear a transfer taken in the same edges. No transfer is therefore owed to or
+by the block for anything in that window. State that a core reset leaves in
+place (the configuration registers, the frame tag counter and the interrupt
+status) may still reflect such a handshake, as in the release layouts.

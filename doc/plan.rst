@@ -548,6 +548,11 @@ is low, and so is ``cfg_irq`` for the control domain. The synchronized reset
 follows the pin by two or three edges at each end. A transfer taken in the
 cycles before it falls is cleared with the rest of the state.
 
+This is the behaviour of the release layouts (``pau`` and ``pau_compact``). In
+the ECO layouts (``pau_eco`` and ``pau_compact_eco``) the same outputs are
+also low from the pin's falling edge, without a clock edge, as described
+under Reset ECO. Everything else in this section holds for both.
+
 A core reset alone:
 
 * clears the frame in progress, the row queue, the request queue, the ring
@@ -596,6 +601,182 @@ therefore 8 cycles of ``clk_core`` (8 ns) for ``rst_core_n`` and 8 cycles of
 ``clk_ctrl`` (16 ns) for ``rst_ctrl_n``. The control reset also reaches the tag
 counter through its own synchronizer on ``clk_core``, which sees 16 edges in
 that time.
+
+Reset ECO
+---------
+
+Releases 1.0 and 1.1 synchronize each reset pin on assertion as well as on
+release, because the kit's scan flops have no reset pin. The valid and ready
+outputs therefore keep their values for two or three clock edges after a pin
+falls, and at power-up they are unknown until the clock has run three edges
+with the pin low. The AXI4 and AXI4-Stream protocols (AMBA AXI and ACE
+Protocol Specification, and AMBA 4 AXI4-Stream Protocol Specification,
+section Reset in each) require a master to drive its valid signals low during
+reset and a slave to drive BVALID and RVALID low. A chip whose clocks start
+only after its PLL locks would see an unknown ``tvalid`` through the whole
+power-on reset.
+
+We make the change as an ECO on both released layouts. Configuration
+``pau_eco`` is the release outline with the ECO and ``pau_compact_eco`` the
+compact derivative with it. A new chip should take an ECO layout (``pau_eco``,
+or ``pau_compact_eco`` for the smaller outline), because only these hold the
+valid and ready outputs low through reset. The release layouts stay for chips
+that are already integrated with them.
+
+Ports
+~~~~~
+
+==============  ==================================================================
+reset pin       outputs low while the pin is low
+==============  ==================================================================
+``rst_core_n``  ``pix_tready``, ``ref_tready``, ``dec_tvalid``, ``rec_tvalid``
+``rst_ctrl_n``  ``cfg_awready``, ``cfg_wready``, ``cfg_bvalid``, ``cfg_arready``,
+                ``cfg_rvalid``, ``cfg_irq``
+==============  ==================================================================
+
+Each output is low from the pin's falling edge, with no clock edge needed, and
+at power-up for as long as the pin is low. Data, ``tlast``, ``tuser`` and the
+responses are not gated, since the protocols allow any value on them in
+reset. The release is unchanged. The synchronized reset still rises two or
+three edges after the pin, and the registers behind the gated outputs are
+then still in their reset state, so no output rises with the pin.
+
+For the two or three edges between the pin's fall and the synchronized reset,
+the logic inside still runs and may record a handshake that the port no
+longer shows (for example a ``ref_`` beat taken by the ring while the port
+shows ``ref_tready`` low). The synchronized reset clears it with the rest of
+the state, just as the released design clears a transfer taken in those
+edges (the design review, case E6).
+
+Every other behaviour is unchanged, and no register, memory or scan chain is
+added or removed. In scan shift the tester holds both resets inactive, so the
+gates pass the registers' values and shift is unchanged.
+
+Because the outputs now fall asynchronously, the partner port of every
+interface must be reset with the block's reset of its domain, the protocols'
+shared ARESETn. The integration notes give the rule under Resets.
+
+Logic
+~~~~~
+
+In the RTL each of the ten outputs becomes the AND of its register and its
+domain's reset pin, in the top level. In the layouts the ECO script adds the
+same logic to each routed release database. For each port it finds the port
+buffer, the cell that drives the port, and puts a gate in front of it:
+
+* in front of a buffer, an AND2 of the buffer's input net and the pin's level,
+* in front of an inverter, an OR2 of the inverter's input net and the pin's
+  complement.
+
+Either way the port is the AND of the register's output and the reset pin.
+Each domain gets two root cells of its own, a buffer (``BUFx4``) and an
+inverter (``INVx3``), beside the reset pin's input buffer on the south edge
+and apart from the synchronizer's input. The core reset reaches the west (``pix_``), north
+(``ref_``, ``dec_``) and east (``rec_``) edges through these nets, and the
+repair step buffers them. Nothing inside reads a gated output, so the raw pins
+still reach no register but the first stages of their synchronizers.
+
+Timing
+~~~~~~
+
+No running partner samples the fall, so its delay only needs a bound. Each
+reset pin gets a ``set_max_delay -ignore_clock_latency`` of its own to its
+gated outputs, which holds the fall to one period of its domain's clock at SS.
+A maximum delay that ends at a port is cut by the port's output delay, so each
+value adds the interface's output budget back:
+
+==============  ==========================  ======  ======  =========
+pin             outputs                     period  budget  max delay
+==============  ==========================  ======  ======  =========
+``rst_core_n``  ``pix_tready``              1000    450     1450
+``rst_core_n``  ``ref_tready``,             1000    550     1550
+                ``dec_tvalid``
+``rst_core_n``  ``rec_tvalid``              1000    400     1400
+``rst_ctrl_n``  the six ``cfg_`` outputs    2000    900     2900
+==============  ==========================  ======  ======  =========
+
+All values are in ps. The flow's timing reports confirm that the slack of
+each path is the period less the pin-to-port arrival. The longest arrival at
+SS is 373.5 ps, to ``dec_tvalid`` on the release outline (run r16), and the
+integration notes list all ten for both outlines.
+
+The existing bound of one core period from the reset ports stays for the
+synchronizers. It cannot serve the ``cfg_`` outputs, because the 900 ps
+output budget would be subtracted from it and leave 100 ps, less than the
+four cells of the path (205.6 to 215.8 ps at SS in run r16). Hold from the
+reset ports stays unchecked, as before. No other exception is added.
+
+Crossings
+~~~~~~~~~
+
+The sign-off's crossing check finds crossings only into registers. With the
+ECO the reset pins still reach no register but their synchronizers, so the
+check passes as before. It cannot see the pins' new fan-out to the ten gates.
+An entry for that fan-out matches no crossing, whether its ends are the ports
+or the gates, and the command has no way to express the case. The entry stays
+in the ECO configurations with its reason, and the item stays open on the
+sign-off's pending list as a tool limitation.
+
+Our own check stands in for it. ``make check-reset-fanout`` traces each reset
+pin through the final database and requires that it reaches exactly the first
+stages of its synchronizers and its domain's valid and ready ports. Its
+known-bad database, with the record valid's gate moved to the control reset,
+must fail it.
+
+ECO flow and frozen targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The released sources stay as they are. The ECO's RTL, constraint and bench
+changes are patches, applied to one copy of the sources that both ECO
+configurations share. Each ECO configuration first rebuilds its release
+database as ``make signoff`` does, and the ECO script reads it unchanged.
+
+The new cells are placed on sites freed of fill, next to their port buffers,
+and the root cells next to the pin's input buffer. Fill is put back around
+them, and no other cell moves or is removed. Only the changed nets are routed
+again, incrementally. The result takes the place of the release flow's last
+database, so the final views, the hand-off and the own checks run on it as for
+the releases.
+
+Each ECO configuration has a frozen table that starts from its release layout
+and keeps placement, pins, pin order, outline and clock tree. Its targets
+were set before the first run. The frozen check counts no fill, so the fill
+taken out and put back needs no exception.
+
+===============  ======  ==============  ===================
+figure           target  ``pau_eco``     ``pau_compact_eco``
+===============  ======  ==============  ===================
+cells moved      0       0               0
+cells resized    0       0               0
+cells added      60      17              18
+nets rerouted    150     not recorded    not recorded
+===============  ======  ==============  ===================
+
+The measured columns are from the first ECO layouts (run r16), in which no
+cell was removed either. On the release outline the 17 cells are the 10
+gates, 4 root cells and 3 repair buffers. The compact outline's repair added
+4 buffers.
+
+Verification
+~~~~~~~~~~~~
+
+The ECO's bench checks, on the ECO RTL, that each of the ten outputs is low in
+the cycle its pin falls. Each output is driven high first (``cfg_bvalid``
+with ``cfg_bready`` low, ``cfg_rvalid`` with ``cfg_rready`` low, ``cfg_irq``
+with an event pending, each stream stalled with data waiting). The check runs
+for each reset alone and for both together, at the minimum length, in
+mid-traffic and from a random start state, and from time zero at power-up
+with the clocks stopped. An access in the first cycle after each reset ends
+is checked as well.
+
+The released RTL is a sign-off fault of the ECO configurations, on which the
+new checks must fail. The design review's three hazards stay faults there as
+well. Mutants and coverage run on the ECO RTL. The four-state reset check
+also runs on each ECO layout's final netlist, and the release netlist, which
+has no gates, must fail it.
+
+The ECO configurations have locked limits of their own names, equal to those
+of their release configurations.
 
 Transfers between the clocks
 ----------------------------
@@ -1041,3 +1222,8 @@ with LANES = 20. The die is 247.104 by 164.97 um (40,764.7 um2) and the core
 242.784 by 160.65 um (39,003.2 um2), at 45.9% starting utilization and a
 width to height of 1.498. The layout places 39,503 cells and draws 92.2 mW on
 the sustained workload.
+
+The reset ECO layouts exist for both outlines. Run r16 built ``pau_eco`` from
+the release outline's database and ``pau_compact_eco`` from the compact
+derivative's, adding 17 and 18 cells and moving, removing or resizing none.
+Their whole sign-off is not recorded yet.
