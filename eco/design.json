@@ -38,7 +38,7 @@
     "plusargs": [
       "+test=workload",
       "+test=stalls +seed=1",
-      "+test=resets +seed=1",
+      "+test=resets,reset_ports +seed=1",
       "+test=commit_sof",
       "+test=rec_stall",
       "+test=geometry",
