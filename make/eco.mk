@@ -5,7 +5,8 @@
 # configurations share, and every command that reads the flow's files by their relative
 # paths runs inside that copy.
 .PHONY: eco-src eco-synth eco-equivalence ci-eco check-reset-x-netlist check-reset-x-netlist-fault \
-        check-reset-fanout check-reset-fanout-fault picture-eco
+        check-reset-fanout check-reset-fanout-fault picture-eco \
+        report-reset-falls report-reset-falls-fault
 
 ECO_SRC := build/eco_src
 ECO_PATCHES := eco/rtl.patch eco/constraints.patch $(wildcard eco/tb.patch)
@@ -62,9 +63,26 @@ eco: eco-src
 	$(call stage,reset_eco,$(SETTINGS) eco/eco.tcl $(ECO_START),ECO_START=$(ECO_START) $(PNR) $(CURDIR)/eco/eco.tcl,$(BUILD)/10_eco.odb)
 	@grep -h '^ECO' $(BUILD)/logs/reset_eco.log
 
-own-checks-one: check-reset-x-netlist check-reset-fanout
-own-checks-faults-one: check-reset-x-netlist-fault check-reset-fanout-fault
+own-checks-one: check-reset-x-netlist check-reset-fanout report-reset-falls
+views-one: report-reset-falls
+ECO_MANIFEST_ROWS = $(call MANIFEST_ROW,reports/reset_falls.txt,SS+FF,func,reset pin to gated port falls from the database and pau_ss.spef and pau_ff.spef)
+own-checks-faults-one: check-reset-x-netlist-fault check-reset-fanout-fault report-reset-falls-fault
 endif
+
+# RESET FALLS
+# The delay from each reset pin to its gated ports at SS and FF, with the slack against
+# the bound, into the hand-off reports.
+FALLS_ENV = CHECK_SPEF_SS=$(CHECK_SPEF_SS) CHECK_SPEF_FF=$(CHECK_SPEF_FF)
+
+report-reset-falls:
+	@mkdir -p $(BUILD)/handoff/reports
+	$(call run_check,reset_falls,$(FALLS_ENV) CHECK_DB=$(CHECK_DB) REPORT=$(BUILD)/handoff/reports/reset_falls.txt \
+	    $(CHECK_TIMEOUT) $(PNR) $(CURDIR)/eco/report_reset_falls.tcl,REPORT WRITTEN,^FALL)
+
+# The release database has no path from a reset pin to a port, so the report must fail.
+report-reset-falls-fault:
+	$(call expect_failure,reset_falls_fault,$(FALLS_ENV) CHECK_DB=$(CURDIR)/$(ECO_BASE_BUILD)/10_eco.odb \
+	    REPORT=$(CHECK_DIR)/reset_falls_fault.txt $(CHECK_TIMEOUT) $(PNR) $(CURDIR)/eco/report_reset_falls.tcl,^FAIL no path)
 
 # RESET FAN-OUT
 # The sign-off's crossing check sees no crossing in the pins' path to the output gates, so

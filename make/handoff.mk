@@ -60,6 +60,7 @@ define WRITE_MANIFEST
   $(call MANIFEST_ROW,reports/clock_ss.txt,SS,func,clock insertion and skew from the database and pau_ss.spef) \
   $(call MANIFEST_ROW,reports/clock_ff.txt,FF,func,clock insertion and skew from the database and pau_ff.spef) \
   $(call MANIFEST_ROW,reports/window_paths_ss.txt,SS,func,window and compare-tree paths and the ring route from the database and pau_ss.spef) \
+  $(ECO_MANIFEST_ROWS) \
 }
 endef
 
