@@ -53,7 +53,8 @@ eco-equivalence: eco-synth
 # THE ECO ON THE RELEASE DATABASE
 # The release database is rebuilt first, as make signoff rebuilds it, and the ECO reads it
 # unchanged. Its result takes the name of the release flow's last database, so that the
-# final views, hand-off and own checks run on it as they stand.
+# final views, hand-off and own checks run on it as they stand; the floorplan's record of
+# the synthesized area, which the area check reads, comes with it.
 ifdef ECO_BASE
 PNR := $(IN_COPY) $(PNR)
 ECO_START := $(CURDIR)/$(ECO_BASE_BUILD)/10_eco.odb
@@ -61,6 +62,7 @@ ECO_START := $(CURDIR)/$(ECO_BASE_BUILD)/10_eco.odb
 eco: eco-src
 	$(MAKE) CONFIG=$(ECO_BASE) gds
 	$(call stage,reset_eco,$(SETTINGS) eco/eco.tcl $(ECO_START),ECO_START=$(ECO_START) $(PNR) $(CURDIR)/eco/eco.tcl,$(BUILD)/10_eco.odb)
+	@cp $(ECO_BASE_BUILD)/floorplan.txt $(BUILD)/floorplan.txt
 	@grep -h '^ECO' $(BUILD)/logs/reset_eco.log
 
 own-checks-one: check-reset-x-netlist check-reset-fanout report-reset-falls
