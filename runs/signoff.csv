@@ -29,3 +29,33 @@ pau_compact,setup_slack_ns,0.0558
 pau_compact,synth_cells,30997
 pau_compact,timed_endpoints,39042
 pau_compact,wire_length_um,338276
+pau_compact_eco,bench_block_cycles,546
+pau_compact_eco,cell_area_um2,6394.1
+pau_compact_eco,core_area_um2,29863.9
+pau_compact_eco,die_area_um2,31408
+pau_compact_eco,excepted_endpoints,76
+pau_compact_eco,exceptions,7
+pau_compact_eco,frame_ms,1.9656
+pau_compact_eco,hold_slack_ns,0.011163
+pau_compact_eco,max_delays_ns,8.3
+pau_compact_eco,period_ns,1
+pau_compact_eco,power_mw,92.1136
+pau_compact_eco,setup_slack_ns,0.0558
+pau_compact_eco,synth_cells,30978
+pau_compact_eco,timed_endpoints,39044
+pau_compact_eco,wire_length_um,338940
+pau_eco,bench_block_cycles,546
+pau_eco,cell_area_um2,6348.26
+pau_eco,core_area_um2,39003.2
+pau_eco,die_area_um2,40764.7
+pau_eco,excepted_endpoints,72
+pau_eco,exceptions,7
+pau_eco,frame_ms,1.9656
+pau_eco,hold_slack_ns,0.012264
+pau_eco,max_delays_ns,8.3
+pau_eco,period_ns,1
+pau_eco,power_mw,92.2137
+pau_eco,setup_slack_ns,0.041284
+pau_eco,synth_cells,30978
+pau_eco,timed_endpoints,39042
+pau_eco,wire_length_um,334583
