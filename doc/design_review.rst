@@ -237,8 +237,8 @@ The reset ECO (the specification and plan, Reset ECO) was worked through the
 cases E1 to E7 below. Its fixes are part of the specification, the interface
 specification (Reset at the ports) and the integration notes (Resets). The
 layout results are from run r16, which built the first ECO layouts of both
-outlines and ran the sign-off's bench and crossing check on them. A covering
-check with no result recorded yet is marked so.
+outlines and ran the sign-off's bench and crossing check on them, and run r17,
+the whole sign-off of both ECO layouts with the test patch and the own checks.
 
 .. list-table::
    :header-rows: 1
@@ -260,8 +260,9 @@ check with no result recorded yet is marked so.
      - Every interface partner's port is reset with the block's reset of its
        domain. The memory agent's port toward the block shares
        ``rst_core_n``, and the rest of the agent may run.
-     - the bench's reset test with each reset alone in mid-traffic, the
-       stream partners in reset with the block, no result recorded yet. The
+     - the bench's reset_ports test, run with the resets test, with each
+       reset alone in mid-traffic and the stream partners in reset with the
+       block, passing on the ECO RTL and both ECO netlists (run r17). The
        integration notes' rule (Resets), which binds the chip
    * - E2
      - The existing ``set_max_delay`` of 1000 ps from the reset ports would
@@ -273,9 +274,9 @@ check with no result recorded yet is marked so.
        one period of the domain's clock plus the interface's output budget,
        with its reason in the constraints. The existing bound stays for the
        synchronizers.
-     - sign-off timing of both ECO layouts at SS, no result recorded yet.
-       The flow's timing after the ECO (run r16) reads each path's slack as
-       the period less its arrival, the longest 373.5 ps to ``dec_tvalid``
+     - sign-off timing of both ECO layouts at SS (run r17): the least slack
+       of the bounded paths is +621.6 ps (``dec_tvalid``, 378.4 ps from the
+       pin) on ``pau_eco`` and +651.2 ps on ``pau_compact_eco``
    * - E3
      - The sign-off's crossing check takes the reset pins as reaching only
        synchronizer chains, and the ECO's plan counted on its pass for the
@@ -290,17 +291,19 @@ check with no result recorded yet is marked so.
        the pins' fan-out stands in.
      - ``signoff run --only crossings`` on the first ECO database (run
        r16), pass without the entry, the entry matching nothing.
-       ``make check-reset-fanout`` and its known-bad database (the record
-       valid's gate on the control reset), no result recorded yet
+       ``make check-reset-fanout``, passing on both ECO layouts and failing
+       on its known-bad database (the record valid's gate on the control
+       reset) and on the release database (run r17)
    * - E4
      - The release databases are filled, so every new cell needs fill
        removed, and the frozen check might count the filler as changed.
      - minor
      - New cells go only where fill was removed, and no other cell moves.
        The frozen check counts no fill, so no exception is needed.
-     - frozen check of both ECO layouts. Run r16 added 17 cells on the
-       release outline (10 gates, 4 root cells, 3 repair buffers) and 18 on
-       the compact, and moved, removed or resized none
+     - frozen check of both ECO layouts, passing in run r17: 17 cells added
+       on the release outline (10 gates, 4 root cells, 3 repair buffers) and
+       18 on the compact, none moved, removed or resized, 29 and 28 nets
+       rerouted
    * - E5
      - A check that an output is low when its pin falls cannot catch a
        missing gate on ``cfg_bvalid``, ``cfg_rvalid`` or ``cfg_irq``, which
@@ -310,8 +313,12 @@ check with no result recorded yet is marked so.
        ``cfg_bready`` low, ``cfg_rvalid`` with ``cfg_rready`` low,
        ``cfg_irq`` with an event pending, each stream stalled with data
        waiting).
-     - the ECO bench runs, the released RTL as a fault that must fail them,
-       and mutants on the ECO RTL, no result recorded yet
+     - the ECO bench runs, and the released RTL as a fault that fails them
+       (run r17). Mutants on the ECO RTL caught 27 of 30 and 18 of 20, the
+       survivors those of the release (r07); the one mutant drawn in the
+       gates (``cfg_arready`` stuck at 0) was caught. Each output left
+       ungated, wired to the other pin or to the synchronized reset was
+       caught by the test in a run of its own (30 variants)
    * - E6
      - For two or three edges after a pin falls, the logic inside records
        handshakes that the port no longer shows. A monitor of the released
@@ -320,10 +327,13 @@ check with no result recorded yet is marked so.
      - The specification states the window and that the synchronized reset
        clears what was recorded in it.
      - the released bench on the ECO RTL, which passed unchanged in the
-       sign-off's bench (run r16)
+       sign-off's bench (run r16). The test patch puts the stream partners
+       in reset with the core, because a start of frame taken inside in the
+       window would otherwise put the bench's frame tag mirror one off
    * - E7
      - The ECO configurations need locked limits under their own names.
      - minor
      - ``pau_eco`` and ``pau_compact_eco`` limits locked, equal to those of
        ``pau`` and ``pau_compact``.
-     - ``signoff lock``, no result recorded yet
+     - ``signoff lock``, passing in the whole sign-off of both ECO
+       configurations (run r17)

@@ -118,25 +118,27 @@ does not remove this rule (the design review, case E1).
   reset with ``rst_ctrl_n``, as for the releases.
 
 The table gives the delay from each reset pin's falling edge to its gated
-outputs, in ps. These delays come from the flow's own extraction in run r16,
-not from the sign-off's. The constraints bound each to one period of its
-domain's clock at SS, 1000 ps for the core reset and 2000 ps for the control
-reset.
+outputs, in ps, timed on the sign-off's extraction of each ECO layout in run r17
+(``eco/report_reset_falls.tcl`` on the parasitics of that run). The hand-off
+report ``reports/reset_falls.txt`` gives the same delays on the flow's own
+extraction, within 5 ps of these. The constraints bound each to one period of
+its domain's clock at SS, 1000 ps for the core reset and 2000 ps for the
+control reset, so the least slack is 621.6 ps (``dec_tvalid`` on ``pau_eco``).
 
 ==============  ===============  ===========  ===========  ===========  ===========
 pin             output           ``pau_eco``  ``pau_eco``  compact      compact
                                  SS           FF           SS           FF
 ==============  ===============  ===========  ===========  ===========  ===========
-``rst_core_n``  ``pix_tready``   348.1        226.2        349.7        212.6
-``rst_core_n``  ``ref_tready``   263.5        159.4        270.0        165.2
-``rst_core_n``  ``dec_tvalid``   373.5        245.1        337.2        201.7
-``rst_core_n``  ``rec_tvalid``   272.4        144.9        225.0        134.4
-``rst_ctrl_n``  ``cfg_awready``  215.6        109.5        211.9        105.5
-``rst_ctrl_n``  ``cfg_wready``   211.2        107.7        213.5        106.5
-``rst_ctrl_n``  ``cfg_bvalid``   213.2        109.1        214.6        107.8
-``rst_ctrl_n``  ``cfg_arready``  215.8        110.3        214.4        107.8
-``rst_ctrl_n``  ``cfg_rvalid``   215.0        109.5        214.7        108.1
-``rst_ctrl_n``  ``cfg_irq``      215.4        105.0        205.6        101.4
+``rst_core_n``  ``pix_tready``   349.9        229.5        348.9        212.3
+``rst_core_n``  ``ref_tready``   270.4        165.0        268.4        164.5
+``rst_core_n``  ``dec_tvalid``   378.4        251.4        334.0        200.4
+``rst_core_n``  ``rec_tvalid``   271.2        144.9        225.6        135.2
+``rst_ctrl_n``  ``cfg_awready``  212.0        108.0        208.7        104.0
+``rst_ctrl_n``  ``cfg_wready``   207.8        106.2        210.1        105.0
+``rst_ctrl_n``  ``cfg_bvalid``   209.6        107.5        211.0        106.1
+``rst_ctrl_n``  ``cfg_arready``  212.2        108.8        210.9        106.1
+``rst_ctrl_n``  ``cfg_rvalid``   211.2        107.9        211.1        106.4
+``rst_ctrl_n``  ``cfg_irq``      211.6        103.2        205.2        101.6
 ==============  ===============  ===========  ===========  ===========  ===========
 
 The compact columns are ``pau_compact_eco``.
@@ -435,7 +437,10 @@ rules are under Resets above.
 Each gated output passes its gate before its port buffer, so its path from
 the register to the port is one gate longer than in the release layout. The
 slack, clock, supply and current tables above are those of the release
-layouts, and figures of the ECO layouts are not given in these notes yet.
+layouts. The ECO layouts' own figures, from their sign-off in run r17, are in
+the targets tables of the README (Reset ECO layouts), and each meets the same
+limit. Clock insertion and skew, the IR drop and the hold slack at FF are
+those of the release layouts.
 
 Hand-off views
 ~~~~~~~~~~~~~~

@@ -749,11 +749,11 @@ figure           target  ``pau_eco``     ``pau_compact_eco``
 cells moved      0       0               0
 cells resized    0       0               0
 cells added      60      17              18
-nets rerouted    150     not recorded    not recorded
+nets rerouted    150     29              28
 ===============  ======  ==============  ===================
 
-The measured columns are from the first ECO layouts (run r16), in which no
-cell was removed either. On the release outline the 17 cells are the 10
+The measured columns are from the sign-off of the ECO layouts (run r17, the
+layouts of run r16), in which no cell was removed either. On the release outline the 17 cells are the 10
 gates, 4 root cells and 3 repair buffers. The compact outline's repair added
 4 buffers.
 
@@ -1226,4 +1226,6 @@ the sustained workload.
 The reset ECO layouts exist for both outlines. Run r16 built ``pau_eco`` from
 the release outline's database and ``pau_compact_eco`` from the compact
 derivative's, adding 17 and 18 cells and moving, removing or resizing none.
-Their whole sign-off is not recorded yet.
+Their whole sign-off (run r17) passes every check but crossings, which stays
+open on the command's limit described under Reset ECO, Crossings, and every
+own check passes on both.
