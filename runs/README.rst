@@ -30,6 +30,23 @@ r14_compact        GDS, whole sign-off   +55.8       0        +11.2       0     
 r15_release_1_1    GDS, whole sign-off   +55.8       0        +11.2       0          0          31,408        40,329
 =================  ====================  ==========  =======  ==========  =========  =========  ============  =======
 
+The reset ECO layouts (configurations ``pau_eco`` and ``pau_compact_eco``):
+
+=================  ====================  ==========  =======  ==========  =========  =========  ============  =======
+Run                Stage reached         WNS (ps)    TNS      Hold (ps)   Overflow   DRC        Die (um2)     Cells
+=================  ====================  ==========  =======  ==========  =========  =========  ============  =======
+r16 pau_eco        GDS, whole sign-off   +41.3       0        +12.3       n/a        0          40,765        39,520
+r16 compact_eco    GDS, whole sign-off   +55.8       0        +11.2       n/a        0          31,408        40,347
+r17 pau_eco        GDS, whole sign-off   +41.3       0        +12.3       n/a        0          40,765        39,520
+r17 compact_eco    GDS, whole sign-off   +55.8       0        +11.2       n/a        0          31,408        40,347
+=================  ====================  ==========  =======  ==========  =========  =========  ============  =======
+
+r16 built the first ECO layouts (after two failed tries of the ECO script, in its record)
+and ran the crossing check and a whole sign-off on each without the test patch; r17 ran
+the whole sign-off and the own checks on the same layouts with it. The incremental
+global route reports no overflow figure, and its detailed route ended with no violation
+on both. The cells are those of the release layout and the ECO's.
+
 r13's attempts are floorplan trials: 16 um pin channels (which do not fit the core),
 10.8 um channels with ordered pins (taken on), and the same with the pin placer's order.
 Their WNS, TNS and hold are the flow's at global route after the clock tree, at SS with
