@@ -65,6 +65,7 @@ eco: eco-src
 	@cp $(ECO_BASE_BUILD)/floorplan.txt $(BUILD)/floorplan.txt
 	@grep -h '^ECO' $(BUILD)/logs/reset_eco.log
 
+signoff-one: eco-synth
 own-checks-one: check-reset-x-netlist check-reset-fanout report-reset-falls
 views-one: report-reset-falls
 ECO_MANIFEST_ROWS = $(call MANIFEST_ROW,reports/reset_falls.txt,SS+FF,func,reset pin to gated port falls from the database and pau_ss.spef and pau_ff.spef)
