@@ -1228,4 +1228,5 @@ the release outline's database and ``pau_compact_eco`` from the compact
 derivative's, adding 17 and 18 cells and moving, removing or resizing none.
 Their whole sign-off (run r17) passes every check but crossings, which stays
 open on the command's limit described under Reset ECO, Crossings, and every
-own check passes on both.
+own check passes on both. Release 1.2 (run r18) rebuilt all four configurations from a
+clean checkout with the same databases and figures.

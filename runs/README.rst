@@ -16,6 +16,7 @@ r04_full_signoff   GDS, whole sign-off   +42.8       0        +5.7        0     
 r06_clean_rebuild  GDS, whole sign-off   +42.8       0        +5.7        0          0          40,764        38,018
 r11_hold_margin    GDS, whole sign-off   +40.0       0        +12.3       0          0          40,764        39,503
 r12_release        GDS, whole sign-off   +40.0       0        +12.3       0          0          40,764        39,503
+r18_release_1_2    GDS, whole sign-off   +40.0       0        +12.3       0          0          40,764        39,503
 =================  ====================  ==========  =======  ==========  =========  =========  ============  =======
 
 The compact derivative (configuration ``pau_compact``):
@@ -28,6 +29,7 @@ r13 attempt 2      detailed route        +61.6       0        +25.5       0     
 r13 attempt 3      detailed route        +26.7       0        +16.9       0          0          31,408        39,757
 r14_compact        GDS, whole sign-off   +55.8       0        +11.2       0          0          31,408        40,329
 r15_release_1_1    GDS, whole sign-off   +55.8       0        +11.2       0          0          31,408        40,329
+r18_release_1_2    GDS, whole sign-off   +55.8       0        +11.2       0          0          31,408        40,329
 =================  ====================  ==========  =======  ==========  =========  =========  ============  =======
 
 The reset ECO layouts (configurations ``pau_eco`` and ``pau_compact_eco``):
@@ -39,13 +41,18 @@ r16 pau_eco        GDS, whole sign-off   +41.3       0        +12.3       n/a   
 r16 compact_eco    GDS, whole sign-off   +55.8       0        +11.2       n/a        0          31,408        40,347
 r17 pau_eco        GDS, whole sign-off   +41.3       0        +12.3       n/a        0          40,765        39,520
 r17 compact_eco    GDS, whole sign-off   +55.8       0        +11.2       n/a        0          31,408        40,347
+r18 pau_eco        GDS, whole sign-off   +41.3       0        +12.3       n/a        0          40,765        39,520
+r18 compact_eco    GDS, whole sign-off   +55.8       0        +11.2       n/a        0          31,408        40,347
 =================  ====================  ==========  =======  ==========  =========  =========  ============  =======
 
 r16 built the first ECO layouts (after two failed tries of the ECO script, in its record)
 and ran the crossing check and a whole sign-off on each without the test patch; r17 ran
 the whole sign-off and the own checks on the same layouts with it. The incremental
 global route reports no overflow figure, and its detailed route ended with no violation
-on both. The cells are those of the release layout and the ECO's.
+on both. The cells are those of the release layout and the ECO's. r18 is the release run of
+release 1.2, which rebuilt all four configurations from a clean checkout to the databases
+of r12, r15 and r17; its first attempt stopped on a missing reference netlist (in its
+record).
 
 r13's attempts are floorplan trials: 16 um pin channels (which do not fit the core),
 10.8 um channels with ordered pins (taken on), and the same with the pin placer's order.
