@@ -10,15 +10,12 @@ sdc = ["build/eco_src/constraints/pau_func.sdc"]
 name = "shift"
 sdc = ["build/eco_src/constraints/pau_shift.sdc"]
 
-# Each reset pin also reaches the gates of its domain's valid and ready outputs. The
-# gates feed only output ports, and the partner of each interface is in reset with the
-# block, so no running register samples the fall.
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_ctrl_n"]
-to = ["pix_tready", "ref_tready", "dec_tvalid", "rec_tvalid", "cfg_awready", "cfg_wready", "cfg_bvalid", "cfg_arready", "cfg_rvalid", "cfg_irq"]
-modes = ["func"]
-reason = "reset pins to the gates of the valid and ready outputs, which drive ports only; every interface's partner shares the block's reset of its domain"
+# Each reset pin also reaches the gates of its domain's valid and ready outputs. Those
+# gates drive output ports only, so the pins still reach no register but their
+# synchronizers' first stages and there is no crossing for an entry to name: the check
+# searches crossings into registers, and an entry for the gates matched none (run r16).
+# The gates' side is covered by make check-reset-fanout and bounded by each pin's
+# set_max_delay in the patched constraints.
 
 # In scan shift the synchronizers' first stages load from the chain, so no reset crossing
 # exists there, and the tester holds both resets inactive.
