@@ -38,7 +38,7 @@
     "plusargs": [
       "+test=workload",
       "+test=stalls +seed=1",
-      "+test=resets,reset_ports +seed=1",
+      "+test=resets,reset_ports,tag_cut +seed=1",
       "+test=commit_sof",
       "+test=rec_stall",
       "+test=geometry",

@@ -196,7 +196,7 @@
      step_resets();
      check_quiet();
      step_readies();
-@@ -1577,8 +1705,216 @@
+@@ -1577,8 +1705,359 @@
      check_idle_registers("ref_reuse");
    endtask
  
@@ -405,6 +405,149 @@
 +             CORE_READY_EDGES, CTRL_READY_EDGES);
 +  endtask
 +
++  // START OF FRAME CUT BY A CORE RESET
++  // The tag counter advances when the decimator takes a start of frame, so a
++  // start taken on pix_ and cut by a core reset before that gets no tag.
++  logic [7:0]   dec_sof_tag = '0;       // tag of the last start of frame taken on dec_
++  int           dec_sofs = 0;
++
++  always @(tick) begin
++    if (dec_tvalid === 1'b1 && dec_tready && dec_tuser[0] && rst_core_n && core_high_edges > 2) begin
++      dec_sof_tag = dec_tuser[8:1];
++      dec_sofs++;
++    end
++  end
++
++  task automatic wait_dec_offer(string what);
++    int waited = 0;
++    while (dec_tvalid !== 1'b1) begin
++      @(tick);
++      waited++;
++      if (waited > 20000)
++        fail($sformatf("tag_cut: no beat offered on dec_ %s", what));
++    end
++  endtask
++
++  // Frame 1 of the geometry case has four beats a quarter line, more than
++  // the decimator's output buffer holds. With dec_tready low from its last
++  // quarter line on, that frame cannot close, so the decimator cannot take
++  // frame 2's start while the start waits behind pix_tready.
++  task automatic test_tag_cut();
++    int         frame_two = -1;
++    int         hold_beat;
++    int         sofs = 0;
++    int         sofs_at_cut;
++    int         waited = 0;
++    logic [7:0] last_tag;
++    logic [7:0] expected;
++
++    pix_gap_pct = 0;
++    ref_gap_pct = 0;
++    dec_ready_pct = 100;
++    rec_ready_pct = 100;
++    axi_ready_pct = 100;
++    rec_hold_low = 1'b0;
++
++    // A core reset first, so that the case's frame 0 has no reference. The
++    // agent forgets its frames, because a control reset in an earlier test
++    // may have brought their tags back.
++    core_reset_request = 1'b1;
++    while (rst_core_n)
++      @(tick);
++    ref_beats.delete();
++    ref_len_q.delete();
++    ref_front_taken = 0;
++    while (!rst_core_n)
++      @(tick);
++    load_case("geometry");
++
++    // First dec_ beat of frame 2 and of frame 1's last quarter line
++    foreach (dec_exp[i])
++      if (dec_exp[i][128]) begin
++        sofs++;
++        if (sofs == 3) begin
++          frame_two = i;
++          break;
++        end
++      end
++    if (frame_two < 0)
++      fail("tag_cut needs a case with three frames");
++    hold_beat = frame_two - 1;
++    while (!dec_exp[hold_beat - 1][137])
++      hold_beat--;
++    if (frame_two - hold_beat < 3)
++      fail($sformatf("tag_cut: frame 1 has %0d beats a quarter line, three are needed to hold the decimator",
++                     frame_two - hold_beat));
++
++    // Frame 1 whole on pix_, its last quarter line held on dec_
++    pix_stop_frame = 2;
++    start_case();
++    while (dec_idx < hold_beat)
++      @(tick);
++    dec_ready_pct = 0;
++    while (!pix_stopped)
++      @(tick);
++    wait_dec_offer("for frame 1's last quarter line");
++    if (dec_tuser[0] || dec_tuser[8:1] !== dec_sof_tag)
++      fail($sformatf("tag_cut: held dec_ beat has tuser %h, expected a beat of the frame with tag %0d", dec_tuser,
++                     dec_sof_tag));
++    last_tag = dec_sof_tag;
++    sofs_at_cut = dec_sofs;
++
++    // Frame 2's start taken on pix_, the driver stopped behind it
++    pix_stop_beat = sof_index[2] + 1;
++    pix_stop_frame = -1;
++    pix_stopped = 1'b0;
++    while (!(pix_will && pix_tuser)) begin
++      @(tick);
++      waited++;
++      if (waited > 20000)
++        fail("tag_cut: frame 2's start of frame never taken on pix_");
++    end
++    $display("tag_cut: start of frame 2 taken on pix_ at cycle %0d, last start on dec_ had tag %0d", cycle, last_tag);
++
++    // pix_tready rises again once the decimator takes the start, so it must
++    // stay low up to the reset.
++    @(tick);
++    repeat (16) begin
++      @(tick);
++      if (pix_tready !== 1'b0)
++        fail("tag_cut: pix_tready rose before the core reset, so the decimator took the start of frame");
++    end
++    pix_run = 1'b0;
++    core_reset_request = 1'b1;
++    while (rst_core_n)
++      @(tick);
++
++    // The mirror counted the cut start at the port and gives its tag back.
++    tag_count = tag_count - 8'd1;
++    expected = last_tag + 8'd1;
++    while (!rst_core_n)
++      @(tick);
++    pix_stop_beat = -1;
++    pix_stopped = 1'b0;
++
++    // The next frame, held on dec_ until its first beat is seen
++    load_case("small");
++    start_case();
++    wait_dec_offer("after the core reset");
++    if (dec_sofs != sofs_at_cut)
++      fail($sformatf("tag_cut: %0d starts of frame taken on dec_ between the cut and the next frame",
++                     dec_sofs - sofs_at_cut));
++    if (!dec_tuser[0])
++      fail($sformatf("tag_cut: first dec_ beat after the core reset has tuser %h, not a start of frame", dec_tuser));
++    if (dec_tuser[8:1] !== expected)
++      fail($sformatf("tag_cut: frame after the cut has tag %0d on dec_, expected %0d, one more than tag %0d of the last start of frame on dec_ before the core reset",
++                     dec_tuser[8:1], expected, last_tag));
++    $display("tag_cut: frame after the cut has tag %0d on dec_", dec_tuser[8:1]);
++    dec_ready_pct = 100;
++
++    // Small's frame 0 has no reference, while the agent still offers the
++    // geometry case's frame 0.
++    wait_case_done();
++    check_idle_registers("tag_cut, case after the cut");
++  endtask
++
    // SEQUENCE
 +  // A run may name several tests, separated by commas, which run in turn.
    initial begin
@@ -413,7 +556,7 @@
      for (int i = 0; i < 256; i++) begin
        tag_wblk[i] = 40;
        tag_hrow[i] = 180;
-@@ -1595,27 +1931,47 @@
+@@ -1595,27 +2074,48 @@
        rng = 32'h1;
      $display("test %s, seed %0d, clk_core period %0.3f ns", test_name, seed, period_ns);
  
@@ -474,6 +617,7 @@
 +        "ref_break":   test_ref_break();
 +        "cut_pix":     test_cut_pix();
 +        "reset_ports": test_reset_ports();
++        "tag_cut":     test_tag_cut();
 +        "geometry", "hd1080", "full_width", "static", "edges":
 +          test_case(tests[i]);
 +        default:       fail($sformatf("unknown test %s", tests[i]));

@@ -22,3 +22,9 @@ fails = "bench"
 patch = "tests/faults/close_without_credit.patch"
 build = "make eco-src"
 fails = "bench"
+
+# Tags counted at the handshake on pix_: a start cut by a core reset uses one up, which tag_cut sees.
+[[fault]]
+patch = "tests/faults/tag_at_port.patch"
+build = "make eco-src"
+fails = "bench"
