@@ -234,11 +234,12 @@ Reset ECO
 ---------
 
 The reset ECO (the specification and plan, Reset ECO) was worked through the
-cases E1 to E7 below. Its fixes are part of the specification, the interface
+cases E1 to E8 below. Its fixes are part of the specification, the interface
 specification (Reset at the ports) and the integration notes (Resets). The
 layout results are from run r16, which built the first ECO layouts of both
-outlines and ran the sign-off's bench and crossing check on them, and run r17,
-the whole sign-off of both ECO layouts with the test patch and the own checks.
+outlines and ran the sign-off's bench and crossing check on them, run r17,
+the whole sign-off of both ECO layouts with the test patch and the own checks,
+and run r19, release 1.2.1, with the revised crossing fix and the tag test.
 
 .. list-table::
    :header-rows: 1
@@ -279,21 +280,26 @@ the whole sign-off of both ECO layouts with the test patch and the own checks.
        pin) on ``pau_eco`` and +651.2 ps on ``pau_compact_eco``
    * - E3
      - The sign-off's crossing check takes the reset pins as reaching only
-       synchronizer chains, and the ECO's plan counted on its pass for the
-       new fan-out. The check finds crossings only into registers, so it
-       cannot see the pins reach the ten gates.
-     - serious
-     - The check passes as before, since the pins reach no register but
-       their synchronizers. The entry for the gates matches no crossing,
-       with the ports or the gates as its ends, and stays in the ECO
-       configurations with its reason. The item stays open on the
-       sign-off's pending list as a tool limitation, and an own check of
-       the pins' fan-out stands in.
-     - ``signoff run --only crossings`` on the first ECO database (run
-       r16), pass without the entry, the entry matching nothing.
+       synchronizer chains, and the raw pins now reach ten gates, so the
+       check was expected to fail on both ECO layouts. Outcome: the check
+       finds crossings only into registers, and the pins reach no register
+       but their synchronizers, so it passed without an entry (run r16).
+       The entry that the first fix added for the gates matched no crossing
+       and failed the check, which left release 1.2 open on two pending
+       rows.
+     - serious (the first fix was wrong)
+     - Revised: no crossing entry for the gates, since an entry that matches
+       nothing is a configuration error, and no pending row. The released
+       reset entry stays. The gates' side, which the crossing check does not
+       judge, is covered by an own check of the pins' fan-out, and each
+       pin's ``set_max_delay`` to its gated ports stays.
+     - ``signoff run --only crossings`` without the entry on the first ECO
+       databases (run r16) and on the routed ECO databases (run r19), 3 of 3
+       items passed on each; the whole sign-off of both ECO configurations
+       and ``signoff run --release`` (run r19).
        ``make check-reset-fanout``, passing on both ECO layouts and failing
        on its known-bad database (the record valid's gate on the control
-       reset) and on the release database (run r17)
+       reset) and on the release database (runs r17, r19)
    * - E4
      - The release databases are filled, so every new cell needs fill
        removed, and the frozen check might count the filler as changed.
@@ -337,3 +343,18 @@ the whole sign-off of both ECO layouts with the test patch and the own checks.
        ``pau`` and ``pau_compact``.
      - ``signoff lock``, passing in the whole sign-off of both ECO
        configurations (run r17)
+   * - E8
+     - A start of frame accepted on ``pix_`` and cut by a core reset before
+       the decimator takes it does not advance the frame tag counter, while
+       the specification said that the counter counts starts accepted on
+       ``pix_`` (found while writing the reset_ports test).
+     - minor
+     - Decided for the frozen RTL: the counter advances when the decimator
+       takes a start of frame. The cut start gets no tag and never appears
+       on ``dec_``, and the next frame, which has no reference, takes its
+       tag, so tags on ``dec_`` stay consecutive. The specification and the
+       interface specification (Decimated lines) state it.
+     - the test patch's tag_cut test, at the end of the resets run of both
+       ECO configurations, and the fault ``tag_at_port.patch`` (the counter
+       advanced at the handshake on ``pix_``), which fails that run and no
+       other (run r19)

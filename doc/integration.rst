@@ -143,6 +143,16 @@ pin             output           ``pau_eco``  ``pau_eco``  compact      compact
 
 The compact columns are ``pau_compact_eco``.
 
+Inside the block the pins' new path is no crossing. The gates drive output
+ports only, so each reset pin still reaches no register but the first stage of
+its synchronizer, and the sign-off's crossing check, which searches crossings
+into registers, passes on the ECO layouts with the release layouts' reset
+entry alone (run r19). The gates' side is covered by the project's fan-out
+check instead (``make check-reset-fanout``), which requires each pin to reach
+exactly its synchronizers and its domain's valid and ready ports in the final
+database, and by the bounds above. At the chip, each fall at a port enters the
+partner's reset domain, which the rule above covers.
+
 Port timing
 -----------
 

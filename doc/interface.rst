@@ -128,7 +128,12 @@ Each quarter line leaves as WBLK beats with ``dec_tlast`` on the last. Only
 the Hq real lines are sent, never the padding. ``dec_tuser[0]`` is set on the
 first beat of the frame's first quarter line, and ``dec_tuser[8:1]`` carries
 the frame's tag on every beat. The first frame after a control reset has tag
-0, and each later start of frame adds one, modulo 256.
+0, and each later start of frame adds one, modulo 256. The counter advances
+when the decimator takes a start of frame, not when ``pix_`` accepts it. A
+start of frame that a core reset cuts between the two (while ``pix_tready`` is
+low behind it, above) gets no tag and never appears on ``dec_``. The next
+frame has no reference and takes that tag, so tags on ``dec_`` stay
+consecutive across a core reset.
 
 For a cut frame, only the quarter lines whose four input lines were complete
 before the cut are sent, whole. The next beat on ``dec_`` is then the next

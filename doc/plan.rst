@@ -432,11 +432,20 @@ and never in mid-frame.
 Frame tags and the reference-present rule
 -----------------------------------------
 
-An 8-bit frame tag counts accepted starts of frame on ``pix_``. A frame's tag
-is the counter's value at its start, and every beat of the frame on ``dec_``
-carries it. The counter is cleared only by the control reset. A core reset
-leaves it, so the tag sequence never restarts while a stale frame may still be
-offered on ``ref_``.
+An 8-bit frame tag counter advances each time the decimator takes a start of
+frame. A frame's tag is the counter's value when the decimator takes its
+start, and every beat of the frame on ``dec_`` carries it. The counter is
+cleared only by the control reset. A core reset leaves it, so the tag sequence
+never restarts while a stale frame may still be offered on ``ref_``.
+
+A start of frame accepted on ``pix_`` waits in the input buffer until the
+decimator takes it. That takes a few cycles in normal operation, and longer
+while the previous frame's CLOSE waits for room in the row queue. A core reset
+in that time cuts it before it has a tag, and it never appears on
+``dec_``. The next frame has no reference, because a core reset came, and it
+takes the tag that the cut frame would have had. Tags on ``dec_`` therefore
+stay consecutive across a core reset, and no stale frame on ``ref_`` can match
+a request.
 
 Frame f has a reference when all of these hold at its start:
 
@@ -711,17 +720,20 @@ Crossings
 
 The sign-off's crossing check finds crossings only into registers. With the
 ECO the reset pins still reach no register but their synchronizers, so the
-check passes as before. It cannot see the pins' new fan-out to the ten gates.
-An entry for that fan-out matches no crossing, whether its ends are the ports
-or the gates, and the command has no way to express the case. The entry stays
-in the ECO configurations with its reason, and the item stays open on the
-sign-off's pending list as a tool limitation.
+check passes with the released reset entry alone (run r16, and run r19 on the
+routed ECO databases). The pins' new fan-out to the ten gates is no crossing,
+since the gates drive output ports only. An entry for it matches nothing, and
+the command is right to fail an entry that matches nothing, as it would an SDC
+constraint that matches no object. The ECO configurations therefore carry no
+such entry.
 
-Our own check stands in for it. ``make check-reset-fanout`` traces each reset
+The gates' side, which the crossing check does not judge, is covered by our
+own check and bounded by timing. ``make check-reset-fanout`` traces each reset
 pin through the final database and requires that it reaches exactly the first
 stages of its synchronizers and its domain's valid and ready ports. Its
 known-bad database, with the record valid's gate moved to the control reset,
-must fail it.
+must fail it. Each pin's ``set_max_delay`` (above) bounds the fall at the
+ports.
 
 ECO flow and frozen targets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
