@@ -1238,7 +1238,9 @@ the sustained workload.
 The reset ECO layouts exist for both outlines. Run r16 built ``pau_eco`` from
 the release outline's database and ``pau_compact_eco`` from the compact
 derivative's, adding 17 and 18 cells and moving, removing or resizing none.
-Their whole sign-off (run r17) passes every check but crossings, which stays
-open on the command's limit described under Reset ECO, Crossings, and every
-own check passes on both. Release 1.2 (run r18) rebuilt all four configurations from a
-clean checkout with the same databases and figures.
+Release 1.2 (run r18) rebuilt all four configurations from a clean checkout
+with the same databases and figures, and left the ECO configurations open on a
+crossing entry that matched nothing. Release 1.2.1 (run r19) dropped that
+entry (Reset ECO, Crossings) and rebuilt the same four databases, which the
+sign-off passes, the release bars of both ECO configurations included, with
+every own check passing.

@@ -17,6 +17,7 @@ r06_clean_rebuild  GDS, whole sign-off   +42.8       0        +5.7        0     
 r11_hold_margin    GDS, whole sign-off   +40.0       0        +12.3       0          0          40,764        39,503
 r12_release        GDS, whole sign-off   +40.0       0        +12.3       0          0          40,764        39,503
 r18_release_1_2    GDS, whole sign-off   +40.0       0        +12.3       0          0          40,764        39,503
+r19_release_1_2_1  GDS, whole sign-off   +40.0       0        +12.3       0          0          40,764        39,503
 =================  ====================  ==========  =======  ==========  =========  =========  ============  =======
 
 The compact derivative (configuration ``pau_compact``):
@@ -30,6 +31,7 @@ r13 attempt 3      detailed route        +26.7       0        +16.9       0     
 r14_compact        GDS, whole sign-off   +55.8       0        +11.2       0          0          31,408        40,329
 r15_release_1_1    GDS, whole sign-off   +55.8       0        +11.2       0          0          31,408        40,329
 r18_release_1_2    GDS, whole sign-off   +55.8       0        +11.2       0          0          31,408        40,329
+r19_release_1_2_1  GDS, whole sign-off   +55.8       0        +11.2       0          0          31,408        40,329
 =================  ====================  ==========  =======  ==========  =========  =========  ============  =======
 
 The reset ECO layouts (configurations ``pau_eco`` and ``pau_compact_eco``):
@@ -43,6 +45,8 @@ r17 pau_eco        GDS, whole sign-off   +41.3       0        +12.3       n/a   
 r17 compact_eco    GDS, whole sign-off   +55.8       0        +11.2       n/a        0          31,408        40,347
 r18 pau_eco        GDS, whole sign-off   +41.3       0        +12.3       n/a        0          40,765        39,520
 r18 compact_eco    GDS, whole sign-off   +55.8       0        +11.2       n/a        0          31,408        40,347
+r19 pau_eco        GDS, whole sign-off   +41.3       0        +12.3       n/a        0          40,765        39,520
+r19 compact_eco    GDS, whole sign-off   +55.8       0        +11.2       n/a        0          31,408        40,347
 =================  ====================  ==========  =======  ==========  =========  =========  ============  =======
 
 r16 built the first ECO layouts (after two failed tries of the ECO script, in its record)
@@ -52,7 +56,9 @@ global route reports no overflow figure, and its detailed route ended with no vi
 on both. The cells are those of the release layout and the ECO's. r18 is the release run of
 release 1.2, which rebuilt all four configurations from a clean checkout to the databases
 of r12, r15 and r17; its first attempt stopped on a missing reference netlist (in its
-record).
+record). r19 is the release run of release 1.2.1: the ECO configurations without
+the crossing entry that matched nothing, and with the tag_cut test, rebuilt to the same
+databases and signed off, ``--release`` included.
 
 r13's attempts are floorplan trials: 16 um pin channels (which do not fit the core),
 10.8 um channels with ordered pins (taken on), and the same with the pin placer's order.
