@@ -2,6 +2,8 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 THREADS ?= 6
 CPUS ?= 0-5
+RELEASE_THREADS := 6
+RELEASE_CPUS := 0-5
 PIN := taskset -c $(CPUS)
 export PLATFORM_DIR THREADS
 
