@@ -6,7 +6,7 @@ include tools/tools.mk
 # its outline. pau_eco and pau_compact_eco are the reset ECO on each release database
 # (make/eco.mk); their commands run inside the patched copy, so their build folders are
 # given whole. CONFIG chooses one; the targets that serve all run each in turn.
-CONFIGS := pau pau_compact pau_eco pau_compact_eco
+CONFIGS := pau pau_compact pau_eco pau_compact_eco pau_fast
 CONFIG ?= pau
 ifeq ($(CONFIG),pau)
 BUILD := build
@@ -24,6 +24,10 @@ ECO_BASE := pau_compact
 ECO_BASE_BUILD := build/compact
 BUILD := $(CURDIR)/build/compact_eco
 OUTLINE_SETTINGS := flow/outline_compact.tcl
+else ifeq ($(CONFIG),pau_fast)
+GRADE_SRC := build/fast_src
+BUILD := $(CURDIR)/build/fast
+OUTLINE_SETTINGS := flow/grade_fast.tcl
 else
 $(error CONFIG is $(CONFIG), not one of $(CONFIGS))
 endif
@@ -36,11 +40,13 @@ endif
 export OUTLINE_SETTINGS
 export BUILD_DIR := $(abspath $(BUILD))
 SIGNOFF_CONFIG := signoff/$(CONFIG).toml
-DESIGN_JSON := $(if $(ECO_BASE),eco/design.json,design.json)
+SOURCE_COPY := $(if $(ECO_BASE),build/eco_src/,$(if $(GRADE_SRC),$(GRADE_SRC)/))
+DESIGN_JSON := $(if $(ECO_BASE),eco/design.json,$(if $(GRADE_SRC),fast/design.json,design.json))
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
-SDC_FILES := $(addprefix $(if $(ECO_BASE),build/eco_src/),constraints/pau_func.sdc constraints/pau_shift.sdc constraints/pau_common.sdc)
+SYNTH_SOURCES = $(patsubst $(SOURCE_COPY)%,%,$(RTL_FILES))
+SDC_FILES := $(addprefix $(SOURCE_COPY),constraints/pau_func.sdc constraints/pau_shift.sdc constraints/pau_common.sdc)
 SETTINGS := flow/settings.tcl $(OUTLINE_SETTINGS) $(SDC_FILES)
-TB_DIR := $(if $(ECO_BASE),build/eco_src/tb,tb)
+TB_DIR := $(SOURCE_COPY)tb
 
 .PHONY: search-bench all ci synth floorplan place equivalence early picture check-floorplan check-floorplan-fault \
         check-outline-fault check-pin-order-fault sources check-sources check-sources-fault pin-table \
@@ -65,14 +71,14 @@ define stage
 endef
 
 synth:
-	$(call stage,synth,$(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FILES),$(SYNTH) $(BUILD_DIR)/synth $(RTL_FILES),$(BUILD)/synth/pau.v)
+	$(call stage,synth,$(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FILES),$(SYNTH) $(BUILD_DIR)/synth $(SYNTH_SOURCES),$(BUILD)/synth/pau.v)
 	@grep -E '^(cells|registers|area|worst|total)' $(BUILD)/synth/results.txt
 
 floorplan: synth
 	$(call stage,floorplan,$(SETTINGS) flow/floorplan.tcl $(BUILD)/synth/pau.v,$(PNR) flow/floorplan.tcl,$(BUILD)/1_floorplan.odb)
 	$(call stage,scan,$(SETTINGS) flow/scan.tcl $(BUILD)/1_floorplan.odb,$(PNR) flow/scan.tcl,$(BUILD)/2_scan.odb)
 	$(call stage,macros,$(SETTINGS) flow/macros.tcl $(BUILD)/2_scan.odb,$(PNR) flow/macros.tcl,$(BUILD)/3_macros.odb)
-	$(call stage,pins,$(SETTINGS) flow/pins.tcl flow/pins_ordered.tcl $(BUILD)/3_macros.odb,$(PNR) flow/pins.tcl,$(BUILD)/4_pins.odb)
+	$(call stage,pins,$(SETTINGS) flow/pins.tcl flow/pins_ordered.tcl flow/pins_release.tcl $(PIN_SOURCE) $(BUILD)/3_macros.odb,$(if $(PIN_SOURCE),RELEASE_PINS=$(PIN_SOURCE) )$(PNR) flow/pins.tcl,$(BUILD)/4_pins.odb)
 	$(call stage,tap,$(SETTINGS) flow/tap.tcl $(BUILD)/4_pins.odb,$(PNR) flow/tap.tcl,$(BUILD)/5_tap.odb)
 	$(call stage,pdn,$(SETTINGS) flow/pdn.tcl $(BUILD)/5_tap.odb,$(PNR) flow/pdn.tcl,$(BUILD)/6_pdn.odb)
 	@grep -h '^FLOORPLAN\|^SCAN' $(BUILD)/logs/floorplan.log $(BUILD)/logs/scan.log
@@ -97,17 +103,18 @@ check-floorplan-fault: place
 # The sign-off's feed points follow the bump rule on the placed grid's M9 straps.
 SOURCES = python3 scripts/bump_sources.py $(BUILD)/7_place.def
 SOURCES_FILE = signoff/$(CONFIG).sources.toml
+SOURCES_NAMED = $(BUILD)/7_place.def
 sources: place
-	$(SOURCES) $(SOURCES_FILE) --as-named $(BUILD)/7_place.def
+	$(SOURCES) $(SOURCES_FILE) --as-named $(SOURCES_NAMED)
 
 check-sources: place
-	$(SOURCES) $(SOURCES_FILE) --as-named $(BUILD)/7_place.def --check
+	$(SOURCES) $(SOURCES_FILE) --as-named $(SOURCES_NAMED) --check
 
 # The first feed point moved off its strap must make the comparison fail.
 check-sources-fault: place
 	@mkdir -p $(BUILD)/checks
 	sed '0,/\["M9", [0-9.]*,/s//["M9", 1.0,/' $(SOURCES_FILE) > $(BUILD)/checks/sources_fault.toml
-	@if $(SOURCES) $(BUILD)/checks/sources_fault.toml --as-named $(BUILD)/7_place.def --check; then \
+	@if $(SOURCES) $(BUILD)/checks/sources_fault.toml --as-named $(SOURCES_NAMED) --check; then \
 	    echo "the feed point comparison passed a moved point"; exit 1; \
 	else \
 	    echo "the feed point comparison caught the moved point, as it must"; \
@@ -177,12 +184,14 @@ picture-final: final
 # lock check of its configuration), and the release outline's placed netlist is checked
 # against the RTL. The reset ECO's patched sources get their own lock, design and bench
 # checks and their equivalence check (make/eco.mk); its layouts are made by make signoff.
+# The speed grade goes through the same as the release outline (make/grade.mk).
 ci: signoff-ci search-bench
 	$(MAKE) CONFIG=pau ci-outline equivalence
 	$(MAKE) CONFIG=pau_compact ci-outline
 	$(MAKE) ci-eco
+	$(MAKE) ci-fast
 
-ci-outline: place check-floorplan check-floorplan-fault check-outline-fault $(if $(OUTLINE_SETTINGS),check-pin-order-fault) \
+ci-outline: place check-floorplan check-floorplan-fault check-outline-fault $(if $(filter pau_compact,$(CONFIG)),check-pin-order-fault) \
             check-sources check-sources-fault early
 
 # CLOCK TREE TO HAND-OFF
@@ -244,7 +253,7 @@ clean:
 # after reset, clock insertion and skew, utilization and SLVT share, and the worst paths of
 # the window network and compare tree. They read the final views unless told otherwise.
 .PHONY: own-checks own-checks-faults own-checks-one own-checks-faults-one check-scan-shift check-reset-x check-clock check-clock-ss check-clock-ff \
-        check-area report-window-paths report-hold report-hold-fault \
+        check-area report-window-paths report-hold report-hold-fault check-clock-balance-fault \
         check-scan-shift-fault check-reset-x-fault check-clock-fault check-area-fault report-window-paths-fault
 
 CHECK_DIR = $(BUILD)/checks
@@ -305,7 +314,7 @@ own-checks-faults:
 own-checks-one: check-scan-shift check-reset-x check-clock check-area report-window-paths report-hold
 
 own-checks-faults-one: check-scan-shift-fault check-reset-x-fault check-clock-fault check-area-fault report-window-paths-fault \
-                   report-hold-fault
+                   report-hold-fault $(if $(filter $(BALANCED_CONFIGS),$(CONFIG)),check-clock-balance-fault)
 
 # SCAN SHIFT
 # The kit models only its RVT cells, so a run-time copy is renamed to each flavour used.
@@ -347,15 +356,29 @@ check-reset-x-fault:
 # CLOCK TREE
 check-clock: check-clock-ss check-clock-ff
 
+# Release 1.0 and the speed grade share the chip's slot, whose partners are balanced to
+# release 1.0's mean clock arrival at the port registers (run r20, on the release
+# database). On those two the check holds each clock's mean within 10 ps of it.
+BALANCED_CONFIGS := pau pau_fast
+BALANCE_TOLERANCE_PS = 10
+RELEASE_MEAN_SS = CLOCK_MEAN_CORE_PS=281.5 CLOCK_MEAN_CTRL_PS=284.1
+RELEASE_MEAN_FF = CLOCK_MEAN_CORE_PS=166.3 CLOCK_MEAN_CTRL_PS=163.9
+BALANCE_ENV = $(if $(filter $(BALANCED_CONFIGS),$(CONFIG)),$(RELEASE_MEAN_$(1)) CLOCK_MEAN_TOLERANCE_PS=$(BALANCE_TOLERANCE_PS))
+
 check-clock-ss:
-	$(call run_check,clock_ss,$(CLOCK_ENV) CHECK_CORNER=SS CHECK_SPEF=$(CHECK_SPEF_SS) $(CHECK_TIMEOUT) $(PNR) scripts/check_clock.tcl,CHECK PASSED,^CLOCK)
+	$(call run_check,clock_ss,$(CLOCK_ENV) $(call BALANCE_ENV,SS) CHECK_CORNER=SS CHECK_SPEF=$(CHECK_SPEF_SS) $(CHECK_TIMEOUT) $(PNR) scripts/check_clock.tcl,CHECK PASSED,^CLOCK)
 
 check-clock-ff:
-	$(call run_check,clock_ff,$(CLOCK_ENV) CHECK_CORNER=FF CHECK_SPEF=$(CHECK_SPEF_FF) $(CHECK_TIMEOUT) $(PNR) scripts/check_clock.tcl,CHECK PASSED,^CLOCK)
+	$(call run_check,clock_ff,$(CLOCK_ENV) $(call BALANCE_ENV,FF) CHECK_CORNER=FF CHECK_SPEF=$(CHECK_SPEF_FF) $(CHECK_TIMEOUT) $(PNR) scripts/check_clock.tcl,CHECK PASSED,^CLOCK)
 
 # No tree can reach a 100 ps insertion, so the check must fail on it.
 check-clock-fault:
 	$(call expect_failure,clock_fault,$(CLOCK_ENV) INSERTION_CORE_PS=100 CHECK_CORNER=FF CHECK_SPEF=$(CHECK_SPEF_FF) $(CHECK_TIMEOUT) $(PNR) scripts/check_clock.tcl,clk_core *judged.*FAIL)
+
+# A reference 15 ps later than release 1.0's mean must fail the balance.
+check-clock-balance-fault:
+	$(call expect_failure,clock_balance_fault,$(CLOCK_ENV) CLOCK_MEAN_CORE_PS=296.5 CLOCK_MEAN_CTRL_PS=299.1 \
+	    CLOCK_MEAN_TOLERANCE_PS=$(BALANCE_TOLERANCE_PS) CHECK_CORNER=SS CHECK_SPEF=$(CHECK_SPEF_SS) $(CHECK_TIMEOUT) $(PNR) scripts/check_clock.tcl,clk_core *port registers.*FAIL)
 
 # UTILIZATION AND SLVT
 check-area:

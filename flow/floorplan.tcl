@@ -37,6 +37,13 @@ set die_width [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
 # Snap the core to whole rows and sites, rounding up.
 set core_width [expr {ceil(($die_width - 2 * $core_margin) / $site_width) * $site_width}]
 set core_height [expr {ceil(($die_width / $aspect - 2 * $core_margin) / $row_height) * $row_height}]
+
+# A speed grade in the release slot keeps the frozen die, whatever its cells' area.
+if {[info exists die_from_frozen] && $die_from_frozen} {
+    lassign $frozen_die frozen_width frozen_height
+    set core_width [expr {round(($frozen_width - 2 * $core_margin) / $site_width) * $site_width}]
+    set core_height [expr {round(($frozen_height - 2 * $core_margin) / $row_height) * $row_height}]
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "FLOORPLAN cells %.1f um2, memories %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.3f" \

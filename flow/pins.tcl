@@ -47,7 +47,9 @@ foreach {port step} $beside {
         -location [list [expr {$middle + $step * $clock_pin_gap}] 0] -force_to_die_boundary
 }
 
-if {$pin_order eq "bits"} {
+if {[info exists pin_source]} {
+    source flow/pins_release.tcl
+} elseif {$pin_order eq "bits"} {
     source flow/pins_ordered.tcl
 } else {
     # SCAN PORTS

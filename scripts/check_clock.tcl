@@ -162,6 +162,84 @@ foreach clock {clk_core clk_ctrl} {
         $clock $root [dict get $derated_latest $clock]]
 }
 
+# CLOCK BALANCE
+# The chip balances its partners' clocks to the mean arrival at the registers on our port
+# paths, midway between early and late. Where a reference is given for the corner, each
+# clock's mean must stay within the tolerance of it. The mean over every register, which
+# the port budgets count from, is shown beside it.
+proc clock_pin_of {pin} {
+    set inst [get_property $pin instance]
+    foreach candidate [get_pins -of_objects $inst -filter "direction == input"] {
+        if {[sta::is_clock $candidate]} {
+            return $candidate
+        }
+    }
+    return ""
+}
+proc midway {pin} {
+    expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}
+}
+
+set interfaces {pix_* ref_* dec_* rec_* cfg_*}
+set port_clock_pins [dict create]
+set inputs [get_ports -filter "direction == input" $interfaces]
+set outputs [get_ports -filter "direction == output" $interfaces]
+foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set end [get_property $path endpoint]
+    if {![get_property $end is_port]} {
+        set pin [clock_pin_of $end]
+        if {$pin ne ""} {
+            dict set port_clock_pins [get_full_name $pin] $pin
+        }
+    }
+}
+foreach path [find_timing_paths -to $outputs -path_delay max -group_path_count 100000 -endpoint_path_count 100] {
+    set start [get_property $path startpoint]
+    if {![get_property $start is_port]} {
+        set pin [clock_pin_of $start]
+        if {$pin ne ""} {
+            dict set port_clock_pins [get_full_name $pin] $pin
+        }
+    }
+}
+
+show [format "CLOCK %-9s %-22s %6s %9s %9s %9s %s" clock "mean arrival" count mean reference tolerance result]
+foreach clock {clk_core clk_ctrl} {
+    set register_pins [dict get $sinks $clock.registers]
+    set names [dict create]
+    foreach pin $register_pins {
+        dict set names [get_full_name $pin] 1
+    }
+    set port_pins {}
+    dict for {name pin} $port_clock_pins {
+        if {[dict exists $names $name]} {
+            lappend port_pins $pin
+        }
+    }
+    set all_mean [expr {[tcl::mathop::+ {*}[lmap pin $register_pins {midway $pin}]] / [llength $register_pins]}]
+    show [format "CLOCK %-9s %-22s %6d %9.1f" $clock "every register" [llength $register_pins] $all_mean]
+    if {[llength $port_pins] == 0} {
+        puts "FAIL no port registers found on $clock"
+        incr failures
+        continue
+    }
+    set port_mean [expr {[tcl::mathop::+ {*}[lmap pin $port_pins {midway $pin}]] / [llength $port_pins]}]
+    set variable CLOCK_MEAN_[string toupper [string range $clock 4 end]]_PS
+    if {[info exists ::env($variable)]} {
+        set reference $::env($variable)
+        set tolerance $::env(CLOCK_MEAN_TOLERANCE_PS)
+        set result [expr {abs($port_mean - $reference) > $tolerance ? "FAIL" : "PASS"}]
+        if {$result eq "FAIL"} {
+            incr failures
+        }
+        show [format "CLOCK %-9s %-22s %6d %9.1f %9.1f %9.1f %s" $clock "port registers" [llength $port_pins] \
+            $port_mean $reference $tolerance $result]
+    } else {
+        show [format "CLOCK %-9s %-22s %6d %9.1f %9s %9s %s" $clock "port registers" [llength $port_pins] \
+            $port_mean - - "not judged"]
+    }
+}
+
 if {$failures} {
     puts "CHECK FAILED: $failures findings at $corner"
     exit 1

@@ -1,0 +1,60 @@
+{
+  "top": "pau",
+  "files": [
+    "build/fast_src/rtl/pau_pkg.sv",
+    "build/fast_src/rtl/pau_reset_sync.sv",
+    "build/fast_src/rtl/pau_clock_gate.sv",
+    "build/fast_src/rtl/pau_sram_sp.sv",
+    "build/fast_src/rtl/pau_sram_2p.sv",
+    "build/fast_src/rtl/pau_pix_in.sv",
+    "build/fast_src/rtl/pau_decim.sv",
+    "build/fast_src/rtl/pau_cur_buf.sv",
+    "build/fast_src/rtl/pau_ref_ring.sv",
+    "build/fast_src/rtl/pau_lane.sv",
+    "build/fast_src/rtl/pau_window.sv",
+    "build/fast_src/rtl/pau_cmp_tree.sv",
+    "build/fast_src/rtl/pau_search_ctl.sv",
+    "build/fast_src/rtl/pau_search.sv",
+    "build/fast_src/rtl/pau_activity.sv",
+    "build/fast_src/rtl/pau_decision.sv",
+    "build/fast_src/rtl/pau_rec_out.sv",
+    "build/fast_src/rtl/pau_cfg.sv",
+    "build/fast_src/rtl/pau.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 0.909, "target_ns": 0.909},
+    {"port": "clk_ctrl", "period_ns": 1.818, "target_ns": 1.818}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "rst_ctrl_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "pau_tb",
+    "files": ["build/fast_src/tb/pau_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=resets,reset_ports,tag_cut +seed=1",
+      "+test=commit_sof",
+      "+test=rec_stall",
+      "+test=geometry",
+      "+test=hd1080",
+      "+test=full_width",
+      "+test=cut_pix",
+      "+test=ref_break",
+      "+test=static",
+      "+test=edges"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/pau_model.py",
+  "macros": ["fakeram_256x128", "fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "Makefile", "sdc": ["build/fast_src/constraints/pau_func.sdc"]},
+  "goal": {"figure": "frame_ms", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

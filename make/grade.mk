@@ -1,0 +1,61 @@
+# SPEED GRADE
+# pau_fast is the reset ECO's design laid out again for a 909 ps core clock, in the
+# release outline and at the release's pins. Its sources are the ECO's patched copy with
+# the grade's constraints patch on top, in build/fast_src, and every command that reads
+# the flow's files by their relative paths runs inside that copy.
+.PHONY: fast-src
+
+FAST_SRC := build/fast_src
+FAST_PATCHES := $(ECO_PATCHES) fast/constraints.patch
+FAST_IN_COPY := $(CURDIR)/eco/in_copy.sh $(CURDIR)/$(FAST_SRC)
+
+# Only the files whose content changed are written, as for the ECO's copy.
+fast-src:
+	@rm -rf $(FAST_SRC).new && mkdir -p $(FAST_SRC).new $(FAST_SRC)
+	@cp -r $(ECO_COPY) $(FAST_SRC).new/
+	@for patch in $(FAST_PATCHES); do patch -s -p1 -d $(FAST_SRC).new < $$patch || exit 1; done
+	@cd $(FAST_SRC).new && find . -type f | while read file; do \
+	    cmp -s "$$file" "../fast_src/$$file" || { mkdir -p "../fast_src/$$(dirname $$file)" && cp "$$file" "../fast_src/$$file" && echo "fast-src: $$file written"; }; \
+	done
+	@cd $(FAST_SRC) && find . -type f | while read file; do \
+	    test -e "../fast_src.new/$$file" || { rm "$$file" && echo "fast-src: $$file removed"; }; \
+	done
+	@rm -rf $(FAST_SRC).new
+
+ifeq ($(CONFIG),pau_fast)
+PNR := $(FAST_IN_COPY) $(PNR)
+SYNTH := $(FAST_IN_COPY) $(SYNTH)
+
+# The pins come from the release's placed layout, which is built first with the
+# release's cores and threads, so that its stages stay as built.
+PIN_SOURCE := $(CURDIR)/build/7_place.def
+export RELEASE_PINS := $(PIN_SOURCE)
+synth: fast-src
+floorplan: release-pins
+
+.PHONY: release-pins
+release-pins:
+	$(MAKE) CONFIG=pau CPUS=$(RELEASE_CPUS) THREADS=$(RELEASE_THREADS) place
+
+# The same power grid and bump rule as the release, so the same feed points: the grade's
+# placed grid must give the release's file exactly, header included.
+SOURCES_FILE = signoff/pau.sources.toml
+SOURCES_NAMED = build/7_place.def
+
+# The reset ECO's own checks, against the grade's bounds in its constraints. Their
+# known-bad inputs are the release's netlist and database, which have no gates.
+ECO_BASE_BUILD := build
+own-checks-one: check-reset-x-netlist check-reset-fanout report-reset-falls
+views-one: report-reset-falls
+ECO_MANIFEST_ROWS = $(call MANIFEST_ROW,reports/reset_falls.txt,SS+FF,func,reset pin to gated port falls from the database and pau_ss.spef and pau_ff.spef)
+own-checks-faults-one: check-reset-x-netlist-fault check-reset-fanout-fault report-reset-falls-fault
+endif
+
+# CI
+# The grade's sources get their lock, design and bench checks at the grade's period, and
+# its layout goes through placement with the floorplan checks, the early sign-off and the
+# equivalence of its placed netlist with the RTL.
+.PHONY: ci-fast
+ci-fast: fast-src
+	signoff run signoff/pau_fast.toml --only lock,design,bench -j 8 --out build/signoff/ci_fast
+	$(MAKE) CONFIG=pau_fast ci-outline equivalence

@@ -1,0 +1,29 @@
+# FAULTS OF THE SPEED GRADE
+# The bench runs on the grade's patched copy, so every fault remakes it.
+
+# The released RTL: without the gates the reset checks must fail.
+[[fault]]
+name = "released_rtl"
+build = "cp rtl/pau.sv build/fast_src/rtl/pau.sv"
+fails = "bench"
+
+# The faults of the design review, planted in the sources and carried into the copy.
+[[fault]]
+patch = "tests/faults/pass_latency_11.patch"
+build = "make fast-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/ref_tag_unchecked.patch"
+build = "make fast-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/close_without_credit.patch"
+build = "make fast-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/tag_at_port.patch"
+build = "make fast-src"
+fails = "bench"
