@@ -85,9 +85,38 @@ foreach bterm [$block getBTerms] {
 }
 global_connect
 
+# DATA BRANCH DELAY
+# Where a setting names data ports and a delay cell, each such port's buffer gets that
+# cell in front of its loads, placed beside them, so that their registers meet hold on the
+# data branch and the repair puts no delay on a D pin that a late enable shares. The port
+# buffer still drives the long wire.
+set data_delays {}
+if {[info exists data_delay_ports]} {
+    lassign $data_delay_ports pattern delay_cell
+    foreach bterm [$block getBTerms] {
+        if {![string match $pattern [$bterm getName]] || [$bterm getIoType] ne "INPUT"} {
+            continue
+        }
+        set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+        set loads [get_pins -of_objects [get_nets -of_objects [get_pins [$buffer getName]/Y]] -filter "direction == input"]
+        set first [$block findInst [get_full_name [get_property [lindex $loads 0] instance]]]
+        lassign [centre $first] x y
+        set tag [regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]
+        insert_buffer -buffer_cell $delay_cell -load_pins $loads -buffer_name data_delay_$tag -net_name data_delay_${tag}_out \
+            -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+        set driver [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction == output"]
+        lappend data_delays [$block findInst [get_full_name [get_property $driver instance]]]
+    }
+    puts "CTS [llength $data_delays] $delay_cell in front of the loads of $pattern"
+    if {[llength $data_delays] == 0} {
+        error "no input port matches $pattern"
+    }
+    detailed_placement
+}
+
 # Repair would take out a lone buffer between a port and one register as useless, so
 # the port buffers, new and old, are kept as they are.
-foreach buffer $port_buffers {
+foreach buffer [concat $port_buffers $data_delays] {
     $buffer setDoNotTouch 1
 }
 puts "CTS $buffered ports buffered, [llength $port_buffers] port buffers kept"
@@ -118,6 +147,25 @@ foreach inst [$block getInsts] {
     }
 }
 puts "CTS $moved clock gates moved to their registers"
+
+# Where a setting pairs a gate with the input port that enables it, the gate goes beside
+# that port's buffer instead, so that its enable crosses no wire outside the port budget.
+if {[info exists gates_at_ports]} {
+    foreach {gate port} $gates_at_ports {
+        set inst [$block findInst $gate]
+        set bterm [$block findBTerm $port]
+        if {$inst eq "NULL" || $bterm eq "NULL"} {
+            error "no gate $gate or no port $port"
+        }
+        set loads [[$bterm getNet] getITerms]
+        if {[llength $loads] != 1} {
+            error "port $port has [llength $loads] loads, expected its buffer alone"
+        }
+        lassign [centre [[lindex $loads 0] getInst]] x y
+        $inst setLocation $x $y
+        puts "CTS $gate placed beside the buffer of $port"
+    }
+}
 detailed_placement
 
 # MEMORY CLOCK PINS
@@ -316,6 +364,27 @@ dict for {name pins} $memories {
         estimate_parasitics -placement
         puts [format "CTS %s was clocked at %.1f ps, one more buffer on its branch" $name $arrival]
     }
+}
+
+# GATE CLOCK DELAY
+# Where a setting names a gate, a delay cell and a count, that many cells go in front of
+# the gate's clock pin. Its registers are clocked later by as much, and its enable, which
+# the gate samples at its clock, gets that much more time.
+if {[info exists gate_clock_delay]} {
+    lassign $gate_clock_delay gate delay_cell count
+    set inst [$block findInst $gate]
+    if {$inst eq "NULL"} {
+        error "no gate $gate"
+    }
+    set tag [regsub -all {[^A-Za-z0-9]+} $gate _]
+    lassign [centre $inst] x y
+    for {set stage 0} {$stage < $count} {incr stage} {
+        insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $gate/CLK] -buffer_name clkdelay_${tag}_$stage \
+            -net_name clkdelay_${tag}_${stage}_out -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    puts [format "CTS %d of %s in front of %s, its clock now at %.1f ps" $count $delay_cell $gate [arrival_at $inst CLK]]
 }
 
 # TREE FIGURES
