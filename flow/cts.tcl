@@ -148,8 +148,33 @@ foreach inst [$block getInsts] {
 }
 puts "CTS $moved clock gates moved to their registers"
 
-# Where a setting pairs a gate with the input port that enables it, the gate goes beside
-# that port's buffer instead, so that its enable crosses no wire outside the port budget.
+# Where a setting pairs a gate with the input port that enables it, the gate and the
+# logic of its enable go beside that port's buffer instead, so that the enable crosses no
+# wire outside the port budget. The enable's logic is its fan-in up to registers, ports and
+# port buffers.
+proc enable_logic {iterm} {
+    set cells {}
+    set nets [list [$iterm getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            continue
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {$inst in $cells || [regexp {^(SDF|DFF|ICG|TIE)} $master] || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        lappend cells $inst
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                lappend nets [$input getNet]
+            }
+        }
+    }
+    return $cells
+}
 if {[info exists gates_at_ports]} {
     foreach {gate port} $gates_at_ports {
         set inst [$block findInst $gate]
@@ -162,8 +187,11 @@ if {[info exists gates_at_ports]} {
             error "port $port has [llength $loads] loads, expected its buffer alone"
         }
         lassign [centre [[lindex $loads 0] getInst]] x y
-        $inst setLocation $x $y
-        puts "CTS $gate placed beside the buffer of $port"
+        set logic [enable_logic [$inst findITerm ENA]]
+        foreach cell [concat [list $inst] $logic] {
+            $cell setLocation $x $y
+        }
+        puts "CTS $gate and [llength $logic] cells of its enable placed beside the buffer of $port"
     }
 }
 detailed_placement
@@ -207,6 +235,33 @@ estimate_parasitics -placement
 set core_mean [mean_arrival clk_core]
 set control_mean [mean_arrival clk_ctrl]
 puts [format "CTS mean arrival at SS: clk_core %.1f ps, clk_ctrl %.1f ps" $core_mean $control_mean]
+
+# CLOCK BALANCE
+# Where a setting gives a target for the core clock's mean arrival at the port registers,
+# buffers at the core root bring this step's estimate up to it, since the chip balances
+# its partners' clocks to that mean. The target is the same estimate on the layout whose
+# slot this one takes. The ECO round corrects what the routed wires change.
+if {[info exists port_mean_target]} {
+    source flow/clock_balance.tcl
+    set port_mean [port_mean_arrival]
+    set core_root [[$block findInst clkbuf_0_clk_core] getBBox]
+    set added 0
+    # One buffer at least, whose size the ECO round trims.
+    while {($port_mean < $port_mean_target - $clock_match / 2 || $added == 0) && $added < 4} {
+        insert_buffer -buffer_cell $clock_delay_buffer -net clk_core -buffer_name clkdelay_core \
+            -net_name clkdelay_core_out -location [list [expr {double([$core_root xMin]) / $units}] [expr {double([$core_root yMin]) / $units}]]
+        incr added
+        detailed_placement
+        estimate_parasitics -placement
+        set port_mean [port_mean_arrival]
+    }
+    puts [format "CTS %d buffers at the core root, port registers' mean arrival %.1f ps, target %.1f ps" \
+        $added $port_mean $port_mean_target]
+    if {abs($port_mean - $port_mean_target) > $clock_match} {
+        error [format "port registers' mean arrival %.1f ps is not within %.0f ps of %.1f ps" $port_mean $clock_match $port_mean_target]
+    }
+    set core_mean [mean_arrival clk_core]
+}
 
 # CONTROL TREE DELAY
 # The control registers sit beside the clock pins, so their tree comes out shorter than

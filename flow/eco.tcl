@@ -45,22 +45,90 @@ proc report_timing_state {} {
     return [expr {$failing + $limits}]
 }
 
+# MEMORY INPUTS
+# Where a setting gives the memories' inputs a hold margin of their own, their clock pins
+# take it on their hold uncertainty, which replaces the clock's there.
+set memory_clock_pins {}
+if {[info exists memory_hold_margin]} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            foreach iterm [$inst getITerms] {
+                if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [string match *clk [[$iterm getMTerm] getName]]} {
+                    lappend memory_clock_pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+                }
+            }
+        }
+    }
+    set memory_inputs [get_pins -of_objects [get_cells -of_objects $memory_clock_pins] -filter "direction == input"]
+}
+
 # PARASITICS OF THE ROUTED DESIGN
 read_spef $build/9_route.spef
-set misses [report_timing_state]
 
-# Sign-off's extraction reads some clock nets a few ps slower at FF than this one, so
-# ends that meet hold by less than the margin count as misses too.
-set narrow [llength [find_timing_paths -path_delay min -group_path_count 100000 -slack_max $eco_hold_margin]]
-puts "ECO $narrow ends within $eco_hold_margin ps of a hold miss"
-incr misses $narrow
-
-# REPAIR ROUND
+# REPAIR ROUNDS
 # Only what still fails is repaired: the fill comes out, the changed nets are routed
-# again and the fill goes back. Without a miss the routed design passes unchanged.
-if {$misses} {
+# again and the fill goes back. Without a miss the routed design passes unchanged. A
+# later round, where a setting allows one, starts from the extraction of the last.
+set rounds [expr {[info exists eco_rounds] ? $eco_rounds : 1}]
+set repaired 0
+for {set round 1} {$round <= $rounds} {incr round} {
+    if {$round > 1} {
+        extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+    }
+    set misses [report_timing_state]
+
+    # Sign-off's extraction reads some clock nets a few ps slower at FF than this one, so
+    # ends that meet hold by less than the margin count as misses too.
+    set narrow [llength [find_timing_paths -path_delay min -group_path_count 100000 -slack_max $eco_hold_margin]]
+    puts "ECO $narrow ends within $eco_hold_margin ps of a hold miss"
+    incr misses $narrow
+    if {[llength $memory_clock_pins]} {
+        set narrow [llength [find_timing_paths -path_delay min -to $memory_inputs -group_path_count 100000 -slack_max $memory_hold_margin]]
+        puts "ECO $narrow memory inputs within $memory_hold_margin ps of a hold miss"
+        incr misses $narrow
+    }
+
+    # Where a setting gives the routed target of the core clock's mean arrival at the port
+    # registers, the first round gives the delay buffer that the tree step put at the core
+    # root the size, of those the setting lists, whose mean comes nearest the target.
+    set trim ""
+    if {$round == 1 && [info exists port_mean_routed_target]} {
+        source flow/clock_balance.tcl
+        set port_net [[[ord::get_db_block] findBTerm clk_core] getNet]
+        set root_load [[lindex [$port_net getITerms] 0] getInst]
+        if {![string match clkdelay_core* [$root_load getName]]} {
+            error "clk_core drives [$root_load getName], not a delay buffer that the tree step added"
+        }
+        set original [[$root_load getMaster] getName]
+        set best $original
+        set best_mean [port_mean_arrival]
+        set start_mean $best_mean
+        foreach cell $root_trim_cells {
+            $root_load swapMaster [[ord::get_db] findMaster $cell]
+            set mean [port_mean_arrival]
+            if {abs($mean - $port_mean_routed_target) < abs($best_mean - $port_mean_routed_target)} {
+                set best $cell
+                set best_mean $mean
+            }
+        }
+        $root_load swapMaster [[ord::get_db] findMaster $original]
+        puts [format "ECO port registers' mean arrival %.1f ps with %s at the root, %.1f ps with %s, target %.1f ps" \
+            $start_mean $original $best_mean $best $port_mean_routed_target]
+        if {$best ne $original} {
+            set trim $best
+            incr misses
+        }
+    }
+    if {!$misses} {
+        break
+    }
+    puts "ECO round $round"
+
     remove_fillers
     global_route -start_incremental
+    if {$trim ne ""} {
+        $root_load swapMaster [[ord::get_db] findMaster $trim]
+    }
     repair_design
     repair_timing -setup -setup_margin 0
 
@@ -73,7 +141,13 @@ if {$misses} {
     set crossing [expr {$crossing_hold_uncertainty + $eco_hold_margin}]
     set_clock_uncertainty -from clk_core -to clk_ctrl -hold $crossing
     set_clock_uncertainty -from clk_ctrl -to clk_core -hold $crossing
+    if {[llength $memory_clock_pins]} {
+        set_clock_uncertainty -hold [expr {$hold_uncertainty + $memory_hold_margin}] $memory_clock_pins
+    }
     repair_timing -hold -hold_margin -0.01
+    if {[llength $memory_clock_pins]} {
+        unset_clock_uncertainty -hold $memory_clock_pins
+    }
     read_sdc $sdc_file
     detailed_placement
     global_route -end_incremental
@@ -81,14 +155,19 @@ if {$misses} {
     global_connect
     detailed_route -output_drc $build/reports/10_eco_drc.rpt -verbose 1
     check_placement
-} else {
+    incr repaired
+}
+if {!$repaired} {
     puts "ECO nothing to repair"
 }
 write_db $build/10_eco.odb
 write_def $build/10_eco.def
 
-# TIMING AFTER THE ROUND
-if {$misses} {
+# TIMING AFTER THE ROUNDS
+if {$repaired} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
     report_timing_state
+    if {[info exists port_mean_routed_target]} {
+        puts [format "ECO port registers' mean arrival %.1f ps after the rounds" [port_mean_arrival]]
+    }
 }

@@ -16,14 +16,37 @@ set pin_source $::env(RELEASE_PINS)
 # of its loads instead, so hold at FF is met on the data branch alone.
 set data_delay_ports {ref_tdata* HB4xp67_ASAP7_75t_L}
 
-# The gate of the decimated output registers samples dec_tready, whose budget counts
-# from the registers' mean clock arrival, at its own clock pin about 150 ps ahead of that
-# mean (run r21: -4.5 ps). One buffer in front of the gate's clock pin gives its enable
-# 20 ps more and clocks its registers as much later, within the clock check's bounds.
-set gate_clock_delay {u_decim.u_port_gate.u_icg BUFx4_ASAP7_75t_L 1}
+# The gate of the decimated output registers samples dec_tready at its own clock pin,
+# which the tree puts about 140 ps ahead of its registers (run r21: -4.5 ps). The gate and
+# the logic of its enable stand at the port's buffer, so that only the gate's own clock
+# and the registers' data cross the 95 um down the channel.
+set gates_at_ports {u_decim.u_port_gate.u_icg dec_tready}
+
+# The chip balances its partners to release 1.0's mean clock arrival at the port
+# registers, and this tree came out 15 ps later and then 12 ps earlier than it between
+# runs r22 and r23. The tree step's own estimate of that mean on the release layout is
+# 234.1 ps (both corners loaded, placement parasitics), so this layout is brought to it.
+set port_mean_target 234.1
+
+# The routed wires moved that mean by up to 13 ps against the estimate (run r23), and one
+# buffer more or less at the root moves it by about 20. The ECO round compares it again
+# with the same figure on the routed release layout and sizes the root buffer to it.
+set port_mean_routed_target 228.4
+set root_trim_cells {}
+foreach size {2 3 4 4f 5 6f 8 10 12f 16f} {
+    lappend root_trim_cells BUFx${size}_ASAP7_75t_L
+}
 
 # ECO
 # The first layout read hold at FF 2.6 ps lower in sign-off than in this flow's
 # extraction (9.97 against 12.6 ps on ref_tdata[30], run r20), more than the release's
 # 2 ps. The round works to 10 ps for the chip plus 3 ps of spread, as the compact outline.
+# At the memories' inputs, behind their long clock branches, the spread reached 5.5 ps
+# (8.2 against 13.7 ps on a current buffer's write data, run r22), so they get 16.
 set eco_hold_margin 13
+set memory_hold_margin 16
+
+# The first round's 861 hold cells moved enough of the design that three ends fell back
+# under the margin (4.8 ps on ref_tvalid to the ring, run r22). A second round starts
+# from the first one's extraction and mends what is left.
+set eco_rounds 2

@@ -37,6 +37,10 @@ floorplan: release-pins
 release-pins:
 	$(MAKE) CONFIG=pau CPUS=$(RELEASE_CPUS) THREADS=$(RELEASE_THREADS) place
 
+# The grade's own SLVT budget, well under the specification's 28%, from the leakage it
+# costs (the plan's speed grade section).
+SLVT_LIMIT_PCT = 8
+
 # The same power grid and bump rule as the release, so the same feed points: the grade's
 # placed grid must give the release's file exactly, header included.
 SOURCES_FILE = signoff/pau.sources.toml

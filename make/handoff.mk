@@ -14,6 +14,7 @@ RING_ROUTE = u_ref_ring.u_bank*.u_macro u_ref_ring.ring_rd_q* u_search.u_window.
 
 HANDOFF_CLOCK = $(CLOCK_ENV) CHECK_DB=$(HANDOFF_DB) CHECK_CORNER=$(1) CHECK_SPEF=$(BUILD)/final/pau_$(2).spef \
                 REPORT=$(HANDOFF)/reports/clock_$(2).txt $(PNR) scripts/check_clock.tcl
+HANDOFF_LEAKAGE = CHECK_DB=$(HANDOFF_DB) REPORT=$(HANDOFF)/reports/leakage_ss.txt $(PNR) scripts/report_leakage.tcl
 HANDOFF_PATHS = CHECK_DB=$(HANDOFF_DB) CHECK_SPEF=$(BUILD)/final/pau_ss.spef REPORT=$(HANDOFF)/reports/window_paths_ss.txt \
                 PATH_UNITS="$(PATH_UNITS)" RING_ROUTE="$(RING_ROUTE)" $(PNR) scripts/report_window_paths.tcl
 
@@ -32,6 +33,7 @@ views-one: gds
 	$(call stage,report_clock_ss,$(REPORT_INPUTS) scripts/check_clock.tcl $(BUILD)/final/pau_ss.spef,$(call HANDOFF_CLOCK,SS,ss),$(HANDOFF)/reports/clock_ss.txt)
 	$(call stage,report_clock_ff,$(REPORT_INPUTS) scripts/check_clock.tcl $(BUILD)/final/pau_ff.spef,$(call HANDOFF_CLOCK,FF,ff),$(HANDOFF)/reports/clock_ff.txt)
 	$(call stage,report_paths,$(REPORT_INPUTS) scripts/report_window_paths.tcl $(BUILD)/final/pau_ss.spef,$(HANDOFF_PATHS),$(HANDOFF)/reports/window_paths_ss.txt)
+	$(call stage,report_leakage,$(REPORT_INPUTS) scripts/report_leakage.tcl,$(HANDOFF_LEAKAGE),$(HANDOFF)/reports/leakage_ss.txt)
 	@$(WRITE_MANIFEST) > $(HANDOFF)/MANIFEST.part && mv $(HANDOFF)/MANIFEST.part $(HANDOFF)/MANIFEST
 	@echo "views: hand-off folder $(HANDOFF), listed in its MANIFEST"
 
@@ -60,6 +62,7 @@ define WRITE_MANIFEST
   $(call MANIFEST_ROW,reports/clock_ss.txt,SS,func,clock insertion and skew from the database and pau_ss.spef) \
   $(call MANIFEST_ROW,reports/clock_ff.txt,FF,func,clock insertion and skew from the database and pau_ff.spef) \
   $(call MANIFEST_ROW,reports/window_paths_ss.txt,SS,func,window and compare-tree paths and the ring route from the database and pau_ss.spef) \
+  $(call MANIFEST_ROW,reports/leakage_ss.txt,SS,func,leakage by cell flavour from the database) \
   $(ECO_MANIFEST_ROWS) \
 }
 endef
@@ -76,8 +79,11 @@ picture-units: final
 
 # HAND-OFF REPORT FAULTS
 # The ring route written with '/' matches no instance, and a route run backwards has no
-# path, so the path report must fail on both.
+# path, so the path report must fail on both. Without the SLVT libraries the leakage
+# report must refuse to count those cells as leaking nothing.
 handoff-faults:
+	$(call expect_failure,leakage_fault,CHECK_DB=$(HANDOFF_DB) REPORT=$(abspath $(CHECK_DIR))/leakage_fault.txt LEAKAGE_FLAVOURS=LVT \
+	    $(CHECK_TIMEOUT) $(PNR) scripts/report_leakage.tcl,^FAIL .* instances without a library)
 	$(call expect_failure,ring_route_fault,CHECK_DB=$(HANDOFF_DB) CHECK_SPEF=$(BUILD)/final/pau_ss.spef \
 	    REPORT=$(abspath $(CHECK_DIR))/ring_route_fault.txt PATH_UNITS="$(PATH_UNITS)" RING_ROUTE="$(subst .,/,$(RING_ROUTE))" \
 	    $(CHECK_TIMEOUT) $(PNR) scripts/report_window_paths.tcl,^FAIL no instances match)
