@@ -18,9 +18,12 @@ set data_delay_ports {ref_tdata* HB4xp67_ASAP7_75t_L}
 
 # The gate of the decimated output registers samples dec_tready at its own clock pin,
 # which the tree puts about 140 ps ahead of its registers (run r21: -4.5 ps). The gate and
-# the logic of its enable stand at the port's buffer, so that only the gate's own clock
-# and the registers' data cross the 95 um down the channel.
+# the logic of its enable stand at the port's buffer, so that the enable crosses no wire
+# outside the port budget, and one small buffer in front of the gate's clock pin gives the
+# enable about 12 ps more. Its registers are clocked as much later, which the clock
+# balance below takes back into the mean (run r22: +33.4 ps at SS against +5.9 without).
 set gates_at_ports {u_decim.u_port_gate.u_icg dec_tready}
+set gate_clock_delay {u_decim.u_port_gate.u_icg BUFx2_ASAP7_75t_L 1}
 
 # The chip balances its partners to release 1.0's mean clock arrival at the port
 # registers, and this tree came out 15 ps later and then 12 ps earlier than it between

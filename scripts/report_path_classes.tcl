@@ -2,7 +2,7 @@ source flow/settings.tcl
 
 set parasitics $::env(CHECK_SPEF)
 set report_file $::env(REPORT)
-set near_ps 30
+set near_ps [expr {[info exists ::env(CLASS_WINDOW_PS)] ? $::env(CLASS_WINDOW_PS) : 30}]
 file delete -force $report_file
 
 foreach lib $slow_libs {
