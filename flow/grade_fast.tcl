@@ -17,7 +17,7 @@ set pin_source $::env(RELEASE_PINS)
 set data_delay_ports {ref_tdata* HB4xp67_ASAP7_75t_L}
 
 # The gate of the decimated output registers samples dec_tready at its own clock pin,
-# which the tree puts about 140 ps ahead of its registers (run r21: -4.5 ps). The gate and
+# which the tree puts about 140 ps ahead of its registers (run r22: -4.5 ps). The gate and
 # the logic of its enable stand at the port's buffer, so that the enable crosses no wire
 # outside the port budget, and one small buffer in front of the gate's clock pin gives the
 # enable about 12 ps more. Its registers are clocked as much later, which the clock
@@ -31,9 +31,10 @@ set gate_clock_delay {u_decim.u_port_gate.u_icg BUFx2_ASAP7_75t_L 1}
 # 234.1 ps (both corners loaded, placement parasitics), so this layout is brought to it.
 set port_mean_target 234.1
 
-# The routed wires moved that mean by up to 13 ps against the estimate (run r23), and one
-# buffer more or less at the root moves it by about 20. The ECO round compares it again
-# with the same figure on the routed release layout and sizes the root buffer to it.
+# From estimate to routed wires that mean moved about 10 ps otherwise than on the release
+# (run r23), and one buffer more or less at the root moves it by about 20. The ECO round
+# compares it again with the same figure on the routed release layout and sizes the root
+# buffer to it.
 set port_mean_routed_target 228.4
 set root_trim_cells {}
 foreach size {2 3 4 4f 5 6f 8 10 12f 16f} {
@@ -45,11 +46,11 @@ foreach size {2 3 4 4f 5 6f 8 10 12f 16f} {
 # extraction (9.97 against 12.6 ps on ref_tdata[30], run r20), more than the release's
 # 2 ps. The round works to 10 ps for the chip plus 3 ps of spread, as the compact outline.
 # At the memories' inputs, behind their long clock branches, the spread reached 5.5 ps
-# (8.2 against 13.7 ps on a current buffer's write data, run r22), so they get 16.
+# (8.2 against 13.7 ps on a current buffer's write data, run r23), so they get 16.
 set eco_hold_margin 13
 set memory_hold_margin 16
 
 # The first round's 861 hold cells moved enough of the design that three ends fell back
-# under the margin (4.8 ps on ref_tvalid to the ring, run r22). A second round starts
+# under the margin (4.8 ps on ref_tvalid to the ring, run r23). A second round starts
 # from the first one's extraction and mends what is left.
 set eco_rounds 2

@@ -98,8 +98,9 @@ check-reset-fanout:
 	$(call run_check,reset_fanout,$(RESET_FANOUT_ENV) $(CHECK_TIMEOUT) $(PNR) $(CURDIR)/eco/check_reset_fanout.tcl,CHECK PASSED,^RESET)
 
 # The record valid's gate moved to the control reset must fail it.
+RESET_FANOUT_FAULT ?= tests/cases/faults/reset_gate_swap.tcl
 check-reset-fanout-fault:
-	$(call expect_failure,reset_fanout_fault,$(RESET_FANOUT_ENV) CHECK_FAULT=tests/cases/faults/reset_gate_swap.tcl $(CHECK_TIMEOUT) $(PNR) $(CURDIR)/eco/check_reset_fanout.tcl,^FAIL rst_core_n reaches the ports)
+	$(call expect_failure,reset_fanout_fault,$(RESET_FANOUT_ENV) CHECK_FAULT=$(RESET_FANOUT_FAULT) $(CHECK_TIMEOUT) $(PNR) $(CURDIR)/eco/check_reset_fanout.tcl,^FAIL rst_core_n reaches the ports)
 
 # RESET ON THE FINAL NETLIST
 # The four-state reset check on the ECO layout's netlist, with the kit's cell models.

@@ -49,6 +49,7 @@ SOURCES_NAMED = build/7_place.def
 # The reset ECO's own checks, against the grade's bounds in its constraints. Their
 # known-bad inputs are the release's netlist and database, which have no gates.
 ECO_BASE_BUILD := build
+RESET_FANOUT_FAULT := tests/cases/faults/reset_gate_swap_synthesized.tcl
 own-checks-one: check-reset-x-netlist check-reset-fanout report-reset-falls
 views-one: report-reset-falls
 ECO_MANIFEST_ROWS = $(call MANIFEST_ROW,reports/reset_falls.txt,SS+FF,func,reset pin to gated port falls from the database and pau_ss.spef and pau_ff.spef)

@@ -59,3 +59,18 @@ pau_eco,setup_slack_ns,0.041284
 pau_eco,synth_cells,30978
 pau_eco,timed_endpoints,39042
 pau_eco,wire_length_um,334583
+pau_fast,bench_block_cycles,546
+pau_fast,cell_area_um2,6427.9
+pau_fast,core_area_um2,39003.2
+pau_fast,die_area_um2,40764.7
+pau_fast,excepted_endpoints,72
+pau_fast,exceptions,7
+pau_fast,frame_ms,1.78691
+pau_fast,hold_slack_ns,0.013246
+pau_fast,max_delays_ns,7.754
+pau_fast,period_ns,0.909
+pau_fast,power_mw,101.543
+pau_fast,setup_slack_ns,0.033356
+pau_fast,synth_cells,31127
+pau_fast,timed_endpoints,39042
+pau_fast,wire_length_um,334755
