@@ -252,7 +252,7 @@ clean:
 # What sign-off does not measure: scan shift through every chain, unknown control outputs
 # after reset, clock insertion and skew, utilization and SLVT share, and the worst paths of
 # the window network and compare tree. They read the final views unless told otherwise.
-.PHONY: own-checks own-checks-faults own-checks-one own-checks-faults-one check-scan-shift check-reset-x check-clock check-clock-ss check-clock-ff \
+.PHONY: own-checks own-checks-faults own-checks-one own-checks-faults-one check-scan-shift check-reset-x check-clock check-clock-ss check-clock-ff report-classes \
         check-area report-window-paths report-hold report-hold-fault check-clock-balance-fault \
         check-scan-shift-fault check-reset-x-fault check-clock-fault check-area-fault report-window-paths-fault
 
@@ -394,6 +394,17 @@ report-window-paths:
 # Instance names in the flat netlist join levels with '.', so names written with '/' match nothing.
 report-window-paths-fault:
 	$(call expect_failure,window_paths_fault,$(PATHS_ENV) REPORT=$(abspath $(CHECK_DIR))/window_paths_fault.txt PATH_UNITS='$(subst .,/,$(PATH_UNITS))' $(CHECK_TIMEOUT) $(PNR) scripts/report_window_paths.tcl,^FAIL no instances match)
+
+# SETUP BY PATH CLASS
+# The ends within a window of a setup miss at SS, grouped by the interface or unit where
+# their worst path starts and ends. A report for the run records, on the placed database
+# with ideal clocks or on the final one.
+CLASS_DB ?= $(CHECK_DB)
+CLASS_SPEF ?= $(CHECK_SPEF_SS)
+CLASS_WINDOW_PS ?= 30
+report-classes:
+	$(call run_check,path_classes,CHECK_DB=$(CLASS_DB) CHECK_SPEF=$(CLASS_SPEF) CLASS_WINDOW_PS=$(CLASS_WINDOW_PS) \
+	    REPORT=$(abspath $(CHECK_DIR))/path_classes.txt $(CHECK_TIMEOUT) $(PNR) scripts/report_path_classes.tcl,REPORT WRITTEN,^CLASSES)
 
 # HOLD AT FF
 # The worst hold ends at FF in both modes, by kind, start and end unit, and the count of
