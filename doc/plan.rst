@@ -1151,6 +1151,276 @@ inverted output, and the plan's sizing did not count them.
 SLVT cells are at most 28% of the cells. The first placement used 2.2% and
 the released layout uses 1.40% (run r12). LVT is the main flavour.
 
+Speed grade at 1.1 GHz
+----------------------
+
+The chip's fast bin runs every encoder core at 1.1 GHz, so the block is closed
+again at that clock. Configuration ``pau_fast`` is the design of the reset ECO
+(the frozen RTL with the ECO's RTL patch, 20 lanes, and the ECO's test patch)
+laid out again for a 909 ps core clock. It fills the same slot of the chip as
+the release outline, so that a chip can take either layout without a change to
+its floorplan. The RTL is unchanged, and the 10-cycle bound is counted in
+cycles, so it holds as before.
+
+What is fixed
+~~~~~~~~~~~~~
+
+=============  ========  ===========================  ==========  ====
+clock          period    setup / hold uncertainty     insertion   skew
+=============  ========  ===========================  ==========  ====
+``clk_core``   909 ps    30 / 10 ps                   <= 350 ps   80 ps
+``clk_ctrl``   1,818 ps  60 / 10 ps                   <= 420 ps   80 ps
+=============  ========  ===========================  ==========  ====
+
+The chip still divides ``clk_ctrl`` from ``clk_core`` with rising edges
+aligned, and scan shift stays at 100 MHz on both clocks. Every other target
+keeps its value in ps from 1.0 GHz and is not scaled: 5% OCV, hold at FF of at
+least +10 ps for the chip, the insertion and skew limits above, the port
+budgets (450, 550, 550, 400 and 900 ps, which are the partners' delays), the
+static drop of 3% per rail, SLVT at most 28% of cells and signals on M1 to M7.
+The same memory accesses a cycle draw 10% more power at 1.1 GHz, so the drop
+analysis counts 5.5 mW for each 256x128 macro and 3.3 mW for the two-port.
+
+The slot fixes the following:
+
+* the release outline, a die of 247.104 x 164.97 um,
+* every pin at its release rectangle, layer, edge and order,
+* the power grid and the bump rule, and with them the feed points,
+* the mean clock arrival at the port registers (see Clock balance below).
+
+The sign-off's frozen table for ``pau_fast`` starts from the release's final
+DEF and keeps pins, pin order and outline, with no exception. No footprint
+script of our own repeats it (the design review, speed grade case S5).
+
+The reset bounds follow the periods (speed grade case S4). Each reset pin and
+``scan_en`` get 909 ps to their synchronizers and scan flops, and each reset
+pin gets one period of its domain's clock plus the output budget to its gated
+outputs:
+
+==============  ==========================  ======  ======  =========
+pin             outputs                     period  budget  max delay
+==============  ==========================  ======  ======  =========
+``rst_core_n``  ``pix_tready``              909     450     1359
+``rst_core_n``  ``ref_tready``,             909     550     1459
+                ``dec_tvalid``
+``rst_core_n``  ``rec_tvalid``              909     400     1309
+``rst_ctrl_n``  the six ``cfg_`` outputs    1818    900     2718
+==============  ==========================  ======  ======  =========
+
+The throughput goal divides by 1,100,000 cycles a ms,
+``frame_ms = bench_block_cycles x 3600 / 1,100,000``. At the workload's 546
+cycles a block (run r24) a 2560x1440 frame takes 1.787 ms against the 4.17 ms
+of 240 frames/s (speed grade case S3).
+
+How it is built
+~~~~~~~~~~~~~~~
+
+The grade uses the releases' scripts. Its own settings stand in
+``flow/grade_fast.tcl``, which every stage reads after the release settings,
+and its constraints are a patch over the ECO's copy
+(``fast/constraints.patch``), which ``make fast-src`` applies into
+``build/fast_src``. Synthesis runs at 909 ps with the uncertainty and derates
+of sign-off, so that the netlist is restructured for the new clock and not
+only resized. The floorplan takes the die as frozen, and
+``flow/pins_release.tcl`` copies every pin from the release's placed DEF,
+which make builds first. Every setting that the grade adds is off for the
+release layouts, which keep their database hashes (run r23).
+
+Budgets at 909 ps
+~~~~~~~~~~~~~~~~~
+
+Derates scale delays and not the period, so every core path and every path
+between the clocks loses the 91 ps by which the core period shrinks, and a
+path within the control clock loses 182 ps. Taking these from the release's
+slacks (run r12) gave the estimates below. The table also gives what the first
+``pau_fast`` placement and layout measured (run r20) and what the final layout
+measures (run r24).
+
+===================================  ======  ========  =========  ==========  ======
+path class                           r12     estimate  r20 place  r20 layout  r24
+===================================  ======  ========  =========  ==========  ======
+``ref_`` inputs into the ring        +40.0   -51       +7.6       +8.8        +33.3
+``dec_tready`` to the output gate    +82.4   -9        above +30  +6.4        +30.5
+``pix_`` inputs                      +129.2  +38       above +30              +29.8
+``rec_`` inputs                      +128.8  +38       above +30              +60.0
+``dec_`` outputs                     +169.7  +79       +26.6                  +61.6
+``cfg_`` inputs (1,818 ps)           +697.0  +515      above +30              +522.9
+compare tree internal                +123.4  +32       above +30              +65.9
+window register to lane registers    +176.6  +86       above +30              +86.0
+window network internal                                above +30              +72.4
+window network into the lanes                          above +30              +56.1
+``u_activity`` internal              > +40             -23.6      +25.7       +26.7
+ring internal                                          above +30              +27.7
+ring to search control                                 +2.4                   +161.2
+===================================  ======  ========  =========  ==========  ======
+
+All figures are setup slack at SS in ps. The r20 placement had ideal clocks
+and placement parasitics, and its report lists only the classes within 30 ps
+of a miss. The r20 layout column gives the sign-off's figures for the three
+classes that run reported. The r24 column is the flow's extraction of the
+final layout, which reads a few ps off the sign-off's (see What binds), except
+for ``cfg_``, which is the sign-off's. Its window register row is the last
+stage of the ring route in the hand-off path report. At 1.0 GHz the internal
+paths outside the window network and compare tree were known only to lie
+above +40 ps (run r12).
+
+The ``ref_`` and ``dec_tready`` classes did better on the first layout than
+estimated, but two faults showed there (run r20):
+
+* Hold repair had put 82 ps of delay cells (``HB3xp67`` and ``HB1xp67``) on
+  the D pin of a ring input register, which the ``ref_tvalid`` enable shares
+  with the data bit. The cells that ``ref_tdata`` needs at FF also slowed the
+  enable at SS.
+* Hold at FF read +9.97 ps on ``ref_tdata[30]`` into the ring in sign-off,
+  under the 10 ps kept for the chip, where the flow's extraction read 2.6 ps
+  more.
+
+How it closes
+~~~~~~~~~~~~~
+
+Each ``ref_tdata`` bit gets a delay cell (``HB4xp67``) of its own, placed in
+front of its loads, while the ``BUFx2`` port buffer still drives the wire down
+the memory channel. Hold at FF is then met on the data branch alone, and the
+repair puts no cell on the D pins that the enable reaches (run r21). Making
+the port buffer itself the delay cell also met hold, but the ``HB4xp67`` then
+drove the 11.7 fF wire in 168 ps and left ``ref_tdata`` at +11.7 ps of setup.
+
+The clock gate of the 139 decimated output registers samples its enable,
+which ``dec_tready`` drives, at its own clock pin. The tree puts that pin
+about 140 ps ahead of its registers' mean, because the registers spread some
+100 um down the channel, while the port budget counts from the mean (run
+r22). Four layouts of the gate were tried in run r22:
+
+=======  ===========  ==================================================
+attempt  setup at SS  change
+=======  ===========  ==================================================
+a        -3.7 ps      the gate alone beside the port buffer
+b        +10.5 ps     one ``BUFx4`` ahead of the gate's clock pin
+c        +5.9 ps      the gate and the 11 cells of its enable logic at
+                      the port buffer
+d        +33.4 ps     as c, with one ``BUFx2`` ahead of the gate (about
+                      12 ps)
+=======  ===========  ==================================================
+
+Attempt b clocked the gate's registers 32 ps later, beyond the 20 ps that we
+allow for useful skew (below), and moved the port registers' mean 15.1 ps
+late (run r22), so it was dropped. Attempt d is the grade's setting. With it
+the worst path at SS moved into ``u_activity``.
+
+Useful skew at the port registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's clocks check holds every register on a port path within 5% of
+the period of the mean arrival, 45.5 ps at 909 ps, and release 1.0 already
+uses about 24 ps of that (run r12). The tree's delay at FF is about 0.6 of its
+delay at SS (166.3 against 281.5 ps at the core port registers, run r20), so
+each ps of later capture at SS costs about 0.6 ps of input hold at FF. In
+release 1.0 ``pix_`` and ``ref_`` kept only 3.3 and 3.6 ps above the chip's
+10 ps there (run r12). We therefore count on no more than 20 ps of useful
+skew at the port registers and check input hold at FF again after any (the
+design review, speed grade case S1).
+
+The grade uses one such skew, the ``BUFx2`` of about 12 ps ahead of the
+decimated output gate. On the final layout the sign-off's clocks check finds
+every core port register within 24.1 ps of the mean at SS, the farthest a
+decimated output register behind that buffer, and within 17.5 ps at FF. Input
+hold at FF is +13.8 ps on ``ref_``, +19.1 ps on ``pix_`` and +32.4 ps on
+``dec_tready`` (run r24), against +13.6, +13.3 and +37.7 ps in release 1.0
+(run r12).
+
+Clock balance
+~~~~~~~~~~~~~
+
+The chip balances the partners' clocks to the block's mean clock arrival at
+its port registers, which the port budgets count from, so a layout in the same
+slot must keep that mean (speed grade case S2). The mean arrival at the port
+registers of each clock stays within 10 ps of release 1.0's at SS and at FF.
+The project's clock check (``make check-clock``) measures it midway between
+early and late, without derates, and judges it on ``pau`` and ``pau_fast``. A
+known-bad reference 15 ps later than release 1.0's must fail it.
+
+=============  =========  ==============  ==============
+clock          port       release 1.0     ``pau_fast``
+               registers  SS / FF (r20)   SS / FF (r24)
+=============  =========  ==============  ==============
+``clk_core``   534        281.5 / 166.3   283.3 / 168.5
+``clk_ctrl``   95         284.1 / 163.9   291.9 / 164.7
+=============  =========  ==============  ==============
+
+All figures are in ps. Release 1.0's were measured in run r20 on its own
+database, that of run r12. With the release's tree settings the grade's mean
+moved by +15 and -12 ps from one layout to the next, so the flow sets it in
+two steps (run r23):
+
+* The tree step adds a delay buffer at the core root, at least one, until its
+  own estimate of the port registers' mean (both corners loaded, placement
+  parasitics) reaches the same estimate on the release layout, 234.1 ps. That
+  alone left the core 10.0 ps late at SS, because the routed wires moved the
+  mean by up to 13 ps against the estimate.
+* The ECO round measures the mean again on the routed extraction and gives the
+  root buffer the size, from ``BUFx2`` to ``BUFx16f``, whose mean comes nearest
+  the routed release figure of 228.4 ps. Adding or removing a whole buffer
+  there moved the mean by about 20 ps and failed (-12.4 ps).
+
+The control tree follows the core's mean through the release's own matching
+step. Before the gate buffer of attempt d the grade read -1.8 and -0.3 ps
+against release 1.0 (core, SS and FF) and +7.8 and +0.9 ps (control), and with
+it +1.8, +2.2, +7.8 and +0.8 ps (run r23). The final layout reads the same
+(run r24).
+
+ECO round margins
+~~~~~~~~~~~~~~~~~
+
+The first layout showed a spread of 2.6 ps between the flow's extraction and
+the sign-off's (run r20), more than the 2 ps that the release allows for. The
+grade's ECO round therefore repairs hold at FF to 13 ps, the chip's 10 ps and
+3 ps of spread, as the compact derivative does. At the memories' inputs,
+behind their long clock branches, sign-off read up to 5.5 ps less than the
+flow (8.2 against 13.7 ps on a current buffer's write data pin, run r23), so
+the round keeps 16 ps there. The memories' clock pins carry that margin as
+their hold uncertainty during the repair.
+
+The round runs up to twice. The first round put in 861 hold cells, which moved
+enough of the design that three ends fell back under the margin, and the
+second, which starts from the first round's extraction, put in 64 (run r23).
+On the final layout sign-off reads +13.2 ps of hold at FF (run r24).
+
+SLVT budget
+~~~~~~~~~~~
+
+On the final layout an SLVT cell leaks 56.91 nW at SS, 5.3 times the
+10.70 nW of an LVT cell (run r24). A share s of SLVT cells therefore
+multiplies the standard cells' leakage by 1 + 4.3 s against an all-LVT
+layout. For the final layout's 40,687 standard cells:
+
+==========  ==================  ===========================
+SLVT share  cells' leakage      added to the all-LVT figure
+==========  ==================  ===========================
+0%          435 uW
+8%          586 uW              150 uW, 35%
+28%         962 uW              526 uW, 121%
+==========  ==================  ===========================
+
+The memories add about 1,289 uW, an estimate from their typical-only views.
+At 8% the SLVT cells thus add under a tenth to the block's leakage, while the
+specification's 28% would add about 30%. The grade's own budget is 8% of
+cells, which its area check holds. The final layout uses 3.03% (1,234 of
+40,687 cells, 2.04% of the cell area), with 70.2 uW of SLVT leakage in a block
+total of 1,781 uW at SS (run r24).
+
+What binds
+~~~~~~~~~~
+
+The final layout meets every target with the worst setup path at SS inside
+``u_activity``, at +33.4 ps in sign-off (run r24). The flow's extraction
+reads the classes near it a few ps lower (``u_activity`` internal +26.7 ps,
+ring internal +27.7 ps, ``pix_`` inputs +29.8 ps, ``dec_tready`` +30.5 ps),
+and sign-off reads the worst ``pix_`` and ``dec_tready`` paths at +39.5 ps.
+The ``pix_`` inputs are now bound by the same kind of path as ``dec_tready``
+was, ``pix_tvalid`` into the enable of a clock gate in the skid buffer. Hold
+at FF is +13.2 ps in sign-off and +13.8 ps on the flow's extraction. Nothing
+is pending for the grade, so it needs no RTL change.
+
 Verification
 ------------
 
@@ -1244,3 +1514,11 @@ crossing entry that matched nothing. Release 1.2.1 (run r19) dropped that
 entry (Reset ECO, Crossings) and rebuilt the same four databases, which the
 sign-off passes, the release bars of both ECO configurations included, with
 every own check passing.
+
+The speed grade ``pau_fast`` (Speed grade at 1.1 GHz) passes the whole
+sign-off at 909 ps on its final layout (run r24), with +33.4 ps of setup slack
+at SS, +13.2 ps of hold slack at FF and a static drop of 2.17% on VDD and
+1.97% on VSS, in the release outline and at the release's pins. The layout
+places 40,687 cells, 3.03% of them SLVT, and draws 101.5 mW on the sustained
+workload. Its own checks passed, the clock balance against release 1.0
+included.
