@@ -466,3 +466,151 @@ release views as follows:
   gated valid and ready outputs.
 
 The memories' views are still typical only, and the cell name stays ``pau``.
+
+Speed grade at 1.1 GHz
+----------------------
+
+Configuration ``pau_fast`` is the reset ECO's design laid out again for a
+1.1 GHz core clock, for the chip's fast bin (the specification, Speed grade at
+1.1 GHz). It takes the same slot as the release outline, and the reset rules
+of the ECO layouts (Resets, ECO layouts) hold for it unchanged. Its figures
+are from the sign-off and own checks of its final layout in run r24 unless a
+line says otherwise.
+
+Clocks
+~~~~~~
+
+* ``clk_core`` at 1.1 GHz (909 ps).
+* ``clk_ctrl`` at 550 MHz (1,818 ps), divided from ``clk_core`` by the chip,
+  with rising edges aligned.
+
+Scan shift stays at 100 MHz on both clocks. The 30 ps allowed between the two
+clock ports and the trees' limits (350 ps for ``clk_core``, 420 ps for
+``clk_ctrl``, 80 ps of skew) are those of the releases.
+
+Footprint
+~~~~~~~~~
+
+The outline, every pin (name, layer, rectangle, edge and order), the power
+grid and the bump rule are those of the release outline, so a chip can place
+either layout in the same slot, and the pin table under Pins holds for both.
+The sign-off's frozen check of ``pau_fast`` compares pins, pin order and
+outline with the release's final DEF and allows no difference. It passed 3 of
+3 on the first layout (run r20) and on the final layout (run r24).
+
+Clock balance
+~~~~~~~~~~~~~
+
+A chip balances the partners' clocks to the block's mean clock arrival at its
+port registers, which the port budgets count from. ``pau_fast`` keeps that
+mean within 10 ps of release 1.0's at SS and FF, so a chip balanced for the
+release layout needs no change. The project's clock check measures the mean
+midway between early and late, without derates, in ps:
+
+=============  =========  =============  =============  =============  =============
+clock          port       release 1.0    release 1.0    ``pau_fast``   ``pau_fast``
+               registers  SS (r20)       FF (r20)       SS (r24)       FF (r24)
+=============  =========  =============  =============  =============  =============
+``clk_core``   534        281.5          166.3          283.3          168.5
+``clk_ctrl``   95         284.1          163.9          291.9          164.7
+=============  =========  =============  =============  =============  =============
+
+Release 1.0's figures were measured on its own database, that of run r12.
+
+The hand-off clock reports give the insertion delay and skew, in ps and
+without derates:
+
+=============  ================  =====  ================  =====
+clock          SS insertion      skew   FF insertion      skew
+=============  ================  =====  ================  =====
+``clk_core``   246.8 to 309.0    62.2   147.9 to 185.4    37.5
+``clk_ctrl``   281.8 to 298.7    16.9   159.7 to 169.4    9.7
+between them                     62.2                     37.5
+=============  ================  =====  ================  =====
+
+With the 5% late derate the latest core clock pin is at 324.5 ps at SS. The
+decimated output registers are clocked about 12 ps later by a buffer ahead of
+their clock gate (the specification, Speed grade at 1.1 GHz). The sign-off's
+clocks check finds every core port register within 24.1 ps of the mean at SS
+and 17.5 ps at FF, against 45.5 ps.
+
+Port timing
+~~~~~~~~~~~
+
+The budgets are those of the release outline, in ps and not scaled with the
+period. Worst slack of each interface, in ps, from the sign-off's timing
+reports:
+
+============  ============  ===========  =============  ============
+interface     input setup   input hold   output setup   output hold
+              at SS         at FF        at SS          at FF
+============  ============  ===========  =============  ============
+``pix_``      +39.5         +19.1        +157.1         +121.8
+``ref_``      +41.7         +13.8        +112.6         +97.1
+``dec_``      +39.5         +32.4        +85.3          +55.3
+``rec_``      +69.9         +20.9        +303.9         +47.0
+``cfg_``      +522.9        +18.1        +689.9         +50.4
+``scan_``     +179.5        +16.1        +221.9         +45.1
+============  ============  ===========  =============  ============
+
+Hold at FF inside the block is at least +13.2 ps.
+
+Resets
+~~~~~~
+
+The constraints bound each fall from a reset pin to its gated outputs to one
+period of its domain's clock at SS, 909 ps for the core reset and 1,818 ps
+for the control reset. The hand-off report ``reports/reset_falls.txt`` gives
+these delays in ps, on the flow's extraction:
+
+==============  ===============  =====  =====  ========
+pin             output           SS     FF     slack SS
+==============  ===============  =====  =====  ========
+``rst_core_n``  ``pix_tready``   240.5  125.9  +668.5
+``rst_core_n``  ``ref_tready``   320.5  171.4  +588.5
+``rst_core_n``  ``dec_tvalid``   323.1  175.4  +585.9
+``rst_core_n``  ``rec_tvalid``   290.4  148.1  +618.6
+``rst_ctrl_n``  ``cfg_awready``  176.4  91.9   +1,641.6
+``rst_ctrl_n``  ``cfg_wready``   176.8  92.1   +1,641.2
+``rst_ctrl_n``  ``cfg_bvalid``   201.3  104.8  +1,616.7
+``rst_ctrl_n``  ``cfg_arready``  172.6  90.5   +1,645.4
+``rst_ctrl_n``  ``cfg_rvalid``   206.1  107.1  +1,611.9
+``rst_ctrl_n``  ``cfg_irq``      203.2  106.0  +1,614.8
+==============  ===============  =====  =====  ========
+
+Power, IR drop and leakage
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The layout draws 101.5 mW on the sustained workload at SS, 86.7 mW of it in
+the macros, which is 161 mA from the 0.63 V supply. The drop analysis counts
+5.5 mW for each 256x128 macro and 3.3 mW for the two-port on top of the
+macros' own Liberty power. With the release's grid and feed points the static
+drop is 2.17% on VDD, worst at a ``ref_tdata`` port buffer under the north
+edge, and 1.97% on VSS, worst at the two-port macro.
+
+SLVT cells are 3.03% of the standard cells (1,234 of 40,687), against the
+grade's own budget of 8% and the specification's 28%. The hand-off report
+``reports/leakage_ss.txt`` gives the leakage at SS by flavour:
+
+==========  ======  ==========  ========  ============
+kind        cells   leakage uW  share     nW a cell
+==========  ======  ==========  ========  ============
+LVT         39,453  422.1       23.7%     10.70
+SLVT        1,234   70.2        3.9%      56.91
+memories    10      1,289.0     72.4%
+total               1,781.3
+==========  ======  ==========  ========  ============
+
+The memories' figure comes from their typical-only views and is an estimate,
+as are the power and drop figures above.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make views`` writes the grade's views into ``build/fast/handoff/``, with the
+same files, corners and modes as for the releases, and the reset falls report
+of the ECO layouts. One report is added, ``reports/leakage_ss.txt`` (above).
+The SDC carries the 909 ps and 1,818 ps clocks and the reset bounds of this
+section, and the Liberty models carry the arcs from each reset pin to its gated
+outputs, as for the ECO layouts. The memories' views are still typical only,
+and the cell name stays ``pau``.
