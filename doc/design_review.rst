@@ -4,8 +4,10 @@ Rigging-PAU design review
 The plan was reviewed twice against the requirements by reviewers who had no
 part in it, each working concrete cases through it. The first review gave the
 serious findings R1 to R9 and the minor findings M1 to M8. The second, on the
-corrected plan and its binding decisions, gave S1 to S5. Every fix below is
-part of the specification and plan.
+corrected plan and its binding decisions, gave S1 to S5. The reset ECO and the
+speed grade were reviewed in the same way when they were planned, giving E1 to
+E8 and, in the part Speed grade, a set of its own numbered S1 to S5. Every fix
+below is part of the specification and plan.
 
 The bench results are from the eleven runs of the top-level testbench and
 seeds 1 and 2 of the search unit bench, all run in Verilator at commits
@@ -358,3 +360,99 @@ and run r19, release 1.2.1, with the revised crossing fix and the tag test.
        ECO configurations, and the fault ``tag_at_port.patch`` (the counter
        advanced at the handshake on ``pix_``), which fails that run and no
        other (run r19)
+
+Speed grade
+-----------
+
+The speed grade at 1.1 GHz (the specification and plan, Speed grade at
+1.1 GHz) was worked through the cases S1 to S5 below, which are numbered
+within this part. The slack estimates held (derates scale delays and not the
+period, so every core path and every path between the clocks loses 91 ps), as
+did the drop at the higher macro power, the 10-cycle bound and scan shift.
+The fixes are part of the specification and the integration notes (Speed
+grade at 1.1 GHz). The layout results are from run r20, the first layout of
+``pau_fast``, runs r21 to r23, which closed it, and run r24, the whole
+sign-off of its final layout with the project's own checks, which gave
+SIGNOFF PASS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Closing the ``ref_`` estimate of -51 ps with useful skew needs about
+       54 ps more clock delay at the ring's input registers. Their offset from
+       the mean then becomes about 78 ps, where the sign-off's clocks check
+       allows 5% of the period (45.5 ps) at port registers. The core skew grows
+       from 64.1 ps (run r12) to about 118 ps, and ``ref_`` input hold at FF
+       falls from +13.6 ps (run r12) to about -19 ps.
+     - serious
+     - The plan states the limit and counts on no more than 20 ps of useful
+       skew at the port registers, with input hold at FF checked again after
+       any. ``ref_`` is closed instead by taking the hold delay of
+       ``ref_tdata`` off the enable's path, onto a delay cell in front of each
+       bit's loads. The grade's only useful skew is a ``BUFx2`` of about 12 ps
+       ahead of the decimated output gate.
+     - run r20 (82 ps of hold cells found on the enable's path), run r22 (a
+       gate delay that moved 139 port registers 32 ps was dropped). Sign-off
+       clocks check at SS and FF (run r24): every core port register within
+       24.1 ps of the mean at SS and 17.5 ps at FF, pass. Input hold at FF
+       (run r24): ``ref_`` +13.8 ps, ``pix_`` +19.1 ps, ``dec_tready``
+       +32.4 ps, pass
+   * - S2
+     - The chip balances the partners' clocks to the block's mean arrival at
+       its port registers. A ``pau_fast`` tree 37 ps later than release 1.0's
+       puts ``pix_`` input hold near -9 ps at the chip, and one 33 ps earlier
+       fails ``ref_`` setup there by about 33 ps.
+     - serious
+     - The mean at the port registers of each clock stays within 10 ps of
+       release 1.0's at SS and FF, measured by the project's clock check on
+       both layouts and stated in the integration notes. The tree step brings
+       its estimate to the release's, and the ECO round sizes the root delay
+       buffer to the routed release figure.
+     - ``make check-clock`` on ``pau`` (release 1.0's own figures, 281.5 and
+       166.3 ps for the core, 284.1 and 163.9 ps for control) and on
+       ``pau_fast`` at SS and FF (runs r23, r24): +1.8 and +2.2 ps for the
+       core, +7.8 and +0.8 ps for control, pass. The known-bad reference
+       15 ps late fails it (run r24)
+   * - S3
+     - A throughput goal copied from 1.0 GHz computes the frame time at 1 ns
+       a cycle (1.966 ms) instead of 0.909 ns (1.787 ms), and the plan quoted
+       544 cycles a block where the workload gives 546.
+     - minor
+     - The goal divides by 1,100,000 cycles a ms, and the plan quotes 546
+       cycles and 1.787 ms.
+     - goal ``frame_ms`` in the ``pau_fast`` sign-off (run r24): 1.787 ms
+       from 546 cycles a block, against 4.166 ms, pass
+   * - S4
+     - Keeping every target in ps would leave the reset bounds at 1,000 ps to
+       the synchronizers and at 1,000 or 2,000 ps plus the output budget to
+       the gated outputs, which are no longer one period of the domain's
+       clock. No path fails, but the constraints no longer say what the
+       specification says.
+     - minor
+     - Every reset bound follows the periods: 909 ps from each pin to its
+       synchronizer and for ``scan_en``, and 909 or 1,818 ps plus the output
+       budget from each pin to its gated outputs, in the grade's constraints
+       patch.
+     - the grade's constraints patch, in which the sign-off finds every
+       exception with its reason and matching paths (run r24). Reset falls
+       report (run r24): the
+       longest fall 323.1 ps to ``dec_tvalid``, +585.9 ps under its 909 ps
+       bound, and at most 206.1 ps to a ``cfg_`` output against 1,818 ps
+   * - S5
+     - A project script that compared the two LEFs would repeat the
+       sign-off's frozen check of pins, pin order and outline, and a clause
+       for listed differences would let a moved pin pass.
+     - minor
+     - The ``pau_fast`` sign-off has a frozen table that starts from the
+       release's final DEF and keeps pins, pin order and outline with no
+       exception. The project has no footprint script.
+     - sign-off frozen check of ``pau_fast``: 3 of 3 items passed on the
+       first layout (run r20) and on the final layout, with no change in
+       pins, pin order or outline (run r24)
