@@ -1355,8 +1355,8 @@ two steps (run r23):
 * The tree step adds a delay buffer at the core root, at least one, until its
   own estimate of the port registers' mean (both corners loaded, placement
   parasitics) reaches the same estimate on the release layout, 234.1 ps. That
-  alone left the core 10.0 ps late at SS, because the routed wires moved the
-  mean by up to 13 ps against the estimate.
+  alone left the core 10.0 ps late at SS, because from estimate to routed
+  wires the mean moved about 10 ps otherwise than on the release.
 * The ECO round measures the mean again on the routed extraction and gives the
   root buffer the size, from ``BUFx2`` to ``BUFx16f``, whose mean comes nearest
   the routed release figure of 228.4 ps. Adding or removing a whole buffer
