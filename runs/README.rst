@@ -49,6 +49,30 @@ r19 pau_eco        GDS, whole sign-off   +41.3       0        +12.3       n/a   
 r19 compact_eco    GDS, whole sign-off   +55.8       0        +11.2       n/a        0          31,408        40,347
 =================  ====================  ==========  =======  ==========  =========  =========  ============  =======
 
+The speed grade (configuration ``pau_fast``, 909 ps):
+
+=================  ====================  ==========  =======  ==========  =========  =========  ============  =======
+Run                Stage reached         WNS (ps)    TNS      Hold (ps)   Overflow   DRC        Die (um2)     Cells
+=================  ====================  ==========  =======  ==========  =========  =========  ============  =======
+r20 trial          detailed placement    -20.8       -20.8    +13.6       n/a        not run    40,765        33,550
+r20 first layout   GDS, sign-off timing  +6.4        0        +9.97       not kept   0          40,765        39,475
+r21 attempt 1      GDS, sign-off slack   -4.5        -4.5     +12.6       not kept   0          40,765        39,241
+r22 (a) trial      GDS, sign-off slack   -3.7        -3.7     +10.2       0          0          40,765        39,272
+r22 (b)            GDS, whole sign-off   +10.5       0        +8.2        not kept   not kept   40,765        not kept
+r22 (c)            GDS, sign-off slack   +5.9        0        +13.2       not kept   not kept   40,765        not kept
+r22 (d) trial      GDS, sign-off slack   +33.4       0        +13.2       0          0          40,765        39,854
+r24_fast_signoff   GDS, whole sign-off   +33.4       0        +13.2       0          0          40,765        40,687
+=================  ====================  ==========  =======  ==========  =========  =========  ============  =======
+
+r20's trial gives the flow's figures at placement with ideal clocks (its cells are the
+placed ones); from its first layout on, WNS, TNS and hold are the sign-off's. Cells of
+r20 to r22 are the flow's count after the clock tree, overflow the global router's
+final overflow and DRC the router's final count; r22 (b)'s sign-off found no DRC
+marker. The layouts of r21 to r23 were remade in the same build folder, so the figures
+that their own runs did not print are not kept. r23 judged the clock balance of those
+layouts with the project's clock check (its record has the table). r24 is the whole
+sign-off of the final layout, database ``f2181521518d2d7d``.
+
 r16 built the first ECO layouts (after two failed tries of the ECO script, in its record)
 and ran the crossing check and a whole sign-off on each without the test patch; r17 ran
 the whole sign-off and the own checks on the same layouts with it. The incremental
