@@ -314,7 +314,7 @@ own-checks-faults:
 own-checks-one: check-scan-shift check-reset-x check-clock check-area report-window-paths report-hold
 
 own-checks-faults-one: check-scan-shift-fault check-reset-x-fault check-clock-fault check-area-fault report-window-paths-fault \
-                   report-hold-fault $(if $(filter $(BALANCED_CONFIGS),$(CONFIG)),check-clock-balance-fault)
+                   report-hold-fault
 
 # SCAN SHIFT
 # The kit models only its RVT cells, so a run-time copy is renamed to each flavour used.
@@ -364,6 +364,9 @@ BALANCE_TOLERANCE_PS = 10
 RELEASE_MEAN_SS = CLOCK_MEAN_CORE_PS=281.5 CLOCK_MEAN_CTRL_PS=284.1
 RELEASE_MEAN_FF = CLOCK_MEAN_CORE_PS=166.3 CLOCK_MEAN_CTRL_PS=163.9
 BALANCE_ENV = $(if $(filter $(BALANCED_CONFIGS),$(CONFIG)),$(RELEASE_MEAN_$(1)) CLOCK_MEAN_TOLERANCE_PS=$(BALANCE_TOLERANCE_PS))
+ifneq ($(filter $(BALANCED_CONFIGS),$(CONFIG)),)
+own-checks-faults-one: check-clock-balance-fault
+endif
 
 check-clock-ss:
 	$(call run_check,clock_ss,$(CLOCK_ENV) $(call BALANCE_ENV,SS) CHECK_CORNER=SS CHECK_SPEF=$(CHECK_SPEF_SS) $(CHECK_TIMEOUT) $(PNR) scripts/check_clock.tcl,CHECK PASSED,^CLOCK)
