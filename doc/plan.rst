@@ -1521,4 +1521,6 @@ at SS, +13.2 ps of hold slack at FF and a static drop of 2.17% on VDD and
 1.97% on VSS, in the release outline and at the release's pins. The layout
 places 40,687 cells, 3.03% of them SLVT, and draws 101.5 mW on the sustained
 workload. Its own checks passed, the clock balance against release 1.0
-included.
+included. Release 1.3 (run r25) rebuilt it from a clean checkout to the same
+database, with the four released databases unchanged, and it passed the
+sign-off's release bars there.

@@ -62,6 +62,7 @@ r22 (b)            GDS, whole sign-off   +10.5       0        +8.2        not ke
 r22 (c)            GDS, sign-off slack   +5.9        0        +13.2       not kept   not kept   40,765        not kept
 r22 (d) trial      GDS, sign-off slack   +33.4       0        +13.2       0          0          40,765        39,854
 r24_fast_signoff   GDS, whole sign-off   +33.4       0        +13.2       0          0          40,765        40,687
+r25_release_1_3    GDS, whole sign-off   +33.4       0        +13.2       0          0          40,765        40,687
 =================  ====================  ==========  =======  ==========  =========  =========  ============  =======
 
 r20's trial gives the flow's figures at placement with ideal clocks (its cells are the
@@ -71,7 +72,10 @@ final overflow and DRC the router's final count; r22 (b)'s sign-off found no DRC
 marker. The layouts of r21 to r23 were remade in the same build folder, so the figures
 that their own runs did not print are not kept. r23 judged the clock balance of those
 layouts with the project's clock check (its record has the table). r24 is the whole
-sign-off of the final layout, database ``f2181521518d2d7d``.
+sign-off of the final layout, database ``f2181521518d2d7d``. r25 is the release run of
+release 1.3, which rebuilt all five configurations from a clean checkout, the release
+databases to their hashes and the grade to that of r24, and passed the grade's release
+bars.
 
 r16 built the first ECO layouts (after two failed tries of the ECO script, in its record)
 and ran the crossing check and a whole sign-off on each without the test patch; r17 ran

@@ -34,12 +34,12 @@ The enable's own hold path (``ref_tvalid`` to the D pins, about 60 ps at FF) sti
 one ``BUFx2`` on its trunk and ``HB1xp67`` cells on some D pins from the tree step's
 repair at 14 ps. That repair works on placement estimates, and its cells stay.
 
-=======================================  ==========  ===========  ===========
-figure                                   r20         attempt 1    attempt 2
-=======================================  ===========  ===========  ===========
-worst ``ref_`` setup at SS (sign-off)    +8.8        +11.7        +27.7
-hold at FF (sign-off, whole layout)      +9.97       +12.6        +13.2
-=======================================  ===========  ===========  ===========
+=====================================  =====  =========  =========
+figure                                 r20    attempt 1  attempt 2
+=====================================  =====  =========  =========
+worst ``ref_`` setup at SS (sign-off)  +8.8   +11.7      +27.7
+hold at FF (sign-off, whole layout)    +9.97  +12.6      +13.2
+=====================================  =====  =========  =========
 
 The ``dec_tready`` class then set the layout's setup (r22). Attempt 2's figures are from
 the layouts of r22 (c) and (d), with the other changes of r22 and r23 in.
