@@ -162,6 +162,58 @@ foreach clock {clk_core clk_ctrl} {
         $clock $root [dict get $derated_latest $clock]]
 }
 
+# CLOCK SLEW
+# The slew at every pin of the clock networks, found by walking back from each sink
+# through its drivers to the port, at this corner. The specification and the constraints
+# set no limit on clock paths, so it is reported, not judged; the sign-off judges the
+# clock pins at TT. The net from each clock port to its first buffer takes its slew from
+# the chip's driver, which the constraints model as a BUFx2, and is shown apart.
+set clock_nets [dict create]
+set port_nets [dict create]
+foreach pin $all_sinks {
+    set net [get_nets -quiet -of_objects $pin]
+    while {$net ne "" && ![dict exists $clock_nets [get_full_name $net]] && ![dict exists $port_nets [get_full_name $net]]} {
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {$driver eq ""} {
+            dict set port_nets [get_full_name $net] $net
+            break
+        }
+        dict set clock_nets [get_full_name $net] $net
+        set net ""
+        foreach input [get_pins -of_objects [get_property $driver instance] -filter "direction == input"] {
+            if {[sta::is_clock $input]} {
+                set net [get_nets -quiet -of_objects $input]
+            }
+        }
+    }
+}
+proc worst_slew {nets} {
+    set count 0
+    set worst 0.0
+    set where ""
+    dict for {name net} $nets {
+        foreach pin [get_pins -quiet -of_objects $net] {
+            incr count
+            set slew [get_property $pin slew_max]
+            if {$slew > $worst} {
+                set worst $slew
+                set where [get_full_name $pin]
+            }
+        }
+    }
+    list $count $worst $where
+}
+lassign [worst_slew $clock_nets] slew_pins worst_slew worst_pin
+if {$slew_pins == 0 || [dict size $port_nets] != 2} {
+    puts "FAIL clock networks not found: $slew_pins pins, [dict size $port_nets] port nets"
+    incr failures
+}
+show [format "CLOCK slew at %d pins on %d clock nets: worst %.1f ps at %s, no limit, not judged" \
+    $slew_pins [dict size $clock_nets] $worst_slew $worst_pin]
+lassign [worst_slew $port_nets] port_pins port_slew port_pin
+show [format "CLOCK slew on the %d port nets, from the modelled driver: %.1f ps at %s, not judged" \
+    [dict size $port_nets] $port_slew $port_pin]
+
 # CLOCK BALANCE
 # The chip balances its partners' clocks to the mean arrival at the registers on our port
 # paths, midway between early and late. Where a reference is given for the corner, each
