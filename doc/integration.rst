@@ -534,6 +534,12 @@ their clock gate (the specification, Speed grade at 1.1 GHz). The sign-off's
 clocks check finds every core port register within 24.1 ps of the mean at SS
 and 17.5 ps at FF, against 45.5 ps.
 
+No clock slew limit is set for the clock paths. The own clock check reports the worst
+pin of the trees at 79.1 ps at SS and 71.3 ps at FF (a buffer input, run r26), and the sign-off
+judges the clock pins at TT, 24.5 ps worst against its 60 ps. The net from each clock
+port to its first buffer reads up to 92.5 ps at SS with the constraints' BUFx2 as the
+chip's driver, so a chip with a weaker driver should check that net.
+
 Port timing
 ~~~~~~~~~~~
 

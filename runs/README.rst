@@ -76,6 +76,8 @@ sign-off of the final layout, database ``f2181521518d2d7d``. r25 is the release 
 release 1.3, which rebuilt all five configurations from a clean checkout, the release
 databases to their hashes and the grade to that of r24, and passed the grade's release
 bars.
+r26_clock_slew is not a layout run: it adds the clock slew report to the own clock check
+and reads it on the five databases of r25.
 
 r16 built the first ECO layouts (after two failed tries of the ECO script, in its record)
 and ran the crossing check and a whole sign-off on each without the test patch; r17 ran
