@@ -91,7 +91,8 @@ report-reset-falls-fault:
 # The sign-off's crossing check sees no crossing in the pins' path to the output gates, so
 # this check traces each reset pin through the final database instead: it must reach the
 # first stages of its synchronizers and its domain's valid and ready ports, and no other
-# register or port.
+# register or port. The gates are found by connectivity and the cells' functions, and
+# every path from a register to a gated port must pass through one of its pin's gates.
 RESET_FANOUT_ENV = CHECK_DB=$(CHECK_DB)
 
 check-reset-fanout:
