@@ -53,8 +53,17 @@ RESET_FANOUT_FAULT := tests/cases/faults/reset_gate_swap_synthesized.tcl
 own-checks-one: check-reset-x-netlist check-reset-fanout report-reset-falls
 views-one: report-reset-falls
 ECO_MANIFEST_ROWS = $(call MANIFEST_ROW,reports/reset_falls.txt,SS+FF,func,reset pin to gated port falls from the database and pau_ss.spef and pau_ff.spef)
-own-checks-faults-one: check-reset-x-netlist-fault check-reset-fanout-fault report-reset-falls-fault
+own-checks-faults-one: check-reset-x-netlist-fault check-reset-fanout-fault check-reset-fanout-gate-fault \
+                       report-reset-falls-fault
 endif
+
+# The record valid's synthesized gate taken out, with its register-side net driving the
+# gate's load, must fail the fan-out check on the register it leaves ungated.
+.PHONY: check-reset-fanout-gate-fault
+RESET_GATE_FAULT := tests/cases/faults/reset_gate_removed_synthesized.tcl
+
+check-reset-fanout-gate-fault:
+	$(call expect_failure,reset_fanout_gate_fault,$(RESET_FANOUT_ENV) CHECK_FAULT=$(RESET_GATE_FAULT) $(CHECK_TIMEOUT) $(PNR) $(CURDIR)/eco/check_reset_fanout.tcl,^FAIL rec_tvalid is reached from register)
 
 # CI
 # The grade's sources get their lock, design and bench checks at the grade's period, and
