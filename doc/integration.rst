@@ -312,6 +312,9 @@ model takes the slow clock-to-output and hides hold at the top. The models
 leave the port drivers out, so that the chip's own drivers are not counted
 twice. They time the functional mode only and have no arcs on ``scan_en``.
 
+Every configuration writes its views for a cell named ``pau``, so a chip takes
+the views of the one configuration it uses.
+
 These reports come with the views, in ``reports/``:
 
 * insertion delay and skew of ``clk_core`` and ``clk_ctrl`` at SS and FF
@@ -448,8 +451,8 @@ Each gated output passes its gate before its port buffer, so its path from
 the register to the port is one gate longer than in the release layout. The
 slack, clock, supply and current tables above are those of the release
 layouts. The ECO layouts' own figures, from their sign-off in run r17, are in
-the targets tables of the README (Reset ECO layouts), and each meets the same
-limit. Clock insertion and skew, the IR drop and the hold slack at FF are
+the release notes (Release 1.2, Targets of the reset ECO layouts), and each
+meets the same limit. Clock insertion and skew, the IR drop and the hold slack at FF are
 those of the release layouts.
 
 Hand-off views

@@ -1,0 +1,531 @@
+Release notes
+=============
+
+Rigging-PAU is released as the routed databases of one design, a configuration for each
+layout. A release run clones the release commit into an empty folder and runs ``make
+signoff``, which rebuilds every configuration from the sources, runs the whole sign-off
+and the project's own checks on each, and holds each to its rows of
+``runs/signoff.csv``. The release bars are then judged with ``signoff run --release``
+on the same build.
+
+=======  ================================  ===========  =======  ======================  =========================
+release  adds                              release run  commit   sign-off                release bars
+=======  ================================  ===========  =======  ======================  =========================
+1.0      ``pau``                           r12          f45ac79  PASS                    passed on ``pau``
+1.1      ``pau_compact``                   r15          db11836  PASS on both            passed on ``pau_compact``
+1.2      ``pau_eco``, ``pau_compact_eco``  r18          2625c53  PASS, ECO layouts OPEN  failed on the ECO layouts
+1.2.1    no layout                         r19          eda9544  PASS on all four        passed on the ECO layouts
+1.3      ``pau_fast``                      r25          90d9267  PASS on all five        passed on ``pau_fast``
+=======  ================================  ===========  =======  ======================  =========================
+
+Each routed database is named by the first 16 hex digits of its hash, as the run records
+give them. A release that kept a configuration rebuilt it to the same hash.
+
+===================  ================  ================  ================  ================  ================
+configuration        1.0 (r12)         1.1 (r15)         1.2 (r18)         1.2.1 (r19)       1.3 (r25)
+===================  ================  ================  ================  ================  ================
+``pau``              b701286783b185f9  b701286783b185f9  b701286783b185f9  b701286783b185f9  b701286783b185f9
+``pau_compact``                        48770cca74b14271  48770cca74b14271  48770cca74b14271  48770cca74b14271
+``pau_eco``                                              0780c77c3b788644  0780c77c3b788644  0780c77c3b788644
+``pau_compact_eco``                                      6885d5933ab89e3d  6885d5933ab89e3d  6885d5933ab89e3d
+``pau_fast``                                                                                 f2181521518d2d7d
+===================  ================  ================  ================  ================  ================
+
+Every figure below names the run that measured it.
+
+Release 1.0
+-----------
+
+Release 1.0 is the first layout, configuration ``pau``. The RTL is frozen at commit
+800a719 and the outline with it. The die is 247.104 x 164.97 um (40,764.7 um2) and the
+core 242.784 x 160.65 um, 3:2, at 45.9% starting utilization.
+
+The release run r12 cloned commit f45ac79 and rebuilt the layout of run r11 with ``make
+signoff``. It gave **SIGNOFF PASS** with every own check passing, and ``signoff run
+signoff/pau.toml --release`` passed on the same build. The routed database has the hash
+``b701286783b185f9``, that of r11. A first attempt on commit 9fbfd2e failed the
+gate-level check, because the bench took a record put out during reset as the start of
+its rate count. Commit f45ac79 fixed the bench (r12).
+
+.. image:: ../runs/pau_layout.png
+   :width: 480
+
+.. image:: ../runs/pau_units.png
+   :width: 480
+
+The first picture is the layout of r11. The second colours its units (r10): window
+network, lanes, compare tree, decimator, ring and current buffer, decision and record
+output, and configuration.
+
+Targets of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+The figures come from the layout built at commit f45ac79 (runs r11 and r12, which are
+the same layout) and from the runs named in the table. Timing is the sign-off's, on its
+own extraction, with the functional constraints unless a row says otherwise.
+
+=========================================  ===============  ==============================  ======
+target                                     limit            measured                        run
+=========================================  ===============  ==============================  ======
+core clock, setup at SS with 5% OCV        1.0 GHz, 0 ps    +40.0 ps                        r12
+control clock, setup at SS                 500 MHz, 0 ps    +618.4 ps                       r12
+hold at FF, func / shift                   0 ps (10 ps)     +12.3 / +12.3 ps                r12
+hold at TT, func / shift                   0 ps             +20.1 / +20.1 ps                r12
+hold at SS, func / shift                   0 ps             +30.6 / +30.6 ps                r12
+scan shift setup at SS, core / control     100 MHz, 0 ps    +9,040.0 / +8,697.0 ps          r12
+``pix_`` ports, setup SS / hold FF         450 ps budget    +129.2 / +13.3 ps               r12
+``ref_`` ports, setup SS / hold FF         550 ps budget    +40.0 / +13.6 ps                r12
+``dec_`` ports, setup SS / hold FF         550 ps budget    +82.4 / +37.7 ps                r12
+``rec_`` ports, setup SS / hold FF         400 ps budget    +128.8 / +23.7 ps               r12
+``cfg_`` ports, setup SS / hold FF         900 ps budget    +697.0 / +14.9 ps               r12
+scan ports, setup SS / hold FF             500 ps budget    +257.7 / +14.2 ps               r12
+insertion delay, core (SS / FF)            350 ps           310.1 / 187.8 ps                r12
+insertion delay, control (SS / FF)         420 ps           295.2 / 167.9 ps                r12
+skew per domain and between (SS / FF)      80 ps            64.1 / 43.5 ps                  r12
+static IR drop per rail                    3%               2.28% VDD, 1.79% VSS            r12
+power on the workload at SS                none             92.2 mW (146 mA)                r12
+SLVT share of cells                        28%              1.40%                           r12
+die area, frozen outline goal              40,760-40,770    40,764.7 um2                    r12
+outline, width to height                   3:2              1.498                           r12
+starting utilization                       46%              45.9%                           r12
+nets above M7 / above M9                   0 / 0            0 / 0                           r12
+DRC and LVS                                clean            0 markers, LVS clean            r12
+frame time at 2560x1440                    4.166 ms         2.037 ms (544 cycles a block)   r09
+frame time from the workload's blocks      4.166 ms         1.97 ms (546 cycles)            r12
+pass address to best register              10 cycles        9 cycles                        CI
+the 10-cycle bound at the top level        fault caught     assertion fires, bench fails    r08
+scan                                       8 chains         8 chains, 8,955 flops           r12
+lines / branches covered                   90% / 90%        99.4% / 98.3%                   r12
+mutants caught, all / control              85% / 70%        27 of 30 / 18 of 20             r12
+placed cells                               about 50,000     39,503                          r12
+=========================================  ===============  ==============================  ======
+
+The hold limit is 0 ps. The block keeps 10 ps at FF for the chip, where hold inside a
+block reads 4 to 6 ps worse than in the block alone (r11). Clock insertion and skew are
+the project's own check on the routed database, without derates. The workload's figure of
+546 cycles a block includes one frame boundary over 32 blocks; r09 measures 544 on a full
+frame. "CI" is the search unit bench of ``make ci``.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the compact derivative, configuration ``pau_compact``
+(``signoff/pau_compact.toml``), and keeps release 1.0 as released. The derivative is the
+same design, RTL (frozen at 800a719), bench and constraints in a smaller die, built from
+the same flow scripts with the settings of its outline (``flow/outline_compact.tcl``)
+into ``build/compact``. The die is 217.026 x 144.72 um (31,408 um2), 3:2, at 60%
+starting utilization. The nine memories keep one row along the north edge with 10.8 um
+pin channels, the partial-sum memory stands in the south-west corner, and every bus
+stands in bit order on its edge with its handshake signals beside it. Run r13 records
+the floorplan attempts, and run r14 the whole sign-off of the compact layout built at
+commit 225ce31, which gave **SIGNOFF PASS** with every own check passing.
+
+The release run r15 cloned commit db11836 and ran ``make signoff``, which rebuilt both
+layouts from the sources and gave **SIGNOFF PASS** for each, with every own check passing
+and the record check holding both to their recorded figures. ``pau``'s routed database
+kept the hash of release 1.0 (``b701286783b185f9``) and every one of its figures, and
+``pau_compact``'s has that of r14 (``48770cca74b14271``). ``signoff run
+signoff/pau_compact.toml --release`` then passed on the same build, with nothing pending.
+
+The compact outline changed these things against the release outline (r13, r14):
+
+* With the release outline's 16 um channels the row of nine memories needs 218.9 um of
+  the 212.7 um core, so the channels are 10.8 um. They route with no overflow.
+* The ECO round keeps 13 ps of hold margin instead of 12, because sign-off read a memory
+  pin 2.3 ps below the flow's own extraction on the first compact layout.
+* Ordered pins cost 1.3% of routed wire length against the pin placer's order on the
+  same floorplan.
+* The compact layout has 826 more standard cells than the release layout, most of them
+  hold delay cells.
+
+.. image:: ../runs/pau_compact_layout.png
+   :width: 420
+
+.. image:: ../runs/pau_compact_units.png
+   :width: 420
+
+Targets of the compact derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures come from the layout built at commit 225ce31 (run r14, rebuilt unchanged from
+db11836 in r15) and from the runs named in the table. Rows that the derivative shares
+with release 1.0 because they do not depend on the layout (bench, coverage, frame time)
+were measured again in r14.
+
+=========================================  ===============  ==============================  ======
+target                                     limit            measured                        run
+=========================================  ===============  ==============================  ======
+core clock, setup at SS with 5% OCV        1.0 GHz, 0 ps    +55.8 ps                        r14
+control clock, setup at SS                 500 MHz, 0 ps    +618.4 ps                       r14
+hold at FF, func / shift                   0 ps (10 ps)     +11.2 / +11.2 ps                r14
+hold at TT, func / shift                   0 ps             +20.0 / +20.0 ps                r14
+hold at SS, func / shift                   0 ps             +30.6 / +30.6 ps                r14
+scan shift setup at SS, core / control     100 MHz, 0 ps    +9,055.8 / +8,638.5 ps          r14
+``pix_`` ports, setup SS / hold FF         450 ps budget    +120.6 / +14.8 ps               r14
+``ref_`` ports, setup SS / hold FF         550 ps budget    +55.8 / +11.6 ps                r14
+``dec_`` ports, setup SS / hold FF         550 ps budget    +105.3 / +29.9 ps               r14
+``rec_`` ports, setup SS / hold FF         400 ps budget    +143.8 / +16.2 ps               r14
+``cfg_`` ports, setup SS / hold FF         900 ps budget    +638.5 / +15.0 ps               r14
+scan ports, setup SS / hold FF             500 ps budget    +269.9 / +13.2 ps               r14
+insertion delay, core (SS / FF)            350 ps           281.5 / 170.0 ps                r14
+insertion delay, control (SS / FF)         420 ps           256.3 / 149.8 ps                r14
+skew per domain and between (SS / FF)      80 ps            63.5 / 38.6 ps                  r14
+static IR drop per rail                    3%               2.06% VDD, 2.21% VSS            r14
+power on the workload at SS                none             92.1 mW (146 mA)                r14
+SLVT share of cells                        28%              0.96%                           r14
+die area                                   31,410 um2       31,408.0 um2                    r14
+outline, width to height                   3:2              1.4996                          r14
+starting utilization                       60%              60.0%                           r14
+bus pins in bit order, beside handshakes   every bus        every bus                       r14
+nets above M7 / above M9                   0 / 0            0 / 0                           r14
+DRC and LVS                                clean            0 markers, LVS clean            r14
+frame time from the workload's blocks      4.166 ms         1.97 ms (546 cycles)            r14
+scan                                       8 chains         8 chains, 8,955 flops           r14
+lines / branches covered                   90% / 90%        99.4% / 98.3%                   r14
+mutants caught, all / control              85% / 70%        27 of 30 / 18 of 20             r14
+placed cells                               about 50,000     40,329                          r14
+=========================================  ===============  ==============================  ======
+
+Release 1.2
+-----------
+
+Release 1.2 adds the reset ECO layouts, ``pau_eco`` and ``pau_compact_eco``, and keeps
+the two released layouts as released.
+
+Releases 1.0 and 1.1 synchronize each reset pin on assertion as well as release, so
+their valid and ready outputs keep their values for two or three clock edges after a
+reset pin falls and are unknown at power-up until the clock runs. The reset ECO makes
+the ten valid and ready outputs (``pix_tready``, ``ref_tready``, ``dec_tvalid`` and
+``rec_tvalid`` with ``rst_core_n``, and ``cfg_awready``, ``cfg_wready``, ``cfg_arready``,
+``cfg_bvalid``, ``cfg_rvalid`` and ``cfg_irq`` with ``rst_ctrl_n``) low from the pin's
+falling edge, with no clock, as the AXI4 and AXI4-Stream protocols ask. Every
+interface's partner must then be reset with the block's reset of its domain (the
+integration notes, Resets). **A new chip should take an ECO layout**, ``pau_eco``, or
+``pau_compact_eco`` for the smaller die.
+
+The change is an ECO on each release database, as the specification's ECO rule asks.
+The released RTL, bench and scripts stay as they are and rebuild both release databases
+with their hashes. ``eco/`` holds the RTL, test and constraint patches, which make
+applies to a copy in ``build/eco_src``, and the ECO script ``eco/eco.tcl``. The script
+finds each port's buffer by query, puts an AND2 with the pin's level in front of a buffer
+or an OR2 with its complement in front of an inverter, gives each reset a buffer and an
+inverter of its own beside its input buffer, places every new cell on sites freed of
+fill without moving any other cell, lets the repair buffer the long core reset nets,
+refills, routes the changed nets incrementally and writes the database, views and GDS.
+Each pin gets a bound of its own to its gated ports, one period of its clock at SS. Run
+r16 built the first ECO layouts, and r17 ran their whole sign-off and own checks.
+
+The release run r18 first cloned commit daae1f0. It rebuilt ``pau`` and ``pau_compact``
+and failed on ``pau_eco``, because no target of ``make signoff`` built the synthesis of
+the patched RTL that the ECO configurations name as their reference netlist. Commit
+2625c53 made their sign-off target depend on it, and a clean clone of 2625c53 rebuilt
+all four configurations in 74 minutes. ``pau`` and ``pau_compact`` gave **SIGNOFF PASS**,
+and both ECO configurations **SIGNOFF OPEN** on a crossing entry for the reset pins'
+fan-out to the output gates, which matched nothing and which the pending list held.
+With ``--release``, where nothing may be open, it failed them. Every own check passed on
+all four layouts, and all 38 known-bad inputs failed their checks. The routed databases
+have the hashes ``b701286783b185f9`` (``pau``), ``48770cca74b14271`` (``pau_compact``),
+``0780c77c3b788644`` (``pau_eco``) and ``6885d5933ab89e3d`` (``pau_compact_eco``), the
+ECO databases those of r17.
+
+.. image:: ../runs/pau_eco_layout.png
+   :width: 420
+
+.. image:: ../runs/pau_compact_eco_layout.png
+   :width: 420
+
+The pictures show the ECO's gates and buffers and their nets over each layout's cells.
+
+Targets of the reset ECO layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Figures are from run r17 on the ECO layouts of r16 (commit 5e99037), against the same
+limits as their releases. Release 1.2.1 (r19, commit eda9544) rebuilt the same databases
+and measured the same figures. The crossings row is release 1.2.1's, since release 1.2
+left that check open (r18).
+
+=========================================  ===============  =====================  =====================  ======
+target                                     limit            ``pau_eco``            ``pau_compact_eco``    run
+=========================================  ===============  =====================  =====================  ======
+cells moved / resized                      0 / 0            0 / 0                  0 / 0                  r17
+cells removed, fill aside                  0                0                      0                      r17
+cells added                                60               17                     18                     r17
+nets rerouted                              150              29                     28                     r17
+core clock, setup at SS with 5% OCV        1.0 GHz, 0 ps    +41.3 ps               +55.8 ps               r17
+control clock, setup at SS                 500 MHz, 0 ps    +618.4 ps              +618.4 ps              r17
+hold at FF, func / shift                   0 ps (10 ps)     +12.3 / +12.3 ps       +11.2 / +11.2 ps       r17
+hold at TT / SS                            0 ps             +19.8 / +31.5 ps       +20.0 / +30.7 ps       r17
+scan shift setup at SS, core / control     100 MHz, 0 ps    +9,041.3 / +8,693.5    +9,055.8 / +8,637.9    r17
+reset pin to gated port, SS (least slack)  1 clock period   378.4 ps (+621.6)      348.9 ps (+651.1)      r17
+``pix_`` ports, setup SS / hold FF         450 ps budget    +130.5 / +13.1 ps      +120.6 / +15.4 ps      r17
+``ref_`` ports, setup SS / hold FF         550 ps budget    +41.3 / +13.5 ps       +55.8 / +12.2 ps       r17
+``dec_`` ports, setup SS / hold FF         550 ps budget    +83.7 / +37.1 ps       +105.2 / +30.5 ps      r17
+``rec_`` ports, setup SS / hold FF         400 ps budget    +130.0 / +23.7 ps      +143.8 / +16.8 ps      r17
+``cfg_`` ports, setup SS / hold FF         900 ps budget    +693.5 / +14.9 ps      +637.9 / +15.1 ps      r17
+scan ports, setup SS / hold FF             500 ps budget    +258.9 / +14.1 ps      +269.9 / +13.8 ps      r17
+insertion delay, core (SS / FF)            350 ps           310.1 / 187.8 ps       281.5 / 170.0 ps       r17
+insertion delay, control (SS / FF)         420 ps           295.2 / 167.9 ps       256.3 / 149.8 ps       r17
+skew per domain and between (SS / FF)      80 ps            64.1 / 43.5 ps         62.8 / 38.6 ps         r17
+static IR drop per rail                    3%               2.28% VDD, 1.79% VSS   2.06% VDD, 2.21% VSS   r17
+power on the workload at SS                none             92.2 mW                92.1 mW                r17
+SLVT share of cells                        28%              1.41%                  0.96%                  r17
+die area                                   frozen outline   40,764.7 um2           31,408.0 um2           r17
+nets above M7 / above M9                   0 / 0            0 / 0                  0 / 0                  r17
+DRC and LVS                                clean            0 markers, LVS clean   0 markers, LVS clean   r17
+outputs low with their pin, power-up       ten outputs      ten, RTL and netlist   ten, RTL and netlist   r17
+reset pins reach synchronizers and ports   only those       only those             only those             r17
+crossings (sign-off)                       pass             3 of 3, pass           3 of 3, pass           r19
+scan                                       8 chains         8 chains, 8,955 flops  8 chains, 8,955 flops  r17
+lines / branches covered                   90% / 90%        99.4% / 98.3%          99.4% / 98.3%          r17
+mutants caught, all / control              85% / 70%        27 of 30 / 18 of 20    27 of 30 / 18 of 20    r17
+placed cells                               about 50,000     39,520                 40,347                 r17
+=========================================  ===============  =====================  =====================  ======
+
+The port rows give the worst slack of each interface in either direction; the gated
+outputs' own setup slack at SS is +310.5 (``pix_``), +183.2 (``ref_``), +168.4 (``dec_``),
++349.7 (``rec_``) and +862.4 ps (``cfg_``) on ``pau_eco``. The delay of each pin to each
+of its ports at SS and FF is in the integration notes (Resets) and in each ECO hand-off
+folder (``reports/reset_falls.txt``).
+
+Release 1.2.1
+-------------
+
+Release 1.2.1 changes two things against release 1.2, and no layout:
+
+* The ECO configurations no longer carry a crossing entry for the reset pins' fan-out
+  to the output gates. The crossing check searches crossings into registers, the pins
+  reach no register but their synchronizers, and the entry matched nothing. Without it
+  the check passes (3 of 3 on both ECO databases), so the two pending rows that held
+  release 1.2 open are gone. ``make check-reset-fanout`` still covers the gates' side.
+* The frame tag counter is specified as the RTL keeps it. It advances when the
+  decimator takes a start of frame, so a start cut by a core reset before that gets no
+  tag and the next frame takes it. A new test in the ECO test patch (``tag_cut``)
+  checks it, and a fault that counts at the ``pix_`` handshake fails it.
+
+The release run r19 cloned commit eda9544 and ran ``make signoff``, which rebuilt all
+four layouts from the sources in 86 minutes and gave **SIGNOFF PASS** for each, with the
+record check holding each to its figures in ``runs/signoff.csv``. The routed databases
+have the hashes of release 1.2 (``b701286783b185f9``, ``48770cca74b14271``,
+``0780c77c3b788644`` and ``6885d5933ab89e3d``). Every own check passed in all four, all
+38 known-bad inputs of the own checks and hand-off reports failed them, and the
+sign-off's fault check caught all of its faults (three in each release configuration,
+five in each ECO configuration). ``signoff run --release`` then passed for ``pau_eco``
+and ``pau_compact_eco`` on the same build. The layouts of r12, r14 and r17 are those that
+r19 rebuilt, with the same hashes.
+
+The sign-off of both ECO layouts ends **SIGNOFF PASS** (31 passed each in r19, the
+record, frozen, goals and fault checks included), and ``signoff run --release`` passes
+on both. The crossing check searches crossings into registers, and the reset pins still
+reach no register but their synchronizers, so the released reset entry is the only one
+it needs. The pins' new fan-out to the gates drives ports only and is checked by ``make
+check-reset-fanout``: it traces each pin in the final database to exactly its
+synchronizers and its ports, and fails on a database with one gate moved to the other
+reset. Release 1.2 carried an entry for that fan-out, which matched nothing and left
+both configurations open (r16 to r18).
+
+Release 1.3
+-----------
+
+Release 1.3 adds the speed grade ``pau_fast`` and changes nothing in the four released
+layouts. The chip's fast bin runs every encoder core at 1.1 GHz. ``pau_fast``
+(``signoff/pau_fast.toml``) is the reset ECO's design, RTL and test patch unchanged,
+laid out again for a 909 ps core clock and a 1,818 ps control clock, with every other
+target kept in ps as at 1.0 GHz. It takes the slot of release 1.0 with the same die,
+every pin at its release rectangle, layer, edge and order (the sign-off's frozen check,
+with no exception), the same grid and bump rule, and the same mean clock arrival at the
+port registers, which the chip balances its partners to (within 10 ps at SS and FF, the
+project's clock check). It is built by the releases' scripts with the grade's settings
+(``flow/grade_fast.tcl``) and its constraints as a patch over the ECO's copy
+(``fast/constraints.patch``). The specification and plan (Speed grade at 1.1 GHz)
+derives its budgets and settings, and the integration notes give its clocks, footprint
+and figures.
+
+The flow's new steps for the grade (delay cells on the ``ref_tdata`` branch, the gate of
+the decimated outputs at its port, the clock balance at the core root, the memories'
+hold margin and a second ECO round) are settings of ``flow/grade_fast.tcl`` that the
+release layouts do not set. The project's clock check now also measures the mean clock
+arrival at the port registers, and the hand-off folders gain a report of the leakage by
+cell flavour.
+
+Against the plan's estimates from the release's slacks (``ref_`` inputs -51 ps,
+``dec_tready`` -9 ps), the first layout (r20) met setup with +8.8 and +6.4 ps but held
+82 ps of hold cells on the ring's enable path and 9.97 ps of hold at FF. The runs that
+closed it moved the ``ref_tdata`` hold delay onto the data branch (r21), put the
+decimated output gate and its enable logic at the ``dec_tready`` pin with a 12 ps buffer
+ahead of the gate (r22), made the flow hold the clock balance with a sized buffer at the
+core root and kept 16 ps of hold at the memories' inputs (r23). r24 is the whole
+sign-off of the final layout, commit 387dd18.
+
+The release run r25 cloned commit 90d9267 and ran ``make signoff``, which rebuilt all
+five layouts from the sources in 81 minutes and gave **SIGNOFF PASS** for each of
+``pau``, ``pau_compact``, ``pau_eco``, ``pau_compact_eco`` and ``pau_fast``, with the
+record check holding each to its figures in ``runs/signoff.csv``. The four released
+databases kept their hashes (``b701286783b185f9``, ``48770cca74b14271``,
+``0780c77c3b788644`` and ``6885d5933ab89e3d``), and ``pau_fast`` rebuilt to that of its
+sign-off run r24 (``f2181521518d2d7d``). Every own check passed in all five, and
+``signoff run signoff/pau_fast.toml --release`` passed on the same build. All 56
+known-bad inputs of the own checks and hand-off reports failed them. Two of them, the
+clock balance's on ``pau`` and ``pau_fast``, were left out of r25's fault target by a
+Makefile slip and were run on the same build after its fix (commit 036d0fb). The
+sign-off's fault check caught all of its faults (three in each release configuration,
+five in each ECO configuration and in ``pau_fast``).
+
+Run r26, after the release, added a report of the clock slew at every pin of the clock
+networks to the own clock check and read it on the five databases of r25. It judges
+nothing, because neither the specification nor the constraints set a limit on clock
+paths (see Open and weak points).
+
+The layout picture of ``pau_fast`` is ``runs/pau_fast_layout.png``.
+
+Targets of the speed grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures of ``pau_fast`` come from r24 (commit 387dd18), which r25 rebuilt to the
+same database.
+
+=========================================  ===============  ==============================  ==============================  ======
+target                                     limit            release 1.0 (``pau``, r12)       ``pau_fast``                    run
+=========================================  ===============  ==============================  ==============================  ======
+core clock, setup at SS with 5% OCV        0 ps             1.0 GHz, +40.0 ps               1.1 GHz, +33.4 ps               r24
+control clock, setup at SS                 0 ps             500 MHz, +618.4 ps              550 MHz, +522.9 ps              r24
+hold at FF, func / shift                   0 ps (10 ps)     +12.3 / +12.3 ps                +13.2 / +13.2 ps                r24
+hold at TT / SS                            0 ps             +20.1 / +30.6 ps                +20.6 / +32.2 ps                r24
+scan shift setup at SS, core / control     100 MHz, 0 ps    +9,040.0 / +8,697.0 ps          +9,124.4 / +8,704.9 ps          r24
+``pix_`` ports, setup SS / hold FF         450 ps budget    +129.2 / +13.3 ps               +39.5 / +19.1 ps                r24
+``ref_`` ports, setup SS / hold FF         550 ps budget    +40.0 / +13.6 ps                +41.7 / +13.8 ps                r24
+``dec_`` ports, setup SS / hold FF         550 ps budget    +82.4 / +37.7 ps                +39.5 / +32.4 ps                r24
+``rec_`` ports, setup SS / hold FF         400 ps budget    +128.8 / +23.7 ps               +69.9 / +20.9 ps                r24
+``cfg_`` ports, setup SS / hold FF         900 ps budget    +697.0 / +14.9 ps               +522.9 / +18.1 ps               r24
+scan ports, setup SS / hold FF             500 ps budget    +257.7 / +14.2 ps               +179.5 / +16.1 ps               r24
+reset pin to gated port, SS (least slack)  1 clock period   none (no gates)                 323.1 ps (+585.9)               r24
+insertion delay, core (SS / FF)            350 ps           310.1 / 187.8 ps                309.0 / 185.4 ps                r24
+insertion delay, control (SS / FF)         420 ps           295.2 / 167.9 ps                298.7 / 169.4 ps                r24
+skew per domain and between (SS / FF)      80 ps            64.1 / 43.5 ps                  62.2 / 37.5 ps                  r24
+port registers from their mean, SS         5% of period     23.7 ps of 50                   24.1 ps of 45.5                 r24
+core port registers' mean, SS / FF         release +-10 ps  281.5 / 166.3 ps (r20)          283.3 / 168.5 ps                r24
+control port registers' mean, SS / FF      release +-10 ps  284.1 / 163.9 ps (r20)          291.9 / 164.7 ps                r24
+pins, pin order, outline against 1.0       no change        -                               0 changes                       r24
+static IR drop per rail                    3%               2.28% VDD, 1.79% VSS            2.17% VDD, 1.97% VSS            r24
+memory power in the drop analysis          none             5.0 / 3.0 mW                    5.5 / 3.3 mW                    r24
+power on the workload at SS                none             92.2 mW (146 mA)                101.5 mW (161 mA)               r24
+SLVT share of cells                        28% (grade 8%)   1.40%                           3.03%                           r24
+leakage at SS, SLVT / all standard cells   none             not reported                    70.2 / 492.3 uW                 r24
+die area, frozen outline goal              40,760-40,770    40,764.7 um2                    40,764.7 um2                    r24
+starting utilization                       46%              45.9%                           45.9%                           r24
+nets above M7 / above M9                   0 / 0            0 / 0                           0 / 0                           r24
+DRC and LVS                                clean            0 markers, LVS clean            0 markers, LVS clean            r24
+frame time from the workload's blocks      4.166 ms         1.97 ms (546 cycles, 1 ns)      1.787 ms (546 cycles, 909 ps)   r24
+scan                                       8 chains         8 chains, 8,955 flops           8 chains, 8,955 flops           r24
+lines / branches covered                   90% / 90%        99.4% / 98.3%                   99.35% / 98.30%                 r24
+mutants caught, all / control              85% / 70%        27 of 30 / 18 of 20             27 of 30 / 18 of 20             r24
+placed cells                               about 50,000     39,503                          40,687                          r24
+=========================================  ===============  ==============================  ==============================  ======
+
+The release 1.0 column is run r12 unless it names r20, which measured release 1.0's
+clock balance on its own database. The port rows give each interface's worst slack in
+either direction (``scripts/signoff_figures.py`` on the sign-off's timing reports).
+``pau_fast`` passes its whole sign-off (**SIGNOFF PASS**, 30 passed in r24) and every own
+check: scan shift through every chain, four-state reset on the RTL and the final
+netlist, clock insertion, skew and balance at SS and FF, utilization and the grade's
+SLVT budget of 8%, the reset fan-out and falls against the one-period bounds, and the
+window and compare-tree paths (worst +56.1 ps, 2.3 ps of it in wires). Its hand-off
+folder is ``build/fast/handoff`` with the release's views and one more report, the
+leakage by cell flavour.
+
+Open and weak points
+--------------------
+
+These hold for release 1.3.
+
+* Every figure that involves the memories rests on their typical-only timing view,
+  derated by 10%, and is an estimate: every path into or out of them, their power, the
+  IR drop and the block's Liberty models wherever an arc passes a macro.
+* The SS and FF parasitics come from the kit's one set of extraction rules.
+* The bump positions that feed the IR-drop analysis are our assumption (integration
+  notes, Power and IR drop). The feed points are written from that rule by
+  ``scripts/bump_sources.py``.
+* Three mutants of the 'all' draw survive (27 of 30 caught, the bar is 26) and two of
+  the control draw (18 of 20). None can be caught at the ports (r07): four change no
+  output at all, and one changes ``dec_tdata`` only while ``dec_tvalid`` is low. Their
+  equivalence is argued from the RTL and seen in the twelve runs, not proved. A
+  different draw could fall below the bar.
+* At the top level the 10-cycle bound is confirmed by the search control's assertion,
+  which the sign-off's bench evaluates (r08). In the four-state simulator a failed
+  assertion shows in the exit status and error lines, while the bench still prints
+  ``BENCH PASS``.
+* The bench's block-rate check (block records of a frame exactly 544 cycles apart) runs
+  only where no input waits. The stalls, resets, rec_stall, commit_sof and cut_pix runs
+  are not checked for rate.
+* The full-frame rate (r09) is an RTL simulation with a reference that has no memory
+  latency, one picture and one configuration. Stalled outputs and a late reference were
+  not measured at full size.
+* The search unit bench runs in the four-state simulator from make (and in CI), not in
+  the sign-off command's bench list, because its build for the sign-off's simulator
+  needed over 27 GB of memory.
+* The flow's own extraction reads the input-port hold paths about 4 ps below the
+  sign-off's, so ``make report-hold`` shows two ends at +9.6 and +9.8 ps that the
+  sign-off reads at +13.3 ps or more (r11).
+* Compact derivative: its ECO round keeps 13 ps of hold margin because sign-off read one
+  memory pin 2.3 ps below the flow's own extraction on the first compact layout (r13).
+  The spread was measured on that layout alone; the release outline keeps 12 ps.
+* Compact derivative: the thinnest hold ends at FF are the current buffer's write-data
+  pins (+11.2 ps) and the ``ref_`` inputs (+11.6 ps), 1.2 and 1.6 ps above the chip's
+  10 ps, against +12.3 ps in the release outline.
+* The placed count is 39,503 against the planned 50,000. The plan's rule picked the
+  largest allowed lane count (20); no logic was added to reach a size.
+* Reset ECO: the crossing check does not judge the reset pins' path to the output
+  gates, which is no crossing into a register. Only the own fan-out check and the pins'
+  bounds in the constraints cover it.
+* Reset ECO: the bench's pin checks sample 10 ps after a pin moves, which holds only in
+  simulation without delays; the layouts' falls (up to 378.4 ps at SS) are checked by
+  timing alone, not by a simulation with delays. The pins move only at falling core
+  edges, and the new test always drops them in the second half of a control cycle.
+* Reset ECO: the sign-off allows twelve bench runs, so the reset_ports and tag_cut tests
+  run inside the resets run (``+test=resets,reset_ports,tag_cut``) with one seed there;
+  seeds 1 to 30 of reset_ports were run in the simulators outside the sign-off. A fault
+  that fails the resets or reset_ports test first ends the run before tag_cut is reached,
+  so tag_cut alone judges only faults that pass the two before it. The four-state reset check on the
+  netlists cannot tell which pin a gate takes, since both pins are low together at
+  power-up; the fan-out check and the gate-level runs of the bench cover that.
+* Reset ECO: the reset_ports test clears the memory agent's stored frames at each core
+  reset, so dropping a stale frame by its tag stays covered by the resets test alone.
+* Frame tags: a start of frame cut by a core reset before the decimator takes it gets no
+  tag (specification, Frame tags and the reference-present rule). Only the tag_cut test
+  of the ECO configurations checks it, since the released bench files are locked; it
+  needs the geometry case's frame 1 to have at least three beats a quarter line to hold
+  the decimator, and fails with its own message if a regenerated case has fewer.
+* Reset ECO: the long core reset nets were buffered by the repair with two SLVT
+  ``BUFx16f`` cells on ``pau_eco`` (one on the compact), which the SLVT share counts.
+* Speed grade: the flow's margins rest on the spread between its extraction and the
+  sign-off's as measured on the grade's own layouts (2.6 ps in general, 5.5 ps at a
+  memory input, r20 and r23). The ECO round keeps 13 and 16 ps, and sign-off reads
+  +13.2 ps of hold at FF.
+* Speed grade: the clock balance is held by sizing one buffer at the core root to a
+  mean taken with both corners loaded, against the same figure on the routed release
+  layout; the own check then judges each corner alone. The control tree follows the
+  core by the release's matching step and is not sized, and its mean at SS is the
+  nearest to the bound, 7.8 ps after release 1.0's.
+* Speed grade: the decimated output gate and its enable logic are placed at the
+  ``dec_tready`` buffer, but in the final layout the gate stands 58 um below it. Which
+  step moved it was not traced. The 12 ps buffer ahead of the gate is the grade's only
+  useful skew (24.1 ps of the 45.5 ps that the clocks check allows, at SS).
+* Speed grade: the clock tree step's hold repair, on placement estimates, still puts a
+  ``BUFx2`` on the ``ref_tvalid`` enable and ``HB1xp67`` cells on some ring D pins.
+  ``ref_`` has +41.7 ps of setup at SS, so they were left.
+* Speed grade: the setup report by path class (``make report-classes``) reads the
+  flow's extraction, up to 8 ps off the sign-off's on the ``dec_tready`` path (r22).
+* Speed grade: the reset fan-out check counts the ECO's gates by name, so on
+  ``pau_fast``, whose gates come from synthesis, it prints "through 0 gates"; its
+  verdict rests on the registers and ports reached, which are as required.
+* Speed grade: the full-frame RTL rate of r09 was not run again; the frame time at
+  1.1 GHz is the workload's cycles a block at 909 ps, which the cycle count does not
+  depend on.
+* Clock slew has no limit in the specification or the constraints, so the own clock
+  check reports it at every pin of the clock networks at SS and FF without judging it
+  (run r26, added after r25); the sign-off judges the clock pins at TT (at most 60 ps; 24.5 ps
+  worst on ``pau_fast``). Inside the trees the worst pin reads 79.1 ps at SS and
+  71.3 ps at FF on ``pau_fast`` and 70.2 and 64.9 ps on ``pau``, all at buffer inputs;
+  the nets from the clock ports, whose slew the chip's driver sets, read up to 92.5 ps
+  at SS with the constraints' BUFx2 as that driver.
+* The design review numbers its second review's cases S1 to S5 and the speed grade's
+  cases S1 to S5 in parts of their own.
