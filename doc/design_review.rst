@@ -6,8 +6,7 @@ part in it, each working concrete cases through it. The first review gave the
 serious findings R1 to R9 and the minor findings M1 to M8. The second, on the
 corrected plan and its binding decisions, gave S1 to S5. The reset ECO and the
 speed grade were reviewed in the same way when they were planned, giving E1 to
-E8 and, in the part Speed grade, a set of its own numbered S1 to S5. Every fix
-below is part of the specification and plan.
+E8 and G1 to G5. Every fix below is part of the specification and plan.
 
 The bench results are from the eleven runs of the top-level testbench and
 seeds 1 and 2 of the search unit bench, all run in Verilator at commits
@@ -365,10 +364,10 @@ Speed grade
 -----------
 
 The speed grade at 1.1 GHz (the specification and plan, Speed grade at
-1.1 GHz) was worked through the cases S1 to S5 below, which are numbered
-within this part. The slack estimates held (derates scale delays and not the
-period, so every core path and every path between the clocks loses 91 ps), as
-did the drop at the higher macro power, the 10-cycle bound and scan shift.
+1.1 GHz) was worked through the cases G1 to G5 below. The slack estimates
+held (derates scale delays and not the period, so every core path and every
+path between the clocks loses 91 ps), as did the drop at the higher macro
+power, the 10-cycle bound and scan shift.
 The fixes are part of the specification and the integration notes (Speed
 grade at 1.1 GHz). The layout results are from run r20, the first layout of
 ``pau_fast``, runs r21 to r23, which closed it, and run r24, the whole
@@ -384,7 +383,7 @@ SIGNOFF PASS.
      - severity
      - fix
      - covered by
-   * - S1
+   * - G1
      - Closing the ``ref_`` estimate of -51 ps with useful skew needs about
        54 ps more clock delay at the ring's input registers. Their offset from
        the mean then becomes about 78 ps, where the sign-off's clocks check
@@ -404,7 +403,7 @@ SIGNOFF PASS.
        24.1 ps of the mean at SS and 17.5 ps at FF, pass. Input hold at FF
        (run r24): ``ref_`` +13.8 ps, ``pix_`` +19.1 ps, ``dec_tready``
        +32.4 ps, pass
-   * - S2
+   * - G2
      - The chip balances the partners' clocks to the block's mean arrival at
        its port registers. A ``pau_fast`` tree 37 ps later than release 1.0's
        puts ``pix_`` input hold near -9 ps at the chip, and one 33 ps earlier
@@ -420,7 +419,7 @@ SIGNOFF PASS.
        ``pau_fast`` at SS and FF (runs r23, r24): +1.8 and +2.2 ps for the
        core, +7.8 and +0.8 ps for control, pass. The known-bad reference
        15 ps late fails it (run r24)
-   * - S3
+   * - G3
      - A throughput goal copied from 1.0 GHz computes the frame time at 1 ns
        a cycle (1.966 ms) instead of 0.909 ns (1.787 ms), and the plan quoted
        544 cycles a block where the workload gives 546.
@@ -429,7 +428,7 @@ SIGNOFF PASS.
        cycles and 1.787 ms.
      - goal ``frame_ms`` in the ``pau_fast`` sign-off (run r24): 1.787 ms
        from 546 cycles a block, against 4.166 ms, pass
-   * - S4
+   * - G4
      - Keeping every target in ps would leave the reset bounds at 1,000 ps to
        the synchronizers and at 1,000 or 2,000 ps plus the output budget to
        the gated outputs, which are no longer one period of the domain's
@@ -445,7 +444,7 @@ SIGNOFF PASS.
        report (run r24): the
        longest fall 323.1 ps to ``dec_tvalid``, +585.9 ps under its 909 ps
        bound, and at most 206.1 ps to a ``cfg_`` output against 1,818 ps
-   * - S5
+   * - G5
      - A project script that compared the two LEFs would repeat the
        sign-off's frozen check of pins, pin order and outline, and a clause
        for listed differences would let a moved pin pass.

@@ -1190,12 +1190,12 @@ The slot fixes the following:
 
 The sign-off's frozen table for ``pau_fast`` starts from the release's final
 DEF and keeps pins, pin order and outline, with no exception. No footprint
-script of our own repeats it (the design review, speed grade case S5).
+script of our own repeats it (the design review, case G5).
 
-The reset bounds follow the periods (speed grade case S4). Each reset pin and
-``scan_en`` get 909 ps to their synchronizers and scan flops, and each reset
-pin gets one period of its domain's clock plus the output budget to its gated
-outputs:
+The reset bounds follow the periods (the design review, case G4). Each reset
+pin and ``scan_en`` get 909 ps to their synchronizers and scan flops, and each
+reset pin gets one period of its domain's clock plus the output budget to its
+gated outputs:
 
 ==============  ==========================  ======  ======  =========
 pin             outputs                     period  budget  max delay
@@ -1210,7 +1210,7 @@ pin             outputs                     period  budget  max delay
 The throughput goal divides by 1,100,000 cycles a ms,
 ``frame_ms = bench_block_cycles x 3600 / 1,100,000``. At the workload's 546
 cycles a block (run r24) a 2560x1440 frame takes 1.787 ms against the 4.17 ms
-of 240 frames/s (speed grade case S3).
+of 240 frames/s (the design review, case G3).
 
 How it is built
 ~~~~~~~~~~~~~~~
@@ -1318,7 +1318,7 @@ each ps of later capture at SS costs about 0.6 ps of input hold at FF. In
 release 1.0 ``pix_`` and ``ref_`` kept only 3.3 and 3.6 ps above the chip's
 10 ps there (run r12). We therefore count on no more than 20 ps of useful
 skew at the port registers and check input hold at FF again after any (the
-design review, speed grade case S1).
+design review, case G1).
 
 The grade uses one such skew, the ``BUFx2`` of about 12 ps ahead of the
 decimated output gate. On the final layout the sign-off's clocks check finds
@@ -1333,11 +1333,12 @@ Clock balance
 
 The chip balances the partners' clocks to the block's mean clock arrival at
 its port registers, which the port budgets count from, so a layout in the same
-slot must keep that mean (speed grade case S2). The mean arrival at the port
-registers of each clock stays within 10 ps of release 1.0's at SS and at FF.
-The project's clock check (``make check-clock``) measures it midway between
-early and late, without derates, and judges it on ``pau`` and ``pau_fast``. A
-known-bad reference 15 ps later than release 1.0's must fail it.
+slot must keep that mean (the design review, case G2). The mean arrival at the
+port registers of each clock stays within 10 ps of release 1.0's at SS and at
+FF. The project's clock check (``make check-clock``) measures it midway
+between early and late, without derates, and judges it on ``pau`` and
+``pau_fast``. A known-bad reference 15 ps later than release 1.0's must fail
+it.
 
 =============  =========  ==============  ==============
 clock          port       release 1.0     ``pau_fast``

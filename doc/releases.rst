@@ -527,5 +527,3 @@ These hold for release 1.3.
   71.3 ps at FF on ``pau_fast`` and 70.2 and 64.9 ps on ``pau``, all at buffer inputs;
   the nets from the clock ports, whose slew the chip's driver sets, read up to 92.5 ps
   at SS with the constraints' BUFx2 as that driver.
-* The design review numbers its second review's cases S1 to S5 and the speed grade's
-  cases S1 to S5 in parts of their own.

@@ -3,7 +3,7 @@ r23: clock balance and hold at the memories
 
 The chip balances the partners' clocks to release 1.0's mean clock arrival at the port
 registers (r20: 281.5 ps at SS, 166.3 ps at FF for ``clk_core``), so the grade must stay
-within 10 ps of it at both corners (design review, case S2). The release's tree settings
+within 10 ps of it at both corners (design review, case G2). The release's tree settings
 gave these means on successive layouts of the grade, measured by ``make check-clock``:
 
 ======================================  ==========  ==========
