@@ -2,11 +2,11 @@ Release notes
 =============
 
 Rigging-PAU is released as the routed databases of one design, a configuration for each
-layout. A release run clones the release commit into an empty folder and runs ``make
-signoff``, which rebuilds every configuration from the sources, runs the whole sign-off
-and the project's own checks on each, and holds each to its rows of
-``runs/signoff.csv``. The release bars are then judged with ``signoff run --release``
-on the same build.
+layout. A release run clones the release commit into an empty folder and runs
+``make signoff``, which rebuilds every configuration from the sources, runs the whole
+sign-off and the project's own checks on each, and holds each to its rows of
+``runs/signoff.csv``. The release bars are then judged with ``signoff run --release`` on
+the same build.
 
 =======  ================================  ===========  =======  ======================  =========================
 release  adds                              release run  commit   sign-off                release bars
@@ -40,9 +40,9 @@ Release 1.0 is the first layout, configuration ``pau``. The RTL is frozen at com
 800a719 and the outline with it. The die is 247.104 x 164.97 um (40,764.7 um2) and the
 core 242.784 x 160.65 um, 3:2, at 45.9% starting utilization.
 
-The release run r12 cloned commit f45ac79 and rebuilt the layout of run r11 with ``make
-signoff``. It gave **SIGNOFF PASS** with every own check passing, and ``signoff run
-signoff/pau.toml --release`` passed on the same build. The routed database has the hash
+The release run r12 cloned commit f45ac79 and rebuilt the layout of run r11 with
+``make signoff``. It gave **SIGNOFF PASS** with every own check passing, and
+``signoff run signoff/pau.toml --release`` passed on the same build. The routed database has the hash
 ``b701286783b185f9``, that of r11. A first attempt on commit 9fbfd2e failed the
 gate-level check, because the bench took a record put out during reset as the start of
 its rate count. Commit f45ac79 fixed the bench (r12).
@@ -124,8 +124,9 @@ The release run r15 cloned commit db11836 and ran ``make signoff``, which rebuil
 layouts from the sources and gave **SIGNOFF PASS** for each, with every own check passing
 and the record check holding both to their recorded figures. ``pau``'s routed database
 kept the hash of release 1.0 (``b701286783b185f9``) and every one of its figures, and
-``pau_compact``'s has that of r14 (``48770cca74b14271``). ``signoff run
-signoff/pau_compact.toml --release`` then passed on the same build, with nothing pending.
+``pau_compact``'s has that of r14 (``48770cca74b14271``).
+``signoff run signoff/pau_compact.toml --release`` then passed on the same build, with
+nothing pending.
 
 The compact outline changed these things against the release outline (r13, r14):
 
@@ -317,8 +318,8 @@ The sign-off of both ECO layouts ends **SIGNOFF PASS** (31 passed each in r19, t
 record, frozen, goals and fault checks included), and ``signoff run --release`` passes
 on both. The crossing check searches crossings into registers, and the reset pins still
 reach no register but their synchronizers, so the released reset entry is the only one
-it needs. The pins' new fan-out to the gates drives ports only and is checked by ``make
-check-reset-fanout``: it traces each pin in the final database to exactly its
+it needs. The pins' new fan-out to the gates drives ports only and is checked by
+``make check-reset-fanout``, which traces each pin in the final database to exactly its
 synchronizers and its ports, and fails on a database with one gate moved to the other
 reset. Release 1.2 carried an entry for that fan-out, which matched nothing and left
 both configurations open (r16 to r18).
