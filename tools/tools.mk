@@ -29,3 +29,10 @@ EQ_CHECK = $(PIN) eqcheck --config
 # the kit's cell models and without their timing blocks.
 simulate = $(PIN) poppy sim --top $(1) --seed 1
 simulate_gates = $(PIN) poppy sim -nospecify --top $(1) --seed 1
+
+# $(call simulate_timed,TOP,min|max,SDF,LOG,PASS LINE,SHOWN LINES) runs the testbench TOP
+# on a netlist with the SDF's delays and timing checks, the memories timed at their pins,
+# and passes only on the bench's pass line with every delay applied and no check fired.
+simulate_timed = $(PIN) $(CURDIR)/tools/sim_timed.py --top $(1) --delays $(2) --sdf $(3) \
+                 --macros fakeram_256x128,fakeregfile_128x64 --log $(4) --violations $(basename $(4)).tchk \
+                 --pass-line '$(5)' --show '$(6)' --
