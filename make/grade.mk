@@ -50,11 +50,15 @@ SOURCES_NAMED = build/7_place.def
 # known-bad inputs are the release's netlist and database, which have no gates.
 ECO_BASE_BUILD := build
 RESET_FANOUT_FAULT := tests/cases/faults/reset_gate_swap_synthesized.tcl
-own-checks-one: check-reset-x-netlist check-reset-fanout report-reset-falls
+own-checks-one: check-reset-x-netlist check-reset-fanout report-reset-falls check-timed-sim
 views-one: report-reset-falls
 ECO_MANIFEST_ROWS = $(call MANIFEST_ROW,reports/reset_falls.txt,SS+FF,func,reset pin to gated port falls from the database and pau_ss.spef and pau_ff.spef)
 own-checks-faults-one: check-reset-x-netlist-fault check-reset-fanout-fault check-reset-fanout-gate-fault \
-                       report-reset-falls-fault
+                       report-reset-falls-fault check-timed-sim-fault
+
+# The timed simulation runs the grade's bench copy at its own period.
+TIMED_SRC := $(FAST_SRC)
+TIMED_PERIOD_NS := 0.909
 endif
 
 # The record valid's synthesized gate taken out, with its register-side net driving the
