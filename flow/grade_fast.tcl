@@ -18,10 +18,13 @@ set data_delay_ports {ref_tdata* HB4xp67_ASAP7_75t_L}
 
 # The gate of the decimated output registers samples dec_tready at its own clock pin,
 # which the tree puts about 140 ps ahead of its registers (run r22: -4.5 ps). The gate and
-# the logic of its enable stand at the port's buffer, so that the enable crosses no wire
-# outside the port budget, and one small buffer in front of the gate's clock pin gives the
-# enable about 12 ps more. Its registers are clocked as much later, which the clock
-# balance below takes back into the mean (run r22: +33.4 ps at SS against +5.9 without).
+# the logic of its enable are placed at the port's buffer, and one small buffer in front
+# of the gate's clock pin gives the enable about 12 ps more. Its registers are clocked as
+# much later, which the clock balance below takes back into the mean (run r22: +33.4 ps
+# at SS against +5.9 without). The tree builder then moves the gate 58 um down to the root
+# of its own subtree, while the enable's logic stays at the buffer, and the enable still
+# meets by 39.5 ps at SS (run r25). Held at the buffer, the gate made the core tree about
+# 24 ps later, more than the clock balance can take back (run r27), so it is not held.
 set gates_at_ports {u_decim.u_port_gate.u_icg dec_tready}
 set gate_clock_delay {u_decim.u_port_gate.u_icg BUFx2_ASAP7_75t_L 1}
 
