@@ -77,7 +77,8 @@ check-timed-sim: timed-sdf timed-bench
 # KNOWN-BAD INPUTS
 # The release netlist without gates, with its own SDF, must fail the fall checks; so must
 # this layout's SDF with the pix_tready gate slowed past its bound, and the scan shift with
-# scan_en changed only 50 ps before the first edge.
+# scan_en changed only 50 ps before the first edge. The release's parasitics on this
+# layout must stop the SDF writer.
 TIMED_BASE = $(abspath $(ECO_BASE_BUILD))
 GATE_OF_PIX = sed -n 's/^RESET rst_core_n pix_tready: 1 gates (\(.*\))$$/\1/p' $(CHECK_DIR)/reset_fanout.log
 
@@ -87,5 +88,7 @@ check-timed-sim-fault: timed-sdf timed-bench
 	$(call expect_failure,timed_release_fault,$(call timed_reset,max,$(TIMED_DIR)/release_ss.sdf,$(TIMED_BASE)/final/pau.v,$(TIMED_DIR)/release_fault.log),BENCH FAIL: .*not low\|BENCH FAIL: .*did not fall within)
 	gate=$$($(GATE_OF_PIX)); test -n "$$gate" || { echo "no pix_tready gate in $(CHECK_DIR)/reset_fanout.log"; exit 1; }; \
 	python3 scripts/sdf_edit.py $(TIMED_DIR)/pau_ss.sdf $(TIMED_DIR)/slow_gate_ss.sdf --delay "$$gate" 1500
-	$(call expect_failure,timed_gate_fault,$(call timed_reset,max,$(TIMED_DIR)/slow_gate_ss.sdf,$(TIMED_NETLIST),$(TIMED_DIR)/gate_fault.log),BENCH FAIL: rst_core_n fell and pix_tready did not fall within)
-	$(call expect_failure,timed_enable_fault,$(call timed_scan,max,$(TIMED_DIR)/pau_ss.sdf,$(TIMED_NETLIST),$(TIMED_DIR)/enable_fault.log,0.05),^FAIL)
+	$(call expect_failure,timed_gate_fault,$(call timed_reset,max,$(TIMED_DIR)/slow_gate_ss.sdf,$(TIMED_NETLIST),$(TIMED_DIR)/gate_fault.log),BENCH FAIL: .*pix_tready not low\|BENCH FAIL: rst_core_n fell and pix_tready did not fall within)
+	$(call expect_failure,timed_parasitics_fault,CHECK_DB=$(abspath $(CHECK_DB)) SDF_CORNER=SS SDF_SPEF=$(TIMED_BASE)/signoff/full/parasitics/SS.spef \
+	    SDF_OUT=$(TIMED_DIR)/foreign.sdf $(CHECK_TIMEOUT) $(PNR) $(CURDIR)/scripts/write_sdf.tcl,^FAIL routed net)
+	$(call expect_failure,timed_enable_fault,$(call timed_scan,max,$(TIMED_DIR)/pau_ss.sdf,$(TIMED_NETLIST),$(TIMED_DIR)/enable_fault.log,0.05),^FAIL .*timing checks fired)
