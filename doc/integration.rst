@@ -537,6 +537,13 @@ their clock gate (the specification, Speed grade at 1.1 GHz). The sign-off's
 clocks check finds every core port register within 24.1 ps of the mean at SS
 and 17.5 ps at FF, against 45.5 ps.
 
+That clock gate is placed at the ``dec_tready`` port buffer with its enable's
+logic, but the tree builder moves the gate 58 um down the memory channel to
+the root of its subtree (run r27). ``dec_tready`` therefore crosses that
+distance inside the block and meets the gate's enable by 39.5 ps at SS (run
+r25). Holding the gate at the buffer would make the core tree about 24 ps
+later, so it was not done.
+
 No clock slew limit is set for the clock paths. The own clock check reports the worst
 pin of the trees at 79.1 ps at SS and 71.3 ps at FF (a buffer input, run r26), and the sign-off
 judges the clock pins at TT, 24.5 ps worst against its 60 ps. The net from each clock

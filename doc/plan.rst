@@ -790,6 +790,35 @@ has no gates, must fail it.
 The ECO configurations have locked limits of their own names, equal to those
 of their release configurations.
 
+Timed simulation
+~~~~~~~~~~~~~~~~
+
+The outputs' falls rest on bounds that no clock times, so they are also
+simulated with delays. The final netlists of ``pau_eco``, ``pau_compact_eco``
+and ``pau_fast`` run with an SDF that the router writes from the sign-off's own
+SS and FF parasitics, the maximum delays at SS and the minimum at FF, with every
+timing check on. Two benches run at each corner:
+
+* The reset_ports test of the ECO's bench. Each gated output must fall within
+  one period of its domain's clock from its pin, the bound of the constraints
+  (1,000 and 2,000 ps, or 909 and 1,818 ps for the speed grade), instead of the
+  10 ps of the simulation without delays. Every other check of the test holds
+  as before. The bench reads the outputs and drives the inputs 625 ps after
+  each rising edge at the ports, after the latest output at SS (572 ps on
+  ``pau_fast``, run r28) and before the tightest input budget ends
+  (``rec_tready``, 400 ps after a mean clock arrival of about 282 ps).
+* A scan shift through all eight chains in which ``scan_en`` changes only
+  with the clocks stopped, exactly one core period before the next edge, the
+  bound of the constraints. A pattern is loaded and checked, two functional
+  edges are taken with ``scan_en`` low, and a second pattern follows.
+
+No timing check may fire, except at the first stage of each reset
+synchronizer, whose checks are taken out of the simulation's copy of the SDF
+because its D pin is asynchronous by design. The memories' models have no
+timing, so their paths and checks act at their pins. The release netlist with
+its own SDF, a gate slowed past its bound, and ``scan_en`` changed 50 ps before
+the edge must each fail.
+
 Transfers between the clocks
 ----------------------------
 
@@ -1285,7 +1314,7 @@ repair puts no cell on the D pins that the enable reaches (run r21). Making
 the port buffer itself the delay cell also met hold, but the ``HB4xp67`` then
 drove the 11.7 fF wire in 168 ps and left ``ref_tdata`` at +11.7 ps of setup.
 
-The clock gate of the 139 decimated output registers samples its enable,
+The clock gate of the 138 decimated output registers samples its enable,
 which ``dec_tready`` drives, at its own clock pin. The tree puts that pin
 about 140 ps ahead of its registers' mean, because the registers spread some
 100 um down the channel, while the port budget counts from the mean (run
@@ -1306,6 +1335,17 @@ Attempt b clocked the gate's registers 32 ps later, beyond the 20 ps that we
 allow for useful skew (below), and moved the port registers' mean 15.1 ps
 late (run r22), so it was dropped. Attempt d is the grade's setting. With it
 the worst path at SS moved into ``u_activity``.
+
+The gate does not stay at the port buffer. The tree builder places every
+movable clock gate again as a node of its tree, and it puts this one 58 um
+down the channel, beside the root of its own subtree, while the enable's logic
+stays at the buffer (run r27). The enable then crosses that distance once,
+through one ``BUFx6f``, and meets by 39.5 ps at SS, 6.1 ps above the worst
+path, which does not pass through the gate (run r25). Held at the buffer, the
+gate gained 19.5 ps on its enable at the tree step, but the core tree came
+out about 24 ps later and the port registers' mean missed its target by
+25.7 ps, which the clock balance below cannot take back. We leave the gate
+where the builder puts it.
 
 Useful skew at the port registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

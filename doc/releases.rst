@@ -507,8 +507,9 @@ These hold for release 1.3.
   core by the release's matching step and is not sized, and its mean at SS is the
   nearest to the bound, 7.8 ps after release 1.0's.
 * Speed grade: the decimated output gate and its enable logic are placed at the
-  ``dec_tready`` buffer, but in the final layout the gate stands 58 um below it. Which
-  step moved it was not traced. The 12 ps buffer ahead of the gate is the grade's only
+  ``dec_tready`` buffer, but in the final layout the gate stands 58 um below it. The tree
+  builder moves it there, and holding it would make the core tree about 24 ps later
+  (run r27, after release 1.3). The 12 ps buffer ahead of the gate is the grade's only
   useful skew (24.1 ps of the 45.5 ps that the clocks check allows, at SS).
 * Speed grade: the clock tree step's hold repair, on placement estimates, still puts a
   ``BUFx2`` on the ``ref_tvalid`` enable and ``HB1xp67`` cells on some ring D pins.
