@@ -69,7 +69,8 @@ signoff-one: eco-synth
 own-checks-one: check-reset-x-netlist check-reset-fanout report-reset-falls check-timed-sim
 views-one: report-reset-falls
 ECO_MANIFEST_ROWS = $(call MANIFEST_ROW,reports/reset_falls.txt,SS+FF,func,reset pin to gated port falls from the database and pau_ss.spef and pau_ff.spef)
-own-checks-faults-one: check-reset-x-netlist-fault check-reset-fanout-fault report-reset-falls-fault check-timed-sim-fault
+own-checks-faults-one: check-reset-x-netlist-fault check-reset-fanout-fault report-reset-falls-fault check-timed-sim-fault \
+                       check-timed-sim-swap-fault
 endif
 
 # RESET FALLS

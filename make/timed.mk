@@ -92,3 +92,12 @@ check-timed-sim-fault: timed-sdf timed-bench
 	$(call expect_failure,timed_parasitics_fault,CHECK_DB=$(abspath $(CHECK_DB)) SDF_CORNER=SS SDF_SPEF=$(TIMED_BASE)/signoff/full/parasitics/SS.spef \
 	    SDF_OUT=$(TIMED_DIR)/foreign.sdf $(CHECK_TIMEOUT) $(PNR) $(CURDIR)/scripts/write_sdf.tcl,^FAIL routed net)
 	$(call expect_failure,timed_enable_fault,$(call timed_scan,max,$(TIMED_DIR)/pau_ss.sdf,$(TIMED_NETLIST),$(TIMED_DIR)/enable_fault.log,0.05),^FAIL .*timing checks fired)
+
+# The power-up case catches both of the above before any pin falls in traffic. With
+# pix_tready's gate on the control reset, an ECO netlist passes power-up, where both pins
+# are low, and must fail when rst_core_n falls alone.
+.PHONY: check-timed-sim-swap-fault
+check-timed-sim-swap-fault: timed-sdf timed-bench
+	python3 tests/cases/faults/reset_gate_swap_netlist.py $(CHECK_NETLIST) $(TIMED_DIR)/swap_fault.v
+	$(call expect_failure,timed_swap_fault,$(call timed_reset,max,$(TIMED_DIR)/pau_ss.sdf,$(TIMED_DIR)/swap_fault.v,$(TIMED_DIR)/swap_fault.log),BENCH FAIL: rst_core_n fell and pix_tready did not fall within)
+
