@@ -816,8 +816,9 @@ No timing check may fire, except at the first stage of each reset
 synchronizer, whose checks are taken out of the simulation's copy of the SDF
 because its D pin is asynchronous by design. The memories' models have no
 timing, so their paths and checks act at their pins. The release netlist with
-its own SDF, a gate slowed past its bound, and ``scan_en`` changed 50 ps before
-the edge must each fail.
+its own SDF, a gate slowed past its bound, an ECO netlist with a core gate on
+the control reset, and ``scan_en`` changed 50 ps before the edge must each
+fail.
 
 Transfers between the clocks
 ----------------------------
