@@ -150,8 +150,22 @@ into registers, passes on the ECO layouts with the release layouts' reset
 entry alone (run r19). The gates' side is covered by the project's fan-out
 check instead (``make check-reset-fanout``), which requires each pin to reach
 exactly its synchronizers and its domain's valid and ready ports in the final
-database, and by the bounds above. At the chip, each fall at a port enters the
+database, and by the bounds above. The check finds each pin's gates by
+connectivity, as cells in the pin's cone whose output the low pin holds
+through their Liberty function, so every layout reports its true count
+(``pau_fast`` has 4 gates on ``rst_core_n`` and 5 on ``rst_ctrl_n``, since
+``cfg_awready`` and ``cfg_wready`` share one). Each gated port is then walked
+back, and the check fails where a register, memory or other input reaches it
+with no gate of its pin on the way. At the chip, each fall at a port enters the
 partner's reset domain, which the rule above covers.
+
+The falls were also simulated with delays from the sign-off's parasitics, at SS
+with the maximum and at FF with the minimum delays, on all three layouts with
+the ECO's RTL (run r28). The slowest simulated falls are 336 ps at SS and 213 ps
+at FF (``dec_tvalid`` on ``pau_eco``), 2 to 17% under the hand-off report, and no
+timing check fired. The same runs shift two patterns through every scan chain
+with ``scan_en`` changed one core period before the first edge while the clocks
+are stopped, the tester rule of the constraints.
 
 Port timing
 -----------
@@ -593,6 +607,11 @@ pin             output           SS     FF     slack SS
 ``rst_ctrl_n``  ``cfg_rvalid``   206.1  107.1  +1,611.9
 ``rst_ctrl_n``  ``cfg_irq``      203.2  106.0  +1,614.8
 ==============  ===============  =====  =====  ========
+
+The table has no run of its own: it is the hand-off report of the released
+database (runs r24 and r25). In simulation with delays from the sign-off's
+parasitics the falls came out 7 to 12% lower, at most 300 ps at SS and 156 ps
+at FF (``dec_tvalid``), with no timing check fired (run r28).
 
 Power, IR drop and leakage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

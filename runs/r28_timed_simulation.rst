@@ -79,7 +79,7 @@ compact ECO     ``pix_tready``   304           349.7         182           212.6
 ==============  ===============  ============  ============  ============  ============
 
 Every fall lies within its bound (1,000 and 2,000 ps, 909 and 1,818 ps on ``pau_fast``)
-by at least 573 ps, and below the report's figure by 4 to 15%: the report takes the
+by at least 609 ps, and below the report's figure by 2 to 17%: the report takes the
 worse transition, the late derate and at FF the maximum delays, the simulation only the
 fall without derate. No timing check fired in any of the six reset runs.
 
