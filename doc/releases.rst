@@ -16,20 +16,21 @@ release  adds                              release run  commit   sign-off       
 1.2      ``pau_eco``, ``pau_compact_eco``  r18          2625c53  PASS, ECO layouts OPEN  failed on the ECO layouts
 1.2.1    no layout                         r19          eda9544  PASS on all four        passed on the ECO layouts
 1.3      ``pau_fast``                      r25          90d9267  PASS on all five        passed on ``pau_fast``
+1.3.1    no layout                         r29          24fe87e  PASS on all five        passed on ``pau_fast``
 =======  ================================  ===========  =======  ======================  =========================
 
 Each routed database is named by the first 16 hex digits of its hash, as the run records
 give them. A release that kept a configuration rebuilt it to the same hash.
 
-===================  ================  ================  ================  ================  ================
-configuration        1.0 (r12)         1.1 (r15)         1.2 (r18)         1.2.1 (r19)       1.3 (r25)
-===================  ================  ================  ================  ================  ================
-``pau``              b701286783b185f9  b701286783b185f9  b701286783b185f9  b701286783b185f9  b701286783b185f9
-``pau_compact``                        48770cca74b14271  48770cca74b14271  48770cca74b14271  48770cca74b14271
-``pau_eco``                                              0780c77c3b788644  0780c77c3b788644  0780c77c3b788644
-``pau_compact_eco``                                      6885d5933ab89e3d  6885d5933ab89e3d  6885d5933ab89e3d
-``pau_fast``                                                                                 f2181521518d2d7d
-===================  ================  ================  ================  ================  ================
+===================  ================  ================  ================  ================  ================  ================
+configuration        1.0 (r12)         1.1 (r15)         1.2 (r18)         1.2.1 (r19)       1.3 (r25)         1.3.1 (r29)
+===================  ================  ================  ================  ================  ================  ================
+``pau``              b701286783b185f9  b701286783b185f9  b701286783b185f9  b701286783b185f9  b701286783b185f9  b701286783b185f9
+``pau_compact``                        48770cca74b14271  48770cca74b14271  48770cca74b14271  48770cca74b14271  48770cca74b14271
+``pau_eco``                                              0780c77c3b788644  0780c77c3b788644  0780c77c3b788644  0780c77c3b788644
+``pau_compact_eco``                                      6885d5933ab89e3d  6885d5933ab89e3d  6885d5933ab89e3d  6885d5933ab89e3d
+``pau_fast``                                                                                 f2181521518d2d7d  f2181521518d2d7d
+===================  ================  ================  ================  ================  ================  ================
 
 Every figure below names the run that measured it.
 
@@ -257,7 +258,7 @@ control clock, setup at SS                 500 MHz, 0 ps    +618.4 ps           
 hold at FF, func / shift                   0 ps (10 ps)     +12.3 / +12.3 ps       +11.2 / +11.2 ps       r17
 hold at TT / SS                            0 ps             +19.8 / +31.5 ps       +20.0 / +30.7 ps       r17
 scan shift setup at SS, core / control     100 MHz, 0 ps    +9,041.3 / +8,693.5    +9,055.8 / +8,637.9    r17
-reset pin to gated port, SS (least slack)  1 clock period   378.4 ps (+621.6)      348.9 ps (+651.1)      r17
+reset pin to gated port, SS (least slack)  1 clock period   378.4 ps (+621.6)      348.9 ps (+651.2)      r17
 ``pix_`` ports, setup SS / hold FF         450 ps budget    +130.5 / +13.1 ps      +120.6 / +15.4 ps      r17
 ``ref_`` ports, setup SS / hold FF         550 ps budget    +41.3 / +13.5 ps       +55.8 / +12.2 ps       r17
 ``dec_`` ports, setup SS / hold FF         550 ps budget    +83.7 / +37.1 ps       +105.2 / +30.5 ps      r17
@@ -433,10 +434,42 @@ window and compare-tree paths (worst +56.1 ps, 2.3 ps of it in wires). Its hand-
 folder is ``build/fast/handoff`` with the release's views and one more report, the
 leakage by cell flavour.
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 changes no layout, RTL, constraint or layout setting of a released
+configuration. It adds to the own checks of ``pau_eco``, ``pau_compact_eco`` and
+``pau_fast`` a simulation of the final netlist with delays, at SS with the maximum and
+at FF with the minimum delays of an SDF written from the sign-off's own parasitics.
+The reset_ports test checks every gated output at the constraints' bound of one period
+of its domain's clock, and a scan shift loads two patterns through every chain with
+``scan_en`` changed only while the clocks are stopped. The specification and plan
+(Reset ECO, Timed simulation) gives the set-up. Run r28 measured the falls at 2 to 17% under the
+hand-off report, the slowest 336 ps at SS and 213 ps at FF (``dec_tvalid`` on
+``pau_eco``), with no timing check fired. Five known-bad inputs go with it.
+
+The reset fan-out check now finds each pin's gates by connectivity and the cells'
+functions instead of the ECO script's names, so ``pau_fast`` reports its synthesized
+gates, and it fails a gated port that a register reaches with no gate on the way. A new
+known-bad input removes one of ``pau_fast``'s synthesized gates. Run r27 traced the
+decimated output gate of ``pau_fast``, which the tree builder moves 58 um from its port
+buffer. Holding it there would make the core tree 24 ps later than the clock balance can
+take back, so the flow was not changed and the hash stands.
+
+The README became a front page, and these release notes took the history and the full
+tables. The speed grade's review cases were renumbered G1 to G5.
+
+The release run r29 cloned commit 24fe87e and ran ``make signoff``, which rebuilt all
+five layouts in 102 minutes and gave **SIGNOFF PASS** for each, every own check passing,
+the new simulation included. Every database kept its hash, ``signoff run
+signoff/pau_fast.toml --release`` passed, and all 71 known-bad inputs of the own checks
+and hand-off reports failed them, the clock balance faults of ``pau`` and ``pau_fast``
+among them.
+
 Open and weak points
 --------------------
 
-These hold for release 1.3.
+These hold for release 1.3.1.
 
 * Every figure that involves the memories rests on their typical-only timing view,
   derated by 10%, and is an estimate: every path into or out of them, their power, the
@@ -477,10 +510,20 @@ These hold for release 1.3.
 * Reset ECO: the crossing check does not judge the reset pins' path to the output
   gates, which is no crossing into a register. Only the own fan-out check and the pins'
   bounds in the constraints cover it.
-* Reset ECO: the bench's pin checks sample 10 ps after a pin moves, which holds only in
-  simulation without delays; the layouts' falls (up to 378.4 ps at SS) are checked by
-  timing alone, not by a simulation with delays. The pins move only at falling core
-  edges, and the new test always drops them in the second half of a control cycle.
+* Reset ECO: the sign-off's bench checks the outputs 10 ps after a pin moves, which holds
+  only in simulation without delays. Since release 1.3.1 the own checks also run the
+  reset_ports test with delays from the sign-off's parasitics on the three layouts with
+  the ECO's RTL, at the bound of one domain period (r28: slowest fall 336 ps at SS and
+  213 ps at FF, ``dec_tvalid`` on ``pau_eco``). That run has one seed a corner, times
+  the memories only at their pins from their typical view, reads the ports 625 ps after
+  each edge (after the latest output at SS, 572 ps on ``pau_fast``), and measures the
+  falls in steps of 1 ps. The pins move only at falling core edges, and the test always
+  drops them in the second half of a control cycle.
+* Timed simulation: the bound check at a pin's fall in traffic is shown failing only on
+  the ECO layouts' netlists (a core gate moved to the control reset, r28), because that
+  known-bad input edits the ECO script's gate by name. On ``pau_fast`` its known-bad
+  inputs are caught by the same bound at power-up. The SDF writer applies no derate,
+  while the sign-off's timing adds 5%.
 * Reset ECO: the sign-off allows twelve bench runs, so the reset_ports and tag_cut tests
   run inside the resets run (``+test=resets,reset_ports,tag_cut``) with one seed there;
   seeds 1 to 30 of reset_ports were run in the simulators outside the sign-off. A fault
@@ -516,9 +559,12 @@ These hold for release 1.3.
   ``ref_`` has +41.7 ps of setup at SS, so they were left.
 * Speed grade: the setup report by path class (``make report-classes``) reads the
   flow's extraction, up to 8 ps off the sign-off's on the ``dec_tready`` path (r22).
-* Speed grade: the reset fan-out check counts the ECO's gates by name, so on
-  ``pau_fast``, whose gates come from synthesis, it prints "through 0 gates"; its
-  verdict rests on the registers and ports reached, which are as required.
+* Reset fan-out check: until release 1.3 it counted the ECO's gates by name and printed
+  "through 0 gates" on ``pau_fast``. Since release 1.3.1 it finds them by connectivity
+  and the cells' functions (4 and 5 on ``pau_fast``) and fails a port reached from a
+  register with no gate of its pin. It does not check the level a gate holds its port
+  at, which the four-state reset check on the netlists covers, and its branch for a
+  port reached from a memory has not been seen to fail.
 * Speed grade: the full-frame RTL rate of r09 was not run again; the frame time at
   1.1 GHz is the workload's cycles a block at 909 ps, which the cycle count does not
   depend on.

@@ -18,6 +18,8 @@ r11_hold_margin    GDS, whole sign-off   +40.0       0        +12.3       0     
 r12_release        GDS, whole sign-off   +40.0       0        +12.3       0          0          40,764        39,503
 r18_release_1_2    GDS, whole sign-off   +40.0       0        +12.3       0          0          40,764        39,503
 r19_release_1_2_1  GDS, whole sign-off   +40.0       0        +12.3       0          0          40,764        39,503
+r25_release_1_3    GDS, whole sign-off   +40.0       0        +12.3       0          0          40,764        39,503
+r29_release_1_3_1  GDS, whole sign-off   +40.0       0        +12.3       0          0          40,764        39,503
 =================  ====================  ==========  =======  ==========  =========  =========  ============  =======
 
 The compact derivative (configuration ``pau_compact``):
@@ -32,6 +34,8 @@ r14_compact        GDS, whole sign-off   +55.8       0        +11.2       0     
 r15_release_1_1    GDS, whole sign-off   +55.8       0        +11.2       0          0          31,408        40,329
 r18_release_1_2    GDS, whole sign-off   +55.8       0        +11.2       0          0          31,408        40,329
 r19_release_1_2_1  GDS, whole sign-off   +55.8       0        +11.2       0          0          31,408        40,329
+r25_release_1_3    GDS, whole sign-off   +55.8       0        +11.2       0          0          31,408        40,329
+r29_release_1_3_1  GDS, whole sign-off   +55.8       0        +11.2       0          0          31,408        40,329
 =================  ====================  ==========  =======  ==========  =========  =========  ============  =======
 
 The reset ECO layouts (configurations ``pau_eco`` and ``pau_compact_eco``):
@@ -47,6 +51,10 @@ r18 pau_eco        GDS, whole sign-off   +41.3       0        +12.3       n/a   
 r18 compact_eco    GDS, whole sign-off   +55.8       0        +11.2       n/a        0          31,408        40,347
 r19 pau_eco        GDS, whole sign-off   +41.3       0        +12.3       n/a        0          40,765        39,520
 r19 compact_eco    GDS, whole sign-off   +55.8       0        +11.2       n/a        0          31,408        40,347
+r25 pau_eco        GDS, whole sign-off   +41.3       0        +12.3       n/a        0          40,765        39,520
+r25 compact_eco    GDS, whole sign-off   +55.8       0        +11.2       n/a        0          31,408        40,347
+r29 pau_eco        GDS, whole sign-off   +41.3       0        +12.3       n/a        0          40,765        39,520
+r29 compact_eco    GDS, whole sign-off   +55.8       0        +11.2       n/a        0          31,408        40,347
 =================  ====================  ==========  =======  ==========  =========  =========  ============  =======
 
 The speed grade (configuration ``pau_fast``, 909 ps):
@@ -63,6 +71,7 @@ r22 (c)            GDS, sign-off slack   +5.9        0        +13.2       not ke
 r22 (d) trial      GDS, sign-off slack   +33.4       0        +13.2       0          0          40,765        39,854
 r24_fast_signoff   GDS, whole sign-off   +33.4       0        +13.2       0          0          40,765        40,687
 r25_release_1_3    GDS, whole sign-off   +33.4       0        +13.2       0          0          40,765        40,687
+r29_release_1_3_1  GDS, whole sign-off   +33.4       0        +13.2       0          0          40,765        40,687
 =================  ====================  ==========  =======  ==========  =========  =========  ============  =======
 
 r20's trial gives the flow's figures at placement with ideal clocks (its cells are the
@@ -77,7 +86,12 @@ release 1.3, which rebuilt all five configurations from a clean checkout, the re
 databases to their hashes and the grade to that of r24, and passed the grade's release
 bars.
 r26_clock_slew is not a layout run: it adds the clock slew report to the own clock check
-and reads it on the five databases of r25.
+and reads it on the five databases of r25. Nor are r27 and r28: r27_fast_gate_trace
+traces the decimated output gate of ``pau_fast`` through the stage databases of r25, and
+r28_timed_simulation runs the reset falls and the scan shift with delays on the three
+layouts with the ECO's RTL. r29 is the release run of release 1.3.1, which rebuilt all
+five configurations to the databases of r25 with the new own checks and passed the
+grade's release bars again.
 
 r16 built the first ECO layouts (after two failed tries of the ECO script, in its record)
 and ran the crossing check and a whole sign-off on each without the test patch; r17 ran

@@ -110,8 +110,8 @@ release netlist with its own SDF, no gates      ``at power-up with both pins low
                                                 and clock gates at SS), chains wrong
 release parasitics on this layout's database    the SDF writer stops: routed nets without
                                                 parasitics
-``pix_tready``'s gate on the control reset      ``rst_core_n fell and pix_tready did not
-(ECO netlists only)                             fall within 1000 ps``
+``pix_tready``'s ECO gate on the control reset  ``rst_core_n fell and pix_tready did not
+                                                fall within 1000 ps``
 ==============================================  ==========================================
 
 The first two are caught at power-up, where the bench holds both pins low from time
