@@ -46,9 +46,12 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(D
 SYNTH_SOURCES = $(patsubst $(SOURCE_COPY)%,%,$(RTL_FILES))
 SDC_FILES := $(addprefix $(SOURCE_COPY),constraints/pau_func.sdc constraints/pau_shift.sdc constraints/pau_common.sdc)
 SETTINGS := flow/settings.tcl $(OUTLINE_SETTINGS) $(SDC_FILES)
+# The transition limits bind the routed database's repair and what reads it after; the
+# stages before it do not read them, so the released layouts up to routing stay as built.
+TRANSITION_FILES := $(SOURCE_COPY)constraints/pau_transition.sdc scripts/transition_limits.tcl
 TB_DIR := $(SOURCE_COPY)tb
 
-.PHONY: search-bench all ci synth floorplan place equivalence early picture check-floorplan check-floorplan-fault \
+.PHONY: search-bench all ci slew-tables check-slew-tables check-slew-tables-fault synth floorplan place equivalence early picture check-floorplan check-floorplan-fault \
         check-outline-fault check-pin-order-fault sources check-sources check-sources-fault pin-table \
         signoff-ci ci-outline cts route eco final gds views picture-final signoff signoff-one clean
 
@@ -185,11 +188,34 @@ picture-final: final
 # against the RTL. The reset ECO's patched sources get their own lock, design and bench
 # checks and their equivalence check (make/eco.mk); its layouts are made by make signoff.
 # The speed grade goes through the same as the release outline (make/grade.mk).
-ci: signoff-ci search-bench
+ci: signoff-ci search-bench check-slew-tables check-slew-tables-fault
 	$(MAKE) CONFIG=pau ci-outline equivalence
 	$(MAKE) CONFIG=pau_compact ci-outline
 	$(MAKE) ci-eco
 	$(MAKE) ci-fast
+
+# LIBERTY TRANSITION TABLES
+# The figures behind the transition limits (the specification and plan, Clocks), written
+# from the kit's Liberty files. The committed document must be what the script writes.
+SLEW_TABLES = python3 scripts/slew_tables.py $(PLATFORM_DIR)
+slew-tables:
+	$(SLEW_TABLES) > doc/slew_tables.rst
+
+check-slew-tables:
+	@mkdir -p $(BUILD)/checks
+	$(SLEW_TABLES) > $(BUILD)/checks/slew_tables.rst
+	@cmp doc/slew_tables.rst $(BUILD)/checks/slew_tables.rst && echo "slew tables: the committed document is the script's output"
+
+# A document with one figure changed must fail the comparison.
+check-slew-tables-fault:
+	@mkdir -p $(BUILD)/checks
+	sed '0,/ 80\.6 /s// 80.7 /' doc/slew_tables.rst > $(BUILD)/checks/slew_tables_fault.rst
+	$(SLEW_TABLES) > $(BUILD)/checks/slew_tables.rst
+	@if cmp -s $(BUILD)/checks/slew_tables_fault.rst $(BUILD)/checks/slew_tables.rst; then \
+	    echo "the comparison passed a changed figure"; exit 1; \
+	else \
+	    echo "slew tables: the comparison caught the changed figure, as it must"; \
+	fi
 
 ci-outline: place check-floorplan check-floorplan-fault check-outline-fault $(if $(filter pau_compact,$(CONFIG)),check-pin-order-fault) \
             check-sources check-sources-fault early

@@ -935,6 +935,58 @@ the spread between the flow's extraction and sign-off's (run r11). The compact
 derivative's routed database is repaired to 13 ps, since its first layout showed
 a spread of 2.3 ps (run r13).
 
+Transition limits
+~~~~~~~~~~~~~~~~~
+
+The constraints hold every pin of both clock networks, from the port to the register
+and memory clock pins, to **80 ps**, and every other pin to **160 ps**, at every corner
+and in both modes (``set_max_transition`` with ``-clock_path`` and ``-data_path`` on
+``clk_core`` and ``clk_ctrl``, and on the design). Both are SS figures: at TT and FF the
+same edges are faster. The figures come from the library's tables at SS, 0.63 V and
+100 C, and from the uncertainties above, not from a layout; the tables are in the
+Liberty transition tables document, which a script writes from the kit's files.
+
+Each limit is the largest characterized slew point of the tables (5, 10, 20, 40, 80,
+160 and 320 ps) that passes the disturbance test, and the tables are then read at it.
+
+* *Disturbance.* A disturbance of a tenth of the supply on a node (coupling from a
+  neighbour, or supply noise on top of the 3% static drop that the specification allows)
+  moves the edge's threshold crossing by about a tenth of its full-swing time, the 10 to
+  90% slew over 0.8: 10 ps at 80 ps, 20 ps at 160 ps, 40 ps at 320 ps. The flow has no
+  crosstalk analysis, so that shift must fit inside the uncertainty the constraints keep.
+  A clock edge moves launch against capture on a hold path, which keeps only the 10 ps
+  hold uncertainty: 80 ps and no more. A data edge lengthens a setup path, which keeps the
+  30 ps setup uncertainty: up to 240 ps, whose largest characterized point is 160 ps.
+* *Tables.* The timer reads each pin's real slew, so the tables must show that the limit
+  hides no large term and stays where they are characterized. With the clock edge at
+  80 ps, the flops' clock-to-output delay is 10.6 ps longer than with a 20 ps edge and the
+  clock gate's 9.2 ps, about the hold uncertainty; their hold requirement rises by
+  12.6 ps with it, so on a hold path whose ends see like edges the two nearly cancel. At
+  160 ps the clock-to-output growth would be 18.5 ps. With a data edge at 160 ps the
+  setup requirement is at most 19.4 ps over its value at 40 ps (the scan enable of
+  ``SDFHx1``), inside the 30 ps setup uncertainty; at 320 ps it would be 33.2 ps, beyond
+  it, and 320 ps is the tables' last point, past which the timer extrapolates. The
+  minimum pulse width at the clock pins equals the slew above 40 ps, 80.6 ps at the
+  limit, far under the 500 ps phase.
+
+So the clock limit is 80 ps and the data limit 160 ps, 8% and 16% of the core period. The sign-off
+holds the register clock pins to 60 ps at TT; the tree buffers' output slew is 1.35 to
+1.52 times larger at SS than at TT, so a tree within 80 ps at SS stays within about 59 ps
+at TT, inside that bar.
+
+``pau_fast`` at 909 ps takes the same figures: both tests rest on the uncertainties (the
+same 30 and 10 ps) and the tables, not on the period. Its phases of 454.5 ps are still
+5.7 clock edges long, and the setup growth at 160 ps is 2.1% of its period against 1.9%.
+The control clock (2.0 ns) and scan shift (10 ns) take them too, on the same trees.
+
+The net from each clock port to its first buffer takes its slew from the chip's driver,
+which the constraints model as a ``BUFx2`` with 10 fF of the chip's wire. The block puts
+its first clock buffer at the pin, so that this net carries only the pin's load; the
+chip's clock driver is an integration requirement (the interface specification, Clocks).
+The layout flow repairs the routed database to these limits (a 10% margin on the data
+nets), and the own clock check judges every clock network pin against the clock limit
+read from the constraints, at SS and FF in both modes.
+
 Floorplan
 ---------
 

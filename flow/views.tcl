@@ -22,6 +22,7 @@ set ::clock_tree_built 1
 if {[info exists ::env(VIEW_MODE)]} {
     set mode $::env(VIEW_MODE)
     read_sdc constraints/pau_$mode.sdc
+    read_sdc constraints/pau_transition.sdc
     write_sdc -no_timestamp $handoff/pau_$mode.sdc
 } else {
     # CONSTRAINTS WITHOUT PORT DRIVERS

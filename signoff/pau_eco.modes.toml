@@ -2,13 +2,19 @@
 # crossings, for pau_eco.toml and pau_compact_eco.toml.
 design = "eco/design.json"
 
+# Every mode reads the transition limits of the specification (Clocks, Transition limits):
+# 80 ps on the clock paths and 160 ps on the data paths at SS. The sign-off then requires
+# the constraints to set a limit no looser than the data figure.
+[timing]
+max_slew_ns = 0.16
+
 [[mode]]
 name = "func"
-sdc = ["build/eco_src/constraints/pau_func.sdc"]
+sdc = ["build/eco_src/constraints/pau_func.sdc", "constraints/pau_transition.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["build/eco_src/constraints/pau_shift.sdc"]
+sdc = ["build/eco_src/constraints/pau_shift.sdc", "constraints/pau_transition.sdc"]
 
 # Each reset pin also reaches the gates of its domain's valid and ready outputs. Those
 # gates drive output ports only, so the pins still reach no register but their

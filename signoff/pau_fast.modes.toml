@@ -2,13 +2,19 @@
 # (make fast-src), their modes and crossings, for pau_fast.toml.
 design = "fast/design.json"
 
+# Every mode reads the transition limits of the specification (Clocks, Transition limits):
+# 80 ps on the clock paths and 160 ps on the data paths at SS. The sign-off then requires
+# the constraints to set a limit no looser than the data figure.
+[timing]
+max_slew_ns = 0.16
+
 [[mode]]
 name = "func"
-sdc = ["build/fast_src/constraints/pau_func.sdc"]
+sdc = ["build/fast_src/constraints/pau_func.sdc", "constraints/pau_transition.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["build/fast_src/constraints/pau_shift.sdc"]
+sdc = ["build/fast_src/constraints/pau_shift.sdc", "constraints/pau_transition.sdc"]
 
 # As for the reset ECO, the pins' path to the output gates is no crossing into a register:
 # make check-reset-fanout covers it, and the constraints bound it.
