@@ -232,7 +232,7 @@ route: cts
 # The ECO configurations take their routed database from the reset ECO (make/eco.mk).
 ifndef ECO_BASE
 eco: route
-	$(call stage,eco,$(SETTINGS) flow/eco.tcl $(BUILD)/9_route.odb $(BUILD)/9_route.spef,$(PNR) flow/eco.tcl,$(BUILD)/10_eco.odb)
+	$(call stage,eco,$(SETTINGS) $(TRANSITION_FILES) flow/eco.tcl $(BUILD)/9_route.odb $(BUILD)/9_route.spef,$(PNR) flow/eco.tcl,$(BUILD)/10_eco.odb)
 	@grep -h '^ECO' $(BUILD)/logs/eco.log
 endif
 

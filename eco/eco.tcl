@@ -11,6 +11,9 @@ foreach lib $fast_libs {
 read_db $::env(ECO_START)
 set ::clock_tree_built 1
 read_sdc $sdc_file
+# The specification's transition limits, as the release database's repair met them.
+source scripts/transition_limits.tcl
+set transition_limits [read_transition_limits constraints/pau_transition.sdc]
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $signal_layers -clock $trunk_layers
@@ -262,7 +265,9 @@ foreach pin [dict keys $reset_nets] {
         unset_dont_touch [get_nets [[dict get $reset_nets $pin $kind] getName]]
     }
 }
-repair_design
+# The reset nets are repaired from placement estimates, and their routes come out longer:
+# the repair aims 30% under the transition limit.
+repair_design -slew_margin 30
 unset_dont_touch [get_nets *]
 unset_dont_touch [get_cells *]
 foreach inst $held_cells {

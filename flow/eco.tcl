@@ -11,6 +11,16 @@ foreach lib $fast_libs {
 read_db $build/9_route.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
+
+# TRANSITION LIMITS
+# The specification's limits bind the routed database's repair and every stage after it.
+# The stages before it keep the released layouts as they were built.
+source scripts/transition_limits.tcl
+set transition_sdc constraints/pau_transition.sdc
+set transition_limits [read_transition_limits $transition_sdc]
+# Data nets are repaired to 10% under the limit, for the spread between this extraction
+# and sign-off's.
+set transition_margin_pct 10
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $signal_layers -clock $trunk_layers
@@ -31,6 +41,22 @@ proc report_clock {clock check corner} {
     return [llength $failing]
 }
 
+# Data pins over the limit less the margin count as misses too, so that a round repairs
+# what the last one's routes left there. The clock limits are the tree's and stay whole.
+proc set_data_limits {scale} {
+    set_max_transition [expr {[dict get $::transition_limits design] * $scale}] [current_design]
+    dict for {clock figure} [dict get $::transition_limits data_path] {
+        set_max_transition [expr {$figure * $scale}] -data_path [get_clocks $clock]
+    }
+}
+proc data_pins_within_margin {} {
+    set before [sta::max_slew_violation_count]
+    set_data_limits [expr {(100 - $::transition_margin_pct) / 100.0}]
+    set count [expr {[sta::max_slew_violation_count] - $before}]
+    set_data_limits 1.0
+    return $count
+}
+
 proc report_timing_state {} {
     set failing 0
     foreach corner {slow fast} {
@@ -41,8 +67,9 @@ proc report_timing_state {} {
     }
     set limits [sta::max_slew_violation_count]
     incr limits [sta::max_capacitance_violation_count]
-    puts "ECO $failing failing ends, $limits slew and capacitance misses"
-    return [expr {$failing + $limits}]
+    set margin [data_pins_within_margin]
+    puts "ECO $failing failing ends, $limits slew and capacitance misses, $margin pins within the data margin"
+    return [expr {$failing + $limits + $margin}]
 }
 
 # MEMORY INPUTS
@@ -65,11 +92,181 @@ if {[info exists memory_hold_margin]} {
 # PARASITICS OF THE ROUTED DESIGN
 read_spef $build/9_route.spef
 
+# CLOCK PORT NETS
+# The net from each clock port to its first buffer takes its slew from the chip's driver,
+# which the constraints model. Where a pin of that net misses the clock limit, the first
+# buffer goes to the row nearest the pin, so that the chip's driver sees only the pin's
+# load and the buffer drives the wire. A first buffer that drives the trunk's fan-out
+# (more than one load) keeps its place, since from the pin its longer trunk would miss
+# instead: a port buffer of the smallest input load then goes to the pin in front of it.
+# The changed nets are routed again and the rounds below start from a fresh extraction.
+set port_clock_buffer BUFx4_ASAP7_75t_L
+proc port_net_slew {clock} {
+    set worst 0.0
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_ports $clock]]] {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    error "[$inst getName] has no output"
+}
+set port_changes {}
+foreach clock {clk_core clk_ctrl} {
+    set limit [dict get $transition_limits clock_path $clock]
+    set slew [port_net_slew $clock]
+    if {$slew <= $limit} {
+        puts [format "ECO clock port %s: %.1f ps on its net, limit %s ps, first buffer stays" $clock $slew $limit]
+        continue
+    }
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $clock]
+    set port_net [$bterm getNet]
+    set loads [$port_net getITerms]
+    if {[llength $loads] != 1} {
+        error "$clock drives [llength $loads] cell pins, not one first buffer"
+    }
+    set buffer [[lindex $loads 0] getInst]
+    set pin_box [$bterm getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set nearest ""
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        set distance [expr {abs(([$row_box yMin] + [$row_box yMax]) / 2 - $pin_y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest $row
+            set nearest_distance $distance
+        }
+    }
+    set fanout 0
+    foreach iterm [[output_net $buffer] getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr fanout
+        }
+    }
+    if {$fanout > 1} {
+        set master [[ord::get_db] findMaster $port_clock_buffer]
+        set kind "a port buffer $port_clock_buffer in front of first buffer [$buffer getName] ($fanout loads)"
+    } else {
+        set master [$buffer getMaster]
+        set kind "first buffer [$buffer getName] ([$master getName], one load) moves from [$buffer getLocation]"
+    }
+    set site [[$nearest getSite] getWidth]
+    set x [expr {(($pin_x - [$master getWidth] / 2 - [[$nearest getBBox] xMin]) / $site) * $site + [[$nearest getBBox] xMin]}]
+    set y [[$nearest getBBox] yMin]
+    puts [format "ECO clock port %s: %.1f ps on its net, limit %s ps: %s to %d %d" $clock $slew $limit $kind $x $y]
+    dict set port_changes $clock [list $fanout $buffer $x $y [$nearest getOrient]]
+}
+if {[dict size $port_changes]} {
+    remove_fillers
+    global_route -start_incremental
+    set changed_nets {}
+    dict for {clock change} $port_changes {
+        lassign $change fanout buffer x y orient
+        set block [ord::get_db_block]
+        if {$fanout > 1} {
+            set tag [string range $clock 4 end]
+            set new [odb::dbInst_create $block [[ord::get_db] findMaster $port_clock_buffer] clkport_$tag]
+            set net [odb::dbNet_create $block clkport_${tag}_out]
+            $net setSigType CLOCK
+            set input [lindex [[[$block findBTerm $clock] getNet] getITerms] 0]
+            $input disconnect
+            $input connect $net
+            [$new findITerm A] connect [[$block findBTerm $clock] getNet]
+            [$new findITerm Y] connect $net
+            set buffer $new
+        }
+        $buffer setOrient $orient
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        foreach iterm [$buffer getITerms] {
+            if {[$iterm getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
+                lappend changed_nets [$iterm getNet]
+            }
+        }
+        dict set port_changes $clock [list $fanout $buffer $x $y $orient]
+    }
+    detailed_placement
+    foreach net $changed_nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL" && $wire ne ""} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+    filler_placement $filler_cells
+    global_connect
+    detailed_route -output_drc $build/reports/10_eco_port_drc.rpt -verbose 1
+    check_placement
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+    dict for {clock change} $port_changes {
+        lassign $change fanout buffer
+        puts [format "ECO clock port %s: %.1f ps on its net with %s at %s" $clock [port_net_slew $clock] \
+            [$buffer getName] [$buffer getLocation]]
+    }
+}
+
+# PORT DRIVERS
+# The tree step holds every port's buffer under dont_touch, so that timing repair keeps
+# it. Where a port's net misses the data limit, less the margin, its driver is freed for
+# the design repair alone, which sizes it up or buffers the wire; after it every cell at
+# a port is held again.
+set data_limit [tcl::mathfunc::min [dict get $transition_limits design] {*}[dict values [dict get $transition_limits data_path]]]
+proc port_cells {bterm} {
+    set cells {}
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && [$bterm getName] ni {clk_core clk_ctrl}} {
+        foreach iterm [$net getITerms] {
+            lappend cells [$iterm getInst]
+        }
+    }
+    return $cells
+}
+proc free_port_drivers {} {
+    set target [expr {$::data_limit * (100 - $::transition_margin_pct) / 100.0}]
+    set freed 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT" || [llength [port_cells $bterm]] == 0} {
+            continue
+        }
+        set worst 0.0
+        foreach pin [get_pins -of_objects [get_nets -of_objects [get_ports [$bterm getName]]]] {
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+        set worst [expr {max($worst, [get_property [get_ports [$bterm getName]] slew_max])}]
+        if {$worst > $target} {
+            foreach inst [port_cells $bterm] {
+                $inst setDoNotTouch 0
+            }
+            incr freed
+        }
+    }
+    puts "ECO $freed output port drivers freed for the design repair"
+}
+proc hold_port_cells {} {
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        foreach inst [port_cells $bterm] {
+            if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                error "port [$bterm getName] reaches [$inst getName] ([[$inst getMaster] getName]), not a buffer"
+            }
+            $inst setDoNotTouch 1
+        }
+    }
+}
+
 # REPAIR ROUNDS
 # Only what still fails is repaired: the fill comes out, the changed nets are routed
 # again and the fill goes back. Without a miss the routed design passes unchanged. A
 # later round, where a setting allows one, starts from the extraction of the last.
-set rounds [expr {[info exists eco_rounds] ? $eco_rounds : 1}]
+# The transition repair estimates the nets it buffers, so the rounds go on, each from a new
+# extraction, while misses remain, up to three.
+set rounds [expr {max([info exists eco_rounds] ? $eco_rounds : 1, 3)}]
 set repaired 0
 for {set round 1} {$round <= $rounds} {incr round} {
     if {$round > 1} {
@@ -129,7 +326,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
     if {$trim ne ""} {
         $root_load swapMaster [[ord::get_db] findMaster $trim]
     }
-    repair_design
+    free_port_drivers
+    repair_design -slew_margin $transition_margin_pct
+    hold_port_cells
     repair_timing -setup -setup_margin 0
 
 
@@ -149,6 +348,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
         unset_clock_uncertainty -hold $memory_clock_pins
     }
     read_sdc $sdc_file
+    read_sdc $transition_sdc
     detailed_placement
     global_route -end_incremental
     filler_placement $filler_cells

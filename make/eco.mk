@@ -61,7 +61,7 @@ ECO_START := $(CURDIR)/$(ECO_BASE_BUILD)/10_eco.odb
 
 eco: eco-src
 	$(MAKE) CONFIG=$(ECO_BASE) gds
-	$(call stage,reset_eco,$(SETTINGS) eco/eco.tcl $(ECO_START),ECO_START=$(ECO_START) $(PNR) $(CURDIR)/eco/eco.tcl,$(BUILD)/10_eco.odb)
+	$(call stage,reset_eco,$(SETTINGS) $(TRANSITION_FILES) eco/eco.tcl $(ECO_START),ECO_START=$(ECO_START) $(PNR) $(CURDIR)/eco/eco.tcl,$(BUILD)/10_eco.odb)
 	@cp $(ECO_BASE_BUILD)/floorplan.txt $(BUILD)/floorplan.txt
 	@grep -h '^ECO' $(BUILD)/logs/reset_eco.log
 

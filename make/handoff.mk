@@ -6,8 +6,8 @@
 HANDOFF = $(BUILD)/handoff
 HANDOFF_DB = $(BUILD)/10_eco.odb
 FINAL_VIEWS = $(addprefix $(BUILD)/final/,pau.gds pau.def pau.lef pau.v pau_ss.spef pau_ff.spef)
-VIEW_INPUTS = $(SETTINGS) flow/views.tcl $(HANDOFF_DB)
-REPORT_INPUTS = $(SETTINGS) $(HANDOFF_DB)
+VIEW_INPUTS = $(SETTINGS) $(TRANSITION_FILES) flow/views.tcl $(HANDOFF_DB)
+REPORT_INPUTS = $(SETTINGS) $(TRANSITION_FILES) $(HANDOFF_DB)
 
 # The ring's read data reach the lane registers over these register groups in turn.
 RING_ROUTE = u_ref_ring.u_bank*.u_macro u_ref_ring.ring_rd_q* u_search.u_window.window_q* u_search.u_window.lane_diff*
