@@ -278,7 +278,7 @@ clean:
 # What sign-off does not measure: scan shift through every chain, unknown control outputs
 # after reset, clock insertion and skew, utilization and SLVT share, and the worst paths of
 # the window network and compare tree. They read the final views unless told otherwise.
-.PHONY: own-checks own-checks-faults own-checks-one own-checks-faults-one check-scan-shift check-reset-x check-clock check-clock-ss check-clock-ff report-classes \
+.PHONY: own-checks own-checks-faults own-checks-one own-checks-faults-one check-scan-shift check-reset-x check-clock check-clock-ss check-clock-ff check-clock-shift-ss check-clock-shift-ff check-clock-slew-fault report-classes \
         check-area report-window-paths report-hold report-hold-fault check-clock-balance-fault \
         check-scan-shift-fault check-reset-x-fault check-clock-fault check-area-fault report-window-paths-fault
 
@@ -339,8 +339,8 @@ own-checks-faults:
 
 own-checks-one: check-scan-shift check-reset-x check-clock check-area report-window-paths report-hold
 
-own-checks-faults-one: check-scan-shift-fault check-reset-x-fault check-clock-fault check-area-fault report-window-paths-fault \
-                   report-hold-fault
+own-checks-faults-one: check-scan-shift-fault check-reset-x-fault check-clock-fault check-clock-slew-fault check-area-fault \
+                   report-window-paths-fault report-hold-fault
 
 # SCAN SHIFT
 # The kit models only its RVT cells, so a run-time copy is renamed to each flavour used.
@@ -380,7 +380,9 @@ check-reset-x-fault:
 	$(call expect_failure,reset_x_fault,$(call RESET_X,$(addprefix $(CHECK_DIR)/rtl_fault/rtl/,$(notdir $(RTL_FILES)))),^FAIL rec_tvalid)
 
 # CLOCK TREE
-check-clock: check-clock-ss check-clock-ff
+# Insertion, skew and the slew of every clock network pin at SS and FF in both modes; the
+# port registers' balance in func.
+check-clock: check-clock-ss check-clock-ff check-clock-shift-ss check-clock-shift-ff
 
 # Release 1.0 and the speed grade share the chip's slot, whose partners are balanced to
 # release 1.0's mean clock arrival at the port registers (run r20, on the release
@@ -399,6 +401,18 @@ check-clock-ss:
 
 check-clock-ff:
 	$(call run_check,clock_ff,$(CLOCK_ENV) $(call BALANCE_ENV,FF) CHECK_CORNER=FF CHECK_SPEF=$(CHECK_SPEF_FF) $(CHECK_TIMEOUT) $(PNR) scripts/check_clock.tcl,CHECK PASSED,^CLOCK)
+
+check-clock-shift-ss:
+	$(call run_check,clock_shift_ss,$(CLOCK_ENV) CHECK_MODE=shift CHECK_CORNER=SS CHECK_SPEF=$(CHECK_SPEF_SS) $(CHECK_TIMEOUT) $(PNR) scripts/check_clock.tcl,CHECK PASSED,^CLOCK)
+
+check-clock-shift-ff:
+	$(call run_check,clock_shift_ff,$(CLOCK_ENV) CHECK_MODE=shift CHECK_CORNER=FF CHECK_SPEF=$(CHECK_SPEF_FF) $(CHECK_TIMEOUT) $(PNR) scripts/check_clock.tcl,CHECK PASSED,^CLOCK)
+
+# A leaf buffer of the core tree cut down to the smallest size, on the database as read
+# (nothing is written back), must break the clock limit at its loads.
+check-clock-slew-fault:
+	$(call expect_failure,clock_slew_fault,$(CLOCK_ENV) CHECK_FAULT=tests/cases/faults/clock_buffer_downsized.tcl CHECK_CORNER=SS \
+	    CHECK_SPEF=$(CHECK_SPEF_SS) $(CHECK_TIMEOUT) $(PNR) scripts/check_clock.tcl,clk_core *tree .*FAIL)
 
 # No tree can reach a 100 ps insertion, so the check must fail on it.
 check-clock-fault:

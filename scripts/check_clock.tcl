@@ -25,9 +25,30 @@ foreach flavour {LVT SLVT} {
 read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
 read_db $::env(CHECK_DB)
+# A known-bad input may edit the database as read; nothing is written back.
+if {[info exists ::env(CHECK_FAULT)]} {
+    source $::env(CHECK_FAULT)
+}
 
+# MODE
+# The tree and its slews are judged in both modes; the port registers' balance, which
+# follows the functional port budgets, in func alone.
+set mode [expr {[info exists ::env(CHECK_MODE)] ? $::env(CHECK_MODE) : "func"}]
+if {$mode ni {func shift}} {
+    puts "FAIL mode $mode is neither func nor shift"
+    exit 1
+}
 set ::clock_tree_built 1
-read_sdc constraints/pau_func.sdc
+read_sdc constraints/pau_$mode.sdc
+# The clock limit comes from the constraints as the timer reads them.
+source scripts/transition_limits.tcl
+set transition_limits [read_transition_limits constraints/pau_transition.sdc]
+foreach clock {clk_core clk_ctrl} {
+    if {![dict exists $transition_limits clock_path $clock]} {
+        puts "FAIL the constraints set no clock path transition limit on $clock"
+        exit 1
+    }
+}
 
 # PARASITICS
 # Placement estimates serve only a trial tree without routes, and every line says so.
@@ -114,7 +135,7 @@ proc spread {pins} {
     list [llength $pins] $earliest $latest
 }
 
-show "CLOCK corner $corner, parasitics $source, design $::env(CHECK_DB)"
+show "CLOCK corner $corner, mode $mode, parasitics $source, design $::env(CHECK_DB)"
 show "CLOCK judged on the register and memory clock pins together, in ps, without derates"
 show [format "CLOCK %-9s %-10s %6s %9s %9s %7s %10s %7s %s" clock sinks count earliest latest skew insertion skew ""]
 show [format "CLOCK %-9s %-10s %6s %9s %9s %7s %10s %7s %s" "" "" "" "" "" "" limit limit result]
@@ -163,56 +184,84 @@ foreach clock {clk_core clk_ctrl} {
 }
 
 # CLOCK SLEW
-# The slew at every pin of the clock networks, found by walking back from each sink
-# through its drivers to the port, at this corner. The specification and the constraints
-# set no limit on clock paths, so it is reported, not judged; the sign-off judges the
-# clock pins at TT. The net from each clock port to its first buffer takes its slew from
-# the chip's driver, which the constraints model as a BUFx2, and is shown apart.
-set clock_nets [dict create]
-set port_nets [dict create]
-foreach pin $all_sinks {
-    set net [get_nets -quiet -of_objects $pin]
-    while {$net ne "" && ![dict exists $clock_nets [get_full_name $net]] && ![dict exists $port_nets [get_full_name $net]]} {
-        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-        if {$driver eq ""} {
-            dict set port_nets [get_full_name $net] $net
-            break
-        }
-        dict set clock_nets [get_full_name $net] $net
-        set net ""
-        foreach input [get_pins -of_objects [get_property $driver instance] -filter "direction == input"] {
-            if {[sta::is_clock $input]} {
-                set net [get_nets -quiet -of_objects $input]
+# The slew at every pin of each clock network, found by walking back from each of the
+# clock's sinks through its drivers (buffers, inverters, clock gates) to the port, is
+# judged at this corner against the clock path limit that the constraints set on that
+# clock. The net from each clock port to its first buffer takes its slew from the chip's
+# driver, which the constraints model as a BUFx2; it is judged too and shown apart.
+proc clock_networks {pins} {
+    set clock_nets [dict create]
+    set port_nets [dict create]
+    foreach pin $pins {
+        set net [get_nets -quiet -of_objects $pin]
+        while {$net ne "" && ![dict exists $clock_nets [get_full_name $net]] && ![dict exists $port_nets [get_full_name $net]]} {
+            set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+            if {$driver eq ""} {
+                dict set port_nets [get_full_name $net] $net
+                break
+            }
+            dict set clock_nets [get_full_name $net] $net
+            set net ""
+            foreach input [get_pins -of_objects [get_property $driver instance] -filter "direction == input"] {
+                if {[sta::is_clock $input]} {
+                    set net [get_nets -quiet -of_objects $input]
+                }
             }
         }
     }
+    list $clock_nets $port_nets
 }
-proc worst_slew {nets} {
+proc judge_slew {nets limit} {
     set count 0
+    set over 0
     set worst 0.0
     set where ""
+    set overs {}
     dict for {name net} $nets {
-        foreach pin [get_pins -quiet -of_objects $net] {
+        set pins [get_pins -quiet -of_objects $net]
+        set ports [get_ports -quiet -of_objects $net]
+        foreach pin [concat $pins $ports] {
             incr count
             set slew [get_property $pin slew_max]
             if {$slew > $worst} {
                 set worst $slew
                 set where [get_full_name $pin]
             }
+            if {$slew > $limit} {
+                incr over
+                lappend overs [format "%s %.1f" [get_full_name $pin] $slew]
+            }
         }
     }
-    list $count $worst $where
+    list $count $over $worst $where $overs
 }
-lassign [worst_slew $clock_nets] slew_pins worst_slew worst_pin
-if {$slew_pins == 0 || [dict size $port_nets] != 2} {
-    puts "FAIL clock networks not found: $slew_pins pins, [dict size $port_nets] port nets"
-    incr failures
+show [format "CLOCK %-9s %-10s %6s %6s %9s %7s %s" clock pins count over "worst ps" limit "result, worst pin"]
+foreach clock {clk_core clk_ctrl} {
+    set pins {}
+    foreach group {registers macros} {
+        if {[dict exists $sinks $clock.$group]} {
+            lappend pins {*}[dict get $sinks $clock.$group]
+        }
+    }
+    lassign [clock_networks $pins] clock_nets port_nets
+    set limit [dict get $transition_limits clock_path $clock]
+    if {[dict size $clock_nets] == 0 || [dict size $port_nets] != 1 || [lindex [dict keys $port_nets] 0] ne $clock} {
+        puts "FAIL $clock network not found: [dict size $clock_nets] nets, port nets [dict keys $port_nets]"
+        incr failures
+        continue
+    }
+    foreach {part nets} [list tree $clock_nets "port net" $port_nets] {
+        lassign [judge_slew $nets $limit] count over worst where overs
+        set result [expr {$over ? "FAIL" : "PASS"}]
+        if {$over} {
+            incr failures
+        }
+        show [format "CLOCK %-9s %-10s %6d %6d %9.1f %7s %s, %s" $clock $part $count $over $worst $limit $result $where]
+        foreach line [lrange $overs 0 19] {
+            show "CLOCK $clock $part over the limit: $line"
+        }
+    }
 }
-show [format "CLOCK slew at %d pins on %d clock nets: worst %.1f ps at %s, no limit, not judged" \
-    $slew_pins [dict size $clock_nets] $worst_slew $worst_pin]
-lassign [worst_slew $port_nets] port_pins port_slew port_pin
-show [format "CLOCK slew on the %d port nets, from the modelled driver: %.1f ps at %s, not judged" \
-    [dict size $port_nets] $port_slew $port_pin]
 
 # CLOCK BALANCE
 # The chip balances its partners' clocks to the mean arrival at the registers on our port
@@ -232,71 +281,75 @@ proc midway {pin} {
     expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}
 }
 
-set interfaces {pix_* ref_* dec_* rec_* cfg_*}
-set port_clock_pins [dict create]
-set inputs [get_ports -filter "direction == input" $interfaces]
-set outputs [get_ports -filter "direction == output" $interfaces]
-foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-    set end [get_property $path endpoint]
-    if {![get_property $end is_port]} {
-        set pin [clock_pin_of $end]
-        if {$pin ne ""} {
-            dict set port_clock_pins [get_full_name $pin] $pin
+if {$mode ne "func"} {
+    show "CLOCK port registers' mean arrival: judged in func only, whose port budgets it follows"
+} else {
+    set interfaces {pix_* ref_* dec_* rec_* cfg_*}
+    set port_clock_pins [dict create]
+    set inputs [get_ports -filter "direction == input" $interfaces]
+    set outputs [get_ports -filter "direction == output" $interfaces]
+    foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+        set end [get_property $path endpoint]
+        if {![get_property $end is_port]} {
+            set pin [clock_pin_of $end]
+            if {$pin ne ""} {
+                dict set port_clock_pins [get_full_name $pin] $pin
+            }
         }
     }
-}
-foreach path [find_timing_paths -to $outputs -path_delay max -group_path_count 100000 -endpoint_path_count 100] {
-    set start [get_property $path startpoint]
-    if {![get_property $start is_port]} {
-        set pin [clock_pin_of $start]
-        if {$pin ne ""} {
-            dict set port_clock_pins [get_full_name $pin] $pin
+    foreach path [find_timing_paths -to $outputs -path_delay max -group_path_count 100000 -endpoint_path_count 100] {
+        set start [get_property $path startpoint]
+        if {![get_property $start is_port]} {
+            set pin [clock_pin_of $start]
+            if {$pin ne ""} {
+                dict set port_clock_pins [get_full_name $pin] $pin
+            }
         }
     }
-}
 
-show [format "CLOCK %-9s %-22s %6s %9s %9s %9s %s" clock "mean arrival" count mean reference tolerance result]
-foreach clock {clk_core clk_ctrl} {
-    set register_pins [dict get $sinks $clock.registers]
-    set names [dict create]
-    foreach pin $register_pins {
-        dict set names [get_full_name $pin] 1
-    }
-    set port_pins {}
-    dict for {name pin} $port_clock_pins {
-        if {[dict exists $names $name]} {
-            lappend port_pins $pin
+    show [format "CLOCK %-9s %-22s %6s %9s %9s %9s %s" clock "mean arrival" count mean reference tolerance result]
+    foreach clock {clk_core clk_ctrl} {
+        set register_pins [dict get $sinks $clock.registers]
+        set names [dict create]
+        foreach pin $register_pins {
+            dict set names [get_full_name $pin] 1
         }
-    }
-    set all_mean [expr {[tcl::mathop::+ {*}[lmap pin $register_pins {midway $pin}]] / [llength $register_pins]}]
-    show [format "CLOCK %-9s %-22s %6d %9.1f" $clock "every register" [llength $register_pins] $all_mean]
-    if {[llength $port_pins] == 0} {
-        puts "FAIL no port registers found on $clock"
-        incr failures
-        continue
-    }
-    set port_mean [expr {[tcl::mathop::+ {*}[lmap pin $port_pins {midway $pin}]] / [llength $port_pins]}]
-    set variable CLOCK_MEAN_[string toupper [string range $clock 4 end]]_PS
-    if {[info exists ::env($variable)]} {
-        set reference $::env($variable)
-        set tolerance $::env(CLOCK_MEAN_TOLERANCE_PS)
-        set result [expr {abs($port_mean - $reference) > $tolerance ? "FAIL" : "PASS"}]
-        if {$result eq "FAIL"} {
+        set port_pins {}
+        dict for {name pin} $port_clock_pins {
+            if {[dict exists $names $name]} {
+                lappend port_pins $pin
+            }
+        }
+        set all_mean [expr {[tcl::mathop::+ {*}[lmap pin $register_pins {midway $pin}]] / [llength $register_pins]}]
+        show [format "CLOCK %-9s %-22s %6d %9.1f" $clock "every register" [llength $register_pins] $all_mean]
+        if {[llength $port_pins] == 0} {
+            puts "FAIL no port registers found on $clock"
             incr failures
+            continue
         }
-        show [format "CLOCK %-9s %-22s %6d %9.1f %9.1f %9.1f %s" $clock "port registers" [llength $port_pins] \
-            $port_mean $reference $tolerance $result]
-    } else {
-        show [format "CLOCK %-9s %-22s %6d %9.1f %9s %9s %s" $clock "port registers" [llength $port_pins] \
-            $port_mean - - "not judged"]
+        set port_mean [expr {[tcl::mathop::+ {*}[lmap pin $port_pins {midway $pin}]] / [llength $port_pins]}]
+        set variable CLOCK_MEAN_[string toupper [string range $clock 4 end]]_PS
+        if {[info exists ::env($variable)]} {
+            set reference $::env($variable)
+            set tolerance $::env(CLOCK_MEAN_TOLERANCE_PS)
+            set result [expr {abs($port_mean - $reference) > $tolerance ? "FAIL" : "PASS"}]
+            if {$result eq "FAIL"} {
+                incr failures
+            }
+            show [format "CLOCK %-9s %-22s %6d %9.1f %9.1f %9.1f %s" $clock "port registers" [llength $port_pins] \
+                $port_mean $reference $tolerance $result]
+        } else {
+            show [format "CLOCK %-9s %-22s %6d %9.1f %9s %9s %s" $clock "port registers" [llength $port_pins] \
+                $port_mean - - "not judged"]
+        }
     }
 }
 
 if {$failures} {
-    puts "CHECK FAILED: $failures findings at $corner"
+    puts "CHECK FAILED: $failures findings at $corner in $mode"
     exit 1
 }
-show "CHECK PASSED: clock insertion and skew at $corner"
+show "CHECK PASSED: clock insertion, skew and slew at $corner in $mode"
 if {[info exists ::env(REPORT)]} {
     set out [open $::env(REPORT) w]
     puts $out [join $report_lines \n]
