@@ -18,9 +18,11 @@ read_sdc $sdc_file
 source scripts/transition_limits.tcl
 set transition_sdc constraints/pau_transition.sdc
 set transition_limits [read_transition_limits $transition_sdc]
-# Data nets are repaired to 10% under the limit, for the spread between this extraction
-# and sign-off's.
-set transition_margin_pct 10
+# Data nets are repaired to 25% under the limit, for the spread between this extraction
+# and sign-off's: over the nets of pau_compact's first repaired layout, sign-off's total
+# capacitance was 0.92 of this one's at the median and 1.07 at the 99th percentile, but
+# 1.32 on one 42 um net, whose 128 ps here read 163 ps in sign-off.
+set transition_margin_pct 25
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $signal_layers -clock $trunk_layers
