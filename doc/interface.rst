@@ -77,6 +77,27 @@ The values of the ready and valid outputs and of ``cfg_irq`` during reset are
 given under Reset at the ports. The ``cfg_bresp`` and ``cfg_rresp`` outputs
 are always 00.
 
+Clocks
+------
+
+``clk_core`` and ``clk_ctrl`` each meet one buffer of the block's clock tree
+within a few um of the pin, so a clock pin's load is that buffer's input, at
+most 2.3 fF, and a short wire. The block holds every pin of both clock
+networks, the clock pins included, to a transition of 80 ps at SS, and every
+other pin to 160 ps (the specification and plan, Clocks, Transition limits).
+Its constraints model the chip's clock driver as a ``BUFx2`` that also drives
+10 fF of the chip's own wire; with it the clock pins read from 68 to 79.9 ps
+at SS.
+
+**Integration requirement.** The chip's clock driver and wire give each clock
+pin an edge of at most 80 ps at SS with the block's pin load: a driver at
+least as strong as a ``BUFx2`` with at most 10 fF of wire, or the chip's own
+timing showing 80 ps or less at the pin. The block's clock limit starts at
+the pin: a slower edge there passes into the first buffer, and the block's
+hold margins and its clock-to-output figures were closed with edges of at most
+80 ps. The block's side of each pin is checked against the same 80 ps by the
+sign-off and by the own clock check.
+
 Luma input (``pix_``)
 ---------------------
 
