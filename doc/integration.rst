@@ -58,6 +58,45 @@ the two clock ports, as given above, and nothing more.
 
 In scan shift the tester drives both clock ports at 100 MHz.
 
+Clock pins and transition limits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Since release 1.4 the constraints hold every pin of both clock networks to a
+transition of 80 ps and every other pin to 160 ps, in both modes and at every
+corner (the specification and plan, Clocks, Transition limits). The hand-off
+constraints carry these limits. Each clock pin meets one buffer of the tree
+within a few um, so its load is that buffer's input, at most 2.3 fF, and a
+short wire.
+
+**Integration requirement:** the chip's clock driver and wire must give each
+clock pin an edge of at most 80 ps at SS with that load. The constraints model
+the driver as a ``BUFx2`` driving 10 fF of the chip's wire, which gives the
+port nets below; a weaker driver, or more wire, must be checked by the chip's
+own timing (the interface specification, Clocks).
+
+The own clock check judges every pin of each clock network against the 80 ps,
+at SS and FF in both modes, with the port nets apart. Worst pin in ps, from
+the release 1.4 run (r31), on the flow's extraction:
+
+===================  =========  =========  ===================  ===================
+configuration        tree SS    tree FF    port nets SS (core   port nets FF (core
+                                           / control)           / control)
+===================  =========  =========  ===================  ===================
+``pau``              70.2       64.9       79.9 / 73.4          38.3 / 34.2
+``pau_compact``      71.8       60.7       68.2 / 68.2          31.8 / 31.8
+``pau_eco``          70.2       64.9       79.9 / 73.4          38.3 / 34.2
+``pau_compact_eco``  71.8       60.7       68.2 / 68.2          31.8 / 31.8
+``pau_fast``         79.2       71.3       79.2 / 78.3          38.0 / 36.5
+===================  =========  =========  ===================  ===================
+
+The worst tree pins are buffer inputs. The ``clk_core`` port nets of ``pau``
+and ``pau_eco`` read 79.9 ps, 0.1 ps under the limit (the sign-off's
+extraction reads 79.8 ps): their first buffer, a ``BUFx24``, stands at the pin,
+and its input and the modelled 10 fF set the figure. ``pau_compact`` and
+``pau_compact_eco`` got a ``BUFx4`` at the pin in front of their first buffer
+(run r30), which made their core tree about 20 ps later; ``pau_fast``'s first
+buffer moved to the pin.
+
 Resets
 ------
 
@@ -118,27 +157,29 @@ does not remove this rule (the design review, case E1).
   reset with ``rst_ctrl_n``, as for the releases.
 
 The table gives the delay from each reset pin's falling edge to its gated
-outputs, in ps, timed on the sign-off's extraction of each ECO layout in run r17
-(``eco/report_reset_falls.tcl`` on the parasitics of that run). The hand-off
-report ``reports/reset_falls.txt`` gives the same delays on the flow's own
-extraction, within 5 ps of these. The constraints bound each to one period of
-its domain's clock at SS, 1000 ps for the core reset and 2000 ps for the
-control reset, so the least slack is 621.6 ps (``dec_tvalid`` on ``pau_eco``).
+outputs, in ps, from the hand-off report ``reports/reset_falls.txt`` of each ECO
+layout of release 1.4 (run r31, ``eco/report_reset_falls.tcl`` on the flow's
+extraction); the sign-off's timing of the same paths reads the least slack at
+680.3 ps (``pau_eco``) and 751.7 ps (``pau_compact_eco``). The constraints bound
+each to one period of its domain's clock at SS, 1000 ps for the core reset and
+2000 ps for the control reset, so the least slack in the report is 686.4 ps
+(``dec_tvalid`` on ``pau_eco``). Release 1.2's layouts (run r17) read up to
+378.4 ps at SS there.
 
 ==============  ===============  ===========  ===========  ===========  ===========
 pin             output           ``pau_eco``  ``pau_eco``  compact      compact
                                  SS           FF           SS           FF
 ==============  ===============  ===========  ===========  ===========  ===========
-``rst_core_n``  ``pix_tready``   349.9        229.5        348.9        212.3
-``rst_core_n``  ``ref_tready``   270.4        165.0        268.4        164.5
-``rst_core_n``  ``dec_tvalid``   378.4        251.4        334.0        200.4
-``rst_core_n``  ``rec_tvalid``   271.2        144.9        225.6        135.2
-``rst_ctrl_n``  ``cfg_awready``  212.0        108.0        208.7        104.0
-``rst_ctrl_n``  ``cfg_wready``   207.8        106.2        210.1        105.0
-``rst_ctrl_n``  ``cfg_bvalid``   209.6        107.5        211.0        106.1
-``rst_ctrl_n``  ``cfg_arready``  212.2        108.8        210.9        106.1
-``rst_ctrl_n``  ``cfg_rvalid``   211.2        107.9        211.1        106.4
-``rst_ctrl_n``  ``cfg_irq``      211.6        103.2        205.2        101.6
+``rst_core_n``  ``pix_tready``   195.0        106.0        218.4        122.6
+``rst_core_n``  ``ref_tready``   275.1        169.9        243.3        147.5
+``rst_core_n``  ``dec_tvalid``   313.6        190.6        249.7        153.3
+``rst_core_n``  ``rec_tvalid``   246.8        145.0        214.4        121.5
+``rst_ctrl_n``  ``cfg_awready``  217.3        110.2        212.1        105.7
+``rst_ctrl_n``  ``cfg_wready``   213.0        108.4        213.7        106.8
+``rst_ctrl_n``  ``cfg_bvalid``   215.0        109.7        214.2        107.4
+``rst_ctrl_n``  ``cfg_arready``  217.4        110.9        214.1        107.3
+``rst_ctrl_n``  ``cfg_rvalid``   217.0        110.3        213.8        107.3
+``rst_ctrl_n``  ``cfg_irq``      187.5        92.7         212.6        106.0
 ==============  ===============  ===========  ===========  ===========  ===========
 
 The compact columns are ``pau_compact_eco``.
@@ -163,7 +204,8 @@ The falls were also simulated with delays from the sign-off's parasitics, at SS
 with the maximum and at FF with the minimum delays, on all three layouts with
 the ECO's RTL (run r28). The slowest simulated falls are 336 ps at SS and 213 ps
 at FF (``dec_tvalid`` on ``pau_eco``), 2 to 17% under the hand-off report, and no
-timing check fired. The same runs shift two patterns through every scan chain
+timing check fired. On the layouts of release 1.4 (run r31) they are 305 ps at SS
+and 182 ps at FF, again ``dec_tvalid`` on ``pau_eco``. The same runs shift two patterns through every scan chain
 with ``scan_en`` changed one core period before the first edge while the clocks
 are stopped, the tester rule of the constraints.
 
@@ -189,19 +231,19 @@ clocks, resets, ``scan_en``    south
 =============================  =====  ============  ===========
 
 The interfaces keep these budgets in scan shift too. With them the final
-layout (run r11) leaves this much slack inside the block, in ps, at the
-interface's worst signal:
+layout of release 1.4 (run r31) leaves this much slack inside the block, in ps,
+at the interface's worst signal:
 
 ============  ============  ===========  =============  ============
 interface     input setup   input hold   output setup   output hold
               at SS         at FF        at SS          at FF
 ============  ============  ===========  =============  ============
-``pix_``      +129.2        +13.3        +333.4         +69.5
-``ref_``      +40.0         +13.6        +204.0         +93.0
-``dec_``      +82.4         +37.7        +169.7         +45.2
-``rec_``      +128.8        +23.7        +375.8         +42.1
-``cfg_``      +697.0        +14.9        +868.8         +51.7
-``scan_``     +257.7        +14.2        +315.3         +48.9
+``pix_``      +131.0        +14.1        +331.7         +69.6
+``ref_``      +41.5         +13.5        +201.9         +93.4
+``dec_``      +84.1         +37.7        +144.6         +41.3
+``rec_``      +130.6        +23.6        +380.0         +42.1
+``cfg_``      +697.0        +14.9        +868.7         +44.9
+``scan_``     +259.5        +14.0        +313.5         +49.1
 ============  ============  ===========  =============  ============
 
 Scan
@@ -395,40 +437,41 @@ Clocks
 ~~~~~~
 
 The clock ports, their frequencies, the 30 ps between them and the limits of the
-trees are as above. The hand-off clock reports of the compact layout give, in ps
-and without derates:
+trees are as above. Since release 1.4 a ``BUFx4`` at the ``clk_core`` pin drives
+the core tree's first buffer (run r30), which made the core tree about 20 ps
+later than in release 1.1. The hand-off clock reports of the compact layout of
+release 1.4 (run r31) give, in ps and without derates:
 
 =============  ================  =====  ================  =====
 clock          SS insertion      skew   FF insertion      skew
 =============  ================  =====  ================  =====
-``clk_core``   218.0 to 281.5    63.5   131.4 to 170.0    38.6
-``clk_ctrl``   235.8 to 256.3    20.5   137.9 to 149.8    11.9
-between them                     63.5                     38.6
+``clk_core``   238.4 to 302.0    63.5   143.9 to 182.5    38.6
+``clk_ctrl``   235.8 to 256.3    20.5   138.0 to 149.8    11.8
+between them                     66.1                     44.5
 =============  ================  =====  ================  =====
 
-With the 5% late derate the latest core clock pin is at 295.6 ps at SS, about
-30 ps earlier than in the release outline, so a chip that balances its trees to
+With the 5% late derate the latest core clock pin is at 317.0 ps at SS, about
+9 ps earlier than in the release outline, so a chip that balances its trees to
 the block must take the figures of the configuration it uses.
 
 Port timing
 ~~~~~~~~~~~
 
 The budgets are those of the release outline. Worst slack of each interface,
-inputs and outputs together, in ps:
+inputs and outputs together, in ps, on the layout of release 1.4 (run r31):
 
 =============  =============  ============
 interface      setup SS       hold FF
 =============  =============  ============
-``pix_``       +120.6         +14.8
-``ref_``       +55.8          +11.6
-``dec_``       +105.3         +29.9
-``rec_``       +143.8         +16.2
-``cfg_``       +638.5         +15.0
-scan ports     +269.9         +13.2
+``pix_``       +114.5         +16.1
+``ref_``       +52.7          +14.7
+``dec_``       +102.9         +28.6
+``rec_``       +141.6         +15.0
+``cfg_``       +638.1         +15.0
+scan ports     +267.1         +14.5
 =============  =============  ============
 
-Hold inside the block is at least +11.2 ps at FF, on a write-data pin of the
-current buffer.
+Hold inside the block is at least +13.1 ps at FF (run r31).
 
 Supply and current
 ~~~~~~~~~~~~~~~~~~
@@ -526,30 +569,32 @@ midway between early and late, without derates, in ps:
 
 =============  =========  =============  =============  =============  =============
 clock          port       release 1.0    release 1.0    ``pau_fast``   ``pau_fast``
-               registers  SS (r20)       FF (r20)       SS (r24)       FF (r24)
+               registers  SS (r20)       FF (r20)       SS (r31)       FF (r31)
 =============  =========  =============  =============  =============  =============
-``clk_core``   534        281.5          166.3          283.3          168.5
+``clk_core``   534        281.5          166.3          278.8          167.9
 ``clk_ctrl``   95         284.1          163.9          291.9          164.7
 =============  =========  =============  =============  =============  =============
 
 Release 1.0's figures were measured on its own database, that of run r12.
 
-The hand-off clock reports give the insertion delay and skew, in ps and
-without derates:
+Release 1.4 moved the core tree's first buffer, the delay buffer that the
+balance sizes, to the ``clk_core`` pin (run r30); the routed repair then sized
+it anew to the same target. The hand-off clock reports of release 1.4 (run
+r31) give the insertion delay and skew, in ps and without derates:
 
 =============  ================  =====  ================  =====
 clock          SS insertion      skew   FF insertion      skew
 =============  ================  =====  ================  =====
-``clk_core``   246.8 to 309.0    62.2   147.9 to 185.4    37.5
+``clk_core``   241.7 to 305.0    63.3   147.1 to 185.0    37.9
 ``clk_ctrl``   281.8 to 298.7    16.9   159.7 to 169.4    9.7
-between them                     62.2                     37.5
+between them                     63.3                     37.9
 =============  ================  =====  ================  =====
 
-With the 5% late derate the latest core clock pin is at 324.5 ps at SS. The
+With the 5% late derate the latest core clock pin is at 320.3 ps at SS. The
 decimated output registers are clocked about 12 ps later by a buffer ahead of
 their clock gate (the specification, Speed grade at 1.1 GHz). The sign-off's
 clocks check finds every core port register within 24.1 ps of the mean at SS
-and 17.5 ps at FF, against 45.5 ps.
+and 17.5 ps at FF, against 45.5 ps (run r31).
 
 That clock gate is placed at the ``dec_tready`` port buffer with its enable's
 logic, but the tree builder moves the gate 58 um down the memory channel to
@@ -558,32 +603,34 @@ distance inside the block and meets the gate's enable by 39.5 ps at SS (run
 r25). Holding the gate at the buffer would make the core tree about 24 ps
 later, so it was not done.
 
-No clock slew limit is set for the clock paths. The own clock check reports the worst
-pin of the trees at 79.1 ps at SS and 71.3 ps at FF (a buffer input, run r26), and the sign-off
-judges the clock pins at TT, 24.5 ps worst against its 60 ps. The net from each clock
-port to its first buffer reads up to 92.5 ps at SS with the constraints' BUFx2 as the
-chip's driver, so a chip with a weaker driver should check that net.
+The clock networks are held to the 80 ps of the transition limits (Clocks, Clock pins
+and transition limits). On ``pau_fast`` the own clock check reads the worst tree pin at
+79.2 ps at SS and 71.3 ps at FF (``clkbuf_2_0_0_clk_core/A``, run r31), and the
+``clk_core`` and ``clk_ctrl`` port nets at 79.2 and 78.3 ps at SS, the first with the
+sized delay buffer at the pin; the sign-off reads the register clock pins at 24.5 ps at
+TT against its 60 ps. Before release 1.4 the ``clk_core`` port net read 92.5 ps (run
+r26).
 
 Port timing
 ~~~~~~~~~~~
 
 The budgets are those of the release outline, in ps and not scaled with the
 period. Worst slack of each interface, in ps, from the sign-off's timing
-reports:
+reports of release 1.4 (run r31):
 
 ============  ============  ===========  =============  ============
 interface     input setup   input hold   output setup   output hold
               at SS         at FF        at SS          at FF
 ============  ============  ===========  =============  ============
-``pix_``      +39.5         +19.1        +157.1         +121.8
-``ref_``      +41.7         +13.8        +112.6         +97.1
-``dec_``      +39.5         +32.4        +85.3          +55.3
-``rec_``      +69.9         +20.9        +303.9         +47.0
-``cfg_``      +522.9        +18.1        +689.9         +50.4
-``scan_``     +179.5        +16.1        +221.9         +45.1
+``pix_``      +39.1         +18.9        +158.0         +121.4
+``ref_``      +34.6         +14.1        +112.8         +96.9
+``dec_``      +39.1         +32.2        +86.5          +49.0
+``rec_``      +70.0         +20.7        +304.1         +45.5
+``cfg_``      +522.9        +17.2        +690.5         +44.2
+``scan_``     +179.2        +15.9        +221.9         +45.0
 ============  ============  ===========  =============  ============
 
-Hold at FF inside the block is at least +13.2 ps.
+Hold at FF inside the block is at least +13.2 ps (run r31).
 
 Resets
 ~~~~~~
@@ -596,27 +643,28 @@ these delays in ps, on the flow's extraction:
 ==============  ===============  =====  =====  ========
 pin             output           SS     FF     slack SS
 ==============  ===============  =====  =====  ========
-``rst_core_n``  ``pix_tready``   240.5  125.9  +668.5
-``rst_core_n``  ``ref_tready``   320.5  171.4  +588.5
-``rst_core_n``  ``dec_tvalid``   323.1  175.4  +585.9
-``rst_core_n``  ``rec_tvalid``   290.4  148.1  +618.6
-``rst_ctrl_n``  ``cfg_awready``  176.4  91.9   +1,641.6
-``rst_ctrl_n``  ``cfg_wready``   176.8  92.1   +1,641.2
-``rst_ctrl_n``  ``cfg_bvalid``   201.3  104.8  +1,616.7
-``rst_ctrl_n``  ``cfg_arready``  172.6  90.5   +1,645.4
-``rst_ctrl_n``  ``cfg_rvalid``   206.1  107.1  +1,611.9
-``rst_ctrl_n``  ``cfg_irq``      203.2  106.0  +1,614.8
+``rst_core_n``  ``pix_tready``   258.2  136.4  +650.8
+``rst_core_n``  ``ref_tready``   268.1  150.2  +640.9
+``rst_core_n``  ``dec_tvalid``   272.8  154.3  +636.2
+``rst_core_n``  ``rec_tvalid``   235.7  126.8  +673.3
+``rst_ctrl_n``  ``cfg_awready``  176.4  91.9   +1641.6
+``rst_ctrl_n``  ``cfg_wready``   176.8  92.1   +1641.2
+``rst_ctrl_n``  ``cfg_bvalid``   201.3  104.8  +1616.7
+``rst_ctrl_n``  ``cfg_arready``  172.6  90.5   +1645.4
+``rst_ctrl_n``  ``cfg_rvalid``   206.1  107.1  +1611.9
+``rst_ctrl_n``  ``cfg_irq``      203.2  106.0  +1614.8
 ==============  ===============  =====  =====  ========
 
-The table has no run of its own: it is the hand-off report of the released
-database (runs r24 and r25). In simulation with delays from the sign-off's
-parasitics the falls came out 7 to 12% lower, at most 300 ps at SS and 156 ps
-at FF (``dec_tvalid``), with no timing check fired (run r28).
+The table is the hand-off report of the release 1.4 database (run r31). In
+simulation with delays from the sign-off's parasitics the falls came out at most
+258 ps at SS and 136 ps at FF on that layout (run r31; 300 and 156 ps on release
+1.3's, run r28), with no timing check fired.
 
 Power, IR drop and leakage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The layout draws 101.5 mW on the sustained workload at SS, 86.7 mW of it in
+The layout draws 101.5 mW on the sustained workload at SS (run r24; 101.6 mW in
+release 1.4, run r31), 86.7 mW of it in
 the macros, which is 161 mA from the 0.63 V supply. The drop analysis counts
 5.5 mW for each 256x128 macro and 3.3 mW for the two-port on top of the
 macros' own Liberty power. With the release's grid and feed points the static

@@ -15,8 +15,10 @@ flags, a quantizer offset and one 64-bit record per block, plus one frame
 record per frame.
 
 The block is flat on ASAP7 and closes at 1.0 GHz at SS (0.63 V, 100 C) with 5%
-OCV, hold also at FF. It holds ten SRAM macros and, in the released layout,
-39,503 placed cells. The ports, records and registers are
+OCV, hold also at FF. It holds ten SRAM macros and, in the release outline's
+layout, 40,845 placed cells since release 1.4 (run r31; 39,503 from release 1.0 to
+1.3.1). Every pin meets a transition limit of 80 ps on the clock networks and 160 ps
+elsewhere at SS (Clocks, Transition limits). The ports, records and registers are
 specified in the interface specification. The integration notes cover what the
 chip must provide.
 

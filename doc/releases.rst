@@ -17,20 +17,22 @@ release  adds                              release run  commit   sign-off       
 1.2.1    no layout                         r19          eda9544  PASS on all four        passed on the ECO layouts
 1.3      ``pau_fast``                      r25          90d9267  PASS on all five        passed on ``pau_fast``
 1.3.1    no layout                         r29          24fe87e  PASS on all five        passed on ``pau_fast``
+1.4      transition limits, all rebuilt    r31          03c7e3f  PASS on all five        passed on all five
 =======  ================================  ===========  =======  ======================  =========================
 
 Each routed database is named by the first 16 hex digits of its hash, as the run records
-give them. A release that kept a configuration rebuilt it to the same hash.
+give them. A release that kept a configuration rebuilt it to the same hash; release 1.4
+changed every layout, and its entry says why.
 
-===================  ================  ================  ================  ================  ================  ================
-configuration        1.0 (r12)         1.1 (r15)         1.2 (r18)         1.2.1 (r19)       1.3 (r25)         1.3.1 (r29)
-===================  ================  ================  ================  ================  ================  ================
-``pau``              b701286783b185f9  b701286783b185f9  b701286783b185f9  b701286783b185f9  b701286783b185f9  b701286783b185f9
-``pau_compact``                        48770cca74b14271  48770cca74b14271  48770cca74b14271  48770cca74b14271  48770cca74b14271
-``pau_eco``                                              0780c77c3b788644  0780c77c3b788644  0780c77c3b788644  0780c77c3b788644
-``pau_compact_eco``                                      6885d5933ab89e3d  6885d5933ab89e3d  6885d5933ab89e3d  6885d5933ab89e3d
-``pau_fast``                                                                                 f2181521518d2d7d  f2181521518d2d7d
-===================  ================  ================  ================  ================  ================  ================
+===================  ================  ================  ================  ================  ================  ================  ================
+configuration        1.0 (r12)         1.1 (r15)         1.2 (r18)         1.2.1 (r19)       1.3 (r25)         1.3.1 (r29)       1.4 (r31)
+===================  ================  ================  ================  ================  ================  ================  ================
+``pau``              b701286783b185f9  b701286783b185f9  b701286783b185f9  b701286783b185f9  b701286783b185f9  b701286783b185f9  b4be7ac15073bc1f
+``pau_compact``                        48770cca74b14271  48770cca74b14271  48770cca74b14271  48770cca74b14271  48770cca74b14271  d559d1deb6fd831b
+``pau_eco``                                              0780c77c3b788644  0780c77c3b788644  0780c77c3b788644  0780c77c3b788644  3f0667dca89d6af0
+``pau_compact_eco``                                      6885d5933ab89e3d  6885d5933ab89e3d  6885d5933ab89e3d  6885d5933ab89e3d  a5568397137bf065
+``pau_fast``                                                                                 f2181521518d2d7d  f2181521518d2d7d  b4ec62f21b0dec29
+===================  ================  ================  ================  ================  ================  ================  ================
 
 Every figure below names the run that measured it.
 
@@ -466,10 +468,92 @@ signoff/pau_fast.toml --release`` passed, and all 71 known-bad inputs of the own
 and hand-off reports failed them, the clock balance faults of ``pau`` and ``pau_fast``
 among them.
 
+Release 1.4
+-----------
+
+Release 1.4 adds transition limits to the constraints and closes every layout to them;
+it changes no RTL. The specification derives 80 ps for every pin of both clock networks
+and 160 ps for every other pin at SS (the specification and plan, Clocks, Transition
+limits; the figures behind it are in the Liberty transition tables document, which
+``scripts/slew_tables.py`` writes and ``make ci`` compares). The constraints set them in
+both modes (``constraints/pau_transition.sdc``); the sign-off's modes read that file and
+require a data limit no looser than 160 ps, and the hand-off constraints carry them.
+``pau_fast`` takes the same figures, since they rest on the uncertainties and the tables,
+not on the period.
+
+On the release 1.3.1 databases 719 to 1,015 pins missed, in the flow's extraction: data
+port nets whose synthesized output inverters drive the whole wire to the pin, memory
+write-data nets, hold delay cells on long nets, high fan-out and other long nets, and the
+``clk_core`` port nets of ``pau_compact``, ``pau_compact_eco`` (90.1 ps) and
+``pau_fast`` (92.5 ps). No clock tree pin missed. Run r30 gives the classes and counts.
+
+The routed database's repair now reads the limits. Where a clock port net misses, the
+first buffer goes to the pin: ``pau_fast``'s delay buffer moved there, and
+``pau_compact``'s trunk buffer, which drives six loads, got a ``BUFx4`` at the pin in
+front of it. The port drivers of output nets that miss are freed for the design repair,
+and the data nets are repaired to 25% under the limit in up to three rounds; a first
+attempt at 10% failed sign-off on ``pau_compact`` by 2.6 ps on one net that the
+sign-off's extraction reads 1.32 times the flow's capacitance (r30). The reset ECO
+repairs its own reset nets to 30% under the limit. The own clock check judges every
+clock network pin against the limit read from the constraints, at SS and FF in both
+modes, with the port nets apart, and a new known-bad input (a leaf buffer cut to
+``BUFx2``) must fail it. The chip's clock driver became an integration requirement: an
+edge of at most 80 ps at SS at each clock pin (interface specification, Clocks).
+
+Every hash changed. ``pau`` and ``pau_compact`` changed because their data nets were
+repaired, and ``pau_compact`` also got its port buffer, which made its core tree about
+20 ps later; ``pau_eco`` and ``pau_compact_eco`` were rebuilt by the reset ECO on the
+changed bases; ``pau_fast`` changed for its repair and its moved delay buffer, sized
+again by its balance step. The clock trees of ``pau`` and ``pau_eco`` are unchanged, and
+``pau``'s port registers' means equal release 1.0's to 0.1 ps. ``pau_fast`` keeps the
+release outline, pins and the balance of its frozen table (core mean 278.8 ps at SS,
+2.7 ps before release 1.0's; control 291.9 ps, 7.8 ps after). Hold at FF is at least
++12.4 ps on every layout.
+
+The release run r31 cloned commit 03c7e3f into an empty folder and ran ``make signoff
+SIGNOFF_ARGS=--record``: **SIGNOFF PASS** on all five, every own check passing, the
+judged clock slew among them, and ``runs/signoff.csv`` recorded from it. ``signoff run
+signoff/NAME.toml --release`` passed on all five on that build (frozen, faults and
+record included), and all 76 known-bad inputs of the own checks and hand-off reports
+failed them, the downsized leaf buffer among them on every configuration.
+
+Targets of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~
+
+All figures are from run r31. Timing is the sign-off's; insertion, skew, port registers'
+means and clock slew are the own clock check's, on the flow's extraction.
+
+=====================================  ===============  ===================  ===================  ===================  ===================  ===================
+target                                 limit            ``pau``              ``pau_compact``      ``pau_eco``          ``pau_compact_eco``  ``pau_fast``
+=====================================  ===============  ===================  ===================  ===================  ===================  ===================
+core / control clock                                    1.0 GHz / 500 MHz    1.0 GHz / 500 MHz    1.0 GHz / 500 MHz    1.0 GHz / 500 MHz    1.1 GHz / 550 MHz
+core clock, setup at SS with 5% OCV    0 ps             +41.5 ps             +52.7 ps             +41.5 ps             +52.9 ps             +33.5 ps
+control clock, setup at SS             0 ps             +618.4 ps            +597.0 ps            +618.4 ps            +597.0 ps            +522.9 ps
+hold at FF, func / shift               0 ps (10 ps)     +12.4 / +12.4 ps     +13.1 / +13.1 ps     +12.4 / +12.4 ps     +13.1 / +13.1 ps     +13.2 / +13.2 ps
+reset pin to gated port, least slack   1 clock period   no gates             no gates             +680.3 ps            +751.7 ps            +638.5 ps
+timed simulation, slowest fall SS/FF   1 clock period   no gates             no gates             305 / 182 ps         236 / 141 ps         258 / 136 ps
+core insertion delay, SS / FF          350 ps           310.1 / 187.8 ps     302.0 / 182.5 ps     310.1 / 187.8 ps     302.0 / 182.5 ps     305.0 / 185.0 ps
+skew, SS / FF                          80 ps            64.1 / 43.5 ps       66.1 / 44.5 ps       64.1 / 43.5 ps       66.1 / 44.5 ps       63.3 / 37.9 ps
+core port registers' mean, SS / FF     release +-10 ps  281.5 / 166.3 ps     not judged           not judged           not judged           278.8 / 167.9 ps
+control port registers' mean, SS / FF  release +-10 ps  284.1 / 163.9 ps     not judged           not judged           not judged           291.9 / 164.7 ps
+clock slew, worst tree pin SS / FF     80 ps            70.2 / 64.9 ps       71.8 / 60.7 ps       70.2 / 64.9 ps       71.8 / 60.7 ps       79.2 / 71.3 ps
+clock port nets at SS, core / control  80 ps            79.9 / 73.4 ps       68.2 / 68.2 ps       79.9 / 73.4 ps       68.2 / 68.2 ps       79.2 / 78.3 ps
+data transition, worst pin at SS       160 ps           130.1 ps             131.1 ps             132.4 ps             131.1 ps             122.2 ps
+static IR drop, VDD / VSS              3%               2.28% / 1.79%        2.06% / 2.21%        2.28% / 1.79%        2.06% / 2.21%        2.11% / 1.97%
+power on the workload at SS            none             92.3 mW              92.2 mW              92.3 mW              92.2 mW              101.6 mW
+SLVT share of cells                    28% (grade 8%)   2.10%                2.10%                2.10%                2.10%                3.62%
+die area (um2)                         per outline      40,764.7             31,408.0             40,764.7             31,408.0             40,764.7
+placed cells                           about 50,000     40,845               42,276               40,862               42,292               42,066
+DRC markers, LVS                       0, clean         0, clean             0, clean             0, clean             0, clean             0, clean
+frame time at 2560x1440                4.166 ms         1.97 ms              1.97 ms              1.97 ms              1.97 ms              1.787 ms
+whole sign-off in the release run      SIGNOFF PASS     PASS (r31)           PASS (r31)           PASS (r31)           PASS (r31)           PASS (r31)
+release bars (``--release``)           pass             PASS (r31)           PASS (r31)           PASS (r31)           PASS (r31)           PASS (r31)
+=====================================  ===============  ===================  ===================  ===================  ===================  ===================
+
 Open and weak points
 --------------------
 
-These hold for release 1.3.1.
+These hold for release 1.4.
 
 * Every figure that involves the memories rests on their typical-only timing view,
   derated by 10%, and is an estimate: every path into or out of them, their power, the
@@ -502,10 +586,11 @@ These hold for release 1.3.1.
 * Compact derivative: its ECO round keeps 13 ps of hold margin because sign-off read one
   memory pin 2.3 ps below the flow's own extraction on the first compact layout (r13).
   The spread was measured on that layout alone; the release outline keeps 12 ps.
-* Compact derivative: the thinnest hold ends at FF are the current buffer's write-data
-  pins (+11.2 ps) and the ``ref_`` inputs (+11.6 ps), 1.2 and 1.6 ps above the chip's
-  10 ps, against +12.3 ps in the release outline.
-* The placed count is 39,503 against the planned 50,000. The plan's rule picked the
+* Compact derivative: the thinnest hold at FF is +13.1 ps since release 1.4 (r31), 3.1 ps
+  above the chip's 10 ps; in release 1.1 to 1.3.1 it was +11.2 ps on the current
+  buffer's write-data pins.
+* The placed count is 40,845 (r31; 39,503 before the transition repair) against the
+  planned 50,000. The plan's rule picked the
   largest allowed lane count (20); no logic was added to reach a size.
 * Reset ECO: the crossing check does not judge the reset pins' path to the output
   gates, which is no crossing into a register. Only the own fan-out check and the pins'
@@ -514,9 +599,10 @@ These hold for release 1.3.1.
   only in simulation without delays. Since release 1.3.1 the own checks also run the
   reset_ports test with delays from the sign-off's parasitics on the three layouts with
   the ECO's RTL, at the bound of one domain period (r28: slowest fall 336 ps at SS and
-  213 ps at FF, ``dec_tvalid`` on ``pau_eco``). That run has one seed a corner, times
+  213 ps at FF, ``dec_tvalid`` on ``pau_eco``; on the release 1.4 layouts, r31: 305 ps at SS and 182 ps at FF, the same output).
+  Each run has one seed a corner, times
   the memories only at their pins from their typical view, reads the ports 625 ps after
-  each edge (after the latest output at SS, 572 ps on ``pau_fast``), and measures the
+  each edge (after the latest output at SS, 572 ps on ``pau_fast`` in r28), and measures the
   falls in steps of 1 ps. The pins move only at falling core edges, and the test always
   drops them in the second half of a control cycle.
 * Timed simulation: the bound check at a pin's fall in traffic is shown failing only on
@@ -568,10 +654,25 @@ These hold for release 1.3.1.
 * Speed grade: the full-frame RTL rate of r09 was not run again; the frame time at
   1.1 GHz is the workload's cycles a block at 909 ps, which the cycle count does not
   depend on.
-* Clock slew has no limit in the specification or the constraints, so the own clock
-  check reports it at every pin of the clock networks at SS and FF without judging it
-  (run r26, added after r25); the sign-off judges the clock pins at TT (at most 60 ps; 24.5 ps
-  worst on ``pau_fast``). Inside the trees the worst pin reads 79.1 ps at SS and
-  71.3 ps at FF on ``pau_fast`` and 70.2 and 64.9 ps on ``pau``, all at buffer inputs;
-  the nets from the clock ports, whose slew the chip's driver sets, read up to 92.5 ps
-  at SS with the constraints' BUFx2 as that driver.
+* Transition limits (r30, r31): the ``clk_core`` port nets of ``pau`` and ``pau_eco``
+  read 79.9 ps at SS against 80 ps in the flow's extraction and 79.8 ps in the
+  sign-off's. Their first buffer, a ``BUFx24``, already stands at the pin, so the figure
+  is the modelled ``BUFx2`` driving 10 fF and that buffer's 2.3 fF; a smaller first
+  buffer would change release 1.0's clock tree, which was kept. On ``pau_fast`` the
+  worst tree pin and the core port net read 79.2 ps (the balance step sized the delay
+  buffer at the pin to a ``BUFx12f``) and the control port net 78.3 ps. These margins
+  are under 1 ps.
+* Transition limits: the flow repairs data nets to 25% under the limit because one net
+  of ``pau_compact``'s first repaired layout read 1.32 times the flow's capacitance in
+  the sign-off's extraction (the median net 0.92). The spread was measured on that
+  layout; a larger one elsewhere would show only in the sign-off. Data pins are judged
+  only by the sign-off's electrical check, not by an own check.
+* Transition limits: the derivation takes a disturbance of a tenth of the supply as its
+  allowance for coupling and supply noise; there is no crosstalk or dynamic noise
+  analysis behind it. The tables were read for the LVT flops and clock gate; the SLVT
+  cells (2.1% of cells, 3.6% on ``pau_fast``) were not tabulated.
+* Transition limits: the own clock check's port net branch was seen failing on the
+  release 1.3.1 ``pau_compact`` database outside the build (r30); its known-bad input in
+  the own checks' faults exercises the tree branch only.
+* Compact derivative: the port buffer at ``clk_core`` made the core tree about 20 ps
+  later than the control tree (66.1 ps between the clocks at SS against 80 ps, r31).

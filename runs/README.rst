@@ -20,6 +20,7 @@ r18_release_1_2    GDS, whole sign-off   +40.0       0        +12.3       0     
 r19_release_1_2_1  GDS, whole sign-off   +40.0       0        +12.3       0          0          40,764        39,503
 r25_release_1_3    GDS, whole sign-off   +40.0       0        +12.3       0          0          40,764        39,503
 r29_release_1_3_1  GDS, whole sign-off   +40.0       0        +12.3       0          0          40,764        39,503
+r31_release_1_4    GDS, whole sign-off   +41.5       0        +12.4       0          0          40,764        40,845
 =================  ====================  ==========  =======  ==========  =========  =========  ============  =======
 
 The compact derivative (configuration ``pau_compact``):
@@ -36,6 +37,7 @@ r18_release_1_2    GDS, whole sign-off   +55.8       0        +11.2       0     
 r19_release_1_2_1  GDS, whole sign-off   +55.8       0        +11.2       0          0          31,408        40,329
 r25_release_1_3    GDS, whole sign-off   +55.8       0        +11.2       0          0          31,408        40,329
 r29_release_1_3_1  GDS, whole sign-off   +55.8       0        +11.2       0          0          31,408        40,329
+r31_release_1_4    GDS, whole sign-off   +52.7       0        +13.1       0          0          31,408        42,276
 =================  ====================  ==========  =======  ==========  =========  =========  ============  =======
 
 The reset ECO layouts (configurations ``pau_eco`` and ``pau_compact_eco``):
@@ -55,6 +57,8 @@ r25 pau_eco        GDS, whole sign-off   +41.3       0        +12.3       n/a   
 r25 compact_eco    GDS, whole sign-off   +55.8       0        +11.2       n/a        0          31,408        40,347
 r29 pau_eco        GDS, whole sign-off   +41.3       0        +12.3       n/a        0          40,765        39,520
 r29 compact_eco    GDS, whole sign-off   +55.8       0        +11.2       n/a        0          31,408        40,347
+r31 pau_eco        GDS, whole sign-off   +41.5       0        +12.4       n/a        0          40,765        40,862
+r31 compact_eco    GDS, whole sign-off   +52.9       0        +13.1       n/a        0          31,408        42,292
 =================  ====================  ==========  =======  ==========  =========  =========  ============  =======
 
 The speed grade (configuration ``pau_fast``, 909 ps):
@@ -72,6 +76,7 @@ r22 (d) trial      GDS, sign-off slack   +33.4       0        +13.2       0     
 r24_fast_signoff   GDS, whole sign-off   +33.4       0        +13.2       0          0          40,765        40,687
 r25_release_1_3    GDS, whole sign-off   +33.4       0        +13.2       0          0          40,765        40,687
 r29_release_1_3_1  GDS, whole sign-off   +33.4       0        +13.2       0          0          40,765        40,687
+r31_release_1_4    GDS, whole sign-off   +33.5       0        +13.2       0          0          40,765        42,066
 =================  ====================  ==========  =======  ==========  =========  =========  ============  =======
 
 r20's trial gives the flow's figures at placement with ideal clocks (its cells are the
@@ -92,6 +97,11 @@ r28_timed_simulation runs the reset falls and the scan shift with delays on the 
 layouts with the ECO's RTL. r29 is the release run of release 1.3.1, which rebuilt all
 five configurations to the databases of r25 with the new own checks and passed the
 grade's release bars again.
+r30_transition_limits sorts the transition misses of the release 1.3.1 databases by class
+and records the routed repair to the new limits: its first attempt (a 10% margin) failed
+sign-off's electrical check on ``pau_compact`` and its figures were not kept; the second
+(25%) gave the layouts that r31, the release run of release 1.4, rebuilt from a clean
+checkout with a new hash for every configuration.
 
 r16 built the first ECO layouts (after two failed tries of the ECO script, in its record)
 and ran the crossing check and a whole sign-off on each without the test patch; r17 ran
