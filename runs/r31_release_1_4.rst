@@ -87,3 +87,10 @@ balance step to a ``BUFx12f`` (the flow's routed mean 227.6 ps against its targe
 +12.4 ps on ``pau`` and ``pau_eco``, +13.1 ps on ``pau_compact``, +13.1 ps on
 ``pau_compact_eco`` and +13.2 ps on ``pau_fast``. Every target of the README's table
 holds.
+
+Continuous integration
+----------------------
+
+``.ci/run`` on a clean clone of commit 81f2fa5 (this record's first commit), with an
+empty HOME and a bare PATH, passed in 11 minutes 35 seconds, the Liberty transition
+tables comparison and its known-bad input included.
