@@ -676,3 +676,6 @@ These hold for release 1.4.
   the own checks' faults exercises the tree branch only.
 * Compact derivative: the port buffer at ``clk_core`` made the core tree about 20 ps
   later than the control tree (66.1 ps between the clocks at SS against 80 ps, r31).
+* Hand-off: the manifest row of each mode's constraints still names only the mode's
+  file as read and written whole; the written file also carries the transition limits
+  of ``constraints/pau_transition.sdc`` (r31).
