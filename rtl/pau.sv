@@ -81,12 +81,17 @@ module pau
     .rst_out_n(rst_ctrl_sync_n)
   );
 
-  // The frame tag counter lives on the core clock but survives a core reset.
+  // The frame numbering restarts only when both domains are in reset together, so the
+  // control reset also reaches the core clock through a synchronizer of its own.
+  logic rst_number_n;
+
   pau_reset_sync u_rst_tag (
     .clk     (clk_core),
     .rst_in_n(rst_ctrl_n),
     .rst_out_n(rst_tag_sync_n)
   );
+
+  assign rst_number_n = rst_core_sync_n | rst_tag_sync_n;
 
   // CONFIGURATION TO CORE
   snapshot_t   cfg_snap;
@@ -129,6 +134,8 @@ module pau
   logic        rreq_valid;
   logic        rreq_ready;
   logic [7:0]  rreq_tag;
+  logic [7:0]  rreq_wrap;
+  logic [15:0] number_now;
   logic [5:0]  rreq_wblk;
   logic [7:0]  rreq_hrow;
 
@@ -203,7 +210,7 @@ module pau
   pau_decim u_decim (
     .clk          (clk_core),
     .rst_n        (rst_core_sync_n),
-    .rst_tag_n    (rst_tag_sync_n),
+    .rst_number_n (rst_number_n),
     .scan_en      (scan_en),
     .px_valid     (px_valid),
     .px_ready     (px_ready),
@@ -232,7 +239,9 @@ module pau
     .rreq_ready   (rreq_ready),
     .rreq_tag     (rreq_tag),
     .rreq_wblk    (rreq_wblk),
-    .rreq_hrow    (rreq_hrow)
+    .rreq_hrow    (rreq_hrow),
+    .rreq_wrap    (rreq_wrap),
+    .number_now   (number_now)
   );
 
   pau_cur_buf u_cur_buf (
@@ -261,6 +270,7 @@ module pau
   pau_ref_ring u_ref_ring (
     .clk             (clk_core),
     .rst_n           (rst_core_sync_n),
+    .rst_number_n    (rst_number_n),
     .ref_tdata       (ref_tdata),
     .ref_tvalid      (ref_tvalid),
     .ref_tready      (ref_tready),
@@ -271,6 +281,8 @@ module pau
     .rreq_tag        (rreq_tag),
     .rreq_wblk       (rreq_wblk),
     .rreq_hrow       (rreq_hrow),
+    .rreq_wrap       (rreq_wrap),
+    .number_now      (number_now),
     .ring_head_valid (ring_head_valid),
     .ring_head_lines (ring_head_lines),
     .ring_head_broken(ring_head_broken),

@@ -4,7 +4,7 @@ module pau_decim
 (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         rst_tag_n,
+  input  logic         rst_number_n,
   input  logic         scan_en,
 
   // BEATS FROM THE PIXEL INPUT
@@ -42,8 +42,12 @@ module pau_decim
   output logic         rreq_valid,
   input  logic         rreq_ready,
   output logic [7:0]   rreq_tag,
+  output logic [7:0]   rreq_wrap,
   output logic [5:0]   rreq_wblk,
-  output logic [7:0]   rreq_hrow
+  output logic [7:0]   rreq_hrow,
+
+  // FRAME NUMBER NOW
+  output logic [15:0]  number_now
 );
 
   typedef enum logic [2:0] {
@@ -129,14 +133,6 @@ module pau_decim
     end
 
     assign snap_table[i] = entry;
-  end
-
-  // The tag counter survives a core reset.
-  always_ff @(posedge clk) begin
-    if (!rst_tag_n)
-      tag_count <= '0;
-    else if (rst_n && sof_take)
-      tag_count <= tag_count + 8'd1;
   end
 
   // HORIZONTAL SUMS
@@ -651,6 +647,60 @@ module pau_decim
       ready_d = 1'b1;
     else if (state == ST_IDLE && state_d == ST_IDLE)
       ready_d = px_valid && px_sof && !take && table_free && (!has_ref_now || rreq_done || (rreq_valid && rreq_ready));
+  end
+
+  // FRAME TAG AND NUMBER
+  // The tag counter has no reset, so that no reset can repeat a tag that the memory
+  // agent may still hold. After TAG_RUN starts in a row that did not close whole it
+  // holds, which keeps consecutive frames on ref_ fewer than 256 tags apart. The wrap
+  // count extends the tag to the 16-bit frame number that the ring follows.
+  localparam logic [6:0] TAG_RUN = 7'd64;
+
+  logic [7:0] tag_wrap;
+  logic [6:0] tag_run;
+  logic       tag_step;
+  logic       whole_close;
+
+  assign tag_step = rst_n && sof_take && (tag_run != TAG_RUN);
+  assign whole_close = rst_n && (state == ST_CLOSE) && rq_push && !event_cut;
+  assign number_now = {tag_wrap, tag_count};
+
+  always_ff @(posedge clk) begin
+    if (tag_step)
+      tag_count <= tag_count + 8'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_number_n) begin
+      tag_wrap <= '0;
+      tag_run <= '0;
+    end else begin
+      if (tag_step && (tag_count == 8'hFF))
+        tag_wrap <= tag_wrap + 8'd1;
+      if (whole_close)
+        tag_run <= '0;
+      else if (tag_step)
+        tag_run <= tag_run + 7'd1;
+    end
+  end
+
+  // WRAP COUNT OF THE OPEN AND PREVIOUS FRAME
+  logic [7:0] frame_wrap;
+  logic [7:0] prev_wrap;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_wrap <= '0;
+      prev_wrap <= '0;
+      rreq_wrap <= '0;
+    end else begin
+      if (sof_take)
+        frame_wrap <= tag_wrap;
+      if (state == ST_CLOSE && rq_push)
+        prev_wrap <= frame_wrap;
+      if (state == ST_IDLE && px_valid && px_sof && has_ref_now && !rreq_done && !rreq_valid)
+        rreq_wrap <= prev_wrap;
+    end
   end
 
   always_ff @(posedge clk) begin

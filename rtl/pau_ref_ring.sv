@@ -2,6 +2,7 @@
 module pau_ref_ring (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               rst_number_n,
 
   // REFERENCE IN
   input  logic [127:0]       ref_tdata,
@@ -16,6 +17,8 @@ module pau_ref_ring (
   input  logic [7:0]         rreq_tag,
   input  logic [5:0]         rreq_wblk,
   input  logic [7:0]         rreq_hrow,
+  input  logic [7:0]         rreq_wrap,
+  input  logic [15:0]        number_now,
 
   // HEAD STATUS
   output logic               ring_head_valid,
@@ -42,6 +45,7 @@ module pau_ref_ring (
   // receive offset counts the entries from the head whose reference is
   // complete or broken.
   logic [3:0][7:0] entry_tag;
+  logic [3:0][7:0] entry_wrap;            // frame number bits 15:8
   logic [3:0][5:0] entry_wblk;
   logic [3:0][8:0] entry_hq;              // reference lines, 2 HROW
   logic [3:0][9:0] entry_start;           // running number of line 0
@@ -73,6 +77,8 @@ module pau_ref_ring (
   logic [127:0] in_data;
   logic [8:0]   in_user;
   logic         in_last;
+  logic [7:0]   in_wrap;                // frame number bits 15:8 of a start of frame
+  logic         in_known;               // the start belongs to the numbered sequence
 
   // INTAKE POSITION
   logic [9:0] line_count;                 // running number of the line being written
@@ -83,6 +89,7 @@ module pau_ref_ring (
   // BEAT CLASSIFICATION
   logic sof;
   logic tag_ok;
+  logic wrap_ok;
   logic last_ok;
   logic data_beat;
   logic error_keep;
@@ -107,7 +114,7 @@ module pau_ref_ring (
     discard = 1'b0;
     if (rx_active && in_valid) begin
       if (!entry_started[rx]) begin
-        if (sof && tag_ok) begin
+        if (sof && tag_ok && wrap_ok) begin
           data_beat = last_ok;
           error_drop = !last_ok;
         end else begin
@@ -121,6 +128,36 @@ module pau_ref_ring (
       end else begin
         error_drop = 1'b1;
       end
+    end
+  end
+
+  // FRAME NUMBERS ON REF_
+  // A start of frame is numbered as the least number not below the last start taken
+  // whose low byte is its tag, so a frame offered again keeps its number. After both
+  // resets together the ring has taken no start of the new sequence, and a start counts
+  // as one only if its tag lies between the counter at the reset and the counter now.
+  // Earlier starts are stale frames of the memory agent.
+  logic [15:0] last_number;
+  logic        numbered;
+  logic [15:0] span_full;
+  logic [7:0]  span;
+  logic [7:0]  last_wrap_up;
+
+  assign span_full = number_now - last_number;
+  assign last_wrap_up = last_number[15:8] + 8'd1;
+  assign wrap_ok = in_known && (in_wrap == entry_wrap[rx]);
+
+  always_ff @(posedge clk) begin
+    span <= (span_full[15:8] != 8'd0) ? 8'hFF : span_full[7:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_number_n) begin
+      last_number <= {8'd0, number_now[7:0]};
+      numbered <= 1'b0;
+    end else if (rst_n && consume && sof && in_known) begin
+      last_number <= {in_wrap, in_user[8:1]};
+      numbered <= 1'b1;
     end
   end
 
@@ -181,6 +218,7 @@ module pau_ref_ring (
   always_ff @(posedge clk) begin
     if (push) begin
       entry_tag[tail] <= rreq_tag;
+      entry_wrap[tail] <= rreq_wrap;
       entry_wblk[tail] <= rreq_wblk;
       entry_hq[tail] <= {rreq_hrow, 1'b0};
     end
@@ -276,6 +314,8 @@ module pau_ref_ring (
       in_data <= ref_tdata;
       in_user <= ref_tuser;
       in_last <= ref_tlast;
+      in_wrap <= (ref_tuser[8:1] < last_number[7:0]) ? last_wrap_up : last_number[15:8];
+      in_known <= numbered || ((ref_tuser[8:1] - last_number[7:0]) <= span);
     end
   end
 
