@@ -38,8 +38,9 @@ set die_width [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
 set core_width [expr {ceil(($die_width - 2 * $core_margin) / $site_width) * $site_width}]
 set core_height [expr {ceil(($die_width / $aspect - 2 * $core_margin) / $row_height) * $row_height}]
 
-# A speed grade in the release slot keeps the frozen die, whatever its cells' area.
-if {[info exists die_from_frozen] && $die_from_frozen} {
+# The outline is frozen with the limits, so a later netlist keeps the frozen die and
+# its starting utilization moves a little from the target instead.
+if {$die_from_frozen} {
     lassign $frozen_die frozen_width frozen_height
     set core_width [expr {round(($frozen_width - 2 * $core_margin) / $site_width) * $site_width}]
     set core_height [expr {round(($frozen_height - 2 * $core_margin) / $row_height) * $row_height}]

@@ -3,9 +3,6 @@
 # Only what differs from the release settings is set here; every stage reads it after
 # them.
 
-# FLOORPLAN
-set die_from_frozen 1
-
 # PINS
 set pin_source $::env(RELEASE_PINS)
 

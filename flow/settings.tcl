@@ -36,6 +36,7 @@ set sdc_file constraints/pau_func.sdc
 set utilization 0.46             ;# cells and memories over the core
 set aspect 1.5                   ;# die width over height
 set frozen_die {247.104 164.97}  ;# um, the outline frozen with the RTL
+set die_from_frozen 1            ;# keep it for every later netlist
 set core_margin 2.16             ;# 8 rows, 40 sites, 45 M4 tracks
 set snap 2.16                    ;# common step of rows, sites and M4 tracks
 
