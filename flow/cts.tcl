@@ -287,7 +287,7 @@ puts [format "CTS %d buffers at the control root, mean arrival now %.1f ps" $add
 proc ungated {net} {
     while {1} {
         if {[llength [$net getBTerms]]} {
-            return 1
+            return [expr {[[lindex [$net getBTerms] 0] getName] eq "clk_core"}]
         }
         set driver [driver_of $net]
         if {$driver eq ""} {
@@ -310,9 +310,10 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL"} {
         continue
     }
+    # A buffer on a data port's net also drives registers, at their D pins.
     set drives_registers 0
     foreach iterm [$net getITerms] {
-        if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+        if {[string match SDFH* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
             set drives_registers 1
             break
         }
