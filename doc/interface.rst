@@ -136,6 +136,10 @@ beat                                                   outcome
                                                        event
 =====================================================  =========================================
 
+After a length error ``pix_tready`` stays high until the cut frame's whole beat
+count (H x W/8 beats from its ``tuser``) has been taken, and then follows the
+rule between frames.
+
 The frame that follows a cut waits inside the block until the enable bit and
 a valid committed set allow it and the cut frame's CLOSE is queued.
 ``pix_tready`` is low for the beats behind it until then.
@@ -148,9 +152,12 @@ Decimated lines (``dec_``)
 Each quarter line leaves as WBLK beats with ``dec_tlast`` on the last. Only
 the Hq real lines are sent, never the padding. ``dec_tuser[0]`` is set on the
 first beat of the frame's first quarter line, and ``dec_tuser[8:1]`` carries
-the frame's tag on every beat. The first frame after a control reset has tag
-0, and each later start of frame adds one, modulo 256. The counter advances
-when the decimator takes a start of frame, not when ``pix_`` accepts it. A
+the frame's tag on every beat. Each start of frame adds one to the tag,
+modulo 256, and no reset restarts it, so the first tag after power-up is
+arbitrary. After 64 starts in a row that did not close whole, later starts
+keep the tag until a frame closes whole (the specification, Frame tags and
+the reference-present rule). The counter advances when the decimator takes a
+start of frame, not when ``pix_`` accepts it. A
 start of frame that a core reset cuts between the two (while ``pix_tready`` is
 low behind it, above) gets no tag and never appears on ``dec_``. The next
 frame has no reference and takes that tag, so tags on ``dec_`` stay
@@ -180,9 +187,10 @@ Beats are handled as follows:
 ==================================================  ==========================================
 beat, while a reference is requested                outcome
 ==================================================  ==========================================
-start of frame with the requested tag               starts the reference
+start of frame with the requested frame number      starts the reference
+(the specification, Frame numbers)
 any beat before that start (no start of frame,      taken and dropped, no event
-or another tag)
+or another frame number)
 beat of the reference in order                      written to the ring
 ``tlast`` early or missing, or a different tag      the reference breaks (the specification,
                                                     Broken references), reference error
@@ -302,8 +310,10 @@ AXI4-Lite behaviour
 -------------------
 
 * One write and one read can be in progress. The slave raises ``awready``
-  and ``wready`` together, one cycle after it sees both ``awvalid`` and
-  ``wvalid``, and takes the address and data in the same cycle.
+  and ``wready`` together for one control cycle, starting at the first
+  control edge at which ``awvalid`` and ``wvalid`` are both high and no write
+  is in progress (none taken and no ``bvalid`` waiting), so the handshake is
+  at the next edge. It takes the address and data in that handshake.
 * The write takes effect at the control edge at which ``bvalid`` rises. A
   read returns the register values at the control edge at which ``rvalid``
   rises.
@@ -326,7 +336,8 @@ bit                 set by
 ==================  =======================================================
 frame done          every frame record, cut frames included
 scene change        a frame record with the scene flag
-pixel framing       every cut of a frame on ``pix_`` (the luma input table)
+pixel framing       every cut of a frame by a beat on ``pix_`` (the luma input
+                    table), not by a core reset
 reference framing   every broken reference (the reference input table)
 ==================  =======================================================
 
@@ -431,5 +442,7 @@ beat taken by the ring, or a record counted as sent, while the port shows
 such handshake with the rest of the domain's state, as the release layouts
 clear a transfer taken in the same edges. No transfer is therefore owed to or
 by the block for anything in that window. State that a core reset leaves in
-place (the configuration registers, the frame tag counter and the interrupt
-status) may still reflect such a handshake, as in the release layouts.
+place (the configuration registers, the frame tag counter, the frame numbering
+and the interrupt status) may still reflect such a handshake, as in the release
+layouts. A start of frame that the memory agent offers again keeps its frame
+number, so the ring still finds the reference that it wants.

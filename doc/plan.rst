@@ -132,7 +132,7 @@ and 4j+2 read, add and write back, and line 4j+3 reads, adds and rounds them.
 Line 4j+3 packs its quarter pixels eight to a word back into the same macro.
 Only after the line's last beat does the decimator read the quarter line back
 and send it on ``dec_`` and into the current buffer, one 128-bit word every
-two cycles. A cut frame therefore never sends part of a quarter line. Pixel
+two or three cycles. A cut frame therefore never sends part of a quarter line. Pixel
 input waits during the read-back, about 2.5 cycles a word or about 100 cycles
 a quarter line at full width, which costs about 8% of the input rate.
 
@@ -396,7 +396,8 @@ For each block the decision unit computes, with the frame's snapshot:
 * ``static = static_now && count >= static_frames``
 * ``change = no_ref || best_sad > change_thr``
 * ``var_class`` = 0, 1, 2 or 3 as the variance is below var_thr0, below
-  var_thr1, below var_thr2, or none of these
+  var_thr1, below var_thr2, or none of these, the first of these tests that
+  holds
 * ``qoffset`` = entry ``{static, change, last_change, var_class}`` of the
   quantizer table (a 5-bit index)
 
@@ -436,9 +437,13 @@ Frame tags and the reference-present rule
 
 An 8-bit frame tag counter advances each time the decimator takes a start of
 frame. A frame's tag is the counter's value when the decimator takes its
-start, and every beat of the frame on ``dec_`` carries it. The counter is
-cleared only by the control reset. A core reset leaves it, so the tag sequence
-never restarts while a stale frame may still be offered on ``ref_``.
+start, and every beat of the frame on ``dec_`` carries it. The counter has no
+reset, so its value at power-up is arbitrary and no reset of either domain
+restarts the tag sequence. After 64 starts in a row that did not close whole
+(every one cut on ``pix_`` or by a core reset), the counter holds until a
+frame closes whole, and the starts in between share its value. Such frames
+never return on ``ref_``, and the hold keeps any two frames that follow each
+other on ``ref_`` fewer than 256 tags apart.
 
 A start of frame accepted on ``pix_`` waits in the input buffer until the
 decimator takes it. That takes a few cycles in normal operation, and longer
@@ -446,8 +451,7 @@ while the previous frame's CLOSE waits for room in the row queue. A core reset
 in that time cuts it before it has a tag, and it never appears on
 ``dec_``. The next frame has no reference, because a core reset came, and it
 takes the tag that the cut frame would have had. Tags on ``dec_`` therefore
-stay consecutive across a core reset, and no stale frame on ``ref_`` can match
-a request.
+stay consecutive across a core reset.
 
 Frame f has a reference when all of these hold at its start:
 
@@ -461,17 +465,55 @@ starts. Only a core reset can keep them from leaving on ``dec_``, and a core
 reset also takes the reference away, so every frame with a reference follows
 a frame sent whole on ``dec_``.
 
-A frame with a reference asks the ring for the tag of f-1. The ring takes
-``ref_`` beats only while such a request waits. It starts the reference at a
-beat with start of frame set and the requested tag, and it drops every beat
-before that start, whole stale frames included. A frame without a reference
-takes no ``ref_`` beats, does not wait for any, and runs at the same block
-rate.
+A frame without a reference takes no ``ref_`` beats, does not wait for any,
+and runs at the same block rate. A frame with a reference asks the ring for
+f-1, and the ring takes ``ref_`` beats only while such a request waits.
 
-With this rule a stale frame can never be searched. Consider frame N decimated
-whole, a core reset before the agent's first ``ref_`` beat of N, and the agent
-still offering N. Frame N+1 has no reference and takes nothing. Frame N+2 asks
-for the tag of N+1, so the ring drops all of N and waits for N+1.
+Frame numbers
+~~~~~~~~~~~~~
+
+The memory agent returns every frame that it received whole, in order, and it
+may still hold frames that no frame asked for, from before any reset. Their
+tags repeat after 256 starts, so the block names each frame by a 16-bit frame
+number instead: a wrap count kept beside the tag counter as bits 15:8 and the
+tag as bits 7:0. The wrap count advances when the tag counter passes 255.
+
+A request carries the frame number of f-1. The ring keeps the number of the
+last start of frame that it took on ``ref_``, and numbers each later start as
+the least number, not below that one, whose low byte is the beat's tag. A
+frame offered again therefore keeps its number, and because consecutive frames
+on ``ref_`` are fewer than 256 tags apart, the numbers follow the agent's order
+exactly. The ring starts the reference at the start of frame with the
+requested number, and it drops every beat before that start, whole stale
+frames included.
+
+The wrap count and the ring's numbering are cleared only when both resets are
+asserted together, as at power-up, because only then can the block know
+nothing of the frames that the agent holds. The ring then keeps the tag
+counter's value at the reset, and until it takes its first start of the new
+sequence it counts a start as one of them only when its tag lies between that
+value and the counter's present value. Every other start is a stale frame and
+is dropped.
+
+With these rules a stale frame is never searched:
+
+* A core reset alone: frame N is decimated whole and the agent still offers it
+  after the reset. Frame N+1 has no reference and takes nothing. Frame N+2
+  asks for the number of N+1, so the ring drops all of N and waits for N+1.
+* A control reset alone leaves the tag counter, the wrap count and the ring's
+  numbering, so the frames after it follow the frames before it in one
+  sequence.
+* Any number of frames that nobody asked for (after core resets or geometry
+  changes) are numbered in order as the ring passes them, whatever their
+  tags.
+* Both resets together: the first frame after them continues the tag sequence,
+  and a frame from before them is dropped as long as fewer than 256 tags lie
+  between its start and the present counter value when the ring reaches it.
+
+The last case is the one limit. An agent that, through a reset of both
+domains, keeps a frame that is 256 tags or more older than the block's first
+reference after that reset can have it taken as the reference. The block cannot
+tell such a reset from power-up, so no count of the agent's frames survives it.
 
 The history follows the same rule. A frame with a reference reads the history
 that the previous frame wrote. A frame without one treats every block's
@@ -548,10 +590,13 @@ reset, so every flop maps to a scannable flop. The search's datapath registers
 (ring bank outputs, window, lane and accumulator registers, compare tree
 halves) have no reset. Every control register, and the best and result
 registers, have one, and no output depends on a datapath register before it is
-written. A clock gate's enable includes its domain's synchronized reset
-(``en | !rst_n``), so gated registers see clock edges during reset. The frame
-tag counter lives on ``clk_core`` but is reset from ``rst_ctrl_n`` through a
-third synchronizer on ``clk_core``.
+written. The frame tag counter is the one control register without a reset
+(Frame tags and the reference-present rule). A clock gate's enable includes
+its domain's synchronized reset (``en | !rst_n``), so gated registers see clock
+edges during reset. The wrap count, the tag counter's run of starts and the
+ring's frame numbering live on ``clk_core`` and are reset only while both
+domains are in reset, seen through the core's synchronizer and a third
+synchronizer of ``rst_ctrl_n`` on ``clk_core``.
 
 A domain is in reset while its synchronized reset is low. Then none of its
 ports accepts or offers a transfer: every ready and valid output of the domain
@@ -572,20 +617,29 @@ A core reset alone:
   takes ``pix_`` up again at the next start of frame,
 * clears the frame and scene counts that the registers FRAME_COUNT and
   SCENE_COUNT show,
-* leaves the configuration registers and the frame tag counter,
+* leaves the configuration registers, the frame tag counter and the frame
+  numbering,
 * gives the next frame no reference, so the memory agent's stale frame, if
-  any, is dropped by its tag.
+  any, is dropped by its frame number.
 
 A control reset alone:
 
-* returns every register to its default and clears the interrupt status,
+* returns every register and the committed set to its reset value and clears
+  the interrupt status,
 * leaves AXI4-Lite idle with no response owed,
 * clears the committed-valid bit, so the next start of frame waits for a
   commit,
-* restarts the frame tag counter at 0,
+* leaves the frame tag counter and the frame numbering,
 * leaves the running frame to finish on its snapshot.
 
-Both resets may be asserted together or alone, at any time.
+``pix_`` keeps running through a control reset. A start of frame taken up to
+the control edge at which the synchronized reset clears the registers takes
+the committed set as it was. One taken at the next core edge (``pix_tready`` is
+a register) takes the reset values and starts without a commit. Later ones wait
+for a commit.
+
+Both resets together also clear the wrap count and the ring's numbering. Both
+resets may be asserted together or alone, at any time.
 
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
@@ -985,7 +1039,7 @@ The net from each clock port to its first buffer takes its slew from the chip's 
 which the constraints model as a ``BUFx2`` with 10 fF of the chip's wire. The block puts
 its first clock buffer at the pin, so that this net carries only the pin's load; the
 chip's clock driver is an integration requirement (the interface specification, Clocks).
-The layout flow repairs the routed database to these limits (a 10% margin on the data
+The layout flow repairs the routed database to these limits (a 25% margin on the data
 nets), and the own clock check judges every clock network pin against the clock limit
 read from the constraints, at SS and FF in both modes.
 
@@ -1009,9 +1063,8 @@ The core area is ``A = (A_cells + 12,921) / 0.46``. The die width Wd then
 solves ``(Wd - 4.32) (Wd / 1.5 - 4.32) = A``, and the core is rounded up to
 whole sites (0.054 um) and rows (0.270 um).
 
-The floorplan step computes the outline from the synthesized netlist on every
-run and prints it, and the runs record keeps each run's figures. The RTL is
-frozen at commit 800a719 with LANES = 20, and the outline is frozen with it:
+The RTL was frozen at commit 800a719 with LANES = 20, and the outline was
+frozen with it:
 
 =========================================  ======================================
 quantity                                   value
@@ -1028,6 +1081,11 @@ The plan's estimate was about 8,000 um2 of cells and a die near 267 by 178 um.
 The first synthesis at 16 lanes (run r01) gave 4,600.5 um2 and a core of
 240.14 by 158.76 um. The core is rounded up to whole sites and rows, so the
 frozen outline's utilization comes out just below 46%.
+
+The floorplan step keeps the frozen die for every later netlist, and prints the
+outline that the rule would give. The frame numbering (Frame tags and the
+reference-present rule) added 64.7 um2 of cells to the netlist (5,052.2 um2),
+so the starting utilization in the frozen die is now 46.1%.
 
 The macro row sets a lower limit on the width:
 
