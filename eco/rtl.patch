@@ -2,7 +2,7 @@
 +++ b/rtl/pau.sv
 @@ -93,6 +93,31 @@
  
-   assign rst_number_n = rst_core_sync_n | rst_tag_sync_n;
+   assign rst_stream_n = rst_core_sync_n | rst_tag_sync_n;
  
 +  // PORT GATES
 +  // The valid and ready outputs fall with their reset pin, before any clock edge, and
@@ -32,7 +32,7 @@
    // CONFIGURATION TO CORE
    snapshot_t   cfg_snap;
    logic        cfg_snap_valid;
-@@ -190,7 +215,7 @@
+@@ -192,7 +217,7 @@
      .scan_en       (scan_en),
      .pix_tdata     (pix_tdata),
      .pix_tvalid    (pix_tvalid),
@@ -41,7 +41,7 @@
      .pix_tuser     (pix_tuser),
      .pix_tlast     (pix_tlast),
      .cfg_snap      (cfg_snap),
-@@ -221,7 +246,7 @@
+@@ -224,7 +249,7 @@
      .px_cut       (px_cut),
      .px_snap      (px_snap),
      .dec_tdata    (dec_tdata),
@@ -50,8 +50,8 @@
      .dec_tready   (dec_tready),
      .dec_tuser    (dec_tuser),
      .dec_tlast    (dec_tlast),
-@@ -273,7 +298,7 @@
-     .rst_number_n    (rst_number_n),
+@@ -278,7 +303,7 @@
+     .rst_stream_n    (rst_stream_n),
      .ref_tdata       (ref_tdata),
      .ref_tvalid      (ref_tvalid),
 -    .ref_tready      (ref_tready),
@@ -59,7 +59,7 @@
      .ref_tuser       (ref_tuser),
      .ref_tlast       (ref_tlast),
      .rreq_valid      (rreq_valid),
-@@ -375,7 +400,7 @@
+@@ -382,7 +407,7 @@
      .recq_data (recq_data),
      .recq_last (recq_last),
      .rec_tdata (rec_tdata),
@@ -68,7 +68,7 @@
      .rec_tready(rec_tready),
      .rec_tlast (rec_tlast),
      .rec_pop   (rec_pop)
-@@ -388,22 +413,22 @@
+@@ -395,22 +420,22 @@
      .scan_en       (scan_en),
      .cfg_awaddr    (cfg_awaddr),
      .cfg_awvalid   (cfg_awvalid),

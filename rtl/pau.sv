@@ -81,9 +81,9 @@ module pau
     .rst_out_n(rst_ctrl_sync_n)
   );
 
-  // The frame numbering restarts only when both domains are in reset together, so the
-  // control reset also reaches the core clock through a synchronizer of its own.
-  logic rst_number_n;
+  // The frame tag counter lives on the core clock but survives a core reset. The count
+  // of frames in the memory agent's stream survives either reset alone.
+  logic rst_stream_n;
 
   pau_reset_sync u_rst_tag (
     .clk     (clk_core),
@@ -91,7 +91,7 @@ module pau
     .rst_out_n(rst_tag_sync_n)
   );
 
-  assign rst_number_n = rst_core_sync_n | rst_tag_sync_n;
+  assign rst_stream_n = rst_core_sync_n | rst_tag_sync_n;
 
   // CONFIGURATION TO CORE
   snapshot_t   cfg_snap;
@@ -134,8 +134,10 @@ module pau
   logic        rreq_valid;
   logic        rreq_ready;
   logic [7:0]  rreq_tag;
-  logic [7:0]  rreq_wrap;
-  logic [15:0] number_now;
+  logic [15:0] rreq_index;
+  logic        first_valid;
+  logic [7:0]  first_tag;
+  logic [127:0] first_word;
   logic [5:0]  rreq_wblk;
   logic [7:0]  rreq_hrow;
 
@@ -210,7 +212,8 @@ module pau
   pau_decim u_decim (
     .clk          (clk_core),
     .rst_n        (rst_core_sync_n),
-    .rst_number_n (rst_number_n),
+    .rst_tag_n    (rst_tag_sync_n),
+    .rst_stream_n (rst_stream_n),
     .scan_en      (scan_en),
     .px_valid     (px_valid),
     .px_ready     (px_ready),
@@ -240,8 +243,10 @@ module pau
     .rreq_tag     (rreq_tag),
     .rreq_wblk    (rreq_wblk),
     .rreq_hrow    (rreq_hrow),
-    .rreq_wrap    (rreq_wrap),
-    .number_now   (number_now)
+    .rreq_index   (rreq_index),
+    .first_valid  (first_valid),
+    .first_tag    (first_tag),
+    .first_word   (first_word)
   );
 
   pau_cur_buf u_cur_buf (
@@ -270,7 +275,7 @@ module pau
   pau_ref_ring u_ref_ring (
     .clk             (clk_core),
     .rst_n           (rst_core_sync_n),
-    .rst_number_n    (rst_number_n),
+    .rst_stream_n    (rst_stream_n),
     .ref_tdata       (ref_tdata),
     .ref_tvalid      (ref_tvalid),
     .ref_tready      (ref_tready),
@@ -281,8 +286,10 @@ module pau
     .rreq_tag        (rreq_tag),
     .rreq_wblk       (rreq_wblk),
     .rreq_hrow       (rreq_hrow),
-    .rreq_wrap       (rreq_wrap),
-    .number_now      (number_now),
+    .rreq_index      (rreq_index),
+    .first_valid     (first_valid),
+    .first_tag       (first_tag),
+    .first_word      (first_word),
     .ring_head_valid (ring_head_valid),
     .ring_head_lines (ring_head_lines),
     .ring_head_broken(ring_head_broken),

@@ -4,7 +4,8 @@ module pau_decim
 (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         rst_number_n,
+  input  logic         rst_tag_n,
+  input  logic         rst_stream_n,
   input  logic         scan_en,
 
   // BEATS FROM THE PIXEL INPUT
@@ -42,12 +43,14 @@ module pau_decim
   output logic         rreq_valid,
   input  logic         rreq_ready,
   output logic [7:0]   rreq_tag,
-  output logic [7:0]   rreq_wrap,
+  output logic [15:0]  rreq_index,
   output logic [5:0]   rreq_wblk,
   output logic [7:0]   rreq_hrow,
 
-  // FRAME NUMBER NOW
-  output logic [15:0]  number_now
+  // FIRST FRAME SENT WHOLE AFTER BOTH RESETS
+  output logic         first_valid,
+  output logic [7:0]   first_tag,
+  output logic [127:0] first_word
 );
 
   typedef enum logic [2:0] {
@@ -133,6 +136,14 @@ module pau_decim
     end
 
     assign snap_table[i] = entry;
+  end
+
+  // The tag counter survives a core reset.
+  always_ff @(posedge clk) begin
+    if (!rst_tag_n)
+      tag_count <= '0;
+    else if (rst_n && sof_take)
+      tag_count <= tag_count + 8'd1;
   end
 
   // HORIZONTAL SUMS
@@ -426,6 +437,8 @@ module pau_decim
   } out_beat_t;
 
   out_beat_t   hold;
+  logic        hold_end;                // last beat of the frame's last quarter line
+  logic        dec_end;
   logic        hold_gclk;
   logic        out_load;
   logic        port_gclk;
@@ -442,6 +455,7 @@ module pau_decim
   always_ff @(posedge hold_gclk) begin
     hold.user <= {frame_tag, word_sof};
     hold.last <= word_last;
+    hold_end <= word_last && (qline == {frame_hrow, 1'b0} - 9'd1);
     hold.data <= {sums_rdata, low_half};
     cb_wr_slot <= next_slot;
     cb_wr_line <= qline[2:0];
@@ -461,6 +475,7 @@ module pau_decim
     dec_tdata <= hold.data;
     dec_tuser <= hold.user;
     dec_tlast <= hold.last;
+    dec_end <= hold_end;
   end
 
   always_ff @(posedge clk) begin
@@ -579,6 +594,58 @@ module pau_decim
     end
   end
 
+  // FRAMES SENT WHOLE
+  // The memory agent keeps a frame once its last line has left on dec_, and returns
+  // its frames in order, so a frame's position in that stream is the count of frames
+  // sent whole before it. The count survives core and control resets. A frame whose
+  // last beat left in the cycles before a core reset is counted only if the reset does
+  // not come within four cycles, because an agent that shares the reset may have
+  // ignored the beat; a frame left out this way only moves the ring's search start
+  // earlier, and the ring still finds its reference by the tag.
+  logic [15:0] whole_count;
+  logic [3:0]  whole_line;
+  logic        whole_sent;
+  logic        whole_pending;
+
+  assign whole_sent = dec_tvalid && dec_tready && dec_end;
+  assign whole_pending = (|whole_line) || (hold_valid && hold_end) || (dec_tvalid && dec_end);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      whole_line <= '0;
+    else
+      whole_line <= {whole_line[2:0], whole_sent};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_stream_n)
+      whole_count <= '0;
+    else if (rst_n && whole_line[3])
+      whole_count <= whole_count + 16'd1;
+  end
+
+  // The first frame counted after both resets is known to the ring by its tag and its
+  // first word, which the ring looks for ahead of the stale frames.
+  logic [127:0] sent_word;
+  logic [7:0]   sent_tag;
+
+  always_ff @(posedge clk) begin
+    if (dec_tvalid && dec_tready && dec_tuser[0]) begin
+      sent_word <= dec_tdata;
+      sent_tag <= dec_tuser[8:1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_stream_n) begin
+      first_valid <= 1'b0;
+    end else if (rst_n && whole_line[3] && !first_valid) begin
+      first_valid <= 1'b1;
+      first_tag <= sent_tag;
+      first_word <= sent_word;
+    end
+  end
+
   // CONTROL
   logic pipe_empty;
   logic event_beat;
@@ -649,60 +716,6 @@ module pau_decim
       ready_d = px_valid && px_sof && !take && table_free && (!has_ref_now || rreq_done || (rreq_valid && rreq_ready));
   end
 
-  // FRAME TAG AND NUMBER
-  // The tag counter has no reset, so that no reset can repeat a tag that the memory
-  // agent may still hold. After TAG_RUN starts in a row that did not close whole it
-  // holds, which keeps consecutive frames on ref_ fewer than 256 tags apart. The wrap
-  // count extends the tag to the 16-bit frame number that the ring follows.
-  localparam logic [6:0] TAG_RUN = 7'd64;
-
-  logic [7:0] tag_wrap;
-  logic [6:0] tag_run;
-  logic       tag_step;
-  logic       whole_close;
-
-  assign tag_step = rst_n && sof_take && (tag_run != TAG_RUN);
-  assign whole_close = rst_n && (state == ST_CLOSE) && rq_push && !event_cut;
-  assign number_now = {tag_wrap, tag_count};
-
-  always_ff @(posedge clk) begin
-    if (tag_step)
-      tag_count <= tag_count + 8'd1;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_number_n) begin
-      tag_wrap <= '0;
-      tag_run <= '0;
-    end else begin
-      if (tag_step && (tag_count == 8'hFF))
-        tag_wrap <= tag_wrap + 8'd1;
-      if (whole_close)
-        tag_run <= '0;
-      else if (tag_step)
-        tag_run <= tag_run + 7'd1;
-    end
-  end
-
-  // WRAP COUNT OF THE OPEN AND PREVIOUS FRAME
-  logic [7:0] frame_wrap;
-  logic [7:0] prev_wrap;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      frame_wrap <= '0;
-      prev_wrap <= '0;
-      rreq_wrap <= '0;
-    end else begin
-      if (sof_take)
-        frame_wrap <= tag_wrap;
-      if (state == ST_CLOSE && rq_push)
-        prev_wrap <= frame_wrap;
-      if (state == ST_IDLE && px_valid && px_sof && has_ref_now && !rreq_done && !rreq_valid)
-        rreq_wrap <= prev_wrap;
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= ST_IDLE;
@@ -710,6 +723,7 @@ module pau_decim
       rreq_valid <= 1'b0;
       rreq_done <= 1'b0;
       rreq_tag <= '0;
+      rreq_index <= '0;
       rreq_wblk <= '0;
       rreq_hrow <= '0;
       event_cut <= 1'b0;
@@ -756,6 +770,7 @@ module pau_decim
       end else if (state == ST_IDLE && px_valid && px_sof && has_ref_now && !rreq_done && !rreq_valid) begin
         rreq_valid <= 1'b1;
         rreq_tag <= prev_tag;
+        rreq_index <= whole_count + {15'd0, whole_pending} - 16'd1;
         rreq_wblk <= px_snap.wblk;
         rreq_hrow <= px_snap.hrow;
       end

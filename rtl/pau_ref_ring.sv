@@ -2,7 +2,7 @@
 module pau_ref_ring (
   input  logic               clk,
   input  logic               rst_n,
-  input  logic               rst_number_n,
+  input  logic               rst_stream_n,
 
   // REFERENCE IN
   input  logic [127:0]       ref_tdata,
@@ -17,8 +17,12 @@ module pau_ref_ring (
   input  logic [7:0]         rreq_tag,
   input  logic [5:0]         rreq_wblk,
   input  logic [7:0]         rreq_hrow,
-  input  logic [7:0]         rreq_wrap,
-  input  logic [15:0]        number_now,
+  input  logic [15:0]        rreq_index,
+
+  // FIRST FRAME SENT WHOLE AFTER BOTH RESETS
+  input  logic               first_valid,
+  input  logic [7:0]         first_tag,
+  input  logic [127:0]       first_word,
 
   // HEAD STATUS
   output logic               ring_head_valid,
@@ -45,7 +49,7 @@ module pau_ref_ring (
   // receive offset counts the entries from the head whose reference is
   // complete or broken.
   logic [3:0][7:0] entry_tag;
-  logic [3:0][7:0] entry_wrap;            // frame number bits 15:8
+  logic [3:0][15:0] entry_index;          // position of the reference in the agent's stream
   logic [3:0][5:0] entry_wblk;
   logic [3:0][8:0] entry_hq;              // reference lines, 2 HROW
   logic [3:0][9:0] entry_start;           // running number of line 0
@@ -77,8 +81,8 @@ module pau_ref_ring (
   logic [127:0] in_data;
   logic [8:0]   in_user;
   logic         in_last;
-  logic [7:0]   in_wrap;                // frame number bits 15:8 of a start of frame
-  logic         in_known;               // the start belongs to the numbered sequence
+  logic [15:0]  in_pos;                 // stream position of a start of frame
+  logic         in_known;               // the start lies in the counted stream
 
   // INTAKE POSITION
   logic [9:0] line_count;                 // running number of the line being written
@@ -89,7 +93,7 @@ module pau_ref_ring (
   // BEAT CLASSIFICATION
   logic sof;
   logic tag_ok;
-  logic wrap_ok;
+  logic pos_ok;
   logic last_ok;
   logic data_beat;
   logic error_keep;
@@ -114,7 +118,7 @@ module pau_ref_ring (
     discard = 1'b0;
     if (rx_active && in_valid) begin
       if (!entry_started[rx]) begin
-        if (sof && tag_ok && wrap_ok) begin
+        if (sof && tag_ok && in_known && pos_ok) begin
           data_beat = last_ok;
           error_drop = !last_ok;
         end else begin
@@ -131,33 +135,30 @@ module pau_ref_ring (
     end
   end
 
-  // FRAME NUMBERS ON REF_
-  // A start of frame is numbered as the least number not below the last start taken
-  // whose low byte is its tag, so a frame offered again keeps its number. After both
-  // resets together the ring has taken no start of the new sequence, and a start counts
-  // as one only if its tag lies between the counter at the reset and the counter now.
-  // Earlier starts are stale frames of the memory agent.
-  logic [15:0] last_number;
-  logic        numbered;
-  logic [15:0] span_full;
-  logic [7:0]  span;
-  logic [7:0]  last_wrap_up;
+  // STREAM POSITION
+  // The memory agent returns every frame that it received whole, in order, so the
+  // starts of frame taken on ref_ are counted as positions in that stream, through core
+  // and control resets. A request starts its reference at the first start of frame with
+  // its tag at or after its position. After both resets together the agent may still
+  // hold older frames ahead of the counted stream, whose tags can repeat, so the count
+  // starts only at the first frame sent whole after the resets, known by its tag and
+  // its first word. Every start before it is a stale frame and is dropped.
+  logic [15:0] ref_pos;
+  logic [15:0] pos_ahead;
+  logic        counting;
+  logic        first_found;
 
-  assign span_full = number_now - last_number;
-  assign last_wrap_up = last_number[15:8] + 8'd1;
-  assign wrap_ok = in_known && (in_wrap == entry_wrap[rx]);
-
-  always_ff @(posedge clk) begin
-    span <= (span_full[15:8] != 8'd0) ? 8'hFF : span_full[7:0];
-  end
+  assign pos_ahead = in_pos - entry_index[rx];
+  assign pos_ok = !pos_ahead[15];
+  assign first_found = first_valid && (ref_tuser[8:1] == first_tag) && (ref_tdata == first_word);
 
   always_ff @(posedge clk) begin
-    if (!rst_number_n) begin
-      last_number <= {8'd0, number_now[7:0]};
-      numbered <= 1'b0;
-    end else if (rst_n && consume && sof && in_known) begin
-      last_number <= {in_wrap, in_user[8:1]};
-      numbered <= 1'b1;
+    if (!rst_stream_n) begin
+      ref_pos <= '0;
+      counting <= 1'b0;
+    end else if (ref_tvalid && ref_tready && ref_tuser[0] && (counting || first_found)) begin
+      ref_pos <= ref_pos + 16'd1;
+      counting <= 1'b1;
     end
   end
 
@@ -218,7 +219,7 @@ module pau_ref_ring (
   always_ff @(posedge clk) begin
     if (push) begin
       entry_tag[tail] <= rreq_tag;
-      entry_wrap[tail] <= rreq_wrap;
+      entry_index[tail] <= rreq_index;
       entry_wblk[tail] <= rreq_wblk;
       entry_hq[tail] <= {rreq_hrow, 1'b0};
     end
@@ -305,7 +306,7 @@ module pau_ref_ring (
       ref_tready <= 1'b0;
     end else begin
       in_valid <= in_valid_next;
-      ref_tready <= (rx_offset_next < count_next) && !in_valid_next && free_next;
+      ref_tready <= (rx_offset_next < count_next) && !in_valid_next && free_next && (counting || first_valid);
     end
   end
 
@@ -314,8 +315,8 @@ module pau_ref_ring (
       in_data <= ref_tdata;
       in_user <= ref_tuser;
       in_last <= ref_tlast;
-      in_wrap <= (ref_tuser[8:1] < last_number[7:0]) ? last_wrap_up : last_number[15:8];
-      in_known <= numbered || ((ref_tuser[8:1] - last_number[7:0]) <= span);
+      in_pos <= ref_pos;
+      in_known <= counting || first_found;
     end
   end
 

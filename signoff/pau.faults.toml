@@ -17,3 +17,13 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/close_without_credit.patch"
 fails = "bench"
+
+# Stream positions: the ring ignores a start of frame's position.
+[[fault]]
+patch = "tests/faults/ref_position_unchecked.patch"
+fails = "bench"
+
+# Stream positions: the count starts at the first start offered after both resets.
+[[fault]]
+patch = "tests/faults/first_frame_unchecked.patch"
+fails = "bench"

@@ -28,3 +28,15 @@ fails = "bench"
 patch = "tests/faults/tag_at_port.patch"
 build = "make eco-src"
 fails = "bench"
+
+# Stream positions: the ring ignores a start of frame's position.
+[[fault]]
+patch = "tests/faults/ref_position_unchecked.patch"
+build = "make eco-src"
+fails = "bench"
+
+# Stream positions: the count starts at the first start offered after both resets.
+[[fault]]
+patch = "tests/faults/first_frame_unchecked.patch"
+build = "make eco-src"
+fails = "bench"
