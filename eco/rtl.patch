@@ -32,7 +32,7 @@
    // CONFIGURATION TO CORE
    snapshot_t   cfg_snap;
    logic        cfg_snap_valid;
-@@ -192,7 +217,7 @@
+@@ -193,7 +218,7 @@
      .scan_en       (scan_en),
      .pix_tdata     (pix_tdata),
      .pix_tvalid    (pix_tvalid),
@@ -41,7 +41,7 @@
      .pix_tuser     (pix_tuser),
      .pix_tlast     (pix_tlast),
      .cfg_snap      (cfg_snap),
-@@ -224,7 +249,7 @@
+@@ -225,7 +250,7 @@
      .px_cut       (px_cut),
      .px_snap      (px_snap),
      .dec_tdata    (dec_tdata),
@@ -50,7 +50,7 @@
      .dec_tready   (dec_tready),
      .dec_tuser    (dec_tuser),
      .dec_tlast    (dec_tlast),
-@@ -278,7 +303,7 @@
+@@ -280,7 +305,7 @@
      .rst_stream_n    (rst_stream_n),
      .ref_tdata       (ref_tdata),
      .ref_tvalid      (ref_tvalid),
@@ -59,7 +59,7 @@
      .ref_tuser       (ref_tuser),
      .ref_tlast       (ref_tlast),
      .rreq_valid      (rreq_valid),
-@@ -382,7 +407,7 @@
+@@ -385,7 +410,7 @@
      .recq_data (recq_data),
      .recq_last (recq_last),
      .rec_tdata (rec_tdata),
@@ -68,7 +68,7 @@
      .rec_tready(rec_tready),
      .rec_tlast (rec_tlast),
      .rec_pop   (rec_pop)
-@@ -395,22 +420,22 @@
+@@ -398,22 +423,22 @@
      .scan_en       (scan_en),
      .cfg_awaddr    (cfg_awaddr),
      .cfg_awvalid   (cfg_awvalid),

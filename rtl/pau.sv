@@ -135,9 +135,10 @@ module pau
   logic        rreq_ready;
   logic [7:0]  rreq_tag;
   logic [15:0] rreq_index;
-  logic        first_valid;
-  logic [7:0]  first_tag;
-  logic [127:0] first_word;
+  logic        whole_counted;
+  logic [15:0] whole_count;
+  logic [7:0]  sent_tag;
+  logic [127:0] sent_word;
   logic [5:0]  rreq_wblk;
   logic [7:0]  rreq_hrow;
 
@@ -244,9 +245,10 @@ module pau
     .rreq_wblk    (rreq_wblk),
     .rreq_hrow    (rreq_hrow),
     .rreq_index   (rreq_index),
-    .first_valid  (first_valid),
-    .first_tag    (first_tag),
-    .first_word   (first_word)
+    .whole_counted(whole_counted),
+    .whole_count  (whole_count),
+    .sent_tag     (sent_tag),
+    .sent_word    (sent_word)
   );
 
   pau_cur_buf u_cur_buf (
@@ -287,9 +289,10 @@ module pau
     .rreq_wblk       (rreq_wblk),
     .rreq_hrow       (rreq_hrow),
     .rreq_index      (rreq_index),
-    .first_valid     (first_valid),
-    .first_tag       (first_tag),
-    .first_word      (first_word),
+    .whole_counted   (whole_counted),
+    .whole_count     (whole_count),
+    .sent_tag        (sent_tag),
+    .sent_word       (sent_word),
     .ring_head_valid (ring_head_valid),
     .ring_head_lines (ring_head_lines),
     .ring_head_broken(ring_head_broken),

@@ -47,10 +47,11 @@ module pau_decim
   output logic [5:0]   rreq_wblk,
   output logic [7:0]   rreq_hrow,
 
-  // FIRST FRAME SENT WHOLE AFTER BOTH RESETS
-  output logic         first_valid,
-  output logic [7:0]   first_tag,
-  output logic [127:0] first_word
+  // FRAMES SENT WHOLE
+  output logic         whole_counted,
+  output logic [15:0]  whole_count,
+  output logic [7:0]   sent_tag,
+  output logic [127:0] sent_word
 );
 
   typedef enum logic [2:0] {
@@ -602,7 +603,6 @@ module pau_decim
   // not come within four cycles, because an agent that shares the reset may have
   // ignored the beat; a frame left out this way only moves the ring's search start
   // earlier, and the ring still finds its reference by the tag.
-  logic [15:0] whole_count;
   logic [3:0]  whole_line;
   logic        whole_sent;
   logic        whole_pending;
@@ -617,32 +617,21 @@ module pau_decim
       whole_line <= {whole_line[2:0], whole_sent};
   end
 
+  assign whole_counted = rst_n && whole_line[3];
+
   always_ff @(posedge clk) begin
     if (!rst_stream_n)
       whole_count <= '0;
-    else if (rst_n && whole_line[3])
+    else if (whole_counted)
       whole_count <= whole_count + 16'd1;
   end
 
-  // The first frame counted after both resets is known to the ring by its tag and its
-  // first word, which the ring looks for ahead of the stale frames.
-  logic [127:0] sent_word;
-  logic [7:0]   sent_tag;
-
+  // The tag and first word of the frame now leaving, with which the ring knows a frame
+  // when its count of the stream must start afresh.
   always_ff @(posedge clk) begin
     if (dec_tvalid && dec_tready && dec_tuser[0]) begin
       sent_word <= dec_tdata;
       sent_tag <= dec_tuser[8:1];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_stream_n) begin
-      first_valid <= 1'b0;
-    end else if (rst_n && whole_line[3] && !first_valid) begin
-      first_valid <= 1'b1;
-      first_tag <= sent_tag;
-      first_word <= sent_word;
     end
   end
 

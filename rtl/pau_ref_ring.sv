@@ -19,10 +19,11 @@ module pau_ref_ring (
   input  logic [7:0]         rreq_hrow,
   input  logic [15:0]        rreq_index,
 
-  // FIRST FRAME SENT WHOLE AFTER BOTH RESETS
-  input  logic               first_valid,
-  input  logic [7:0]         first_tag,
-  input  logic [127:0]       first_word,
+  // FRAMES SENT WHOLE
+  input  logic               whole_counted,
+  input  logic [15:0]        whole_count,
+  input  logic [7:0]         sent_tag,
+  input  logic [127:0]       sent_word,
 
   // HEAD STATUS
   output logic               ring_head_valid,
@@ -81,8 +82,11 @@ module pau_ref_ring (
   logic [127:0] in_data;
   logic [8:0]   in_user;
   logic         in_last;
-  logic [15:0]  in_pos;                 // stream position of a start of frame
-  logic         in_known;               // the start lies in the counted stream
+  logic [15:0]  in_pos;                 // count of starts of frame taken before this beat
+  logic [15:0]  in_place;               // the beat's place among the frames sent whole
+  logic         in_fresh;               // first cycle of the beat in the register
+  logic         in_first;               // the beat is the start of the first frame
+  logic         classify;
 
   // INTAKE POSITION
   logic [9:0] line_count;                 // running number of the line being written
@@ -116,9 +120,9 @@ module pau_ref_ring (
     error_keep = 1'b0;
     error_drop = 1'b0;
     discard = 1'b0;
-    if (rx_active && in_valid) begin
+    if (rx_active && classify) begin
       if (!entry_started[rx]) begin
-        if (sof && tag_ok && in_known && pos_ok) begin
+        if (sof && tag_ok && pos_ok) begin
           data_beat = last_ok;
           error_drop = !last_ok;
         end else begin
@@ -136,29 +140,57 @@ module pau_ref_ring (
   end
 
   // STREAM POSITION
-  // The memory agent returns every frame that it received whole, in order, so the
-  // starts of frame taken on ref_ are counted as positions in that stream, through core
-  // and control resets. A request starts its reference at the first start of frame with
-  // its tag at or after its position. After both resets together the agent may still
-  // hold older frames ahead of the counted stream, whose tags can repeat, so the count
-  // starts only at the first frame sent whole after the resets, known by its tag and
-  // its first word. Every start before it is a stale frame and is dropped.
-  logic [15:0] ref_pos;
-  logic [15:0] pos_ahead;
-  logic        counting;
-  logic        first_found;
+  // The memory agent returns every frame that it received whole, in order. The ring
+  // counts the starts of frame that it takes on ref_ through core and control resets,
+  // and once it has found one frame whose place among the frames sent whole is known,
+  // the count gives every later start its place. A request starts its reference at
+  // the first start of frame with its tag at or after its place. The first known frame
+  // is the first one sent whole after both resets together, or after a core reset that
+  // came before the ring found it, and the ring knows it by its tag and first word.
+  // Starts before it are stale frames and are dropped. Until the ring has found it,
+  // a start of frame waits one cycle in the input register for that comparison.
+  logic [15:0]  ref_pos;
+  logic         counting;
+  logic [15:0]  place_offset;
+  logic         first_valid;
+  logic [7:0]   first_tag;
+  logic [127:0] first_word;
+  logic [15:0]  first_place;
+  logic [15:0]  place;
+  logic [15:0]  place_ahead;
 
-  assign pos_ahead = in_pos - entry_index[rx];
-  assign pos_ok = !pos_ahead[15];
-  assign first_found = first_valid && (ref_tuser[8:1] == first_tag) && (ref_tdata == first_word);
+  assign classify = in_valid && !(sof && !counting && in_fresh);
+  assign place = counting ? in_place : first_place;
+  assign place_ahead = place - entry_index[rx];
+  assign pos_ok = (counting || in_first) && !place_ahead[15];
+
+  always_ff @(posedge clk) begin
+    if (!rst_stream_n || (!rst_n && !counting)) begin
+      first_valid <= 1'b0;
+    end else if (whole_counted && !first_valid && !counting) begin
+      first_valid <= 1'b1;
+      first_tag <= sent_tag;
+      first_word <= sent_word;
+      first_place <= whole_count;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    in_first <= first_valid && (in_user[8:1] == first_tag) && (in_data == first_word);
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_stream_n) begin
       ref_pos <= '0;
       counting <= 1'b0;
-    end else if (ref_tvalid && ref_tready && ref_tuser[0] && (counting || first_found)) begin
-      ref_pos <= ref_pos + 16'd1;
-      counting <= 1'b1;
+      place_offset <= '0;
+    end else begin
+      if (ref_tvalid && ref_tready && ref_tuser[0])
+        ref_pos <= ref_pos + 16'd1;
+      if (rst_n && consume && sof && !counting && in_first) begin
+        counting <= 1'b1;
+        place_offset <= first_place - in_pos;
+      end
     end
   end
 
@@ -303,10 +335,12 @@ module pau_ref_ring (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
+      in_fresh <= 1'b0;
       ref_tready <= 1'b0;
     end else begin
       in_valid <= in_valid_next;
-      ref_tready <= (rx_offset_next < count_next) && !in_valid_next && free_next && (counting || first_valid);
+      in_fresh <= ref_tvalid && ref_tready;
+      ref_tready <= (rx_offset_next < count_next) && !in_valid_next && free_next;
     end
   end
 
@@ -316,7 +350,7 @@ module pau_ref_ring (
       in_user <= ref_tuser;
       in_last <= ref_tlast;
       in_pos <= ref_pos;
-      in_known <= counting || first_found;
+      in_place <= ref_pos + place_offset;
     end
   end
 
