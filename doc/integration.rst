@@ -130,8 +130,8 @@ the block is asserted.
   reset by ``rst_ctrl_n`` too. A control reset drops any AXI4-Lite transaction
   in progress and owes no response, so a master that kept waiting would hang.
 * The memory agent need not share ``rst_core_n``. After a core reset the block
-  drops any frame that the agent still offers on ``ref_`` by its frame
-  number, as described below.
+  drops any frame that the agent still offers on ``ref_`` by its place in the
+  agent's stream, as described below.
 
 ECO layouts
 ~~~~~~~~~~~
@@ -152,7 +152,7 @@ does not remove this rule (the design review, case E1).
   ``rst_core_n``.
 * The rest of the memory agent may run through a core reset, and its storage
   may keep its frames. The block still drops a stale frame on ``ref_`` by its
-  frame number, as for the releases.
+  place in the agent's stream, as for the releases.
 * The AXI4-Lite master, or the interconnect in front of the block, must be
   reset with ``rst_ctrl_n``, as for the releases.
 
@@ -297,11 +297,11 @@ The agent cannot know which frames the block will search without a reference,
 after a core reset or a geometry change, and it need not. Its storage may keep
 its frames through either reset or both. When the block next asks for a
 reference, it takes and drops every beat before the start of frame with the
-frame number it wants (the specification, Frame numbers), at one beat every
-two cycles. An unwanted frame costs only the time to drain it, about 29,000
-cycles at full size. The one frame that the block can take wrongly is one that
-the agent keeps through a reset of both domains while 256 or more tags pass
-before the block's first reference after that reset reaches it.
+tag and place it wants (the specification, Stream positions), at one beat
+every two cycles. An unwanted frame costs only the time to drain it, about
+29,000 cycles at full size. The one frame that the block can take wrongly is
+one that the agent keeps through a reset of both domains with the same tag
+and first word as the first frame sent whole after that reset.
 
 The block waits for a requested reference without limit. An agent that never
 sends it stops the search, and with it ``pix_``, until a core reset.

@@ -152,12 +152,9 @@ Decimated lines (``dec_``)
 Each quarter line leaves as WBLK beats with ``dec_tlast`` on the last. Only
 the Hq real lines are sent, never the padding. ``dec_tuser[0]`` is set on the
 first beat of the frame's first quarter line, and ``dec_tuser[8:1]`` carries
-the frame's tag on every beat. Each start of frame adds one to the tag,
-modulo 256, and no reset restarts it, so the first tag after power-up is
-arbitrary. After 64 starts in a row that did not close whole, later starts
-keep the tag until a frame closes whole (the specification, Frame tags and
-the reference-present rule). The counter advances when the decimator takes a
-start of frame, not when ``pix_`` accepts it. A
+the frame's tag on every beat. The first frame after a control reset has tag
+0, and each later start of frame adds one, modulo 256. The counter advances
+when the decimator takes a start of frame, not when ``pix_`` accepts it. A
 start of frame that a core reset cuts between the two (while ``pix_tready`` is
 low behind it, above) gets no tag and never appears on ``dec_``. The next
 frame has no reference and takes that tag, so tags on ``dec_`` stay
@@ -187,10 +184,12 @@ Beats are handled as follows:
 ==================================================  ==========================================
 beat, while a reference is requested                outcome
 ==================================================  ==========================================
-start of frame with the requested frame number      starts the reference
-(the specification, Frame numbers)
+start of frame with the requested tag, at or        starts the reference
+after the requested place in the agent's stream
+(the specification, Stream positions)
 any beat before that start (no start of frame,      taken and dropped, no event
-or another frame number)
+another tag, an earlier place, or a stale frame
+before the first known frame)
 beat of the reference in order                      written to the ring
 ``tlast`` early or missing, or a different tag      the reference breaks (the specification,
                                                     Broken references), reference error
@@ -442,7 +441,8 @@ beat taken by the ring, or a record counted as sent, while the port shows
 such handshake with the rest of the domain's state, as the release layouts
 clear a transfer taken in the same edges. No transfer is therefore owed to or
 by the block for anything in that window. State that a core reset leaves in
-place (the configuration registers, the frame tag counter, the frame numbering
+place (the configuration registers, the frame tag counter, the stream counts
 and the interrupt status) may still reflect such a handshake, as in the release
-layouts. A start of frame that the memory agent offers again keeps its frame
-number, so the ring still finds the reference that it wants.
+layouts. A start of frame counted twice, or a frame left out of the count, only
+moves later frames to higher places, and the ring still finds the reference
+that it wants (the specification, Stream positions).

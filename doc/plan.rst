@@ -437,13 +437,9 @@ Frame tags and the reference-present rule
 
 An 8-bit frame tag counter advances each time the decimator takes a start of
 frame. A frame's tag is the counter's value when the decimator takes its
-start, and every beat of the frame on ``dec_`` carries it. The counter has no
-reset, so its value at power-up is arbitrary and no reset of either domain
-restarts the tag sequence. After 64 starts in a row that did not close whole
-(every one cut on ``pix_`` or by a core reset), the counter holds until a
-frame closes whole, and the starts in between share its value. Such frames
-never return on ``ref_``, and the hold keeps any two frames that follow each
-other on ``ref_`` fewer than 256 tags apart.
+start, and every beat of the frame on ``dec_`` carries it. The counter is
+cleared only by the control reset, so the first frame after power-up and after
+every control reset has tag 0.
 
 A start of frame accepted on ``pix_`` waits in the input buffer until the
 decimator takes it. That takes a few cycles in normal operation, and longer
@@ -469,51 +465,60 @@ A frame without a reference takes no ``ref_`` beats, does not wait for any,
 and runs at the same block rate. A frame with a reference asks the ring for
 f-1, and the ring takes ``ref_`` beats only while such a request waits.
 
-Frame numbers
-~~~~~~~~~~~~~
+Stream positions
+~~~~~~~~~~~~~~~~
 
 The memory agent returns every frame that it received whole, in order, and it
 may still hold frames that no frame asked for, from before any reset. Their
-tags repeat after 256 starts, so the block names each frame by a 16-bit frame
-number instead: a wrap count kept beside the tag counter as bits 15:8 and the
-tag as bits 7:0. The wrap count advances when the tag counter passes 255.
+tags repeat: after a control reset the tags start again at 0, and they wrap
+after 256 frames. The block therefore finds the reference by its place in the
+agent's stream, and checks its tag as well:
 
-A request carries the frame number of f-1. The ring keeps the number of the
-last start of frame that it took on ``ref_``, and numbers each later start as
-the least number, not below that one, whose low byte is the beat's tag. A
-frame offered again therefore keeps its number, and because consecutive frames
-on ``ref_`` are fewer than 256 tags apart, the numbers follow the agent's order
-exactly. The ring starts the reference at the start of frame with the
-requested number, and it drops every beat before that start, whole stale
-frames included.
+* The decimator counts the frames that it sends whole on ``dec_`` (a frame is
+  whole when the last beat of its Hq-th quarter line is taken). A request
+  carries the count of frames sent whole before f-1, which is f-1's place.
+* The ring counts the starts of frame that it takes on ``ref_``. Once it knows
+  the place of one of them, the count gives the place of every later one.
+* The ring starts the reference at the first start of frame that has the
+  requested tag and a place at or after the requested one, and it drops every
+  beat before that start, whole stale frames included.
+* Both counts go on through a core reset and through a control reset alone.
+  Both resets together clear them.
 
-The wrap count and the ring's numbering are cleared only when both resets are
-asserted together, as at power-up, because only then can the block know
-nothing of the frames that the agent holds. The ring then keeps the tag
-counter's value at the reset, and until it takes its first start of the new
-sequence it counts a start as one of them only when its tag lies between that
-value and the counter's present value. Every other start is a stale frame and
-is dropped.
+A frame whose last beat leaves within four cycles before a core reset takes
+effect is left out of the count, because an agent that shares the reset may
+ignore that beat. Such a frame is never a reference (the core reset takes the
+next frame's reference away), and if the agent keeps it, the ring only meets it
+at a place it does not expect, where its tag sets it apart. A start of frame
+that the agent offers a second time is counted twice, which also only moves
+later frames to higher places. In both cases the requested frame still comes
+at or after its place, with its tag.
 
-With these rules a stale frame is never searched:
+The ring learns the first place from the first frame counted whole after both
+resets, or after a core reset that came before the ring found that frame. It
+keeps that frame's tag and first word and its place, and it drops every start
+of frame on ``ref_`` until one with the same tag and first word. Until then a
+start of frame waits one cycle in the ring's input register for that
+comparison.
+
+With these rules a stale frame is not searched:
 
 * A core reset alone: frame N is decimated whole and the agent still offers it
   after the reset. Frame N+1 has no reference and takes nothing. Frame N+2
-  asks for the number of N+1, so the ring drops all of N and waits for N+1.
-* A control reset alone leaves the tag counter, the wrap count and the ring's
-  numbering, so the frames after it follow the frames before it in one
-  sequence.
+  asks for N+1, whose place comes after N's, so the ring drops all of N.
+* A control reset alone restarts the tags but not the counts, so a frame after
+  it is told from an older frame with the same tag by its place.
 * Any number of frames that nobody asked for (after core resets or geometry
-  changes) are numbered in order as the ring passes them, whatever their
-  tags.
-* Both resets together: the first frame after them continues the tag sequence,
-  and a frame from before them is dropped as long as fewer than 256 tags lie
-  between its start and the present counter value when the ring reaches it.
+  changes) are passed by their places, whatever their tags.
+* Both resets together: a frame from before them is told from the first frame
+  after them by its first word.
 
-The last case is the one limit. An agent that, through a reset of both
-domains, keeps a frame that is 256 tags or more older than the block's first
-reference after that reset can have it taken as the reference. The block cannot
-tell such a reset from power-up, so no count of the agent's frames survives it.
+The last case is the limit of the rule. After both resets together the block
+knows nothing of the frames that the agent holds, because it cannot tell such a
+reset from power-up, and the first tag after it is 0 again. A frame from
+before the resets with the same tag and the same first word (the first 16
+quarter pixels of its first line) as the first frame sent whole after them is
+taken as that frame.
 
 The history follows the same rule. A frame with a reference reads the history
 that the previous frame wrote. A frame without one treats every block's
@@ -590,13 +595,12 @@ reset, so every flop maps to a scannable flop. The search's datapath registers
 (ring bank outputs, window, lane and accumulator registers, compare tree
 halves) have no reset. Every control register, and the best and result
 registers, have one, and no output depends on a datapath register before it is
-written. The frame tag counter is the one control register without a reset
-(Frame tags and the reference-present rule). A clock gate's enable includes
-its domain's synchronized reset (``en | !rst_n``), so gated registers see clock
-edges during reset. The wrap count, the tag counter's run of starts and the
-ring's frame numbering live on ``clk_core`` and are reset only while both
-domains are in reset, seen through the core's synchronizer and a third
-synchronizer of ``rst_ctrl_n`` on ``clk_core``.
+written. A clock gate's enable includes its domain's synchronized reset
+(``en | !rst_n``), so gated registers see clock edges during reset. The frame
+tag counter lives on ``clk_core`` but is reset from ``rst_ctrl_n`` through a
+third synchronizer on ``clk_core``. The stream counts (Stream positions) are
+reset only while both domains are in reset, seen through that synchronizer and
+the core's.
 
 A domain is in reset while its synchronized reset is low. Then none of its
 ports accepts or offers a transfer: every ready and valid output of the domain
@@ -617,10 +621,10 @@ A core reset alone:
   takes ``pix_`` up again at the next start of frame,
 * clears the frame and scene counts that the registers FRAME_COUNT and
   SCENE_COUNT show,
-* leaves the configuration registers, the frame tag counter and the frame
-  numbering,
+* leaves the configuration registers, the frame tag counter and the stream
+  counts,
 * gives the next frame no reference, so the memory agent's stale frame, if
-  any, is dropped by its frame number.
+  any, is dropped by its place in the stream.
 
 A control reset alone:
 
@@ -629,7 +633,7 @@ A control reset alone:
 * leaves AXI4-Lite idle with no response owed,
 * clears the committed-valid bit, so the next start of frame waits for a
   commit,
-* leaves the frame tag counter and the frame numbering,
+* restarts the frame tag counter at 0 and leaves the stream counts,
 * leaves the running frame to finish on its snapshot.
 
 ``pix_`` keeps running through a control reset. A start of frame taken up to
@@ -638,8 +642,8 @@ the committed set as it was. One taken at the next core edge (``pix_tready`` is
 a register) takes the reset values and starts without a commit. Later ones wait
 for a commit.
 
-Both resets together also clear the wrap count and the ring's numbering. Both
-resets may be asserted together or alone, at any time.
+Both resets together also clear the stream counts. Both resets may be asserted
+together or alone, at any time.
 
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
@@ -1083,9 +1087,10 @@ The first synthesis at 16 lanes (run r01) gave 4,600.5 um2 and a core of
 frozen outline's utilization comes out just below 46%.
 
 The floorplan step keeps the frozen die for every later netlist, and prints the
-outline that the rule would give. The frame numbering (Frame tags and the
-reference-present rule) added 64.7 um2 of cells to the netlist (5,052.2 um2),
-so the starting utilization in the frozen die is now 46.1%.
+outline that the rule would give. The stream positions (Frame tags and the
+reference-present rule) add cells to the netlist, so the starting utilization
+in the frozen die is now above 46%, within the floorplan check's half a
+percent.
 
 The macro row sets a lower limit on the width:
 
