@@ -138,7 +138,7 @@ module pau
   logic        whole_counted;
   logic [15:0] whole_count;
   logic [7:0]  sent_tag;
-  logic [127:0] sent_word;
+  logic [31:0] sent_sign;
   logic [5:0]  rreq_wblk;
   logic [7:0]  rreq_hrow;
 
@@ -248,7 +248,7 @@ module pau
     .whole_counted(whole_counted),
     .whole_count  (whole_count),
     .sent_tag     (sent_tag),
-    .sent_word    (sent_word)
+    .sent_sign    (sent_sign)
   );
 
   pau_cur_buf u_cur_buf (
@@ -292,7 +292,7 @@ module pau
     .whole_counted   (whole_counted),
     .whole_count     (whole_count),
     .sent_tag        (sent_tag),
-    .sent_word       (sent_word),
+    .sent_sign       (sent_sign),
     .ring_head_valid (ring_head_valid),
     .ring_head_lines (ring_head_lines),
     .ring_head_broken(ring_head_broken),

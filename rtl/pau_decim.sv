@@ -51,7 +51,7 @@ module pau_decim
   output logic         whole_counted,
   output logic [15:0]  whole_count,
   output logic [7:0]   sent_tag,
-  output logic [127:0] sent_word
+  output logic [31:0]  sent_sign
 );
 
   typedef enum logic [2:0] {
@@ -626,11 +626,11 @@ module pau_decim
       whole_count <= whole_count + 16'd1;
   end
 
-  // The tag and first word of the frame now leaving, with which the ring knows a frame
-  // when its count of the stream must start afresh.
+  // The tag and the signature of the first word of the frame now leaving, with which
+  // the ring knows a frame when its count of the stream must start afresh.
   always_ff @(posedge clk) begin
     if (dec_tvalid && dec_tready && dec_tuser[0]) begin
-      sent_word <= dec_tdata;
+      sent_sign <= dec_tdata[31:0] ^ dec_tdata[63:32] ^ dec_tdata[95:64] ^ dec_tdata[127:96];
       sent_tag <= dec_tuser[8:1];
     end
   end

@@ -23,7 +23,7 @@ module pau_ref_ring (
   input  logic               whole_counted,
   input  logic [15:0]        whole_count,
   input  logic [7:0]         sent_tag,
-  input  logic [127:0]       sent_word,
+  input  logic [31:0]        sent_sign,          // first word, its four 32-bit parts XORed
 
   // HEAD STATUS
   output logic               ring_head_valid,
@@ -146,7 +146,8 @@ module pau_ref_ring (
   // the count gives every later start its place. A request starts its reference at
   // the first start of frame with its tag at or after its place. The first known frame
   // is the first one sent whole after both resets together, or after a core reset that
-  // came before the ring found it, and the ring knows it by its tag and first word.
+  // came before the ring found it, and the ring knows it by its tag and the signature
+  // of its first word.
   // Starts before it are stale frames and are dropped. Until the ring has found it,
   // a start of frame waits one cycle in the input register for that comparison.
   logic [15:0]  ref_pos;
@@ -154,7 +155,7 @@ module pau_ref_ring (
   logic [15:0]  place_offset;
   logic         first_valid;
   logic [7:0]   first_tag;
-  logic [127:0] first_word;
+  logic [31:0]  first_sign;
   logic [15:0]  first_place;
   logic [15:0]  place;
   logic [15:0]  place_ahead;
@@ -170,13 +171,14 @@ module pau_ref_ring (
     end else if (whole_counted && !first_valid && !counting) begin
       first_valid <= 1'b1;
       first_tag <= sent_tag;
-      first_word <= sent_word;
+      first_sign <= sent_sign;
       first_place <= whole_count;
     end
   end
 
   always_ff @(posedge clk) begin
-    in_first <= first_valid && (in_user[8:1] == first_tag) && (in_data == first_word);
+    in_first <= first_valid && (in_user[8:1] == first_tag)
+                && ((in_data[31:0] ^ in_data[63:32] ^ in_data[95:64] ^ in_data[127:96]) == first_sign);
   end
 
   always_ff @(posedge clk) begin
