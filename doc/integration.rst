@@ -301,7 +301,8 @@ tag and place it wants (the specification, Stream positions), at one beat
 every two cycles. An unwanted frame costs only the time to drain it, about
 29,000 cycles at full size. The one frame that the block can take wrongly is
 one that the agent keeps through a reset of both domains with the same tag
-and first word as the first frame sent whole after that reset.
+and first-word signature as the first frame sent whole after that reset (the
+specification, Stream positions).
 
 The block waits for a requested reference without limit. An agent that never
 sends it stops the search, and with it ``pix_``, until a core reset.

@@ -496,8 +496,9 @@ at or after its place, with its tag.
 
 The ring learns the first place from the first frame counted whole after both
 resets, or after a core reset that came before the ring found that frame. It
-keeps that frame's tag and first word and its place, and it drops every start
-of frame on ``ref_`` until one with the same tag and first word. Until then a
+keeps that frame's tag, place and first-word signature (the four 32-bit parts
+of its first 128-bit word, XORed), and it drops every start of frame on
+``ref_`` until one with the same tag and signature. Until then a
 start of frame waits one cycle in the ring's input register for that
 comparison.
 
@@ -511,14 +512,14 @@ With these rules a stale frame is not searched:
 * Any number of frames that nobody asked for (after core resets or geometry
   changes) are passed by their places, whatever their tags.
 * Both resets together: a frame from before them is told from the first frame
-  after them by its first word.
+  after them by its first-word signature.
 
 The last case is the limit of the rule. After both resets together the block
 knows nothing of the frames that the agent holds, because it cannot tell such a
 reset from power-up, and the first tag after it is 0 again. A frame from
-before the resets with the same tag and the same first word (the first 16
-quarter pixels of its first line) as the first frame sent whole after them is
-taken as that frame.
+before the resets with the same tag and the same first-word signature (from
+the first 16 quarter pixels of its first line) as the first frame sent whole
+after them is taken as that frame.
 
 The history follows the same rule. A frame with a reference reads the history
 that the previous frame wrote. A frame without one treats every block's
