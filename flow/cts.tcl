@@ -246,14 +246,23 @@ if {[info exists port_mean_target]} {
     set port_mean [port_mean_arrival]
     set core_root [[$block findInst clkbuf_0_clk_core] getBBox]
     set added 0
-    # One buffer at least, whose size the ECO round trims.
-    while {($port_mean < $port_mean_target - $clock_match / 2 || $added == 0) && $added < 4} {
+    set step 0.0
+    # One buffer at least, whose size the ECO round trims. Another is added only while
+    # the last one's step, taken again, brings the estimate nearer the target: a step of
+    # about 18 ps can carry it from 5 ps under the target to 12 ps over.
+    while {$added < 4} {
+        if {$added > 0 && ($port_mean >= $port_mean_target || \
+                abs($port_mean + $step - $port_mean_target) >= abs($port_mean - $port_mean_target))} {
+            break
+        }
+        set before $port_mean
         insert_buffer -buffer_cell $clock_delay_buffer -net clk_core -buffer_name clkdelay_core \
             -net_name clkdelay_core_out -location [list [expr {double([$core_root xMin]) / $units}] [expr {double([$core_root yMin]) / $units}]]
         incr added
         detailed_placement
         estimate_parasitics -placement
         set port_mean [port_mean_arrival]
+        set step [expr {$port_mean - $before}]
     }
     puts [format "CTS %d buffers at the core root, port registers' mean arrival %.1f ps, target %.1f ps" \
         $added $port_mean $port_mean_target]
