@@ -289,7 +289,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
     # Where a setting gives the routed target of the core clock's mean arrival at the port
     # registers, the first round gives the delay buffer that the tree step put at the core
-    # root the size, of those the setting lists, whose mean comes nearest the target.
+    # root the size, of those the setting lists, whose mean comes nearest the target. A
+    # size whose input load puts the clock port net over its limit is passed over.
     set trim ""
     if {$round == 1 && [info exists port_mean_routed_target]} {
         source flow/clock_balance.tcl
@@ -302,9 +303,13 @@ for {set round 1} {$round <= $rounds} {incr round} {
         set best $original
         set best_mean [port_mean_arrival]
         set start_mean $best_mean
+        set port_limit [dict get $transition_limits clock_path clk_core]
         foreach cell $root_trim_cells {
             $root_load swapMaster [[ord::get_db] findMaster $cell]
             set mean [port_mean_arrival]
+            if {[port_net_slew clk_core] > $port_limit} {
+                continue
+            }
             if {abs($mean - $port_mean_routed_target) < abs($best_mean - $port_mean_routed_target)} {
                 set best $cell
                 set best_mean $mean

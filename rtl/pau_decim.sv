@@ -602,19 +602,27 @@ module pau_decim
   // last beat left in the cycles before a core reset is counted only if the reset does
   // not come within four cycles, because an agent that shares the reset may have
   // ignored the beat; a frame left out this way only moves the ring's search start
-  // earlier, and the ring still finds its reference by the tag.
+  // earlier, and the ring still finds its reference by the tag. The last beat is seen
+  // leaving one cycle late, from the port register alone, so that dec_tready, whose
+  // input budget is tight, reaches nothing new.
   logic [3:0]  whole_line;
-  logic        whole_sent;
+  logic        end_held;
+  logic        end_held_q;
+  logic        end_left;
   logic        whole_pending;
 
-  assign whole_sent = dec_tvalid && dec_tready && dec_end;
-  assign whole_pending = (|whole_line) || (hold_valid && hold_end) || (dec_tvalid && dec_end);
+  assign end_held = dec_tvalid && dec_end;
+  assign end_left = end_held_q && !end_held;
+  assign whole_pending = (|whole_line) || end_left || end_held || (hold_valid && hold_end);
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
+      end_held_q <= 1'b0;
       whole_line <= '0;
-    else
-      whole_line <= {whole_line[2:0], whole_sent};
+    end else begin
+      end_held_q <= end_held;
+      whole_line <= {whole_line[2:0], end_left};
+    end
   end
 
   assign whole_counted = rst_n && whole_line[3];
@@ -626,12 +634,12 @@ module pau_decim
       whole_count <= whole_count + 16'd1;
   end
 
-  // The tag and the signature of the first word of the frame now leaving, with which
+  // The tag and the signature of the first word of the frame now going out, with which
   // the ring knows a frame when its count of the stream must start afresh.
   always_ff @(posedge clk) begin
-    if (dec_tvalid && dec_tready && dec_tuser[0]) begin
-      sent_sign <= dec_tdata[31:0] ^ dec_tdata[63:32] ^ dec_tdata[95:64] ^ dec_tdata[127:96];
-      sent_tag <= dec_tuser[8:1];
+    if (out_load && hold.user[0]) begin
+      sent_sign <= hold.data[31:0] ^ hold.data[63:32] ^ hold.data[95:64] ^ hold.data[127:96];
+      sent_tag <= hold.user[8:1];
     end
   end
 

@@ -149,7 +149,8 @@ module pau_ref_ring (
   // came before the ring found it, and the ring knows it by its tag and the signature
   // of its first word.
   // Starts before it are stale frames and are dropped. Until the ring has found it,
-  // a start of frame waits one cycle in the input register for that comparison.
+  // no beat is taken before that frame is counted, and a start of frame waits one cycle
+  // in the input register for the comparison.
   logic [15:0]  ref_pos;
   logic         counting;
   logic [15:0]  place_offset;
@@ -342,7 +343,7 @@ module pau_ref_ring (
     end else begin
       in_valid <= in_valid_next;
       in_fresh <= ref_tvalid && ref_tready;
-      ref_tready <= (rx_offset_next < count_next) && !in_valid_next && free_next;
+      ref_tready <= (rx_offset_next < count_next) && !in_valid_next && free_next && (counting || first_valid);
     end
   end
 
