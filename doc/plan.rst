@@ -498,9 +498,9 @@ The ring learns the first place from the first frame counted whole after both
 resets, or after a core reset that came before the ring found that frame. It
 keeps that frame's tag, place and first-word signature (the four 32-bit parts
 of its first 128-bit word, XORed), and it drops every start of frame on
-``ref_`` until one with the same tag and signature. Until then a
-start of frame waits one cycle in the ring's input register for that
-comparison.
+``ref_`` until one with the same tag and signature. Until then the ring takes
+no beat before that frame has been counted, and a start of frame waits one
+cycle in the ring's input register for the comparison.
 
 With these rules a stale frame is not searched:
 
