@@ -382,7 +382,8 @@ dict for {name pins} $memories {
     set tag [regsub -all {[^A-Za-z0-9]+} $name _]
     set net [[$chosen findITerm A] getNet]
     for {set stage 0} {$stage <= $chosen_repeaters} {incr stage} {
-        set buffer [odb::dbInst_create $block [$db findMaster $memory_clock_buffer] clkmem_${tag}_$stage]
+        set cell [expr {$stage == 0 ? $memory_branch_first_buffer : $memory_clock_buffer}]
+        set buffer [odb::dbInst_create $block [$db findMaster $cell] clkmem_${tag}_$stage]
         [$buffer findITerm A] connect $net
         set net [odb::dbNet_create $block clkmem_${tag}_${stage}_out]
         $net setSigType CLOCK

@@ -25,6 +25,11 @@ set data_delay_ports {ref_tdata* HB4xp67_ASAP7_75t_L}
 set gates_at_ports {u_decim.u_port_gate.u_icg dec_tready}
 set gate_clock_delay {u_decim.u_port_gate.u_icg BUFx2_ASAP7_75t_L 1}
 
+# Six memory branches hang from one first-level net of the core tree, four of them at its
+# far end, and their BUFx12f inputs took its slew to 84.3 ps at SS against 80. A BUFx6f
+# first stage reads 69.5 ps on the same routes.
+set memory_branch_first_buffer BUFx6f_ASAP7_75t_L
+
 # The chip balances its partners to release 1.0's mean clock arrival at the port
 # registers, and this tree came out 15 ps later and then 12 ps earlier than it between
 # runs r22 and r23. The tree step's own estimate of that mean on the release layout is

@@ -96,6 +96,7 @@ set clock_skew 40                ;# ps within a tree, with the tool's reserve fo
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_match 10               ;# ps between the two trees' mean arrivals
 set memory_clock_buffer BUFx12f_ASAP7_75t_L
+set memory_branch_first_buffer $memory_clock_buffer   ;# the branch's load on its tap's net
 set memory_clock_lead 10         ;# ps ahead of the registers' mean arrival
 set memory_branch_step 80        ;# um between repeaters on a memory's clock branch
 set branch_stage_delay 40        ;# ps a repeater and its wire, for choosing the tap
