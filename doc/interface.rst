@@ -188,8 +188,8 @@ start of frame with the requested tag, at or        starts the reference
 after the requested place in the agent's stream
 (the specification, Stream positions)
 any beat before that start (no start of frame,      taken and dropped, no event
-another tag, an earlier place, or a stale frame
-before the first known frame)
+another tag, an earlier place, or a frame before
+the first one sent whole after a core reset)
 beat of the reference in order                      written to the ring
 ``tlast`` early or missing, or a different tag      the reference breaks (the specification,
                                                     Broken references), reference error
@@ -441,8 +441,5 @@ beat taken by the ring, or a record counted as sent, while the port shows
 such handshake with the rest of the domain's state, as the release layouts
 clear a transfer taken in the same edges. No transfer is therefore owed to or
 by the block for anything in that window. State that a core reset leaves in
-place (the configuration registers, the frame tag counter, the stream counts
-and the interrupt status) may still reflect such a handshake, as in the release
-layouts. A start of frame counted twice, or a frame left out of the count, only
-moves later frames to higher places, and the ring still finds the reference
-that it wants (the specification, Stream positions).
+place (the configuration registers, the frame tag counter and the interrupt
+status) may still reflect such a handshake, as in the release layouts.

@@ -468,11 +468,12 @@ f-1, and the ring takes ``ref_`` beats only while such a request waits.
 Stream positions
 ~~~~~~~~~~~~~~~~
 
-The memory agent returns every frame that it received whole, in order, and it
-may still hold frames that no frame asked for, from before any reset. Their
-tags repeat: after a control reset the tags start again at 0, and they wrap
-after 256 frames. The block therefore finds the reference by its place in the
-agent's stream, and checks its tag as well:
+The memory agent returns every frame that it received whole, in order. It may
+still hold frames that no frame asked for, from before a reset, or it may have
+emptied its storage with a core reset. The tags of held frames repeat: after a
+control reset they start again at 0, and they wrap after 256 frames. The block
+therefore finds the reference by its place in the agent's stream, and checks its
+tag as well:
 
 * The decimator counts the frames that it sends whole on ``dec_`` (a frame is
   whole when the last beat of its Hq-th quarter line is taken). A request
@@ -482,44 +483,40 @@ agent's stream, and checks its tag as well:
 * The ring starts the reference at the first start of frame that has the
   requested tag and a place at or after the requested one, and it drops every
   beat before that start, whole stale frames included.
-* Both counts go on through a core reset and through a control reset alone.
-  Both resets together clear them.
+* Both counts go on through a control reset. A core reset clears them, since the
+  agent may or may not keep its frames through it.
 
-A frame whose last beat leaves within four cycles before a core reset takes
-effect is left out of the count, because an agent that shares the reset may
-ignore that beat. Such a frame is never a reference (the core reset takes the
-next frame's reference away), and if the agent keeps it, the ring only meets it
-at a place it does not expect, where its tag sets it apart. A start of frame
-that the agent offers a second time is counted twice, which also only moves
-later frames to higher places. In both cases the requested frame still comes
-at or after its place, with its tag.
-
-The ring learns the first place from the first frame counted whole after both
-resets, or after a core reset that came before the ring found that frame. It
-keeps that frame's tag, place and first-word signature (the four 32-bit parts
-of its first 128-bit word, XORed), and it drops every start of frame on
-``ref_`` until one with the same tag and signature. Until then the ring takes
-no beat before that frame has been counted, and a start of frame waits one
-cycle in the ring's input register for the comparison.
+After a core reset the ring learns the first place from the first frame
+counted whole after it. It keeps that frame's tag, place and first-word
+signature (the four 32-bit parts of its first 128-bit word, XORed), and it
+drops every start of frame on ``ref_`` until one with the same tag and
+signature. Until then the ring takes no beat before that frame has been
+counted, and a start of frame waits one cycle in the ring's input register for
+the comparison. A frame is counted four cycles after its last beat leaves, so
+that a core reset in those cycles, when an agent that shares the reset may
+ignore the beat, leaves it out with the rest of the count. A start of frame
+that the agent offers a second time is counted twice, which only moves later
+frames to higher places, and the requested frame still comes at or after its
+place, with its tag.
 
 With these rules a stale frame is not searched:
 
 * A core reset alone: frame N is decimated whole and the agent still offers it
   after the reset. Frame N+1 has no reference and takes nothing. Frame N+2
-  asks for N+1, whose place comes after N's, so the ring drops all of N.
+  asks for N+1, the first frame sent whole after the reset, and the ring drops
+  all of N before it by its tag and signature.
 * A control reset alone restarts the tags but not the counts, so a frame after
   it is told from an older frame with the same tag by its place.
-* Any number of frames that nobody asked for (after core resets or geometry
-  changes) are passed by their places, whatever their tags.
-* Both resets together: a frame from before them is told from the first frame
-  after them by its first-word signature.
+* Any number of frames that nobody asked for are passed by their places after a
+  geometry change, and by their tags and signatures after a core reset.
+* Both resets together act as a core reset.
 
-The last case is the limit of the rule. After both resets together the block
-knows nothing of the frames that the agent holds, because it cannot tell such a
-reset from power-up, and the first tag after it is 0 again. A frame from
-before the resets with the same tag and the same first-word signature (from
-the first 16 quarter pixels of its first line) as the first frame sent whole
-after them is taken as that frame.
+The limit of the rule is a frame that the agent keeps through a core reset with
+the same tag and first-word signature (from the first 16 quarter pixels of its
+first line) as the first frame sent whole after the reset. The ring takes it as
+that frame. After both resets together the block cannot tell the reset from
+power-up, and the first tag is 0 again, so no count of the agent's frames can
+survive it.
 
 The history follows the same rule. A frame with a reference reads the history
 that the previous frame wrote. A frame without one treats every block's
@@ -599,9 +596,7 @@ registers, have one, and no output depends on a datapath register before it is
 written. A clock gate's enable includes its domain's synchronized reset
 (``en | !rst_n``), so gated registers see clock edges during reset. The frame
 tag counter lives on ``clk_core`` but is reset from ``rst_ctrl_n`` through a
-third synchronizer on ``clk_core``. The stream counts (Stream positions) are
-reset only while both domains are in reset, seen through that synchronizer and
-the core's.
+third synchronizer on ``clk_core``.
 
 A domain is in reset while its synchronized reset is low. Then none of its
 ports accepts or offers a transfer: every ready and valid output of the domain
@@ -622,10 +617,10 @@ A core reset alone:
   takes ``pix_`` up again at the next start of frame,
 * clears the frame and scene counts that the registers FRAME_COUNT and
   SCENE_COUNT show,
-* leaves the configuration registers, the frame tag counter and the stream
-  counts,
-* gives the next frame no reference, so the memory agent's stale frame, if
-  any, is dropped by its place in the stream.
+* leaves the configuration registers and the frame tag counter,
+* clears the stream counts and gives the next frame no reference, so the memory
+  agent's stale frames, if any, are dropped before the first frame sent whole
+  after the reset (Stream positions).
 
 A control reset alone:
 
@@ -643,8 +638,7 @@ the committed set as it was. One taken at the next core edge (``pix_tready`` is
 a register) takes the reset values and starts without a commit. Later ones wait
 for a commit.
 
-Both resets together also clear the stream counts. Both resets may be asserted
-together or alone, at any time.
+Both resets may be asserted together or alone, at any time.
 
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~

@@ -1,8 +1,8 @@
 --- a/rtl/pau.sv
 +++ b/rtl/pau.sv
-@@ -93,6 +93,31 @@
- 
-   assign rst_stream_n = rst_core_sync_n | rst_tag_sync_n;
+@@ -88,6 +88,31 @@
+     .rst_out_n(rst_tag_sync_n)
+   );
  
 +  // PORT GATES
 +  // The valid and ready outputs fall with their reset pin, before any clock edge, and
@@ -32,7 +32,7 @@
    // CONFIGURATION TO CORE
    snapshot_t   cfg_snap;
    logic        cfg_snap_valid;
-@@ -193,7 +218,7 @@
+@@ -188,7 +213,7 @@
      .scan_en       (scan_en),
      .pix_tdata     (pix_tdata),
      .pix_tvalid    (pix_tvalid),
@@ -41,7 +41,7 @@
      .pix_tuser     (pix_tuser),
      .pix_tlast     (pix_tlast),
      .cfg_snap      (cfg_snap),
-@@ -225,7 +250,7 @@
+@@ -219,7 +244,7 @@
      .px_cut       (px_cut),
      .px_snap      (px_snap),
      .dec_tdata    (dec_tdata),
@@ -50,8 +50,8 @@
      .dec_tready   (dec_tready),
      .dec_tuser    (dec_tuser),
      .dec_tlast    (dec_tlast),
-@@ -280,7 +305,7 @@
-     .rst_stream_n    (rst_stream_n),
+@@ -273,7 +298,7 @@
+     .rst_n           (rst_core_sync_n),
      .ref_tdata       (ref_tdata),
      .ref_tvalid      (ref_tvalid),
 -    .ref_tready      (ref_tready),
@@ -59,7 +59,7 @@
      .ref_tuser       (ref_tuser),
      .ref_tlast       (ref_tlast),
      .rreq_valid      (rreq_valid),
-@@ -385,7 +410,7 @@
+@@ -378,7 +403,7 @@
      .recq_data (recq_data),
      .recq_last (recq_last),
      .rec_tdata (rec_tdata),
@@ -68,7 +68,7 @@
      .rec_tready(rec_tready),
      .rec_tlast (rec_tlast),
      .rec_pop   (rec_pop)
-@@ -398,22 +423,22 @@
+@@ -391,22 +416,22 @@
      .scan_en       (scan_en),
      .cfg_awaddr    (cfg_awaddr),
      .cfg_awvalid   (cfg_awvalid),

@@ -81,17 +81,12 @@ module pau
     .rst_out_n(rst_ctrl_sync_n)
   );
 
-  // The frame tag counter lives on the core clock but survives a core reset. The count
-  // of frames in the memory agent's stream survives either reset alone.
-  logic rst_stream_n;
-
+  // The frame tag counter lives on the core clock but survives a core reset.
   pau_reset_sync u_rst_tag (
     .clk     (clk_core),
     .rst_in_n(rst_ctrl_n),
     .rst_out_n(rst_tag_sync_n)
   );
-
-  assign rst_stream_n = rst_core_sync_n | rst_tag_sync_n;
 
   // CONFIGURATION TO CORE
   snapshot_t   cfg_snap;
@@ -214,7 +209,6 @@ module pau
     .clk          (clk_core),
     .rst_n        (rst_core_sync_n),
     .rst_tag_n    (rst_tag_sync_n),
-    .rst_stream_n (rst_stream_n),
     .scan_en      (scan_en),
     .px_valid     (px_valid),
     .px_ready     (px_ready),
@@ -277,7 +271,6 @@ module pau
   pau_ref_ring u_ref_ring (
     .clk             (clk_core),
     .rst_n           (rst_core_sync_n),
-    .rst_stream_n    (rst_stream_n),
     .ref_tdata       (ref_tdata),
     .ref_tvalid      (ref_tvalid),
     .ref_tready      (ref_tready),

@@ -5,7 +5,6 @@ module pau_decim
   input  logic         clk,
   input  logic         rst_n,
   input  logic         rst_tag_n,
-  input  logic         rst_stream_n,
   input  logic         scan_en,
 
   // BEATS FROM THE PIXEL INPUT
@@ -598,11 +597,10 @@ module pau_decim
   // FRAMES SENT WHOLE
   // The memory agent keeps a frame once its last line has left on dec_, and returns
   // its frames in order, so a frame's position in that stream is the count of frames
-  // sent whole before it. The count survives core and control resets. A frame whose
-  // last beat left in the cycles before a core reset is counted only if the reset does
-  // not come within four cycles, because an agent that shares the reset may have
-  // ignored the beat; a frame left out this way only moves the ring's search start
-  // earlier, and the ring still finds its reference by the tag. The last beat is seen
+  // sent whole before it since the last core reset. A control reset leaves the count.
+  // A frame is counted four cycles after its last beat left, so that the count and
+  // the ring's first frame follow a core reset that comes in those cycles, when an
+  // agent that shares the reset may have ignored the beat. The last beat is seen
   // leaving one cycle late, from the port register alone, so that dec_tready, whose
   // input budget is tight, reaches nothing new.
   logic [3:0]  whole_line;
@@ -628,7 +626,7 @@ module pau_decim
   assign whole_counted = rst_n && whole_line[3];
 
   always_ff @(posedge clk) begin
-    if (!rst_stream_n)
+    if (!rst_n)
       whole_count <= '0;
     else if (whole_counted)
       whole_count <= whole_count + 16'd1;

@@ -2,7 +2,6 @@
 module pau_ref_ring (
   input  logic               clk,
   input  logic               rst_n,
-  input  logic               rst_stream_n,
 
   // REFERENCE IN
   input  logic [127:0]       ref_tdata,
@@ -140,14 +139,13 @@ module pau_ref_ring (
   end
 
   // STREAM POSITION
-  // The memory agent returns every frame that it received whole, in order. The ring
-  // counts the starts of frame that it takes on ref_ through core and control resets,
-  // and once it has found one frame whose place among the frames sent whole is known,
-  // the count gives every later start its place. A request starts its reference at
-  // the first start of frame with its tag at or after its place. The first known frame
-  // is the first one sent whole after both resets together, or after a core reset that
-  // came before the ring found it, and the ring knows it by its tag and the signature
-  // of its first word.
+  // The memory agent returns every frame that it received whole, in order, and may or
+  // may not keep its frames through a core reset. The ring counts the starts of frame
+  // that it takes on ref_, through control resets, and once it has found one frame whose
+  // place among the frames sent whole is known, the count gives every later start its
+  // place. A request starts its reference at the first start of frame with its tag at
+  // or after its place. The known frame is the first one sent whole after a core reset,
+  // and the ring knows it by its tag and the signature of its first word.
   // Starts before it are stale frames and are dropped. Until the ring has found it,
   // no beat is taken before that frame is counted, and a start of frame waits one cycle
   // in the input register for the comparison.
@@ -167,7 +165,7 @@ module pau_ref_ring (
   assign pos_ok = (counting || in_first) && !place_ahead[15];
 
   always_ff @(posedge clk) begin
-    if (!rst_stream_n || (!rst_n && !counting)) begin
+    if (!rst_n) begin
       first_valid <= 1'b0;
     end else if (whole_counted && !first_valid && !counting) begin
       first_valid <= 1'b1;
@@ -183,14 +181,14 @@ module pau_ref_ring (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_stream_n) begin
+    if (!rst_n) begin
       ref_pos <= '0;
       counting <= 1'b0;
       place_offset <= '0;
     end else begin
       if (ref_tvalid && ref_tready && ref_tuser[0])
         ref_pos <= ref_pos + 16'd1;
-      if (rst_n && consume && sof && !counting && in_first) begin
+      if (consume && sof && !counting && in_first) begin
         counting <= 1'b1;
         place_offset <= first_place - in_pos;
       end

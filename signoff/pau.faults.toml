@@ -23,7 +23,7 @@ fails = "bench"
 patch = "tests/faults/ref_position_unchecked.patch"
 fails = "bench"
 
-# Stream positions: the count starts at the first start offered after both resets.
+# Stream positions: the first start offered after a core reset is taken as the known frame.
 [[fault]]
 patch = "tests/faults/first_frame_unchecked.patch"
 fails = "bench"

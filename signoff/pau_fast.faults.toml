@@ -34,7 +34,7 @@ patch = "tests/faults/ref_position_unchecked.patch"
 build = "make fast-src"
 fails = "bench"
 
-# Stream positions: the count starts at the first start offered after both resets.
+# Stream positions: the first start offered after a core reset is taken as the known frame.
 [[fault]]
 patch = "tests/faults/first_frame_unchecked.patch"
 build = "make fast-src"
