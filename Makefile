@@ -51,7 +51,7 @@ SETTINGS := flow/settings.tcl $(OUTLINE_SETTINGS) $(SDC_FILES)
 TRANSITION_FILES := $(SOURCE_COPY)constraints/pau_transition.sdc scripts/transition_limits.tcl
 TB_DIR := $(SOURCE_COPY)tb
 
-.PHONY: search-bench all ci slew-tables check-slew-tables check-slew-tables-fault synth floorplan place equivalence early picture check-floorplan check-floorplan-fault \
+.PHONY: bench-src search-bench all ci slew-tables check-slew-tables check-slew-tables-fault synth floorplan place equivalence early picture check-floorplan check-floorplan-fault \
         check-outline-fault check-pin-order-fault sources check-sources check-sources-fault pin-table \
         signoff-ci ci-outline cts route eco final gds views picture-final signoff signoff-one clean
 
@@ -158,10 +158,24 @@ equivalence: place
 	sed -e 's|@LIBS@|$(shell echo $(EQ_LIBS) | sed "s/ /, /g")|' -e 's|@THREADS@|$(THREADS)|' $(EQ_JOB) > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && $(EQ_CHECK) job.yaml
 
-early: place
+early: place bench-src
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/7_place.def --out $(BUILD)/signoff/early
 
-signoff-ci:
+# TOP-LEVEL TESTBENCH
+# The testbench is locked, so the tests added since come as tests/bench.patch, applied to
+# a copy in build/bench_src that the release configurations simulate. Only a changed file
+# is written, so that a run reading the copy never finds it missing.
+BENCH_SRC := build/bench_src
+
+bench-src:
+	@rm -rf $(BENCH_SRC).new && mkdir -p $(BENCH_SRC).new/tb $(BENCH_SRC)/tb
+	@cp tb/pau_tb.sv $(BENCH_SRC).new/tb/
+	@patch -s -p1 -d $(BENCH_SRC).new < tests/bench.patch
+	@cmp -s $(BENCH_SRC).new/tb/pau_tb.sv $(BENCH_SRC)/tb/pau_tb.sv || \
+	    { cp $(BENCH_SRC).new/tb/pau_tb.sv $(BENCH_SRC)/tb/pau_tb.sv && echo "bench-src: tb/pau_tb.sv written"; }
+	@rm -rf $(BENCH_SRC).new
+
+signoff-ci: bench-src
 	signoff run signoff/pau.toml --only lock,design,bench,coverage,mutants,faults -j 8 --out $(BUILD)/signoff/ci
 
 # SEARCH UNIT BENCH
@@ -265,7 +279,7 @@ signoff:
 	for config in $(CONFIGS); do $(MAKE) CONFIG=$$config signoff-one || status=1; done; \
 	exit $$status
 
-signoff-one: gds views-one
+signoff-one: gds views-one bench-src
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(BUILD)/signoff/full $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks-one || status=1; \

@@ -30,7 +30,7 @@
   "more_resets": [{"port": "rst_ctrl_n", "active": "low", "sync": false}],
   "bench": {
     "top": "pau_tb",
-    "files": ["tb/pau_tb.sv"],
+    "files": ["build/bench_src/tb/pau_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
@@ -39,9 +39,9 @@
       "+test=workload",
       "+test=stalls +seed=1",
       "+test=resets +seed=1",
-      "+test=commit_sof",
-      "+test=rec_stall",
-      "+test=geometry",
+      "+test=commit_sof,stale_both",
+      "+test=rec_stall,stale_wrap",
+      "+test=geometry,stale_ctrl",
       "+test=hd1080",
       "+test=full_width",
       "+test=cut_pix",

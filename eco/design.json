@@ -39,9 +39,9 @@
       "+test=workload",
       "+test=stalls +seed=1",
       "+test=resets,reset_ports,tag_cut +seed=1",
-      "+test=commit_sof",
-      "+test=rec_stall",
-      "+test=geometry",
+      "+test=commit_sof,stale_both",
+      "+test=rec_stall,stale_wrap",
+      "+test=geometry,stale_ctrl",
       "+test=hd1080",
       "+test=full_width",
       "+test=cut_pix",

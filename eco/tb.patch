@@ -1,8 +1,8 @@
 --- a/tb/pau_tb.sv
 +++ b/tb/pau_tb.sv
-@@ -218,6 +218,33 @@
-   int           core_resets_done = 0;
+@@ -219,6 +219,33 @@
    int           ctrl_resets_done = 0;
+   bit           core_with_ctrl = 1'b0;  // rst_core_n held low until rst_ctrl_n rises
  
 +  // PORT GATES
 +  // Port vectors hold, from bit 9 down, pix_tready, ref_tready, dec_tvalid,
@@ -34,7 +34,7 @@
    // RANDOM NUMBERS
    logic [31:0]  rng = 32'h1;
  
-@@ -246,6 +273,7 @@
+@@ -247,6 +274,7 @@
        failed = 1'b1;
        $display("cycle %0d: %s", cycle, message);
        $display("BENCH FAIL: %s", message);
@@ -42,7 +42,7 @@
        $finish;
      end
    endfunction
-@@ -462,12 +490,15 @@
+@@ -470,12 +498,15 @@
    endfunction
  
    // QUIET PORTS IN RESET
@@ -63,7 +63,7 @@
      if (core_quiet) begin
        if (pix_tready !== 1'b0 || ref_tready !== 1'b0 || dec_tvalid !== 1'b0 || rec_tvalid !== 1'b0)
          fail($sformatf("core port active in reset: pix_tready %b ref_tready %b dec_tvalid %b rec_tvalid %b",
-@@ -483,7 +514,79 @@
+@@ -491,7 +522,79 @@
      end
    endfunction
  
@@ -143,7 +143,7 @@
    function automatic void step_readies();
      dec_tready = chance(dec_ready_pct);
      if (rec_bursts && rec_burst_left == 0 && rand32() % 3000 == 0)
-@@ -491,6 +594,10 @@
+@@ -499,6 +602,10 @@
      if (rec_burst_left > 0)
        rec_burst_left--;
      rec_tready = (rec_hold_low || rec_burst_left > 0) ? 1'b0 : chance(rec_ready_pct);
@@ -154,7 +154,7 @@
    endfunction
  
    // AXI4-LITE MASTER
-@@ -663,6 +770,19 @@
+@@ -671,6 +778,19 @@
        pix_tvalid = 1'b0;
        pix_will = 1'b0;
      end
@@ -174,7 +174,7 @@
      if (pix_tvalid)
        return;
      noise = rand32();
-@@ -748,6 +868,13 @@
+@@ -756,6 +876,13 @@
          ref_front_taken = 0;
        end
      end
@@ -188,7 +188,7 @@
      if (ref_tvalid)
        return;
      noise = rand32();
-@@ -917,6 +1044,7 @@
+@@ -925,6 +1052,7 @@
      cycle++;
      if (clk_ctrl)
        ctrl_edges++;
@@ -196,8 +196,8 @@
      step_resets();
      check_quiet();
      step_readies();
-@@ -1577,8 +1705,359 @@
-     check_idle_registers("ref_reuse");
+@@ -1765,6 +1893,353 @@
+     $display("stale_wrap: frame 4 searched against the 258th frame, which shares tag %0d with frame 1", case_tag[3]);
    endtask
  
 +  // RESETS AT THE PORTS
@@ -233,8 +233,8 @@
 +  // The pins fall at the next falling core edge, and the outputs named in
 +  // high must be high there. A control output changes only at a control edge,
 +  // so the request is made in the first half of a control cycle. The memory
-+  // agent forgets its frames with the core reset, because the block asks for
-+  // none of them again and a later control reset would bring their tags back.
++  // agent of these tests empties its storage with the core reset, which the
++  // integration notes allow; the stale-frame tests keep theirs.
 +  task automatic drop_resets(bit core, bit ctrl, logic [9:0] high, string what);
 +    string pins = core ? "core" : "control";
 +    if (core && ctrl)
@@ -449,8 +449,7 @@
 +    rec_hold_low = 1'b0;
 +
 +    // A core reset first, so that the case's frame 0 has no reference. The
-+    // agent forgets its frames, because a control reset in an earlier test
-+    // may have brought their tags back.
++    // agent empties its storage with it, as in reset_ports.
 +    core_reset_request = 1'b1;
 +    while (rst_core_n)
 +      @(tick);
@@ -549,42 +548,16 @@
 +  endtask
 +
    // SEQUENCE
-+  // A run may name several tests, separated by commas, which run in turn.
+   // A run may name several tests, separated by commas, which run in turn.
    initial begin
-+    string tests[$];
-+    int    first;
-     for (int i = 0; i < 256; i++) begin
-       tag_wblk[i] = 40;
-       tag_hrow[i] = 180;
-@@ -1595,27 +2074,48 @@
-       rng = 32'h1;
-     $display("test %s, seed %0d, clk_core period %0.3f ns", test_name, seed, period_ns);
- 
--    case (test_name)
--      "workload":   cycle_limit = 400000;
--      "hd1080":     cycle_limit = 600000;
--      "full_width": cycle_limit = 700000;
--      "resets":     cycle_limit = 400000;
--      default:      cycle_limit = 300000;
--    endcase
--
-+    first = 0;
-+    for (int i = 0; i <= test_name.len(); i++)
-+      if (i == test_name.len() || test_name[i] == ",") begin
-+        tests.push_back(test_name.substr(first, i - 1));
-+        first = i + 1;
-+      end
-+    cycle_limit = 0;
-+    foreach (tests[i])
-+      case (tests[i])
-+        "workload":    cycle_limit += 400000;
-+        "hd1080":      cycle_limit += 600000;
-+        "full_width":  cycle_limit += 700000;
-+        "resets":      cycle_limit += 400000;
+@@ -1800,10 +2275,20 @@
+         "full_width": cycle_limit += 700000;
+         "resets":     cycle_limit += 400000;
+         "stale_wrap": cycle_limit += 500000;
 +        "reset_ports": cycle_limit += 200000;
-+        default:       cycle_limit += 300000;
-+      endcase
-+
+         default:      cycle_limit += 300000;
+       endcase
+ 
 +    // Both pins are low from time 0, so before the first clock edge only the
 +    // gates can set the ready and valid outputs. The design's assertions wait
 +    // for the power-up reset, because from a random start the synchronized
@@ -594,37 +567,19 @@
 +    if (port_vector() !== '0)
 +      fail($sformatf("at power-up with both pins low, %s not low", port_names(port_vector())));
      power_up();
--    case (test_name)
--      "workload":   test_workload();
--      "stalls":     test_stalls();
--      "resets":     test_resets();
--      "commit_sof": test_commit_sof();
--      "rec_stall":  test_rec_stall();
--      "ref_break":  test_ref_break();
--      "cut_pix":    test_cut_pix();
--      "geometry", "hd1080", "full_width", "static", "edges":
--        test_case(test_name);
--      default:      fail($sformatf("unknown test %s", test_name));
--    endcase
 +    $asserton;
-+    foreach (tests[i])
-+      case (tests[i])
-+        "workload":    test_workload();
-+        "stalls":      test_stalls();
-+        "resets":      test_resets();
-+        "commit_sof":  test_commit_sof();
-+        "rec_stall":   test_rec_stall();
-+        "ref_break":   test_ref_break();
-+        "cut_pix":     test_cut_pix();
+     foreach (tests[i])
+       case (tests[i])
+         "workload":   test_workload();
+@@ -1816,6 +2301,8 @@
+         "stale_both": test_stale_both();
+         "stale_ctrl": test_stale_ctrl();
+         "stale_wrap": test_stale_wrap();
 +        "reset_ports": test_reset_ports();
-+        "tag_cut":     test_tag_cut();
-+        "geometry", "hd1080", "full_width", "static", "edges":
-+          test_case(tests[i]);
-+        default:       fail($sformatf("unknown test %s", tests[i]));
-+      endcase
-     $display("%s: %0d records, %0d pixel beats, %0d reference beats in %0d cycles",
-              test_name, records_seen, pix_taken_total, ref_taken_total, cycle);
-     $display("BENCH PASS");
++        "tag_cut":    test_tag_cut();
+         "geometry", "hd1080", "full_width", "static", "edges":
+           test_case(tests[i]);
+         default:      fail($sformatf("unknown test %s", tests[i]));
 --- a/tb/reset_x_tb.sv
 +++ b/tb/reset_x_tb.sv
 @@ -1,17 +1,21 @@

@@ -9,7 +9,7 @@
         report-reset-falls report-reset-falls-fault
 
 ECO_SRC := build/eco_src
-ECO_PATCHES := eco/rtl.patch eco/constraints.patch $(wildcard eco/tb.patch)
+ECO_PATCHES := eco/rtl.patch eco/constraints.patch tests/bench.patch $(wildcard eco/tb.patch)
 ECO_COPY := rtl tb tests constraints flow scripts tools
 IN_COPY := $(CURDIR)/eco/in_copy.sh $(CURDIR)/$(ECO_SRC)
 

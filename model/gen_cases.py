@@ -297,6 +297,114 @@ def case_sof_burst():
     return frames, None
 
 
+# STALE REFERENCES
+# The memory agent keeps every frame sent whole, so it offers frames that no frame asked
+# for ahead of the one requested. Each case checks here that its stale frame, taken as
+# the reference, gives other records than the true one in every block of the first row.
+def require_stale_differs(name, stale, previous, frame):
+    true = model.PauModel().run([previous, frame])[1]
+    wrong = model.PauModel().run([stale, frame])[1]
+    if not (true.has_ref and wrong.has_ref):
+        raise ValueError("%s: the frame after the stale one has no reference" % name)
+    same = sum(1 for record, other, block in zip(true.records, wrong.records, true.blocks)
+               if block[1] == 0 and record == other)
+    if same:
+        raise ValueError("%s: %d blocks of row 0 match when searched against the stale frame"
+                         % (name, same))
+
+
+# After both resets the block knows the first frame sent whole by its tag and the signature
+# of its first dec_ word, so a stale frame that has both is taken for it (the specification
+# and plan, Stream positions). The stale frame must differ there.
+def first_word_signature(frame):
+    data = model.PauModel().run([frame])[0].dec_beats[0][2]
+    signature = 0
+    for part in range(4):
+        signature ^= (data >> (32 * part)) & 0xFFFFFFFF
+    return signature
+
+
+def require_signatures_differ(name, stale, first):
+    if first_word_signature(stale) == first_word_signature(first):
+        raise ValueError("%s: the stale frame's first word has the signature of the first frame after "
+                         "both resets" % name)
+
+
+def stale_config(width, seed):
+    return geometry_config(width, 64, change_thr=300, static_thr=48, static_frames=1,
+                           scene_thr=10, var_thr=(64, 256, 1024), qtable=random_qtable(seed))
+
+
+def case_stale_both():
+    # Frame 1 comes after both resets, frame 2 shows it moved 4 pixels right
+    cfg = stale_config(128, SEED + 15)
+    stale = [
+        Layer(1201, motion=(2, -1)),
+        Layer(1202, (24, 8, 56, 40), (-3, 1), base=170),
+    ]
+    scene = [
+        Layer(1211, motion=(-1, 0)),
+        Layer(1212, (48, 16, 48, 32), (-1, 0), base=80),
+    ]
+    frames = [
+        model.Frame(cfg, render(stale, 128, 64, 0)),
+        model.Frame(cfg, render(scene, 128, 64, 0), core_reset=True),
+        model.Frame(cfg, render(scene, 128, 64, 1)),
+    ]
+    require_stale_differs("stale_both", frames[0], frames[1], frames[2])
+    require_signatures_differ("stale_both", frames[0], frames[1])
+    return frames, None
+
+
+def case_stale_ctrl():
+    # 128, 192, 128 and 128 wide; frame 3 shows frame 2 moved 4 pixels left and 4 down
+    narrow = stale_config(128, SEED + 16)
+    wide = stale_config(192, SEED + 16)
+    stale = [
+        Layer(1301, motion=(-2, 1)),
+        Layer(1302, (16, 24, 64, 32), (3, 0), base=150),
+    ]
+    scene = [
+        Layer(1311, motion=(1, -1)),
+        Layer(1312, (56, 8, 40, 40), (1, -1), base=90),
+    ]
+    frames = [
+        model.Frame(narrow, render(stale, 128, 64, 0)),
+        model.Frame(wide, render(stale, 192, 64, 1)),
+        model.Frame(narrow, render(scene, 128, 64, 0)),
+        model.Frame(narrow, render(scene, 128, 64, 1)),
+    ]
+    require_stale_differs("stale_ctrl", frames[0], frames[2], frames[3])
+    return frames, None
+
+
+def case_stale_wrap():
+    # Frame 1 asks for frame 0, so the ring has found its place in the stream before the
+    # core resets. Frame 2 stands for the 255 frames that the testbench repeats after them.
+    cfg = stale_config(128, SEED + 17)
+    stale = [
+        Layer(1401, motion=(1, 2)),
+        Layer(1402, (32, 16, 48, 40), (-2, -1), base=60),
+    ]
+    filler = [
+        Layer(1411),
+        Layer(1412, (8, 8, 96, 48), base=190, contrast=(40, 120)),
+    ]
+    scene = [
+        Layer(1421, motion=(-2, 1)),
+        Layer(1422, (40, 12, 56, 36), (-2, 1), base=120),
+    ]
+    frames = [
+        model.Frame(cfg, render(stale, 128, 64, 0)),
+        model.Frame(cfg, render(stale, 128, 64, 1)),
+        model.Frame(cfg, render(filler, 128, 64, 0), core_reset=True),
+        model.Frame(cfg, render(scene, 128, 64, 0), core_reset=True),
+        model.Frame(cfg, render(scene, 128, 64, 1)),
+    ]
+    require_stale_differs("stale_wrap", frames[1], frames[3], frames[4])
+    return frames, None
+
+
 CASES = [
     ("workload", case_workload),
     ("small", case_small),
@@ -309,6 +417,9 @@ CASES = [
     ("edges", case_edges),
     ("ref_reuse", case_ref_reuse),
     ("sof_burst", case_sof_burst),
+    ("stale_both", case_stale_both),
+    ("stale_ctrl", case_stale_ctrl),
+    ("stale_wrap", case_stale_wrap),
 ]
 
 

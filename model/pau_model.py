@@ -103,11 +103,13 @@ class Frame:
     length_error_line ends that line after short_beats beats (tlast early),
     and discard_beats more beats follow without tuser. ref_break_lines breaks
     the reference returned during this frame after that many complete lines.
+    core_reset puts a core reset before the frame's start, so it has no
+    reference.
     """
 
     def __init__(self, config, pixels, early_sof_line=None,
                  length_error_line=None, short_beats=3, discard_beats=0,
-                 ref_break_lines=None):
+                 ref_break_lines=None, core_reset=False):
         if len(pixels) != config.height:
             raise ValueError("frame has %d lines, geometry %d" % (len(pixels), config.height))
         if any(len(row) != config.width for row in pixels):
@@ -126,6 +128,7 @@ class Frame:
         self.short_beats = short_beats
         self.discard_beats = discard_beats
         self.ref_break_lines = ref_break_lines
+        self.core_reset = core_reset
 
     @property
     def whole(self):
@@ -350,6 +353,8 @@ class PauModel:
 
     def run_frame(self, frame):
         cfg = frame.config
+        if frame.core_reset:
+            self.core_reset()
         tag = self.tag
         self.tag = (self.tag + 1) & 0xFF
 
