@@ -292,7 +292,7 @@ clean:
 # What sign-off does not measure: scan shift through every chain, unknown control outputs
 # after reset, clock insertion and skew, utilization and SLVT share, and the worst paths of
 # the window network and compare tree. They read the final views unless told otherwise.
-.PHONY: own-checks own-checks-faults own-checks-one own-checks-faults-one check-scan-shift check-reset-x check-clock check-clock-ss check-clock-ff check-clock-shift-ss check-clock-shift-ff check-clock-slew-fault report-classes \
+.PHONY: own-checks own-checks-faults own-checks-one own-checks-faults-one check-scan-shift check-reset-x check-clock check-clock-ss check-clock-ff check-clock-shift-ss check-clock-shift-ff check-clock-slew-fault report-classes report-port-paths report-port-paths-fault \
         check-area report-window-paths report-hold report-hold-fault check-clock-balance-fault \
         check-scan-shift-fault check-reset-x-fault check-clock-fault check-area-fault report-window-paths-fault
 
@@ -445,6 +445,14 @@ check-area-fault:
 	$(call expect_failure,area_fault,$(AREA_ENV) CHECK_FAULT=tests/cases/faults/slvt_swap.tcl $(CHECK_TIMEOUT) $(PNR) scripts/check_area.tcl,^FAIL SLVT share)
 
 # WINDOW NETWORK AND COMPARE TREE
+# The worst setup slack at each port group, against the budgets of the specification, for
+# the release figures. Not one of the own checks, since the sign-off judges these paths.
+report-port-paths:
+	$(call run_check,port_paths,CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF_SS) REPORT=$(abspath $(CHECK_DIR))/port_paths.txt $(CHECK_TIMEOUT) $(PNR) scripts/report_port_paths.tcl,REPORT WRITTEN,^PORTS)
+
+report-port-paths-fault:
+	$(call expect_failure,port_paths_fault,CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF_SS) REPORT=$(abspath $(CHECK_DIR))/port_paths_fault.txt PORT_PREFIX=x_ $(CHECK_TIMEOUT) $(PNR) scripts/report_port_paths.tcl,^FAIL no port matches)
+
 report-window-paths:
 	$(call run_check,window_paths,$(PATHS_ENV) PATH_UNITS='$(PATH_UNITS)' $(CHECK_TIMEOUT) $(PNR) scripts/report_window_paths.tcl,REPORT WRITTEN,^PATHS)
 
