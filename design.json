@@ -46,7 +46,7 @@
       "+test=full_width",
       "+test=cut_pix",
       "+test=ref_break",
-      "+test=static",
+      "+test=static,stale_place",
       "+test=edges"
     ]
   },

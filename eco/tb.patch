@@ -196,8 +196,8 @@
      step_resets();
      check_quiet();
      step_readies();
-@@ -1765,6 +1893,353 @@
-     $display("stale_wrap: frame 4 searched against the 258th frame, which shares tag %0d with frame 1", case_tag[3]);
+@@ -1825,6 +1953,353 @@
+     $display("stale_place: frame 4 searched against frame 3, which shares tag %0d with frame 1", case_tag[3]);
    endtask
  
 +  // RESETS AT THE PORTS
@@ -550,7 +550,7 @@
    // SEQUENCE
    // A run may name several tests, separated by commas, which run in turn.
    initial begin
-@@ -1800,10 +2275,20 @@
+@@ -1860,10 +2335,20 @@
          "full_width": cycle_limit += 700000;
          "resets":     cycle_limit += 400000;
          "stale_wrap": cycle_limit += 500000;
@@ -571,10 +571,10 @@
      foreach (tests[i])
        case (tests[i])
          "workload":   test_workload();
-@@ -1816,6 +2301,8 @@
-         "stale_both": test_stale_both();
+@@ -1877,6 +2362,8 @@
          "stale_ctrl": test_stale_ctrl();
          "stale_wrap": test_stale_wrap();
+         "stale_place": test_stale_place();
 +        "reset_ports": test_reset_ports();
 +        "tag_cut":    test_tag_cut();
          "geometry", "hd1080", "full_width", "static", "edges":

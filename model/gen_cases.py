@@ -405,6 +405,31 @@ def case_stale_wrap():
     return frames, None
 
 
+def case_stale_place():
+    # 128, 192, 128, 192 and 192 wide; frame 4 shows frame 3 moved 8 pixels left. After
+    # the control reset frames 2 and 3 take the tags of frames 0 and 1 again, so the agent
+    # offers frame 1 with the requested tag one place before frame 3.
+    narrow = stale_config(128, SEED + 18)
+    wide = stale_config(192, SEED + 18)
+    stale = [
+        Layer(1501, motion=(-1, 2)),
+        Layer(1502, (24, 16, 72, 32), (2, 1), base=140),
+    ]
+    scene = [
+        Layer(1511, motion=(2, 0)),
+        Layer(1512, (64, 8, 56, 40), (1, 0), base=70),
+    ]
+    frames = [
+        model.Frame(narrow, render(stale, 128, 64, 0)),
+        model.Frame(wide, render(stale, 192, 64, 1)),
+        model.Frame(narrow, render(scene, 128, 64, 0)),
+        model.Frame(wide, render(scene, 192, 64, 0)),
+        model.Frame(wide, render(scene, 192, 64, 1)),
+    ]
+    require_stale_differs("stale_place", frames[1], frames[3], frames[4])
+    return frames, None
+
+
 CASES = [
     ("workload", case_workload),
     ("small", case_small),
@@ -420,6 +445,7 @@ CASES = [
     ("stale_both", case_stale_both),
     ("stale_ctrl", case_stale_ctrl),
     ("stale_wrap", case_stale_wrap),
+    ("stale_place", case_stale_place),
 ]
 
 
