@@ -1611,6 +1611,24 @@ run             content
                 192 and 384
 ==============  ==============================================================
 
+The tests patch of the bench adds four stale-frame tests, each run after one of
+the runs above (Stream positions):
+
+===============  ==============  ================================================
+test             with run        content
+===============  ==============  ================================================
+``stale_both``   ``commit_sof``  the agent keeps a frame through both resets, and
+                                 the next frame with its tag must be searched
+                                 against its own previous frame
+``stale_ctrl``   ``geometry``    the same through a control reset alone
+``stale_wrap``   ``rec_stall``   256 core resets, each followed by a whole frame
+                                 that nothing asks for, then a request for the
+                                 last one, whose tag a kept frame also has
+``stale_place``  ``static``      a kept frame with the requested tag at an
+                                 earlier place after a control reset, and the
+                                 ring's rate while it drops frames
+===============  ==============  ================================================
+
 With the ring's tag check removed in a copy of the RTL, the ``resets`` run
 fails at record 9, so its first phase does catch a stale reference.
 
@@ -1668,6 +1686,10 @@ crossing entry that matched nothing. Release 1.2.1 (run r19) dropped that
 entry (Reset ECO, Crossings) and rebuilt the same four databases, which the
 sign-off passes, the release bars of both ECO configurations included, with
 every own check passing.
+
+Release 1.5 changes the RTL for the first time since the freeze: the stream
+positions (Frame tags and the reference-present rule). The outlines stay
+frozen, and all five configurations are laid out again from the new netlist.
 
 The speed grade ``pau_fast`` (Speed grade at 1.1 GHz) passes the whole
 sign-off at 909 ps on its final layout (run r24), with +33.4 ps of setup slack
