@@ -445,13 +445,17 @@ check-area-fault:
 	$(call expect_failure,area_fault,$(AREA_ENV) CHECK_FAULT=tests/cases/faults/slvt_swap.tcl $(CHECK_TIMEOUT) $(PNR) scripts/check_area.tcl,^FAIL SLVT share)
 
 # WINDOW NETWORK AND COMPARE TREE
-# The worst setup slack at each port group, against the budgets of the specification, for
-# the release figures. Not one of the own checks, since the sign-off judges these paths.
+# The worst setup slack at SS and hold slack at FF at each interface's inputs and outputs,
+# against the budgets of the specification, for the release figures. Not one of the own
+# checks, since the sign-off judges these paths.
+PORT_PATHS = CHECK_DB=$(CHECK_DB) $(CHECK_TIMEOUT) $(PNR) scripts/report_port_paths.tcl
+
 report-port-paths:
-	$(call run_check,port_paths,CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF_SS) REPORT=$(abspath $(CHECK_DIR))/port_paths.txt $(CHECK_TIMEOUT) $(PNR) scripts/report_port_paths.tcl,REPORT WRITTEN,^PORTS)
+	$(call run_check,port_paths_ss,PORT_CORNER=ss CHECK_SPEF=$(CHECK_SPEF_SS) REPORT=$(abspath $(CHECK_DIR))/port_paths_ss.txt $(PORT_PATHS),REPORT WRITTEN,^PORTS)
+	$(call run_check,port_paths_ff,PORT_CORNER=ff CHECK_SPEF=$(CHECK_SPEF_FF) REPORT=$(abspath $(CHECK_DIR))/port_paths_ff.txt $(PORT_PATHS),REPORT WRITTEN,^PORTS)
 
 report-port-paths-fault:
-	$(call expect_failure,port_paths_fault,CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF_SS) REPORT=$(abspath $(CHECK_DIR))/port_paths_fault.txt PORT_PREFIX=x_ $(CHECK_TIMEOUT) $(PNR) scripts/report_port_paths.tcl,^FAIL no port matches)
+	$(call expect_failure,port_paths_fault,PORT_CORNER=ss CHECK_SPEF=$(CHECK_SPEF_SS) REPORT=$(abspath $(CHECK_DIR))/port_paths_fault.txt PORT_PREFIX=x_ $(PORT_PATHS),^FAIL no port matches)
 
 report-window-paths:
 	$(call run_check,window_paths,$(PATHS_ENV) PATH_UNITS='$(PATH_UNITS)' $(CHECK_TIMEOUT) $(PNR) scripts/report_window_paths.tcl,REPORT WRITTEN,^PATHS)

@@ -3,7 +3,22 @@ source flow/settings.tcl
 set report_file $::env(REPORT)
 file delete -force $report_file
 
-foreach lib $slow_libs {
+# CORNER
+# Setup is read at SS and hold at FF, each with its own libraries and parasitics.
+set corner $::env(PORT_CORNER)
+if {$corner eq "ss"} {
+    set libs $slow_libs
+    set delay max
+    set check setup
+} elseif {$corner eq "ff"} {
+    set libs $fast_libs
+    set delay min
+    set check hold
+} else {
+    puts "FAIL corner $corner is neither ss nor ff"
+    exit 1
+}
+foreach lib $libs {
     read_liberty $lib
 }
 read_db $::env(CHECK_DB)
@@ -12,27 +27,27 @@ read_sdc constraints/pau_func.sdc
 read_spef $::env(CHECK_SPEF)
 
 # PORT GROUPS
-# Each row is one budget of the specification: the input delay or output delay that the
-# constraints give the group's ports, and the worst setup slack of a path that starts or
-# ends at one of them, with the 5% derates. A group with no timed path fails the report.
+# Each row is one interface. The constraints give its ports the budgets of the
+# specification as input and output delays, and the row gives the worst slack of a path
+# that starts at one of its inputs and of one that ends at one of its outputs, with the
+# 5% derates. An interface with no timed path on a side fails the report. The scan ports
+# are timed in the shift mode and are left to the sign-off.
 set groups {
-    {{pixels in}     from {pix_tdata* pix_tvalid pix_tuser pix_tlast}}
-    {{reference in}  from {ref_tdata* ref_tvalid ref_tuser* ref_tlast}}
-    {{decimated out} to   {dec_tdata* dec_tvalid dec_tuser* dec_tlast}}
-    {{records out}   to   {rec_tdata* rec_tvalid rec_tlast}}
-    {{AXI4-Lite in}  from {cfg_aw* cfg_w* cfg_ar* cfg_bready cfg_rready}}
-    {{AXI4-Lite out} to   {cfg_awready cfg_wready cfg_b* cfg_arready cfg_r* cfg_irq}}
+    {pix_ {pix_tdata* pix_tvalid pix_tuser pix_tlast} {pix_tready}}
+    {ref_ {ref_tdata* ref_tvalid ref_tuser* ref_tlast} {ref_tready}}
+    {dec_ {dec_tready} {dec_tdata* dec_tvalid dec_tuser* dec_tlast}}
+    {rec_ {rec_tready} {rec_tdata* rec_tvalid rec_tlast}}
+    {cfg_ {cfg_aw* cfg_w* cfg_ar* cfg_bready cfg_rready}
+          {cfg_awready cfg_wready cfg_b* cfg_arready cfg_r* cfg_irq}}
 }
 
 # The prefix serves the report's known-bad input only.
 set prefix [expr {[info exists ::env(PORT_PREFIX)] ? $::env(PORT_PREFIX) : ""}]
 
-set rows {}
-foreach group $groups {
-    lassign $group name side patterns
+proc ports_of {patterns} {
     set ports {}
     foreach pattern $patterns {
-        set pattern "$prefix$pattern"
+        set pattern "$::prefix$pattern"
         set found [get_ports -quiet $pattern]
         if {[llength $found] == 0} {
             puts "FAIL no port matches $pattern"
@@ -40,20 +55,33 @@ foreach group $groups {
         }
         lappend ports {*}$found
     }
-    set paths [find_timing_paths -$side $ports -path_delay max -group_path_count 1 -sort_by_slack]
+    return $ports
+}
+
+proc worst {side ports name} {
+    set paths [find_timing_paths -$side $ports -path_delay $::delay -group_path_count 1 -sort_by_slack]
     if {[llength $paths] == 0} {
         puts "FAIL no timed path $side the $name ports"
         exit 1
     }
     set path [lindex $paths 0]
-    lappend rows [format "PORTS %-14s %-4s %8.1f  %s -> %s" $name $side [get_property $path slack] \
-        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    list [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+        [get_full_name [get_property $path endpoint]]
+}
+
+set rows {}
+foreach group $groups {
+    lassign $group name inputs outputs
+    lassign [worst from [ports_of $inputs] $name] in_slack in_start in_end
+    lassign [worst to [ports_of $outputs] $name] out_slack out_start out_end
+    lappend rows [format "PORTS %-5s %8.1f %8.1f  %s -> %s; %s -> %s" $name $in_slack $out_slack \
+        $in_start $in_end $out_start $out_end]
 }
 
 set report [open $report_file w]
-puts $report "PORTS worst setup slack of the paths at each port group, SS, func, with the 5% derates"
+puts $report "PORTS worst $check slack at each interface, [string toupper $corner], func, with the 5% derates"
 puts $report "PORTS parasitics [file tail $::env(CHECK_SPEF)], design [file tail $::env(CHECK_DB)]"
-puts $report "PORTS group           side  slack ps  startpoint -> endpoint"
+puts $report "PORTS iface    input   output  worst input path; worst output path"
 foreach row $rows {
     puts $report $row
 }
