@@ -1,5 +1,5 @@
 # PORT REGISTERS' MEAN CLOCK ARRIVAL
-# The core clock's registers on the interfaces' port paths, and their mean clock arrival
+# A clock's registers on the interfaces' port paths, and their mean clock arrival
 # midway between early and late. With both corners loaded the early figure is the fast
 # corner's and the late one the slow corner's, so the mean is only compared with the same
 # figure on another layout.
@@ -11,7 +11,7 @@ proc register_clock_pin {pin} {
     }
     return ""
 }
-proc port_mean_arrival {} {
+proc port_mean_arrival {{clock clk_core}} {
     set interfaces {pix_* ref_* dec_* rec_* cfg_*}
     set found [dict create]
     foreach path [find_timing_paths -from [get_ports -filter "direction == input" $interfaces] -path_delay max \
@@ -25,7 +25,7 @@ proc port_mean_arrival {} {
     foreach end $ends {
         if {![get_property $end is_port]} {
             set pin [register_clock_pin $end]
-            if {$pin ne "" && [get_name [get_property $pin clocks]] eq "clk_core"} {
+            if {$pin ne "" && [get_name [get_property $pin clocks]] eq $clock} {
                 dict set found [get_full_name $pin] $pin
             }
         }

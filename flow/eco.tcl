@@ -323,6 +323,58 @@ for {set round 1} {$round <= $rounds} {incr round} {
             incr misses
         }
     }
+
+    # Where a setting asks for it, the control clock's delay buffers at its root all take
+    # the size that brings the control port registers' mean nearest the core's, with the
+    # core's root size chosen above, since the chip balances both clocks' partners to
+    # the release's means, which lie within 3 ps of each other.
+    set control_trim ""
+    if {$round == 1 && [info exists control_trim_cells]} {
+        set control_buffers {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[string match clkdelay_ctrl* [$inst getName]]} {
+                lappend control_buffers $inst
+            }
+        }
+        if {![llength $control_buffers]} {
+            error "clk_ctrl has no delay buffer that the tree step added"
+        }
+        if {$trim ne ""} {
+            set original_root [[$root_load getMaster] getName]
+            $root_load swapMaster [[ord::get_db] findMaster $trim]
+        }
+        set core_mean [port_mean_arrival clk_core]
+        set original [[[lindex $control_buffers 0] getMaster] getName]
+        set best $original
+        set best_mean [port_mean_arrival clk_ctrl]
+        set start_mean $best_mean
+        set control_limit [dict get $transition_limits clock_path clk_ctrl]
+        foreach cell $control_trim_cells {
+            foreach inst $control_buffers {
+                $inst swapMaster [[ord::get_db] findMaster $cell]
+            }
+            set mean [port_mean_arrival clk_ctrl]
+            if {[port_net_slew clk_ctrl] > $control_limit} {
+                continue
+            }
+            if {abs($mean - $core_mean) < abs($best_mean - $core_mean)} {
+                set best $cell
+                set best_mean $mean
+            }
+        }
+        foreach inst $control_buffers {
+            $inst swapMaster [[ord::get_db] findMaster $original]
+        }
+        if {$trim ne ""} {
+            $root_load swapMaster [[ord::get_db] findMaster $original_root]
+        }
+        puts [format "ECO control port registers' mean arrival %.1f ps with %d %s, %.1f ps with %s, core %.1f ps" \
+            $start_mean [llength $control_buffers] $original $best_mean $best $core_mean]
+        if {$best ne $original} {
+            set control_trim $best
+            incr misses
+        }
+    }
     if {!$misses} {
         break
     }
@@ -332,6 +384,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
     global_route -start_incremental
     if {$trim ne ""} {
         $root_load swapMaster [[ord::get_db] findMaster $trim]
+    }
+    if {$control_trim ne ""} {
+        foreach inst $control_buffers {
+            $inst swapMaster [[ord::get_db] findMaster $control_trim]
+        }
     }
     free_port_drivers
     repair_design -slew_margin $transition_margin_pct

@@ -46,6 +46,11 @@ foreach size {2 3 4 4f 5 6f 8 10 12f 16f} {
     lappend root_trim_cells BUFx${size}_ASAP7_75t_L
 }
 
+# The control clock's root buffers bring its mean to the core's, in steps of about 25 ps
+# a buffer, which left its port registers 12.6 ps after release 1.0's at SS with three
+# (run r32), past the 10 ps that the chip allows. The ECO round sizes them together.
+set control_trim_cells $root_trim_cells
+
 # ECO
 # The first layout read hold at FF 2.6 ps lower in sign-off than in this flow's
 # extraction (9.97 against 12.6 ps on ref_tdata[30], run r20), more than the release's
