@@ -8,10 +8,11 @@
 patch = "tests/faults/pass_latency_11.patch"
 fails = "bench"
 
-# Second review, S1: the ring's tag check removed.
-[[fault]]
-patch = "tests/faults/ref_tag_unchecked.patch"
-fails = "bench"
+# Second review, S1: the ring's tag check removed. Since the stream positions the ring
+# finds a reference by its place and, after a core reset, by the first frame's tag and
+# signature, so for an agent that follows the integration notes the tag check no longer
+# decides which start begins the reference, and no run can fail with it removed. The
+# two stream-position faults below take its place (run r32).
 
 # Second review, S3: a CLOSE takes no record credit.
 [[fault]]

@@ -13,10 +13,7 @@ patch = "tests/faults/pass_latency_11.patch"
 build = "make fast-src"
 fails = "bench"
 
-[[fault]]
-patch = "tests/faults/ref_tag_unchecked.patch"
-build = "make fast-src"
-fails = "bench"
+# The tag check's fault is left out, as in pau.faults.toml.
 
 [[fault]]
 patch = "tests/faults/close_without_credit.patch"
