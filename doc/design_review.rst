@@ -194,7 +194,9 @@ has not been run, is marked "not yet run".
        reset after frame 1 is out whole and before any beat of its reference
        is taken, with the agent still offering it ahead of the fresh frame 0.
        With the ring's tag check removed in a copy of the RTL, the run fails at
-       record 9; this is the sign-off fault ``ref_tag_unchecked`` (run r08).
+       record 9; this is the sign-off fault ``ref_tag_unchecked`` (run r08),
+       left out since release 1.5, when no run fails without the tag check
+       (run r32).
        Later phases reset in mid-frame and in mid-reference
    * - S2
      - A framing error on ``ref_`` in mid-frame deadlocks the block.
