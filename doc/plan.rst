@@ -485,6 +485,9 @@ tag as well:
   beat before that start, whole stale frames included.
 * Both counts go on through a control reset. A core reset clears them, since the
   agent may or may not keep its frames through it.
+* Places count modulo 1024, and a place is at or after another when it is less than
+  512 places ahead of it, so the rule holds while the agent holds fewer than 512
+  frames sent since the last core reset that no frame asked for.
 
 After a core reset the ring learns the first place from the first frame
 counted whole after it. It keeps that frame's tag, place and first-word
@@ -511,7 +514,7 @@ With these rules a stale frame is not searched:
   geometry change, and by their tags and signatures after a core reset.
 * Both resets together act as a core reset.
 
-The limit of the rule is a frame that the agent keeps through a core reset with
+The other limit of the rule is a frame that the agent keeps through a core reset with
 the same tag and first-word signature (from the first 16 quarter pixels of its
 first line) as the first frame sent whole after the reset. The ring takes it as
 that frame. After both resets together the block cannot tell the reset from

@@ -129,9 +129,9 @@ module pau
   logic        rreq_valid;
   logic        rreq_ready;
   logic [7:0]  rreq_tag;
-  logic [15:0] rreq_index;
+  logic [9:0]  rreq_index;
   logic        whole_counted;
-  logic [15:0] whole_count;
+  logic [9:0]  whole_count;
   logic [7:0]  sent_tag;
   logic [31:0] sent_sign;
   logic [5:0]  rreq_wblk;

@@ -42,13 +42,13 @@ module pau_decim
   output logic         rreq_valid,
   input  logic         rreq_ready,
   output logic [7:0]   rreq_tag,
-  output logic [15:0]  rreq_index,
+  output logic [9:0]   rreq_index,
   output logic [5:0]   rreq_wblk,
   output logic [7:0]   rreq_hrow,
 
   // FRAMES SENT WHOLE
   output logic         whole_counted,
-  output logic [15:0]  whole_count,
+  output logic [9:0]   whole_count,
   output logic [7:0]   sent_tag,
   output logic [31:0]  sent_sign
 );
@@ -602,7 +602,7 @@ module pau_decim
   // the ring's first frame follow a core reset that comes in those cycles, when an
   // agent that shares the reset may have ignored the beat. The last beat is seen
   // leaving one cycle late, from the port register alone, so that dec_tready, whose
-  // input budget is tight, reaches nothing new.
+  // input budget is tight, reaches no new count.
   logic [3:0]  whole_line;
   logic        end_held;
   logic        end_held_q;
@@ -629,7 +629,7 @@ module pau_decim
     if (!rst_n)
       whole_count <= '0;
     else if (whole_counted)
-      whole_count <= whole_count + 16'd1;
+      whole_count <= whole_count + 10'd1;
   end
 
   // The tag and the signature of the first word of the frame now going out, with which
@@ -765,7 +765,7 @@ module pau_decim
       end else if (state == ST_IDLE && px_valid && px_sof && has_ref_now && !rreq_done && !rreq_valid) begin
         rreq_valid <= 1'b1;
         rreq_tag <= prev_tag;
-        rreq_index <= whole_count + {15'd0, whole_pending} - 16'd1;
+        rreq_index <= whole_count + {9'd0, whole_pending} - 10'd1;
         rreq_wblk <= px_snap.wblk;
         rreq_hrow <= px_snap.hrow;
       end

@@ -16,11 +16,11 @@ module pau_ref_ring (
   input  logic [7:0]         rreq_tag,
   input  logic [5:0]         rreq_wblk,
   input  logic [7:0]         rreq_hrow,
-  input  logic [15:0]        rreq_index,
+  input  logic [9:0]         rreq_index,
 
   // FRAMES SENT WHOLE
   input  logic               whole_counted,
-  input  logic [15:0]        whole_count,
+  input  logic [9:0]         whole_count,
   input  logic [7:0]         sent_tag,
   input  logic [31:0]        sent_sign,          // first word, its four 32-bit parts XORed
 
@@ -49,7 +49,7 @@ module pau_ref_ring (
   // receive offset counts the entries from the head whose reference is
   // complete or broken.
   logic [3:0][7:0] entry_tag;
-  logic [3:0][15:0] entry_index;          // position of the reference in the agent's stream
+  logic [3:0][9:0] entry_index;           // place of the reference in the agent's stream
   logic [3:0][5:0] entry_wblk;
   logic [3:0][8:0] entry_hq;              // reference lines, 2 HROW
   logic [3:0][9:0] entry_start;           // running number of line 0
@@ -81,8 +81,8 @@ module pau_ref_ring (
   logic [127:0] in_data;
   logic [8:0]   in_user;
   logic         in_last;
-  logic [15:0]  in_pos;                 // count of starts of frame taken before this beat
-  logic [15:0]  in_place;               // the beat's place among the frames sent whole
+  logic [9:0]   in_pos;                 // count of starts of frame taken before this beat
+  logic [9:0]   in_place;               // the beat's place among the frames sent whole
   logic         in_fresh;               // first cycle of the beat in the register
   logic         in_first;               // the beat is the start of the first frame
   logic         classify;
@@ -144,25 +144,26 @@ module pau_ref_ring (
   // that it takes on ref_, through control resets, and once it has found one frame whose
   // place among the frames sent whole is known, the count gives every later start its
   // place. A request starts its reference at the first start of frame with its tag at
-  // or after its place. The known frame is the first one sent whole after a core reset,
-  // and the ring knows it by its tag and the signature of its first word.
+  // or after its place. Places count modulo 1024, and one is after another when it is
+  // less than 512 places ahead. The known frame is the first one sent whole after a core
+  // reset, and the ring knows it by its tag and the signature of its first word.
   // Starts before it are stale frames and are dropped. Until the ring has found it,
   // no beat is taken before that frame is counted, and a start of frame waits one cycle
   // in the input register for the comparison.
-  logic [15:0]  ref_pos;
+  logic [9:0]   ref_pos;
   logic         counting;
-  logic [15:0]  place_offset;
+  logic [9:0]   place_offset;
   logic         first_valid;
   logic [7:0]   first_tag;
   logic [31:0]  first_sign;
-  logic [15:0]  first_place;
-  logic [15:0]  place;
-  logic [15:0]  place_ahead;
+  logic [9:0]   first_place;
+  logic [9:0]   place;
+  logic [9:0]   place_ahead;
 
   assign classify = in_valid && !(sof && !counting && in_fresh);
   assign place = counting ? in_place : first_place;
   assign place_ahead = place - entry_index[rx];
-  assign pos_ok = (counting || in_first) && !place_ahead[15];
+  assign pos_ok = (counting || in_first) && !place_ahead[9];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -187,7 +188,7 @@ module pau_ref_ring (
       place_offset <= '0;
     end else begin
       if (ref_tvalid && ref_tready && ref_tuser[0])
-        ref_pos <= ref_pos + 16'd1;
+        ref_pos <= ref_pos + 10'd1;
       if (consume && sof && !counting && in_first) begin
         counting <= 1'b1;
         place_offset <= first_place - in_pos;
