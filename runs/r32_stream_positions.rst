@@ -57,7 +57,9 @@ Three faults of the RTL showed on the way:
 
 * With the whole first word kept (256 registers), the synthesized cells came to
   5,242.8 um2 and the starting utilization in the frozen die to 46.6%, over the
-  floorplan check's 46.5%. The 32-bit signature gives 5,167.3 um2, 46.4%.
+  floorplan check's 46.5%. The 32-bit signature gives 5,167.3 um2, 46.4%, but the
+  compact outline's frozen die then read 60.5% against its 60% (CI on 48e7482).
+  Places counted modulo 1024 instead of 65,536 give 5,120.1 um2: 46.3% and 60.4%.
 * Counting a frame one cycle later deadlocked the workload run: the request for the
   first frame came before its count, so the ring dropped its start of frame as stale.
   The ring now takes no beat before the first frame is counted.
