@@ -361,10 +361,12 @@ dict for {name pins} $memories {
         }
     }
 
-    # Walk up from the leaf and keep the tap whose estimate comes nearest the target.
+    # Walk up from the leaf and keep the tap whose estimate comes nearest the target. The
+    # walk stops below the root buffer, whose input is the clock port's net: a branch
+    # there would load the chip's driver.
     set tap $nearest
     set chosen ""
-    while {$tap ne ""} {
+    while {$tap ne "" && ![llength [[[$tap findITerm A] getNet] getBTerms]]} {
         lassign [centre $tap] x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         set repeaters [expr {max(1, int(ceil(double($distance) / $step)))}]
