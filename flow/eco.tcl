@@ -119,21 +119,14 @@ proc output_net {inst} {
     error "[$inst getName] has no output"
 }
 set port_changes {}
+set port_spots {}
 foreach clock {clk_core clk_ctrl} {
     set limit [dict get $transition_limits clock_path $clock]
     set slew [port_net_slew $clock]
-    if {$slew <= $limit} {
-        puts [format "ECO clock port %s: %.1f ps on its net, limit %s ps, first buffer stays" $clock $slew $limit]
-        continue
-    }
     set block [ord::get_db_block]
     set bterm [$block findBTerm $clock]
     set port_net [$bterm getNet]
     set loads [$port_net getITerms]
-    if {[llength $loads] != 1} {
-        error "$clock drives [llength $loads] cell pins, not one first buffer"
-    }
-    set buffer [[lindex $loads 0] getInst]
     set pin_box [$bterm getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
@@ -146,6 +139,15 @@ foreach clock {clk_core clk_ctrl} {
             set nearest_distance $distance
         }
     }
+    dict set port_spots $clock [list $nearest $pin_x]
+    if {$slew <= $limit} {
+        puts [format "ECO clock port %s: %.1f ps on its net, limit %s ps, first buffer stays" $clock $slew $limit]
+        continue
+    }
+    if {[llength $loads] != 1} {
+        error "$clock drives [llength $loads] cell pins, not one first buffer"
+    }
+    set buffer [[lindex $loads 0] getInst]
     set fanout 0
     foreach iterm [[output_net $buffer] getITerms] {
         if {[$iterm isInputSignal]} {
@@ -164,6 +166,27 @@ foreach clock {clk_core clk_ctrl} {
     set y [[$nearest getBBox] yMin]
     puts [format "ECO clock port %s: %.1f ps on its net, limit %s ps: %s to %d %d" $clock $slew $limit $kind $x $y]
     dict set port_changes $clock [list $fanout $buffer $x $y [$nearest getOrient]]
+}
+
+# A port buffer in front of the core tree makes the whole core tree later by its delay,
+# while the tree step matched the control tree's mean to the core's. The control tree
+# then takes the same buffer at its own pin, so that the two stay matched (without it
+# the release outline's control port registers came out 17.4 ps before release 1.0's
+# mean at SS, run r32).
+if {[dict exists $port_changes clk_core] && [lindex [dict get $port_changes clk_core] 0] > 1 &&
+        ![dict exists $port_changes clk_ctrl]} {
+    set block [ord::get_db_block]
+    set loads [[[$block findBTerm clk_ctrl] getNet] getITerms]
+    if {[llength $loads] != 1} {
+        error "clk_ctrl drives [llength $loads] cell pins, not one first buffer"
+    }
+    lassign [dict get $port_spots clk_ctrl] nearest pin_x
+    set master [[ord::get_db] findMaster $port_clock_buffer]
+    set site [[$nearest getSite] getWidth]
+    set x [expr {(($pin_x - [$master getWidth] / 2 - [[$nearest getBBox] xMin]) / $site) * $site + [[$nearest getBBox] xMin]}]
+    set y [[$nearest getBBox] yMin]
+    puts [format "ECO clock port clk_ctrl: a port buffer %s in front of its first buffer too, to %d %d" $port_clock_buffer $x $y]
+    dict set port_changes clk_ctrl [list 2 [[lindex $loads 0] getInst] $x $y [$nearest getOrient]]
 }
 if {[dict size $port_changes]} {
     remove_fillers
