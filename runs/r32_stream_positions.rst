@@ -84,7 +84,7 @@ three cycles after the one before) and passes without them.
 The layout flow
 ---------------
 
-The new netlist made five changes to the flow:
+The new netlists made seven changes to the flow:
 
 * The floorplan derived the die from each synthesis at 46%, which would have given
   247.54 x 165.24 um, over the release's area bound, and put the speed grade's pins
@@ -106,6 +106,17 @@ The new netlist made five changes to the flow:
   follow the core tree, which put its port registers' mean at 296.7 ps at SS, 12.6 ps
   after release 1.0's 284.1 ps and past the chip's 10 ps. The routed repair now sizes
   those buffers together to bring the control port registers' mean nearest the core's
-  (``BUFx8``: 292.3 ps at SS, 169.4 ps at FF).
+  (``BUFx8``: 292.3 ps at SS, 169.4 ps at FF, on the 16-bit places' layout).
+* With the 10-bit places' netlist the walk up the core tree for a memory's branch
+  chose the root buffer, so the branch hung from the clock port's net; the net then had
+  two loads and read over 80 ps, and the routed repair, which moves a single first
+  buffer, stopped. The walk now stops below the root.
+* On the same netlist the release outline's ``clk_core`` port net read 84.2 ps, and the
+  routed repair put a ``BUFx4`` port buffer in front of the core tree's first buffer,
+  as on the compact outline since release 1.4. That made the whole core tree later
+  after the tree step had matched the control tree to it, and the control port
+  registers came out 17.4 ps before release 1.0's mean at SS and 11.7 ps at FF, past the
+  chip's 10 ps. The control tree now takes the same buffer at its own pin whenever the
+  core tree takes one.
 
 The release run of these layouts is r33.
