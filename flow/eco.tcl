@@ -59,6 +59,21 @@ proc data_pins_within_margin {} {
     return $count
 }
 
+# Setup ends within the setting's margin count as misses too, for a layout whose sign-off
+# extraction reads setup below this one's.
+proc setup_ends_within_margin {} {
+    if {$::eco_setup_margin <= 0} {
+        return 0
+    }
+    set count 0
+    foreach clock {clk_core clk_ctrl} {
+        incr count [llength [find_timing_paths -path_group $clock -path_delay max -corner slow \
+            -group_path_count 1000000 -slack_max $::eco_setup_margin]]
+    }
+    puts "ECO $count ends within $::eco_setup_margin ps of a setup miss"
+    return $count
+}
+
 proc report_timing_state {} {
     set failing 0
     foreach corner {slow fast} {
@@ -71,7 +86,7 @@ proc report_timing_state {} {
     incr limits [sta::max_capacitance_violation_count]
     set margin [data_pins_within_margin]
     puts "ECO $failing failing ends, $limits slew and capacitance misses, $margin pins within the data margin"
-    return [expr {$failing + $limits + $margin}]
+    return [expr {$failing + $limits + $margin + [setup_ends_within_margin]}]
 }
 
 # MEMORY INPUTS
@@ -416,7 +431,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     free_port_drivers
     repair_design -slew_margin $transition_margin_pct
     hold_port_cells
-    repair_timing -setup -setup_margin 0
+    repair_timing -setup -setup_margin $eco_setup_margin
 
 
     # With a margin of zero or more the repair also pads every end that meets hold

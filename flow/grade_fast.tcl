@@ -58,6 +58,11 @@ set control_trim_cells $root_trim_cells
 # At the memories' inputs, behind their long clock branches, the spread reached 5.5 ps
 # (8.2 against 13.7 ps on a current buffer's write data, run r23), so they get 16.
 set eco_hold_margin 13
+
+# The release 1.5 layout met setup in this flow's extraction, but sign-off read
+# ref_tdata[82] to the ring's input register at -3.0 ps (its hold delay cell and the
+# register's enable gate, run r33). The routed repair keeps 10 ps of setup at SS.
+set eco_setup_margin 10
 set memory_hold_margin 16
 
 # The first round's 861 hold cells moved enough of the design that three ends fell back

@@ -116,6 +116,7 @@ foreach flavour {L SL} {
 
 # ECO
 set eco_hold_margin 12           ;# ps at FF, the chip-level hold loss with 2 ps of extraction spread
+set eco_setup_margin 0           ;# ps at SS, kept by the routed repair
 set hold_uncertainty 10          ;# ps, as the constraints give it within each clock
 set crossing_hold_uncertainty 40 ;# ps, between the clocks
 
