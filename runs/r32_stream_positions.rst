@@ -84,7 +84,7 @@ three cycles after the one before) and passes without them.
 The layout flow
 ---------------
 
-The new netlists made seven changes to the flow:
+The new netlists made eight changes to the flow:
 
 * The floorplan derived the die from each synthesis at 46%, which would have given
   247.54 x 165.24 um, over the release's area bound, and put the speed grade's pins
@@ -118,5 +118,9 @@ The new netlists made seven changes to the flow:
   registers came out 17.4 ps before release 1.0's mean at SS and 11.7 ps at FF, past the
   chip's 10 ps. The control tree now takes the same buffer at its own pin whenever the
   core tree takes one.
+* The first release run's ``pau_fast`` met setup in the flow's extraction, but the
+  sign-off read ``ref_tdata[82]`` to the ring's input register at -3.0 ps at SS (the
+  port buffer, an inverter pair, the hold delay cell and the register's enable gate).
+  The speed grade's routed repair now keeps 10 ps of setup at SS.
 
 The release run of these layouts is r33.
