@@ -38,7 +38,12 @@ foreach line [split $annotation "\n"] {
     }
     set pin [get_pins -quiet $name]
     set net [expr {[llength $pin] ? [get_nets -quiet -of_objects $pin] : [get_nets -quiet $name]}]
-    set db_net [expr {[llength $net] ? [$block findNet [get_full_name $net]] : "NULL"}]
+    # A driver whose output reaches no net has no wire either.
+    if {[catch {get_full_name $net} net_name]} {
+        incr unrouted
+        continue
+    }
+    set db_net [expr {[llength $net] ? [$block findNet $net_name] : "NULL"}]
     if {$db_net ne "NULL" && [$db_net getWire] ne "NULL"} {
         puts "FAIL routed net [get_full_name $net] has no parasitics"
         incr failures
