@@ -37,6 +37,13 @@ floorplan: release-pins
 release-pins:
 	$(MAKE) CONFIG=pau CPUS=$(RELEASE_CPUS) THREADS=$(RELEASE_THREADS) place
 
+# The sign-off's frozen check holds the grade's pins and outline to the release's final
+# layout, which a clean checkout builds first.
+signoff-one: release-final
+.PHONY: release-final
+release-final:
+	$(MAKE) CONFIG=pau CPUS=$(RELEASE_CPUS) THREADS=$(RELEASE_THREADS) final
+
 # The grade's own SLVT budget, well under the specification's 28%, from the leakage it
 # costs (the plan's speed grade section).
 SLVT_LIMIT_PCT = 8
