@@ -138,6 +138,9 @@ module pau_tb;
 
   // FRAME TAGS
   logic [7:0]   tag_count = '0;         // mirror of the block's tag counter
+  bit           tag_kept = 1'b0;        // +tag_kept: no reset clears the block's counter
+  logic [7:0]   tag_shift = '0;         // block's tag minus the mirror's
+  bit           tag_shift_known = 1'b1;
   int           tag_wblk[256];
   int           tag_hrow[256];
   int           case_index_of_tag[256];
@@ -420,7 +423,8 @@ module pau_tb;
     end
     b_was_valid = 1'b0;
     mirror_defaults();
-    tag_count = '0;
+    if (!tag_kept)
+      tag_count = '0;
     irq_expect = '0;
   endfunction
 
@@ -778,7 +782,8 @@ module pau_tb;
     if (beat[128]) begin
       cap_beats.delete();
       cap_active = 1'b1;
-      cap_tag = beat[136:129];
+      learn_tag(beat[136:129], 8'd0);
+      cap_tag = beat[136:129] - tag_shift;
       cap_need = tag_wblk[cap_tag] * 2 * tag_hrow[cap_tag];
     end
     if (!cap_active)
@@ -806,16 +811,33 @@ module pau_tb;
   endfunction
 
   // OUTPUT CHECKERS
+  // With +tag_kept the block's first tag after power-up is unknown. The mirror then takes
+  // the offset from the first tag that the block shows, on dec_ or in a frame record, for
+  // the case frame that it belongs to, or else for the first start after power-up.
+  function automatic void learn_tag(logic [7:0] block_tag, logic [7:0] mirror_tag);
+    if (tag_shift_known)
+      return;
+    tag_shift = block_tag - mirror_tag;
+    tag_shift_known = 1'b1;
+    $display("cycle %0d: the block's tags run %0d ahead of the mirror", cycle, tag_shift);
+  endfunction
+
+  function automatic int case_frame_of(logic [7:0] expected_tag);
+    return int'((expected_tag - ctl_word[3][7:0]) & 8'hFF);
+  endfunction
+
   function automatic logic [7:0] map_tag(logic [7:0] expected_tag, string where);
-    int frame = int'((expected_tag - ctl_word[3][7:0]) & 8'hFF);
+    int frame = case_frame_of(expected_tag);
     if (frame >= case_sofs)
       fail($sformatf("%s of case frame %0d before that frame started", where, frame));
-    return case_tag[frame];
+    return case_tag[frame] + tag_shift;
   endfunction
 
   function automatic void take_dec(logic [137:0] beat);
     logic [137:0] expected;
     last_progress = cycle;
+    if (dec_check_on && beat[128] && dec_idx < dec_exp.size() && case_frame_of(dec_exp[dec_idx][136:129]) < case_sofs)
+      learn_tag(beat[136:129], case_tag[case_frame_of(dec_exp[dec_idx][136:129])]);
     capture_dec(beat);
     if (!dec_check_on)
       return;
@@ -852,6 +874,8 @@ module pau_tb;
     if (rec_idx >= rec_exp.size())
       fail($sformatf("record %0d beyond the %0d expected: %h", rec_idx, rec_exp.size(), record));
     expected = rec_exp[rec_idx];
+    if (expected[64] && case_frame_of(expected[61:54]) < case_sofs)
+      learn_tag(record[61:54], case_tag[case_frame_of(expected[61:54])]);
     if (expected[64])
       expected[61:54] = map_tag(expected[61:54], "frame record");
     if (record !== expected)
@@ -1021,7 +1045,7 @@ module pau_tb;
     int target = rand_range(1, beats - 2);
     while (case_sofs <= frame)
       @(tick);
-    while (!(ref_len_q.size() > 0 && ref_beats.size() > 0 && ref_beats[0][136:129] == case_tag[frame - 1] &&
+    while (!(ref_len_q.size() > 0 && ref_beats.size() > 0 && ref_beats[0][136:129] - tag_shift == case_tag[frame - 1] &&
              ref_front_taken >= target))
       @(tick);
   endtask
@@ -1590,6 +1614,8 @@ module pau_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cases=%s", case_root));
     debug = $test$plusargs("debug");
+    tag_kept = $test$plusargs("tag_kept");
+    tag_shift_known = !tag_kept;
     rng = 32'h9E37_79B9 ^ (seed * 32'h0101_0101 + 32'h1234_5677);
     if (rng == 0)
       rng = 32'h1;
