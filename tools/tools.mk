@@ -28,6 +28,9 @@ EQ_CHECK = $(PIN) eqcheck --config
 # $(call simulate,TOP) runs the testbench TOP in four states. Netlists run from X with
 # the kit's cell models and without their timing blocks.
 simulate = $(PIN) poppy sim --top $(1) --seed 1
+# The same with every register starting at 0, for a bench that reads the frame tags, whose
+# counter has no reset.
+simulate_zero_start = $(PIN) poppy sim --x-initial 0 --top $(1) --seed 1
 simulate_gates = $(PIN) poppy sim -nospecify --top $(1) --seed 1
 
 # $(call simulate_timed,TOP,min|max,SDF,LOG,PASS LINE,SHOWN LINES) runs the testbench TOP
