@@ -266,6 +266,28 @@ if {[info exists port_mean_target]} {
     }
     puts [format "CTS %d buffers at the core root, port registers' mean arrival %.1f ps, target %.1f ps" \
         $added $port_mean $port_mean_target]
+
+    # One buffer of the default size can carry the estimate past the window (run r34: 244.6
+    # ps against 234.1 with one, about 20 ps less with none). The buffer at the port then
+    # takes the size, of those that the routed trim lists, whose estimate comes nearest.
+    if {abs($port_mean - $port_mean_target) > $clock_match && [info exists root_trim_cells]} {
+        set root_load [[lindex [[[$block findBTerm clk_core] getNet] getITerms] 0] getInst]
+        set best [[$root_load getMaster] getName]
+        set best_mean $port_mean
+        foreach cell $root_trim_cells {
+            $root_load swapMaster [[ord::get_db] findMaster $cell]
+            set mean [port_mean_arrival]
+            if {abs($mean - $port_mean_target) < abs($best_mean - $port_mean_target)} {
+                set best $cell
+                set best_mean $mean
+            }
+        }
+        $root_load swapMaster [[ord::get_db] findMaster $best]
+        detailed_placement
+        estimate_parasitics -placement
+        set port_mean [port_mean_arrival]
+        puts [format "CTS %s at the core root, port registers' mean arrival %.1f ps" $best $port_mean]
+    }
     if {abs($port_mean - $port_mean_target) > $clock_match} {
         error [format "port registers' mean arrival %.1f ps is not within %.0f ps of %.1f ps" $port_mean $clock_match $port_mean_target]
     }
