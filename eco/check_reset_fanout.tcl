@@ -14,7 +14,7 @@ set block [ord::get_db_block]
 # gates, its domain's valid and ready ports, and nothing else.
 set expected {
     rst_core_n {{u_rst_core.stage1*} {pix_tready ref_tready dec_tvalid rec_tvalid}}
-    rst_ctrl_n {{u_rst_ctrl.stage1* u_rst_tag.stage1*} {cfg_awready cfg_wready cfg_bvalid cfg_arready cfg_rvalid cfg_irq}}
+    rst_ctrl_n {{u_rst_ctrl.stage1*} {cfg_awready cfg_wready cfg_bvalid cfg_arready cfg_rvalid cfg_irq}}
 }
 
 # CELL FUNCTIONS

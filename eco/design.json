@@ -36,18 +36,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=stalls +seed=1",
-      "+test=resets,reset_ports,tag_cut +seed=1",
-      "+test=commit_sof,stale_both",
-      "+test=rec_stall,stale_wrap",
-      "+test=geometry,stale_ctrl",
-      "+test=hd1080",
-      "+test=full_width",
-      "+test=cut_pix",
-      "+test=ref_break",
-      "+test=static,stale_place",
-      "+test=edges"
+      "+test=workload +tag_kept",
+      "+test=stalls +seed=1 +tag_kept",
+      "+test=resets,reset_ports,tag_cut +seed=1 +tag_kept",
+      "+test=stale_held,commit_sof,stale_both,stale_corner +tag_kept",
+      "+test=rec_stall,stale_wrap +tag_kept",
+      "+test=geometry,stale_ctrl +tag_kept",
+      "+test=hd1080 +tag_kept",
+      "+test=full_width +tag_kept",
+      "+test=cut_pix +tag_kept",
+      "+test=ref_break +tag_kept",
+      "+test=static,stale_place +tag_kept",
+      "+test=edges,stale_many +tag_kept"
     ]
   },
   "spec": "doc/plan.rst",

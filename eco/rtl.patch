@@ -1,7 +1,7 @@
 --- a/rtl/pau.sv
 +++ b/rtl/pau.sv
-@@ -88,6 +88,31 @@
-     .rst_out_n(rst_tag_sync_n)
+@@ -80,6 +80,31 @@
+     .rst_out_n(rst_ctrl_sync_n)
    );
  
 +  // PORT GATES
@@ -32,7 +32,7 @@
    // CONFIGURATION TO CORE
    snapshot_t   cfg_snap;
    logic        cfg_snap_valid;
-@@ -188,7 +213,7 @@
+@@ -180,7 +205,7 @@
      .scan_en       (scan_en),
      .pix_tdata     (pix_tdata),
      .pix_tvalid    (pix_tvalid),
@@ -41,7 +41,7 @@
      .pix_tuser     (pix_tuser),
      .pix_tlast     (pix_tlast),
      .cfg_snap      (cfg_snap),
-@@ -219,7 +244,7 @@
+@@ -210,7 +235,7 @@
      .px_cut       (px_cut),
      .px_snap      (px_snap),
      .dec_tdata    (dec_tdata),
@@ -50,7 +50,7 @@
      .dec_tready   (dec_tready),
      .dec_tuser    (dec_tuser),
      .dec_tlast    (dec_tlast),
-@@ -273,7 +298,7 @@
+@@ -264,7 +289,7 @@
      .rst_n           (rst_core_sync_n),
      .ref_tdata       (ref_tdata),
      .ref_tvalid      (ref_tvalid),
@@ -59,7 +59,7 @@
      .ref_tuser       (ref_tuser),
      .ref_tlast       (ref_tlast),
      .rreq_valid      (rreq_valid),
-@@ -378,7 +403,7 @@
+@@ -369,7 +394,7 @@
      .recq_data (recq_data),
      .recq_last (recq_last),
      .rec_tdata (rec_tdata),
@@ -68,7 +68,7 @@
      .rec_tready(rec_tready),
      .rec_tlast (rec_tlast),
      .rec_pop   (rec_pop)
-@@ -391,22 +416,22 @@
+@@ -382,22 +407,22 @@
      .scan_en       (scan_en),
      .cfg_awaddr    (cfg_awaddr),
      .cfg_awvalid   (cfg_awvalid),
@@ -97,3 +97,4 @@
      .cfg_snap      (cfg_snap),
      .cfg_snap_valid(cfg_snap_valid),
      .cfg_enable    (cfg_enable),
+Only in b/rtl: pau.sv.orig

@@ -1,6 +1,6 @@
 --- a/tb/pau_tb.sv
 +++ b/tb/pau_tb.sv
-@@ -219,6 +219,33 @@
+@@ -222,6 +222,33 @@
    int           ctrl_resets_done = 0;
    bit           core_with_ctrl = 1'b0;  // rst_core_n held low until rst_ctrl_n rises
  
@@ -34,7 +34,7 @@
    // RANDOM NUMBERS
    logic [31:0]  rng = 32'h1;
  
-@@ -247,6 +274,7 @@
+@@ -250,6 +277,7 @@
        failed = 1'b1;
        $display("cycle %0d: %s", cycle, message);
        $display("BENCH FAIL: %s", message);
@@ -42,7 +42,7 @@
        $finish;
      end
    endfunction
-@@ -470,12 +498,15 @@
+@@ -474,12 +502,15 @@
    endfunction
  
    // QUIET PORTS IN RESET
@@ -63,7 +63,7 @@
      if (core_quiet) begin
        if (pix_tready !== 1'b0 || ref_tready !== 1'b0 || dec_tvalid !== 1'b0 || rec_tvalid !== 1'b0)
          fail($sformatf("core port active in reset: pix_tready %b ref_tready %b dec_tvalid %b rec_tvalid %b",
-@@ -491,7 +522,79 @@
+@@ -495,7 +526,79 @@
      end
    endfunction
  
@@ -143,7 +143,7 @@
    function automatic void step_readies();
      dec_tready = chance(dec_ready_pct);
      if (rec_bursts && rec_burst_left == 0 && rand32() % 3000 == 0)
-@@ -499,6 +602,10 @@
+@@ -503,6 +606,10 @@
      if (rec_burst_left > 0)
        rec_burst_left--;
      rec_tready = (rec_hold_low || rec_burst_left > 0) ? 1'b0 : chance(rec_ready_pct);
@@ -154,7 +154,7 @@
    endfunction
  
    // AXI4-LITE MASTER
-@@ -671,6 +778,19 @@
+@@ -675,6 +782,19 @@
        pix_tvalid = 1'b0;
        pix_will = 1'b0;
      end
@@ -174,7 +174,7 @@
      if (pix_tvalid)
        return;
      noise = rand32();
-@@ -756,6 +876,13 @@
+@@ -760,6 +880,13 @@
          ref_front_taken = 0;
        end
      end
@@ -188,7 +188,7 @@
      if (ref_tvalid)
        return;
      noise = rand32();
-@@ -925,6 +1052,7 @@
+@@ -949,6 +1076,7 @@
      cycle++;
      if (clk_ctrl)
        ctrl_edges++;
@@ -196,8 +196,8 @@
      step_resets();
      check_quiet();
      step_readies();
-@@ -1825,6 +1953,353 @@
-     $display("stale_place: frame 4 searched against frame 3, which shares tag %0d with frame 1", case_tag[3]);
+@@ -2017,6 +2145,353 @@
+     $display("stale_many: frame 515 searched against frame 514 (tag %0d)", case_tag[6]);
    endtask
  
 +  // RESETS AT THE PORTS
@@ -550,10 +550,10 @@
    // SEQUENCE
    // A run may name several tests, separated by commas, which run in turn.
    initial begin
-@@ -1860,10 +2335,20 @@
-         "full_width": cycle_limit += 700000;
+@@ -2055,10 +2530,20 @@
          "resets":     cycle_limit += 400000;
          "stale_wrap": cycle_limit += 500000;
+         "stale_many": cycle_limit += 3500000;
 +        "reset_ports": cycle_limit += 200000;
          default:      cycle_limit += 300000;
        endcase
@@ -571,10 +571,10 @@
      foreach (tests[i])
        case (tests[i])
          "workload":   test_workload();
-@@ -1877,6 +2362,8 @@
-         "stale_ctrl": test_stale_ctrl();
-         "stale_wrap": test_stale_wrap();
-         "stale_place": test_stale_place();
+@@ -2075,6 +2560,8 @@
+         "stale_held": test_stale_held();
+         "stale_corner": test_stale_corner();
+         "stale_many": test_stale_many();
 +        "reset_ports": test_reset_ports();
 +        "tag_cut":    test_tag_cut();
          "geometry", "hd1080", "full_width", "static", "edges":

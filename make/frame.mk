@@ -12,7 +12,7 @@ frame-rate:
 	@mkdir -p $(FRAME_DIR)
 	@rm -f $(FRAME_DIR)/*.hex $(FRAME_DIR)/*.log
 	@echo "frame-rate: logs in $(FRAME_DIR)"
-	@$(call simulate,pau_frame_tb) $(FRAME_BENCH_FILES) +dump=$(FRAME_DIR) $(FRAME_ARGS) \
+	@$(call simulate_zero_start,pau_frame_tb) $(FRAME_BENCH_FILES) +dump=$(FRAME_DIR) $(FRAME_ARGS) \
 	    > $(FRAME_DIR)/frame_tb.log 2>&1 || { tail -20 $(FRAME_DIR)/frame_tb.log; exit 1; }
 	@grep -q '^BENCH PASS' $(FRAME_DIR)/frame_tb.log || { tail -20 $(FRAME_DIR)/frame_tb.log; exit 1; }
 	@$(PIN) python3 model/check_frame.py $(FRAME_DIR) > $(FRAME_DIR)/model_check.log 2>&1 \

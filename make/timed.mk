@@ -19,7 +19,7 @@ PORT_SAMPLE_NS = 0.625
 
 # The first stage of each reset synchronizer samples its pin at any time by design, so
 # its timing checks are taken out of the simulation's copy of the SDF.
-SYNC_FIRST_STAGES = u_rst_core.stage1* u_rst_ctrl.stage1* u_rst_tag.stage1*
+SYNC_FIRST_STAGES = u_rst_core.stage1* u_rst_ctrl.stage1*
 
 # $(call write_sdf,CORNER,DATABASE,PARASITICS,OUT)
 write_sdf = CHECK_DB=$(2) SDF_CORNER=$(1) SDF_SPEF=$(3) SDF_OUT=$(4).full \

@@ -330,8 +330,17 @@ def require_signatures_differ(name, stale, first):
                          "both resets" % name)
 
 
-def stale_config(width, seed):
-    return geometry_config(width, 64, change_thr=300, static_thr=48, static_frames=1,
+# The opposite case: only the tag can tell the stale frame from the first frame after
+# both resets, because their first dec_ words are equal.
+def require_first_words_equal(name, stale, first):
+    words = [model.PauModel().run([frame])[0].dec_beats[0][2] for frame in (stale, first)]
+    if words[0] != words[1]:
+        raise ValueError("%s: the first dec_ words of the stale frame and the first frame after both "
+                         "resets differ" % name)
+
+
+def stale_config(width, seed, height=64):
+    return geometry_config(width, height, change_thr=300, static_thr=48, static_frames=1,
                            scene_thr=10, var_thr=(64, 256, 1024), qtable=random_qtable(seed))
 
 
@@ -406,9 +415,9 @@ def case_stale_wrap():
 
 
 def case_stale_place():
-    # 128, 192, 128, 192 and 192 wide; frame 4 shows frame 3 moved 8 pixels left. After
-    # the control reset frames 2 and 3 take the tags of frames 0 and 1 again, so the agent
-    # offers frame 1 with the requested tag one place before frame 3.
+    # 128, 192, 128, 192 and 192 wide; frame 4 shows frame 3 moved 8 pixels left. The
+    # control reset comes before frame 2, so the agent offers frames 0 to 2 ahead of
+    # frame 3, frame 1 among them at the same width.
     narrow = stale_config(128, SEED + 18)
     wide = stale_config(192, SEED + 18)
     stale = [
@@ -430,6 +439,81 @@ def case_stale_place():
     return frames, None
 
 
+def case_stale_held():
+    # Frame 1 shows frame 0 moved 4 pixels right and 4 up, frame 2 the same again. The
+    # testbench holds dec_ with the last beats of frame 0 owed while frame 1 starts.
+    cfg = stale_config(192, SEED + 19)
+    scene = [
+        Layer(1601, motion=(-1, 1)),
+        Layer(1602, (40, 8, 64, 40), (-1, 1), base=90),
+        Layer(1603, (136, 24, 40, 32), (2, 0), base=180, contrast=(40, 120)),
+    ]
+    frames = [model.Frame(cfg, render(scene, 192, 64, t)) for t in range(3)]
+    return frames, None
+
+
+# Input lines 0 to 3, from column first to first + 63, flat at 16 as under a letterbox, so
+# quarter pixels 0 to 15 of the first quarter line are 16 wherever first is 0.
+def flat_corner(pixels, first):
+    rows = [bytearray(row) for row in pixels]
+    for row in rows[:4]:
+        row[first:first + 64] = bytes([16]) * 64
+    return [bytes(row) for row in rows]
+
+
+def case_stale_corner():
+    # Frames 0 and 1 share the flat corner and so their first dec_ word. Frame 1 comes
+    # after both resets, and frame 2 shows it moved 4 pixels right, the corner with it.
+    cfg = stale_config(128, SEED + 20)
+    stale = [
+        Layer(1701, motion=(1, -1), contrast=(120, 220)),
+        Layer(1702, (56, 16, 48, 40), (2, 1), base=170),
+    ]
+    scene = [
+        Layer(1711, motion=(-1, 0)),
+        Layer(1712, (72, 20, 40, 36), (-1, 0), base=80),
+    ]
+    frames = [
+        model.Frame(cfg, flat_corner(render(stale, 128, 64, 0), 0)),
+        model.Frame(cfg, flat_corner(render(scene, 128, 64, 0), 0), core_reset=True),
+        model.Frame(cfg, flat_corner(render(scene, 128, 64, 1), 4)),
+    ]
+    require_stale_differs("stale_corner", frames[0], frames[1], frames[2])
+    require_first_words_equal("stale_corner", frames[0], frames[1])
+    return frames, None
+
+
+def case_stale_many():
+    # 64 and 72 lines alternate from frame 0 to frame 6, so no frame before frame 7 has a
+    # reference. The testbench sends frames 1 to 4 in turn 128 times, then frame 5, which
+    # is then the 514th frame, and asserts the control reset before frame 6. Frame 7 shows
+    # frame 6 moved 4 pixels left and 4 up. The repeats of frame 2 include the 3rd and
+    # 259th frames, which carry the tag of frame 6 on a counter that no reset restarts.
+    short = stale_config(128, SEED + 21)
+    tall = stale_config(128, SEED + 21, height=72)
+    stale = [
+        Layer(1801, motion=(2, 1)),
+        Layer(1802, (24, 8, 64, 40), (-3, 0), base=60),
+    ]
+    filler = [
+        Layer(1811, motion=(0, 1)),
+        Layer(1812, (16, 16, 80, 40), base=200, contrast=(30, 90)),
+    ]
+    scene = [
+        Layer(1821, motion=(1, 1)),
+        Layer(1822, (48, 12, 56, 36), (1, 1), base=110),
+    ]
+    frames = [model.Frame(short, render(stale, 128, 64, 0))]
+    for t in range(5):
+        cfg = tall if t % 2 == 0 else short
+        frames.append(model.Frame(cfg, render(filler, 128, cfg.height, t)))
+    frames.append(model.Frame(short, render(scene, 128, 64, 0)))
+    frames.append(model.Frame(short, render(scene, 128, 64, 1)))
+    require_stale_differs("stale_many", frames[0], frames[6], frames[7])
+    require_stale_differs("stale_many", frames[2], frames[6], frames[7])
+    return frames, None
+
+
 CASES = [
     ("workload", case_workload),
     ("small", case_small),
@@ -446,6 +530,9 @@ CASES = [
     ("stale_ctrl", case_stale_ctrl),
     ("stale_wrap", case_stale_wrap),
     ("stale_place", case_stale_place),
+    ("stale_held", case_stale_held),
+    ("stale_corner", case_stale_corner),
+    ("stale_many", case_stale_many),
 ]
 
 

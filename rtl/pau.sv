@@ -67,7 +67,6 @@ module pau
   // RESETS
   logic rst_core_sync_n;
   logic rst_ctrl_sync_n;
-  logic rst_tag_sync_n;
 
   pau_reset_sync u_rst_core (
     .clk     (clk_core),
@@ -79,13 +78,6 @@ module pau
     .clk     (clk_ctrl),
     .rst_in_n(rst_ctrl_n),
     .rst_out_n(rst_ctrl_sync_n)
-  );
-
-  // The frame tag counter lives on the core clock but survives a core reset.
-  pau_reset_sync u_rst_tag (
-    .clk     (clk_core),
-    .rst_in_n(rst_ctrl_n),
-    .rst_out_n(rst_tag_sync_n)
   );
 
   // CONFIGURATION TO CORE
@@ -129,11 +121,11 @@ module pau
   logic        rreq_valid;
   logic        rreq_ready;
   logic [7:0]  rreq_tag;
-  logic [9:0]  rreq_index;
+  logic [15:0] rreq_index;
   logic        whole_counted;
-  logic [9:0]  whole_count;
-  logic [7:0]  sent_tag;
-  logic [31:0] sent_sign;
+  logic [15:0] whole_count;
+  logic [7:0]  first_tag;
+  logic [31:0] first_sign;
   logic [5:0]  rreq_wblk;
   logic [7:0]  rreq_hrow;
 
@@ -208,7 +200,6 @@ module pau
   pau_decim u_decim (
     .clk          (clk_core),
     .rst_n        (rst_core_sync_n),
-    .rst_tag_n    (rst_tag_sync_n),
     .scan_en      (scan_en),
     .px_valid     (px_valid),
     .px_ready     (px_ready),
@@ -241,8 +232,8 @@ module pau
     .rreq_index   (rreq_index),
     .whole_counted(whole_counted),
     .whole_count  (whole_count),
-    .sent_tag     (sent_tag),
-    .sent_sign    (sent_sign)
+    .first_tag    (first_tag),
+    .first_sign   (first_sign)
   );
 
   pau_cur_buf u_cur_buf (
@@ -284,8 +275,8 @@ module pau
     .rreq_index      (rreq_index),
     .whole_counted   (whole_counted),
     .whole_count     (whole_count),
-    .sent_tag        (sent_tag),
-    .sent_sign       (sent_sign),
+    .first_tag       (first_tag),
+    .first_sign      (first_sign),
     .ring_head_valid (ring_head_valid),
     .ring_head_lines (ring_head_lines),
     .ring_head_broken(ring_head_broken),

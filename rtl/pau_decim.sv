@@ -4,7 +4,6 @@ module pau_decim
 (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         rst_tag_n,
   input  logic         scan_en,
 
   // BEATS FROM THE PIXEL INPUT
@@ -42,15 +41,15 @@ module pau_decim
   output logic         rreq_valid,
   input  logic         rreq_ready,
   output logic [7:0]   rreq_tag,
-  output logic [9:0]   rreq_index,
+  output logic [15:0]  rreq_index,
   output logic [5:0]   rreq_wblk,
   output logic [7:0]   rreq_hrow,
 
   // FRAMES SENT WHOLE
   output logic         whole_counted,
-  output logic [9:0]   whole_count,
-  output logic [7:0]   sent_tag,
-  output logic [31:0]  sent_sign
+  output logic [15:0]  whole_count,
+  output logic [7:0]   first_tag,
+  output logic [31:0]  first_sign
 );
 
   typedef enum logic [2:0] {
@@ -138,11 +137,10 @@ module pau_decim
     assign snap_table[i] = entry;
   end
 
-  // The tag counter survives a core reset.
+  // The tag counter has no reset, so that no reset restarts the tags of frames that the
+  // memory agent may still hold. Its value after power-up is arbitrary.
   always_ff @(posedge clk) begin
-    if (!rst_tag_n)
-      tag_count <= '0;
-    else if (rst_n && sof_take)
+    if (rst_n && sof_take)
       tag_count <= tag_count + 8'd1;
   end
 
@@ -595,14 +593,12 @@ module pau_decim
   end
 
   // FRAMES SENT WHOLE
-  // The memory agent keeps a frame once its last line has left on dec_, and returns
-  // its frames in order, so a frame's position in that stream is the count of frames
-  // sent whole before it since the last core reset. A control reset leaves the count.
-  // A frame is counted four cycles after its last beat left, so that the count and
-  // the ring's first frame follow a core reset that comes in those cycles, when an
-  // agent that shares the reset may have ignored the beat. The last beat is seen
-  // leaving one cycle late, from the port register alone, so that dec_tready, whose
-  // input budget is tight, reaches no new count.
+  // The memory agent keeps a frame once its last line has left on dec_ and returns its
+  // frames in order, so a frame's place in that stream is the count of frames sent whole
+  // before it since the last core reset. A frame is counted four cycles after its last
+  // beat left, so that a core reset in those cycles, which an agent sharing the reset may
+  // have taken before the beat, leaves it out. The last beat is seen leaving one cycle
+  // late, from the port register alone, so that dec_tready reaches no new logic.
   logic [3:0]  whole_line;
   logic        end_held;
   logic        end_held_q;
@@ -629,15 +625,35 @@ module pau_decim
     if (!rst_n)
       whole_count <= '0;
     else if (whole_counted)
-      whole_count <= whole_count + 10'd1;
+      whole_count <= whole_count + 16'd1;
   end
 
-  // The tag and the signature of the first word of the frame now going out, with which
-  // the ring knows a frame when its count of the stream must start afresh.
+  // FIRST FRAME AFTER A CORE RESET
+  // The ring knows it on ref_ by its tag and the signature of its first word. Both are
+  // kept when its last word enters the port register, because the next frame's first
+  // word may follow it there before the frame is counted.
+  logic [7:0]  sent_tag;
+  logic [31:0] sent_sign;
+  logic        first_kept;
+
   always_ff @(posedge clk) begin
     if (out_load && hold.user[0]) begin
       sent_sign <= hold.data[31:0] ^ hold.data[63:32] ^ hold.data[95:64] ^ hold.data[127:96];
       sent_tag <= hold.user[8:1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      first_kept <= 1'b0;
+    else if (out_load && hold_end)
+      first_kept <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_load && hold_end && !first_kept) begin
+      first_tag <= sent_tag;
+      first_sign <= sent_sign;
     end
   end
 
@@ -765,7 +781,7 @@ module pau_decim
       end else if (state == ST_IDLE && px_valid && px_sof && has_ref_now && !rreq_done && !rreq_valid) begin
         rreq_valid <= 1'b1;
         rreq_tag <= prev_tag;
-        rreq_index <= whole_count + {9'd0, whole_pending} - 10'd1;
+        rreq_index <= whole_count + {15'd0, whole_pending} - 16'd1;
         rreq_wblk <= px_snap.wblk;
         rreq_hrow <= px_snap.hrow;
       end

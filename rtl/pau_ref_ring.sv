@@ -16,13 +16,13 @@ module pau_ref_ring (
   input  logic [7:0]         rreq_tag,
   input  logic [5:0]         rreq_wblk,
   input  logic [7:0]         rreq_hrow,
-  input  logic [9:0]         rreq_index,
+  input  logic [15:0]        rreq_index,
 
   // FRAMES SENT WHOLE
   input  logic               whole_counted,
-  input  logic [9:0]         whole_count,
-  input  logic [7:0]         sent_tag,
-  input  logic [31:0]        sent_sign,          // first word, its four 32-bit parts XORed
+  input  logic [15:0]        whole_count,
+  input  logic [7:0]         first_tag,          // first frame sent whole after a core reset
+  input  logic [31:0]        first_sign,         // its first word, the four 32-bit parts XORed
 
   // HEAD STATUS
   output logic               ring_head_valid,
@@ -49,7 +49,7 @@ module pau_ref_ring (
   // receive offset counts the entries from the head whose reference is
   // complete or broken.
   logic [3:0][7:0] entry_tag;
-  logic [3:0][9:0] entry_index;           // place of the reference in the agent's stream
+  logic [3:0][15:0] entry_index;          // place of the reference in the agent's stream
   logic [3:0][5:0] entry_wblk;
   logic [3:0][8:0] entry_hq;              // reference lines, 2 HROW
   logic [3:0][9:0] entry_start;           // running number of line 0
@@ -81,8 +81,7 @@ module pau_ref_ring (
   logic [127:0] in_data;
   logic [8:0]   in_user;
   logic         in_last;
-  logic [9:0]   in_pos;                 // count of starts of frame taken before this beat
-  logic [9:0]   in_place;               // the beat's place among the frames sent whole
+  logic [15:0]  in_place;               // the beat's place among the frames sent whole
   logic         in_fresh;               // first cycle of the beat in the register
   logic         in_first;               // the beat is the start of the first frame
   logic         classify;
@@ -140,38 +139,29 @@ module pau_ref_ring (
 
   // STREAM POSITION
   // The memory agent returns every frame that it received whole, in order, and may or
-  // may not keep its frames through a core reset. The ring counts the starts of frame
-  // that it takes on ref_, through control resets, and once it has found one frame whose
-  // place among the frames sent whole is known, the count gives every later start its
-  // place. A request starts its reference at the first start of frame with its tag at
-  // or after its place. Places count modulo 1024, and one is after another when it is
-  // less than 512 places ahead. The known frame is the first one sent whole after a core
-  // reset, and the ring knows it by its tag and the signature of its first word.
-  // Starts before it are stale frames and are dropped. Until the ring has found it,
-  // no beat is taken before that frame is counted, and a start of frame waits one cycle
-  // in the input register for the comparison.
-  logic [9:0]   ref_pos;
+  // may not keep its frames through a core reset. Once the ring has found one frame whose
+  // place among the frames sent whole is known, it counts the starts of frame that it
+  // takes to give every later start its place, and a request starts its reference at the
+  // start with its place and tag. The known frame is the first one sent whole after a core
+  // reset, which the ring knows by its tag and the signature of its first word, and the
+  // starts before it are stale frames, dropped. Until the ring has found it, no beat is
+  // taken before that frame is counted, and a start of frame waits one cycle in the input
+  // register for the comparison.
   logic         counting;
-  logic [9:0]   place_offset;
+  logic [15:0]  next_place;             // place of the next start of frame, counted in its first cycle in the input register
   logic         first_valid;
-  logic [7:0]   first_tag;
-  logic [31:0]  first_sign;
-  logic [9:0]   first_place;
-  logic [9:0]   place;
-  logic [9:0]   place_ahead;
+  logic [15:0]  first_place;
+  logic [15:0]  place;
 
   assign classify = in_valid && !(sof && !counting && in_fresh);
   assign place = counting ? in_place : first_place;
-  assign place_ahead = place - entry_index[rx];
-  assign pos_ok = (counting || in_first) && !place_ahead[9];
+  assign pos_ok = (counting || in_first) && (place == entry_index[rx]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       first_valid <= 1'b0;
     end else if (whole_counted && !first_valid && !counting) begin
       first_valid <= 1'b1;
-      first_tag <= sent_tag;
-      first_sign <= sent_sign;
       first_place <= whole_count;
     end
   end
@@ -183,16 +173,13 @@ module pau_ref_ring (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ref_pos <= '0;
       counting <= 1'b0;
-      place_offset <= '0;
-    end else begin
-      if (ref_tvalid && ref_tready && ref_tuser[0])
-        ref_pos <= ref_pos + 10'd1;
-      if (consume && sof && !counting && in_first) begin
-        counting <= 1'b1;
-        place_offset <= first_place - in_pos;
-      end
+      next_place <= '0;
+    end else if (consume && sof && !counting && in_first) begin
+      counting <= 1'b1;
+      next_place <= first_place + 16'd1;
+    end else if (counting && in_fresh && sof) begin
+      next_place <= next_place + 16'd1;
     end
   end
 
@@ -351,8 +338,7 @@ module pau_ref_ring (
       in_data <= ref_tdata;
       in_user <= ref_tuser;
       in_last <= ref_tlast;
-      in_pos <= ref_pos;
-      in_place <= ref_pos + place_offset;
+      in_place <= next_place;
     end
   end
 

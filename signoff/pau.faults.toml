@@ -28,3 +28,13 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/first_frame_unchecked.patch"
 fails = "bench"
+
+# Stream positions: the first frame's tag and signature taken when it is counted.
+[[fault]]
+patch = "tests/faults/first_frame_late.patch"
+fails = "bench"
+
+# Stream positions: the tag counter cleared by the control reset.
+[[fault]]
+patch = "tests/faults/tag_restart.patch"
+fails = "bench"

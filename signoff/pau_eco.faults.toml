@@ -37,3 +37,15 @@ fails = "bench"
 patch = "tests/faults/first_frame_unchecked.patch"
 build = "make eco-src"
 fails = "bench"
+
+# Stream positions: the first frame's tag and signature taken when it is counted.
+[[fault]]
+patch = "tests/faults/first_frame_late.patch"
+build = "make eco-src"
+fails = "bench"
+
+# Stream positions: the tag counter cleared by the control reset.
+[[fault]]
+patch = "tests/faults/tag_restart.patch"
+build = "make eco-src"
+fails = "bench"
