@@ -187,9 +187,9 @@ has not been run, is marked "not yet run".
      - serious
      - 8-bit frame tag on ``dec_tuser`` and ``ref_tuser``. The ring drops any
        reference whose tag is not the previous frame's, and the tag counter
-       survives a core reset. The tag alone repeats, so the ring now also
-       checks each frame's place in the agent's stream (the specification,
-       Stream positions).
+       has no reset. The tag alone repeats, so the ring now also checks each
+       frame's place in the agent's stream (the specification, Stream
+       positions).
      - bench ``resets``, pass. Its first phase is this exact order: a core
        reset after frame 1 is out whole and before any beat of its reference
        is taken, with the agent still offering it ahead of the fresh frame 0.

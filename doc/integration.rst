@@ -295,14 +295,15 @@ The memory agent stores what the block sends on ``dec_`` and returns it on
 
 The agent cannot know which frames the block will search without a reference,
 after a core reset or a geometry change, and it need not. Its storage may keep
-its frames through either reset or both, or empty itself with a core reset. When the block next asks for a
-reference, it takes and drops every beat before the start of frame with the
-tag and place it wants (the specification, Stream positions), at one beat
-every two cycles. An unwanted frame costs only the time to drain it, about
-29,000 cycles at full size. The one frame that the block can take wrongly is
-one that the agent keeps through a core reset with the same tag and first-word
-signature as the first frame sent whole after that reset (the specification,
-Stream positions).
+its frames through either reset or both, or empty itself with a core reset.
+When the block next asks for a reference, it takes and drops every beat before
+the start of frame with the tag and place it wants (the specification, Stream
+positions), at one beat every two cycles. An unwanted frame costs only the time
+to drain it, about 29,000 cycles at full size. The frame tag has no reset and
+never restarts, so a kept frame is told from a new one by its tag unless 256 or
+more frames were tagged between them. The specification, Stream positions,
+gives the two cases, each with a great many kept frames, in which a stale frame
+can still be taken.
 
 The block waits for a requested reference without limit. An agent that never
 sends it stops the search, and with it ``pix_``, until a core reset.

@@ -152,8 +152,9 @@ Decimated lines (``dec_``)
 Each quarter line leaves as WBLK beats with ``dec_tlast`` on the last. Only
 the Hq real lines are sent, never the padding. ``dec_tuser[0]`` is set on the
 first beat of the frame's first quarter line, and ``dec_tuser[8:1]`` carries
-the frame's tag on every beat. The first frame after a control reset has tag
-0, and each later start of frame adds one, modulo 256. The counter advances
+the frame's tag on every beat. Each start of frame adds one to the tag,
+modulo 256, through core and control resets alike. The counter has no reset,
+so the first tag after power-up is arbitrary. The counter advances
 when the decimator takes a start of frame, not when ``pix_`` accepts it. A
 start of frame that a core reset cuts between the two (while ``pix_tready`` is
 low behind it, above) gets no tag and never appears on ``dec_``. The next
@@ -184,9 +185,9 @@ Beats are handled as follows:
 ==================================================  ==========================================
 beat, while a reference is requested                outcome
 ==================================================  ==========================================
-start of frame with the requested tag, at or        starts the reference
-after the requested place in the agent's stream
-(the specification, Stream positions)
+start of frame with the requested tag, at the       starts the reference
+requested place in the agent's stream (the
+specification, Stream positions)
 any beat before that start (no start of frame,      taken and dropped, no event
 another tag, an earlier place, or a frame before
 the first one sent whole after a core reset)

@@ -437,9 +437,10 @@ Frame tags and the reference-present rule
 
 An 8-bit frame tag counter advances each time the decimator takes a start of
 frame. A frame's tag is the counter's value when the decimator takes its
-start, and every beat of the frame on ``dec_`` carries it. The counter is
-cleared only by the control reset, so the first frame after power-up and after
-every control reset has tag 0.
+start, and every beat of the frame on ``dec_`` carries it. The counter has no
+reset, so tags run on through core and control resets and never restart, and
+the first tag after power-up is arbitrary. A memory agent may keep frames
+through any reset, and a restarted tag could then name one of them.
 
 A start of frame accepted on ``pix_`` waits in the input buffer until the
 decimator takes it. That takes a few cycles in normal operation, and longer
@@ -469,57 +470,63 @@ Stream positions
 ~~~~~~~~~~~~~~~~
 
 The memory agent returns every frame that it received whole, in order. It may
-still hold frames that no frame asked for, from before a reset, or it may have
-emptied its storage with a core reset. The tags of held frames repeat: after a
-control reset they start again at 0, and they wrap after 256 frames. The block
-therefore finds the reference by its place in the agent's stream, and checks its
-tag as well:
+still hold frames that no frame asked for, from before a reset or from frames
+that had no reference, or it may have emptied its storage with a core reset.
+The block therefore finds the reference by its place in the agent's stream, and
+checks its tag as well:
 
 * The decimator counts the frames that it sends whole on ``dec_`` (a frame is
   whole when the last beat of its Hq-th quarter line is taken). A request
   carries the count of frames sent whole before f-1, which is f-1's place.
 * The ring counts the starts of frame that it takes on ``ref_``. Once it knows
   the place of one of them, the count gives the place of every later one.
-* The ring starts the reference at the first start of frame that has the
-  requested tag and a place at or after the requested one, and it drops every
-  beat before that start, whole stale frames included.
-* Both counts go on through a control reset. A core reset clears them, since the
-  agent may or may not keep its frames through it.
-* Places count modulo 1024, and a place is at or after another when it is less than
-  512 places ahead of it, so the rule holds while the agent holds fewer than 512
-  frames sent since the last core reset that no frame asked for.
+* The ring starts the reference at the start of frame with the requested place
+  and tag, and it drops every beat before it, whole stale frames included.
+* Both counts are 16 bits wide and go on through a control reset. A core reset
+  clears them, since the agent may or may not keep its frames through it.
 
 After a core reset the ring learns the first place from the first frame
-counted whole after it. It keeps that frame's tag, place and first-word
-signature (the four 32-bit parts of its first 128-bit word, XORed), and it
-drops every start of frame on ``ref_`` until one with the same tag and
-signature. Until then the ring takes no beat before that frame has been
-counted, and a start of frame waits one cycle in the ring's input register for
-the comparison. A frame is counted four cycles after its last beat leaves, so
+counted whole after it. It keeps that frame's place, and the decimator keeps
+its tag and first-word signature (the four 32-bit parts of its first 128-bit
+word, XORed) from the edge at which its last word enters the port register.
+The next frame's first word may follow it into that register before the frame
+is counted, so the two are taken from the frame's own words. The ring drops
+every start of frame on ``ref_`` until one with the same tag and signature.
+Until then the ring takes no beat before that frame has been counted, and a
+start of frame waits one cycle in the ring's input register for the
+comparison. A frame is counted four cycles after its last beat leaves, so
 that a core reset in those cycles, when an agent that shares the reset may
-ignore the beat, leaves it out with the rest of the count. A start of frame
-that the agent offers a second time is counted twice, which only moves later
-frames to higher places, and the requested frame still comes at or after its
-place, with its tag.
+ignore the beat, leaves it out with the rest of the count.
 
 With these rules a stale frame is not searched:
 
 * A core reset alone: frame N is decimated whole and the agent still offers it
   after the reset. Frame N+1 has no reference and takes nothing. Frame N+2
   asks for N+1, the first frame sent whole after the reset, and the ring drops
-  all of N before it by its tag and signature.
-* A control reset alone restarts the tags but not the counts, so a frame after
-  it is told from an older frame with the same tag by its place.
-* Any number of frames that nobody asked for are passed by their places after a
-  geometry change, and by their tags and signatures after a core reset.
-* Both resets together act as a core reset.
+  N and every frame before it, whose tags differ from that of N+1.
+* A control reset alone leaves the tags and the counts, so a frame after it is
+  told from every older frame by its place and its tag.
+* Both resets together act as a core reset. The tags go on, so a frame that the
+  agent kept through them has another tag than the first frame after them.
+* Frames that nobody asked for, after geometry changes, are passed by their
+  places.
 
-The other limit of the rule is a frame that the agent keeps through a core reset with
-the same tag and first-word signature (from the first 16 quarter pixels of its
-first line) as the first frame sent whole after the reset. The ring takes it as
-that frame. After both resets together the block cannot tell the reset from
-power-up, and the first tag is 0 again, so no count of the agent's frames can
-survive it.
+Two cases remain in which the ring takes a stale frame. Both need the agent to
+hold a great many frames that no frame asked for:
+
+* A frame that the agent keeps through a core reset is taken for the first
+  frame sent whole after it when its tag and first-word signature are both
+  equal to that frame's. Its tag repeats only when 256 or more frames were
+  tagged between the two.
+* Without a core reset, a frame 65,536 places before the requested one is
+  taken when its tag is the requested tag. An agent must then hold at least
+  65,536 frames that nobody asked for.
+
+The stream carries 8 bits of tag a frame, and the agent may empty its storage
+at a core reset without a sign on ``ref_``, so no count inside the block can
+tell every stale frame from the first frame after a core reset. The ring also
+takes no ``ref_`` beat while no request waits, so it cannot drop frames that
+nobody asked for before a request comes.
 
 The history follows the same rule. A frame with a reference reads the history
 that the previous frame wrote. A frame without one treats every block's
@@ -598,8 +605,7 @@ halves) have no reset. Every control register, and the best and result
 registers, have one, and no output depends on a datapath register before it is
 written. A clock gate's enable includes its domain's synchronized reset
 (``en | !rst_n``), so gated registers see clock edges during reset. The frame
-tag counter lives on ``clk_core`` but is reset from ``rst_ctrl_n`` through a
-third synchronizer on ``clk_core``.
+tag counter has no reset at all (Frame tags and the reference-present rule).
 
 A domain is in reset while its synchronized reset is low. Then none of its
 ports accepts or offers a transfer: every ready and valid output of the domain
@@ -632,7 +638,7 @@ A control reset alone:
 * leaves AXI4-Lite idle with no response owed,
 * clears the committed-valid bit, so the next start of frame waits for a
   commit,
-* restarts the frame tag counter at 0 and leaves the stream counts,
+* leaves the frame tag counter and the stream counts,
 * leaves the running frame to finish on its snapshot.
 
 ``pix_`` keeps running through a control reset. A start of frame taken up to
@@ -665,9 +671,7 @@ The margin covers one edge lost when the pin falls just before a clock edge
 (the pin is asynchronous and the first flop may resolve either way) and leaves
 room for one register stage in the reset distribution. The minimum is
 therefore 8 cycles of ``clk_core`` (8 ns) for ``rst_core_n`` and 8 cycles of
-``clk_ctrl`` (16 ns) for ``rst_ctrl_n``. The control reset also reaches the tag
-counter through its own synchronizer on ``clk_core``, which sees 16 edges in
-that time.
+``clk_ctrl`` (16 ns) for ``rst_ctrl_n``.
 
 Reset ECO
 ---------
@@ -1614,23 +1618,32 @@ run             content
                 192 and 384
 ==============  ==============================================================
 
-The tests patch of the bench adds four stale-frame tests, each run after one of
-the runs above (Stream positions):
+The tests patch of the bench adds seven stale-frame tests, each run beside one
+of the runs above (Stream positions). Every run of the bench takes ``+tag_kept``,
+with which its tag mirror follows a counter that no reset restarts.
 
-===============  ==============  ================================================
-test             with run        content
-===============  ==============  ================================================
-``stale_both``   ``commit_sof``  the agent keeps a frame through both resets, and
-                                 the next frame with its tag must be searched
-                                 against its own previous frame
-``stale_ctrl``   ``geometry``    the same through a control reset alone
-``stale_wrap``   ``rec_stall``   256 core resets, each followed by a whole frame
-                                 that nothing asks for, then a request for the
-                                 last one, whose tag a kept frame also has
-``stale_place``  ``static``      a kept frame with the requested tag at an
-                                 earlier place after a control reset, and the
-                                 ring's rate while it drops frames
-===============  ==============  ================================================
+================  ==============  ================================================
+test              with run        content
+================  ==============  ================================================
+``stale_held``    ``commit_sof``  ``dec_`` held low at the end of the first frame
+                                  after power-up and after a core reset, while the
+                                  next frame, which asks for it, starts
+``stale_both``    ``commit_sof``  the agent keeps a frame through both resets, and
+                                  the next frame must be searched against its own
+                                  previous frame
+``stale_corner``  ``commit_sof``  the same with a kept frame whose first ``dec_``
+                                  word equals that of the first frame after the
+                                  resets (a flat top left corner)
+``stale_ctrl``    ``geometry``    the same through a control reset alone
+``stale_wrap``    ``rec_stall``   256 core resets, each followed by a whole frame
+                                  that nothing asks for, then a request for the
+                                  last one, whose tag a kept frame also has
+``stale_place``   ``static``      frames kept through a control reset ahead of
+                                  the requested one, and the ring's rate while it
+                                  drops them
+``stale_many``    ``edges``       514 frames that nothing asks for, a control
+                                  reset, and a request for the frame after it
+================  ==============  ================================================
 
 With the ring's tag check removed in a copy of the RTL, the ``resets`` run
 fails at record 9, so its first phase does catch a stale reference.
