@@ -10,7 +10,7 @@ CONFIGS := pau pau_compact pau_eco pau_compact_eco pau_fast
 CONFIG ?= pau
 ifeq ($(CONFIG),pau)
 BUILD := build
-OUTLINE_SETTINGS :=
+OUTLINE_SETTINGS := flow/outline_release.tcl
 else ifeq ($(CONFIG),pau_compact)
 BUILD := build/compact
 OUTLINE_SETTINGS := flow/outline_compact.tcl
@@ -27,7 +27,7 @@ OUTLINE_SETTINGS := flow/outline_compact.tcl
 else ifeq ($(CONFIG),pau_fast)
 GRADE_SRC := build/fast_src
 BUILD := $(CURDIR)/build/fast
-OUTLINE_SETTINGS := flow/grade_fast.tcl
+OUTLINE_SETTINGS := flow/outline_release.tcl flow/grade_fast.tcl
 else
 $(error CONFIG is $(CONFIG), not one of $(CONFIGS))
 endif

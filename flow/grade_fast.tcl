@@ -30,27 +30,6 @@ set gate_clock_delay {u_decim.u_port_gate.u_icg BUFx2_ASAP7_75t_L 1}
 # first stage reads 69.5 ps on the same routes.
 set memory_branch_first_buffer BUFx6f_ASAP7_75t_L
 
-# The chip balances its partners to release 1.0's mean clock arrival at the port
-# registers, and this tree came out 15 ps later and then 12 ps earlier than it between
-# runs r22 and r23. The tree step's own estimate of that mean on the release layout is
-# 234.1 ps (both corners loaded, placement parasitics), so this layout is brought to it.
-set port_mean_target 234.1
-
-# From estimate to routed wires that mean moved about 10 ps otherwise than on the release
-# (run r23), and one buffer more or less at the root moves it by about 20. The ECO round
-# compares it again with the same figure on the routed release layout and sizes the root
-# buffer to it.
-set port_mean_routed_target 228.4
-set root_trim_cells {}
-foreach size {2 3 4 4f 5 6f 8 10 12f 16f} {
-    lappend root_trim_cells BUFx${size}_ASAP7_75t_L
-}
-
-# The control clock's root buffers bring its mean to the core's, in steps of about 25 ps
-# a buffer, which left its port registers 12.6 ps after release 1.0's at SS with three
-# (run r32), past the 10 ps that the chip allows. The ECO round sizes them together.
-set control_trim_cells $root_trim_cells
-
 # ECO
 # The first layout read hold at FF 2.6 ps lower in sign-off than in this flow's
 # extraction (9.97 against 12.6 ps on ref_tdata[30], run r20), more than the release's
