@@ -47,13 +47,17 @@ timed-bench:
 	patch -s -p1 -d $(TIMED_DIR) < sim/pau_tb_timed.patch
 	cp $(TIMED_DIR)/tb/pau_tb.sv $(TIMED_BENCH)
 
+# The reset run takes 13 to 15 minutes at SS with three sign-offs beside it, where the
+# checks' usual 15-minute time-out stopped it twice (run r33), so it has 30.
+TIMED_TIMEOUT = timeout 1800
+
 # $(call timed_reset,min|max,SDF,NETLIST,LOG)
-timed_reset = $(CHECK_TIMEOUT) $(TIMED_IN_COPY) $(call simulate_timed,pau_tb,$(1),$(2),$(4),BENCH PASS,^reset_ports: fall|BENCH) \
+timed_reset = $(TIMED_TIMEOUT) $(TIMED_IN_COPY) $(call simulate_timed,pau_tb,$(1),$(2),$(4),BENCH PASS,^reset_ports: fall|BENCH) \
               $(TIMED_CELLS) $(TIMED_MACROS) $(3) $(CURDIR)/$(TIMED_SRC)/rtl/pau_pkg.sv $(TIMED_BENCH) \
               +test=reset_ports +seed=1 +period_ns=$(TIMED_PERIOD_NS) +port_sample_ns=$(PORT_SAMPLE_NS)
 
 # $(call timed_scan,min|max,SDF,NETLIST,LOG,ENABLE BOUND)
-timed_scan = $(CHECK_TIMEOUT) $(call simulate_timed,scan_shift_timed_tb,$(1),$(2),$(4),SCAN SHIFT PASSED,^SCAN) \
+timed_scan = $(TIMED_TIMEOUT) $(call simulate_timed,scan_shift_timed_tb,$(1),$(2),$(4),SCAN SHIFT PASSED,^SCAN) \
              $(TIMED_CELLS) $(TIMED_MACROS) $(3) $(CURDIR)/sim/scan_shift_timed_tb.sv -f $(abspath $(CHECK_DIR))/scan_lengths.f \
              +enable_bound_ns=$(5)
 
