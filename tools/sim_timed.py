@@ -22,8 +22,7 @@ def main():
 
     command = ['poppy', 'sim', '--top', args.top, '--seed', '1', '--timescale-override', '1ns/1ps',
                '-sdf', f'{args.delays}:{args.top}.dut={args.sdf}', '-sdf_port_wires',
-               '-sdf_macro', args.macros, '-tchk_report', args.violations, '-tchk_xgen',
-               '-initreg', 'random:1'] + args.sources
+               '-sdf_macro', args.macros, '-tchk_report', args.violations, '-tchk_xgen'] + args.sources
     with open(args.log, 'w') as log:
         status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode
     text = open(args.log).read()
