@@ -869,6 +869,8 @@ timing check on. Two benches run at each corner:
   each rising edge at the ports, after the latest output at SS (572 ps on
   ``pau_fast``, run r28) and before the tightest input budget ends
   (``rec_tready``, 400 ps after a mean clock arrival of about 282 ps).
+  The frame tag counter's eight flops, which have no reset and start unknown
+  in the simulation, load 0 while the power-up reset lasts.
 * A scan shift through all eight chains in which ``scan_en`` changes only
   with the clocks stopped, exactly one core period before the next edge, the
   bound of the constraints. A pattern is loaded and checked, two functional

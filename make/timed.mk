@@ -54,7 +54,7 @@ TIMED_TIMEOUT = timeout 1800
 # $(call timed_reset,min|max,SDF,NETLIST,LOG)
 timed_reset = $(TIMED_TIMEOUT) $(TIMED_IN_COPY) $(call simulate_timed,pau_tb,$(1),$(2),$(4),BENCH PASS,^reset_ports: fall|BENCH) \
               $(TIMED_CELLS) $(TIMED_MACROS) $(3) $(CURDIR)/$(TIMED_SRC)/rtl/pau_pkg.sv $(TIMED_BENCH) \
-              +test=reset_ports +seed=1 +period_ns=$(TIMED_PERIOD_NS) +port_sample_ns=$(PORT_SAMPLE_NS)
+              +test=reset_ports +seed=1 +tag_kept +period_ns=$(TIMED_PERIOD_NS) +port_sample_ns=$(PORT_SAMPLE_NS)
 
 # $(call timed_scan,min|max,SDF,NETLIST,LOG,ENABLE BOUND)
 timed_scan = $(TIMED_TIMEOUT) $(call simulate_timed,scan_shift_timed_tb,$(1),$(2),$(4),SCAN SHIFT PASSED,^SCAN) \
