@@ -433,8 +433,11 @@ check-clock-fault:
 	$(call expect_failure,clock_fault,$(CLOCK_ENV) INSERTION_CORE_PS=100 CHECK_CORNER=FF CHECK_SPEF=$(CHECK_SPEF_FF) $(CHECK_TIMEOUT) $(PNR) scripts/check_clock.tcl,clk_core *judged.*FAIL)
 
 # A reference 15 ps later than release 1.0's mean must fail the balance.
+# The known-bad reference lies 25 ps after release 1.0's means, so that a layout anywhere
+# within the tolerance of the true ones fails against it (run r34: with 15 ps, the speed
+# grade's 288.4 ps read within 10 ps of the known-bad 296.5 and passed).
 check-clock-balance-fault:
-	$(call expect_failure,clock_balance_fault,$(CLOCK_ENV) CLOCK_MEAN_CORE_PS=296.5 CLOCK_MEAN_CTRL_PS=299.1 \
+	$(call expect_failure,clock_balance_fault,$(CLOCK_ENV) CLOCK_MEAN_CORE_PS=306.5 CLOCK_MEAN_CTRL_PS=309.1 \
 	    CLOCK_MEAN_TOLERANCE_PS=$(BALANCE_TOLERANCE_PS) CHECK_CORNER=SS CHECK_SPEF=$(CHECK_SPEF_SS) $(CHECK_TIMEOUT) $(PNR) scripts/check_clock.tcl,clk_core *port registers.*FAIL)
 
 # UTILIZATION AND SLVT
