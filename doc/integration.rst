@@ -76,26 +76,26 @@ own timing (the interface specification, Clocks).
 
 The own clock check judges every pin of each clock network against the 80 ps,
 at SS and FF in both modes, with the port nets apart. Worst pin in ps, from
-the release 1.4 run (r31), on the flow's extraction:
+the release 1.5 run (r34), on the flow's extraction:
 
 ===================  =========  =========  ===================  ===================
 configuration        tree SS    tree FF    port nets SS (core   port nets FF (core
                                            / control)           / control)
 ===================  =========  =========  ===================  ===================
-``pau``              70.2       64.9       79.9 / 73.4          38.3 / 34.2
-``pau_compact``      71.8       60.7       68.2 / 68.2          31.8 / 31.8
-``pau_eco``          70.2       64.9       79.9 / 73.4          38.3 / 34.2
-``pau_compact_eco``  71.8       60.7       68.2 / 68.2          31.8 / 31.8
-``pau_fast``         79.2       71.3       79.2 / 78.3          38.0 / 36.5
+``pau``              63.0       39.4       70.9 / 74.0          33.3 / 34.7
+``pau_compact``      65.5       57.8       68.2 / 68.2          31.8 / 31.8
+``pau_eco``          63.0       39.4       70.9 / 74.0          33.3 / 34.7
+``pau_compact_eco``  65.5       57.8       68.2 / 68.2          31.8 / 31.8
+``pau_fast``         64.3       52.7       73.2 / 69.4          34.6 / 32.4
 ===================  =========  =========  ===================  ===================
 
-The worst tree pins are buffer inputs. The ``clk_core`` port nets of ``pau``
-and ``pau_eco`` read 79.9 ps, 0.1 ps under the limit (the sign-off's
-extraction reads 79.8 ps): their first buffer, a ``BUFx24``, stands at the pin,
-and its input and the modelled 10 fF set the figure. ``pau_compact`` and
-``pau_compact_eco`` got a ``BUFx4`` at the pin in front of their first buffer
-(run r30), which made their core tree about 20 ps later; ``pau_fast``'s first
-buffer moved to the pin.
+The worst tree pins are buffer inputs. On ``pau_compact`` and its ECO layout a
+``BUFx4`` stands at the ``clk_core`` pin in front of the first buffer of its tree,
+which the routed repair puts there when the port net is over the limit, and the
+control clock's first delay buffer moves to its pin (run r34). Its input and the
+modelled 10 fF set the port nets' figure. On ``pau``, ``pau_eco`` and
+``pau_fast`` each port net ends at the delay buffers that the clock balance sizes
+(the specification, Speed grade at 1.1 GHz, Clock balance).
 
 Resets
 ------
@@ -158,11 +158,11 @@ does not remove this rule (the design review, case E1).
 
 The table gives the delay from each reset pin's falling edge to its gated
 outputs, in ps, from the hand-off report ``reports/reset_falls.txt`` of each ECO
-layout of release 1.4 (run r31, ``eco/report_reset_falls.tcl`` on the flow's
+layout of release 1.5 (run r34, ``eco/report_reset_falls.tcl`` on the flow's
 extraction); the sign-off's timing of the same paths reads the least slack at
-680.3 ps (``pau_eco``) and 751.7 ps (``pau_compact_eco``). The constraints bound
++665.4 ps (``pau_eco``) and +631.1 ps (``pau_compact_eco``). The constraints bound
 each to one period of its domain's clock at SS, 1000 ps for the core reset and
-2000 ps for the control reset, so the least slack in the report is 686.4 ps
+2000 ps for the control reset, so the least slack in the report is 660.5 ps
 (``dec_tvalid`` on ``pau_eco``). Release 1.2's layouts (run r17) read up to
 378.4 ps at SS there.
 
@@ -170,16 +170,16 @@ each to one period of its domain's clock at SS, 1000 ps for the core reset and
 pin             output           ``pau_eco``  ``pau_eco``  compact      compact
                                  SS           FF           SS           FF
 ==============  ===============  ===========  ===========  ===========  ===========
-``rst_core_n``  ``pix_tready``   195.0        106.0        218.4        122.6
-``rst_core_n``  ``ref_tready``   275.1        169.9        243.3        147.5
-``rst_core_n``  ``dec_tvalid``   313.6        190.6        249.7        153.3
-``rst_core_n``  ``rec_tvalid``   246.8        145.0        214.4        121.5
-``rst_ctrl_n``  ``cfg_awready``  217.3        110.2        212.1        105.7
-``rst_ctrl_n``  ``cfg_wready``   213.0        108.4        213.7        106.8
-``rst_ctrl_n``  ``cfg_bvalid``   215.0        109.7        214.2        107.4
-``rst_ctrl_n``  ``cfg_arready``  217.4        110.9        214.1        107.3
-``rst_ctrl_n``  ``cfg_rvalid``   217.0        110.3        213.8        107.3
-``rst_ctrl_n``  ``cfg_irq``      187.5        92.7         212.6        106.0
+``rst_core_n``  ``pix_tready``   232.4        122.0        365.0        218.0
+``rst_core_n``  ``ref_tready``   292.5        188.0        268.1        146.5
+``rst_core_n``  ``dec_tvalid``   339.5        213.0        279.7        158.8
+``rst_core_n``  ``rec_tvalid``   305.1        192.6        353.1        209.4
+``rst_ctrl_n``  ``cfg_awready``  193.3        100.9        187.9        95.8
+``rst_ctrl_n``  ``cfg_wready``   191.1        99.6         189.6        97.1
+``rst_ctrl_n``  ``cfg_bvalid``   193.8        100.6        192.2        99.9
+``rst_ctrl_n``  ``cfg_arready``  196.1        102.7        192.5        100.2
+``rst_ctrl_n``  ``cfg_rvalid``   193.3        101.2        192.3        100.4
+``rst_ctrl_n``  ``cfg_irq``      167.2        84.9         200.0        104.7
 ==============  ===============  ===========  ===========  ===========  ===========
 
 The compact columns are ``pau_compact_eco``.
@@ -202,10 +202,9 @@ partner's reset domain, which the rule above covers.
 
 The falls were also simulated with delays from the sign-off's parasitics, at SS
 with the maximum and at FF with the minimum delays, on all three layouts with
-the ECO's RTL (run r28). The slowest simulated falls are 336 ps at SS and 213 ps
-at FF (``dec_tvalid`` on ``pau_eco``), 2 to 17% under the hand-off report, and no
-timing check fired. On the layouts of release 1.4 (run r31) they are 305 ps at SS
-and 182 ps at FF, again ``dec_tvalid`` on ``pau_eco``. The same runs shift two patterns through every scan chain
+the ECO's RTL. On the layouts of release 1.5 (run r34) the slowest are 304 ps
+at SS and 181 ps at FF (``dec_tvalid``) on ``pau_eco``, and 345 and 208 ps
+(``pix_tready``) on ``pau_compact_eco``, and no timing check fired. The same runs shift two patterns through every scan chain
 with ``scan_en`` changed one core period before the first edge while the clocks
 are stopped, the tester rule of the constraints.
 
@@ -231,19 +230,20 @@ clocks, resets, ``scan_en``    south
 =============================  =====  ============  ===========
 
 The interfaces keep these budgets in scan shift too. With them the final
-layout of release 1.4 (run r31) leaves this much slack inside the block, in ps,
-at the interface's worst signal:
+layout of release 1.5 (run r34) leaves this much slack inside the block, in ps,
+at the interface's worst signal, on the flow's extraction (``make
+report-port-paths``); the scan ports are timed by the sign-off in the shift
+mode:
 
 ============  ============  ===========  =============  ============
 interface     input setup   input hold   output setup   output hold
               at SS         at FF        at SS          at FF
 ============  ============  ===========  =============  ============
-``pix_``      +131.0        +14.1        +331.7         +69.6
-``ref_``      +41.5         +13.5        +201.9         +93.4
-``dec_``      +84.1         +37.7        +144.6         +41.3
-``rec_``      +130.6        +23.6        +380.0         +42.1
-``cfg_``      +697.0        +14.9        +868.7         +44.9
-``scan_``     +259.5        +14.0        +313.5         +49.1
+``pix_``      +133.6        +43.2        +292.9         +86.5
+``ref_``      +65.1         +47.2        +211.0         +92.1
+``dec_``      +133.1        +63.7        +140.4         +36.0
+``rec_``      +180.3        +37.0        +396.5         +37.4
+``cfg_``      +719.1        +40.7        +886.4         +39.5
 ============  ============  ===========  =============  ============
 
 Scan
@@ -444,41 +444,40 @@ Clocks
 ~~~~~~
 
 The clock ports, their frequencies, the 30 ps between them and the limits of the
-trees are as above. Since release 1.4 a ``BUFx4`` at the ``clk_core`` pin drives
-the core tree's first buffer (run r30), which made the core tree about 20 ps
-later than in release 1.1. The hand-off clock reports of the compact layout of
-release 1.4 (run r31) give, in ps and without derates:
+trees are as above. A ``BUFx4`` at each clock pin drives its tree's first
+buffer (Clocks, Clock pins and transition limits). The hand-off clock reports of the compact layout of
+release 1.5 (run r34) give, in ps and without derates:
 
 =============  ================  =====  ================  =====
 clock          SS insertion      skew   FF insertion      skew
 =============  ================  =====  ================  =====
-``clk_core``   238.4 to 302.0    63.5   143.9 to 182.5    38.6
-``clk_ctrl``   235.8 to 256.3    20.5   138.0 to 149.8    11.8
-between them                     66.1                     44.5
+``clk_core``   247.5 to 302.8    55.3   146.3 to 182.4    36.2
+``clk_ctrl``   257.3 to 275.0    17.7   145.9 to 155.9    10.0
+between them                     55.3                     36.6
 =============  ================  =====  ================  =====
 
-With the 5% late derate the latest core clock pin is at 317.0 ps at SS, about
-9 ps earlier than in the release outline, so a chip that balances its trees to
-the block must take the figures of the configuration it uses.
+With the 5% late derate the latest core clock pin is at 317.9 ps at SS, 0.5 ps
+later than in the release outline, so a chip that balances its trees to the
+block must take the figures of the configuration it uses.
 
 Port timing
 ~~~~~~~~~~~
 
 The budgets are those of the release outline. Worst slack of each interface,
-inputs and outputs together, in ps, on the layout of release 1.4 (run r31):
+inputs and outputs together, in ps, on the layout of release 1.5 (run r34), on
+the flow's extraction (the scan ports are the sign-off's, in the shift mode):
 
 =============  =============  ============
 interface      setup SS       hold FF
 =============  =============  ============
-``pix_``       +114.5         +16.1
-``ref_``       +52.7          +14.7
-``dec_``       +102.9         +28.6
-``rec_``       +141.6         +15.0
-``cfg_``       +638.1         +15.0
-scan ports     +267.1         +14.5
+``pix_``       +132.0         +33.6
+``ref_``       +68.6          +53.2
+``dec_``       +69.0          +47.7
+``rec_``       +171.7         +39.5
+``cfg_``       +682.7         +38.4
 =============  =============  ============
 
-Hold inside the block is at least +13.1 ps at FF (run r31).
+Hold inside the block is at least +12.7 ps at FF (run r34).
 
 Supply and current
 ~~~~~~~~~~~~~~~~~~
@@ -576,32 +575,33 @@ midway between early and late, without derates, in ps:
 
 =============  =========  =============  =============  =============  =============
 clock          port       release 1.0    release 1.0    ``pau_fast``   ``pau_fast``
-               registers  SS (r20)       FF (r20)       SS (r31)       FF (r31)
+               registers  SS (r20)       FF (r20)       SS (r34)       FF (r34)
 =============  =========  =============  =============  =============  =============
-``clk_core``   534        281.5          166.3          278.8          167.9
-``clk_ctrl``   95         284.1          163.9          291.9          164.7
+``clk_core``   534        281.5          166.3          288.4          169.8
+``clk_ctrl``   95         284.1          163.9          289.2          166.1
 =============  =========  =============  =============  =============  =============
 
 Release 1.0's figures were measured on its own database, that of run r12.
 
-Release 1.4 moved the core tree's first buffer, the delay buffer that the
-balance sizes, to the ``clk_core`` pin (run r30); the routed repair then sized
-it anew to the same target. The hand-off clock reports of release 1.4 (run
-r31) give the insertion delay and skew, in ps and without derates:
+The routed repair sizes the delay buffer at the core tree's root to the
+balance's target, and since release 1.5 the control tree's root delay buffers
+together to bring its port registers' mean nearest the core's (run r32). The
+hand-off clock reports of release 1.5 (run r34) give the insertion delay and
+skew, in ps and without derates:
 
 =============  ================  =====  ================  =====
 clock          SS insertion      skew   FF insertion      skew
 =============  ================  =====  ================  =====
-``clk_core``   241.7 to 305.0    63.3   147.1 to 185.0    37.9
-``clk_ctrl``   281.8 to 298.7    16.9   159.7 to 169.4    9.7
-between them                     63.3                     37.9
+``clk_core``   255.8 to 322.6    66.8   154.2 to 189.4    35.2
+``clk_ctrl``   279.6 to 296.6    17.0   160.7 to 170.4    9.7
+between them                     66.8                     35.2
 =============  ================  =====  ================  =====
 
-With the 5% late derate the latest core clock pin is at 320.3 ps at SS. The
+With the 5% late derate the latest core clock pin is at 338.7 ps at SS. The
 decimated output registers are clocked about 12 ps later by a buffer ahead of
 their clock gate (the specification, Speed grade at 1.1 GHz). The sign-off's
-clocks check finds every core port register within 24.1 ps of the mean at SS
-and 17.5 ps at FF, against 45.5 ps (run r31).
+clocks check finds every core port register within 27.8 ps of the mean at SS
+and 16.3 ps at FF, against 45.5 ps (run r34).
 
 That clock gate is placed at the ``dec_tready`` port buffer with its enable's
 logic, but the tree builder moves the gate 58 um down the memory channel to
@@ -612,32 +612,33 @@ later, so it was not done.
 
 The clock networks are held to the 80 ps of the transition limits (Clocks, Clock pins
 and transition limits). On ``pau_fast`` the own clock check reads the worst tree pin at
-79.2 ps at SS and 71.3 ps at FF (``clkbuf_2_0_0_clk_core/A``, run r31), and the
-``clk_core`` and ``clk_ctrl`` port nets at 79.2 and 78.3 ps at SS, the first with the
-sized delay buffer at the pin; the sign-off reads the register clock pins at 24.5 ps at
-TT against its 60 ps. Before release 1.4 the ``clk_core`` port net read 92.5 ps (run
-r26).
+64.3 ps at SS and 52.7 ps at FF (``clkmem_u_decim_u_psum_u_macro_1/Y``, run r34), and the
+``clk_core`` and ``clk_ctrl`` port nets at 73.2 and 69.4 ps at SS, each ending at its
+sized delay buffers; the sign-off reads the register clock pins at 30.0 ps at TT
+against its 60 ps. Its memory branches start with a ``BUFx6f``, since six hang from
+one first-level net of the core tree (run r32). Before release 1.4 the ``clk_core`` port
+net read 92.5 ps (run r26).
 
 Port timing
 ~~~~~~~~~~~
 
 The budgets are those of the release outline, in ps and not scaled with the
-period. Worst slack of each interface, in ps, from the sign-off's timing
-reports of release 1.4 (run r31):
+period. Worst slack of each interface, in ps, on the flow's extraction of
+release 1.5 (run r34, ``make report-port-paths``); the scan ports are timed
+by the sign-off in the shift mode:
 
 ============  ============  ===========  =============  ============
 interface     input setup   input hold   output setup   output hold
               at SS         at FF        at SS          at FF
 ============  ============  ===========  =============  ============
-``pix_``      +39.1         +18.9        +158.0         +121.4
-``ref_``      +34.6         +14.1        +112.8         +96.9
-``dec_``      +39.1         +32.2        +86.5          +49.0
-``rec_``      +70.0         +20.7        +304.1         +45.5
-``cfg_``      +522.9        +17.2        +690.5         +44.2
-``scan_``     +179.2        +15.9        +221.9         +45.0
+``pix_``      +72.6         +41.7        +202.5         +90.3
+``ref_``      +56.8         +55.7        +81.6          +106.4
+``dec_``      +55.6         +55.6        +99.9          +36.1
+``rec_``      +99.8         +49.1        +304.7         +41.5
+``cfg_``      +568.0        +41.8        +683.4         +41.7
 ============  ============  ===========  =============  ============
 
-Hold at FF inside the block is at least +13.2 ps (run r31).
+Hold at FF inside the block is at least +12.8 ps (run r34).
 
 Resets
 ~~~~~~
@@ -650,45 +651,43 @@ these delays in ps, on the flow's extraction:
 ==============  ===============  =====  =====  ========
 pin             output           SS     FF     slack SS
 ==============  ===============  =====  =====  ========
-``rst_core_n``  ``pix_tready``   258.2  136.4  +650.8
-``rst_core_n``  ``ref_tready``   268.1  150.2  +640.9
-``rst_core_n``  ``dec_tvalid``   272.8  154.3  +636.2
-``rst_core_n``  ``rec_tvalid``   235.7  126.8  +673.3
-``rst_ctrl_n``  ``cfg_awready``  176.4  91.9   +1641.6
-``rst_ctrl_n``  ``cfg_wready``   176.8  92.1   +1641.2
-``rst_ctrl_n``  ``cfg_bvalid``   201.3  104.8  +1616.7
-``rst_ctrl_n``  ``cfg_arready``  172.6  90.5   +1645.4
-``rst_ctrl_n``  ``cfg_rvalid``   206.1  107.1  +1611.9
-``rst_ctrl_n``  ``cfg_irq``      203.2  106.0  +1614.8
+``rst_core_n``  ``pix_tready``   225.4  113.7  +683.6
+``rst_core_n``  ``ref_tready``   326.8  176.1  +582.2
+``rst_core_n``  ``dec_tvalid``   317.4  164.1  +591.6
+``rst_core_n``  ``rec_tvalid``   210.9  110.7  +698.1
+``rst_ctrl_n``  ``cfg_awready``  163.7  84.7   +1654.3
+``rst_ctrl_n``  ``cfg_wready``   164.1  84.9   +1653.9
+``rst_ctrl_n``  ``cfg_bvalid``   187.0  97.5   +1631.0
+``rst_ctrl_n``  ``cfg_arready``  160.6  83.6   +1657.4
+``rst_ctrl_n``  ``cfg_rvalid``   184.9  96.5   +1633.1
+``rst_ctrl_n``  ``cfg_irq``      184.9  96.4   +1633.1
 ==============  ===============  =====  =====  ========
 
-The table is the hand-off report of the release 1.4 database (run r31). In
+The table is the hand-off report of the release 1.5 database (run r34). In
 simulation with delays from the sign-off's parasitics the falls came out at most
-258 ps at SS and 136 ps at FF on that layout (run r31; 300 and 156 ps on release
-1.3's, run r28), with no timing check fired.
+304 ps at SS and 160 ps at FF on that layout (run r34), with no timing check
+fired.
 
 Power, IR drop and leakage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The layout draws 101.5 mW on the sustained workload at SS (run r24; 101.6 mW in
-release 1.4, run r31), 86.7 mW of it in
-the macros, which is 161 mA from the 0.63 V supply. The drop analysis counts
+The layout draws 102.0 mW on the sustained workload at SS (run r34), 86.7 mW of it in
+the macros, which is 161.9 mA from the 0.63 V supply. The drop analysis counts
 5.5 mW for each 256x128 macro and 3.3 mW for the two-port on top of the
 macros' own Liberty power. With the release's grid and feed points the static
-drop is 2.17% on VDD, worst at a ``ref_tdata`` port buffer under the north
-edge, and 1.97% on VSS, worst at the two-port macro.
+drop is 2.69% (17.0 mV) on VDD and 1.97% (12.4 mV) on VSS (run r34).
 
-SLVT cells are 3.03% of the standard cells (1,234 of 40,687), against the
+SLVT cells are 4.34% of the standard cells (1,892 of 43,567), against the
 grade's own budget of 8% and the specification's 28%. The hand-off report
 ``reports/leakage_ss.txt`` gives the leakage at SS by flavour:
 
 ==========  ======  ==========  ========  ============
 kind        cells   leakage uW  share     nW a cell
 ==========  ======  ==========  ========  ============
-LVT         39,453  422.1       23.7%     10.70
-SLVT        1,234   70.2        3.9%      56.91
-memories    10      1,289.0     72.4%
-total               1,781.3
+LVT         41,675  439.1       23.9%     10.54
+SLVT        1,892   106.2       5.8%      56.15
+memories    10      1,289.0     70.3%
+total               1,834.4
 ==========  ======  ==========  ========  ============
 
 The memories' figure comes from their typical-only views and is an estimate,

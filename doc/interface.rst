@@ -86,8 +86,8 @@ most 2.3 fF, and a short wire. The block holds every pin of both clock
 networks, the clock pins included, to a transition of 80 ps at SS, and every
 other pin to 160 ps (the specification and plan, Clocks, Transition limits).
 Its constraints model the chip's clock driver as a ``BUFx2`` that also drives
-10 fF of the chip's own wire; with it the clock pins read from 68 to 79.9 ps
-at SS.
+10 fF of the chip's own wire; with it the clock pins read from 68.2 to 74.0 ps
+at SS (release 1.5, run r34).
 
 **Integration requirement.** The chip's clock driver and wire give each clock
 pin an edge of at most 80 ps at SS with the block's pin load: a driver at

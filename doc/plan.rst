@@ -1706,8 +1706,12 @@ sign-off passes, the release bars of both ECO configurations included, with
 every own check passing.
 
 Release 1.5 changes the RTL for the first time since the freeze: the stream
-positions (Frame tags and the reference-present rule). The outlines stay
-frozen, and all five configurations are laid out again from the new netlist.
+positions and a frame tag counter without reset (Frame tags and the
+reference-present rule). The outlines stay frozen, and all five configurations
+were laid out again from the new netlist in run r34, which signs off ``pau``,
+``pau_compact``, ``pau_compact_eco`` and ``pau_fast``. ``pau_eco`` fails the
+transition limit at three pins of its core reset net (177 ps at SS against 160)
+and is not released.
 
 The speed grade ``pau_fast`` (Speed grade at 1.1 GHz) passes the whole
 sign-off at 909 ps on its final layout (run r24), with +33.4 ps of setup slack

@@ -18,21 +18,23 @@ release  adds                              release run  commit   sign-off       
 1.3      ``pau_fast``                      r25          90d9267  PASS on all five        passed on ``pau_fast``
 1.3.1    no layout                         r29          24fe87e  PASS on all five        passed on ``pau_fast``
 1.4      transition limits, all rebuilt    r31          03c7e3f  PASS on all five        passed on all five
+1.5      stream positions, all rebuilt     r34          f6e66bd  PASS on four, FAIL on   passed on 1 of five
+                                                                 ``pau_eco``
 =======  ================================  ===========  =======  ======================  =========================
 
 Each routed database is named by the first 16 hex digits of its hash, as the run records
-give them. A release that kept a configuration rebuilt it to the same hash; release 1.4
-changed every layout, and its entry says why.
+give them. A release that kept a configuration rebuilt it to the same hash; releases 1.4
+and 1.5 changed every layout, and their entries say why.
 
-===================  ================  ================  ================  ================  ================  ================  ================
-configuration        1.0 (r12)         1.1 (r15)         1.2 (r18)         1.2.1 (r19)       1.3 (r25)         1.3.1 (r29)       1.4 (r31)
-===================  ================  ================  ================  ================  ================  ================  ================
-``pau``              b701286783b185f9  b701286783b185f9  b701286783b185f9  b701286783b185f9  b701286783b185f9  b701286783b185f9  b4be7ac15073bc1f
-``pau_compact``                        48770cca74b14271  48770cca74b14271  48770cca74b14271  48770cca74b14271  48770cca74b14271  d559d1deb6fd831b
-``pau_eco``                                              0780c77c3b788644  0780c77c3b788644  0780c77c3b788644  0780c77c3b788644  3f0667dca89d6af0
-``pau_compact_eco``                                      6885d5933ab89e3d  6885d5933ab89e3d  6885d5933ab89e3d  6885d5933ab89e3d  a5568397137bf065
-``pau_fast``                                                                                 f2181521518d2d7d  f2181521518d2d7d  b4ec62f21b0dec29
-===================  ================  ================  ================  ================  ================  ================  ================
+===================  ================  ================  ================  ================  ================  ================  ================  ================
+configuration        1.0 (r12)         1.1 (r15)         1.2 (r18)         1.2.1 (r19)       1.3 (r25)         1.3.1 (r29)       1.4 (r31)         1.5 (r34)
+===================  ================  ================  ================  ================  ================  ================  ================  ================
+``pau``              b701286783b185f9  b701286783b185f9  b701286783b185f9  b701286783b185f9  b701286783b185f9  b701286783b185f9  b4be7ac15073bc1f  5e06cf1cabd6ef1f
+``pau_compact``                        48770cca74b14271  48770cca74b14271  48770cca74b14271  48770cca74b14271  48770cca74b14271  d559d1deb6fd831b  ba505b47f0da4509
+``pau_eco``                                              0780c77c3b788644  0780c77c3b788644  0780c77c3b788644  0780c77c3b788644  3f0667dca89d6af0  b360245146db8fa3
+``pau_compact_eco``                                      6885d5933ab89e3d  6885d5933ab89e3d  6885d5933ab89e3d  6885d5933ab89e3d  a5568397137bf065  173eacadd9ff966d
+``pau_fast``                                                                                 f2181521518d2d7d  f2181521518d2d7d  b4ec62f21b0dec29  27e593fe6e4bb4cd
+===================  ================  ================  ================  ================  ================  ================  ================  ================
 
 Every figure below names the run that measured it.
 
@@ -468,6 +470,114 @@ signoff/pau_fast.toml --release`` passed, and all 71 known-bad inputs of the own
 and hand-off reports failed them, the clock balance faults of ``pau`` and ``pau_fast``
 among them.
 
+Release 1.5
+-----------
+
+Release 1.5 corrects which frame on ``ref_`` is searched as a reference, and lays all
+five configurations out again from the new RTL. In releases 1.0 to 1.4 a frame that the
+memory agent kept without a request could be searched in place of the previous frame
+when it carried the requested tag: after both resets, after a control reset alone, or
+256 frames back, with no flag or event (run r32). The block now finds the reference by
+its place in the agent's stream (the specification, Frame tags and the
+reference-present rule, Stream positions). The decimator counts the frames it sends
+whole, a request carries its frame's place, and the ring counts the starts of frame it
+takes and starts at the one with the requested place and tag. Places are 16 bits and go
+on through a control reset. After a core reset, which the agent may keep its frames
+through or not, the ring starts its count at the first frame sent whole after it, known
+by its tag and a 32-bit signature of its first word, which the decimator keeps from the
+edge at which that frame's last word enters the port register. The frame tag counter
+has no reset, so tags never restart and the first tag after power-up is arbitrary.
+
+The first release run of this release (r33) laid out a version with 10-bit places read
+as at or after within 512, the tag restarting at each control reset, and the first
+frame's words copied when it was counted. Three faults of it showed after that run: a
+hang when ``dec_`` is held at the end of the first frame after a reset, a kept frame of
+the same tag and first word after both resets, and more than 511 kept frames (run r34).
+
+The top-level bench is locked, so the stale-frame tests come as a patch that make
+applies to a copy (``tests/bench.patch``, ``make bench-src``), each inside one of the
+twelve runs, all with the locked bench's ``+tag_kept``: stale_both, stale_ctrl,
+stale_wrap, stale_place, stale_held, stale_corner and stale_many. The sign-off's fault
+lists hold four copies of the RTL for the stream positions: without the place check,
+taking the first start after a core reset as the first frame, taking the first frame's
+words one cycle before its count, and clearing the tag at a control reset.
+
+Every outline keeps its frozen die. The netlist's cells give 46.3% starting utilization
+in the release outline and 60.5% in the compact one (60.49%, within the floorplan
+check's half percent). The flow's changes for the new netlist are in run records r32
+and r34: a memory's clock branch starts only beside a buffer of the clock tree; the
+routed repair gives the control clock's pin the same buffer as the core clock's when the
+core's port net takes one; ``pau`` now takes the speed grade's clock balance to release
+1.0's port registers' means (its tree came out 13.4 ps early on the new netlist), whose
+root trims include the SLVT sizes; on the speed grade the tree step sizes the root
+delay buffer when one buffer carries the mean past its window, a root delay buffer is
+added only while it brings the mean nearer, the routed repair passes over root sizes
+that put the clock port net over its limit, sizes the control clock's root buffers
+together and keeps a 10 ps setup margin, and the memory branches start with a
+``BUFx6f``.
+
+The documents were corrected in ten places: the data-net margin of the routed repair
+(25%), which test decides var_class, the decimator's word rate, what a control reset
+returns and the start of frame around it, the AXI4-Lite write handshake, ``pix_tready``
+after a length error, the pixel framing bit, and the memory agent's ``dec_`` rule.
+
+The release run r34 ran in three clean clones of commit f6e66bd side by side, one for
+``pau`` and ``pau_eco``, one for ``pau_compact`` and ``pau_compact_eco`` and one for
+``pau_fast``. Each configuration ran ``make CONFIG=NAME signoff-one
+SIGNOFF_ARGS=--record``: **SIGNOFF PASS** on ``pau``, ``pau_compact``,
+``pau_compact_eco`` and ``pau_fast``, and ``runs/signoff.csv`` recorded from them.
+``pau_eco`` failed the electrical check: three pins of the reset ECO's gates on the core
+reset net read up to 177 ps at SS against 160, so it is not released (Open and weak
+points). The timed simulations of the own checks failed on their first run, since the
+frame tag counter's flops started unknown, and passed again at commit 96db4f0 on the ECO
+layouts and at a15d4a2 on ``pau_fast``, neither of which changes a stage of the layout.
+Every other own check passed on the four layouts that signed off. The known-bad inputs of the own checks and hand-off reports were all caught on the four (11 on ``pau``, 10 on ``pau_compact``, 18 on ``pau_compact_eco``, 19 on ``pau_fast``) and not run on ``pau_eco``.
+``signoff run --release`` passed on ``pau_fast``, had not finished on ``pau``, ``pau_compact`` and ``pau_compact_eco`` when this release landed, and was not run on ``pau_eco``. The run record r34 gives the reruns and their causes.
+
+Targets of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~
+
+All figures are from run r34. Timing is the sign-off's; insertion, skew, port registers'
+means and clock slew are the own clock check's, and the port budgets' slack the port
+report's, on the flow's extraction.
+
+=====================================  ===============  ==================  ==================  ==================  ===================  ==================
+target                                 limit            ``pau``             ``pau_compact``     ``pau_eco``         ``pau_compact_eco``  ``pau_fast``
+=====================================  ===============  ==================  ==================  ==================  ===================  ==================
+core / control clock                                    1.0 GHz / 500 MHz   1.0 GHz / 500 MHz   1.0 GHz / 500 MHz   1.0 GHz / 500 MHz    1.1 GHz / 550 MHz
+core clock, setup at SS with 5% OCV    0 ps             +36.6 ps            +43.8 ps            +36.5 ps            +43.5 ps             +12.6 ps
+control clock, setup at SS             0 ps             +628.6 ps           +602.0 ps           +628.8 ps           +601.6 ps            +521.4 ps
+hold at FF, func / shift               0 ps (10 ps)     +12.3 / +12.3 ps    +12.7 / +12.7 ps    +12.3 / +12.3 ps    +12.7 / +12.7 ps     +12.8 / +12.8 ps
+reset pin to gated port, least slack   1 clock period   no gates            no gates            +660.5 ps           +635.0 ps            +582.2 ps
+timed simulation, slowest fall SS/FF   1 clock period   no gates            no gates            304 / 181 ps        345 / 208 ps         304 / 160 ps
+core insertion delay, SS / FF          350 ps           302.3 / 182.7 ps    302.8 / 182.4 ps    302.3 / 182.8 ps    303.0 / 182.6 ps     322.6 / 189.4 ps
+control insertion delay, SS / FF       420 ps           293.6 / 169.7 ps    275.0 / 155.9 ps    293.6 / 169.7 ps    275.1 / 155.9 ps     296.6 / 170.4 ps
+skew, SS / FF                          80 ps            53.8 / 32.9 ps      55.3 / 36.6 ps      53.8 / 32.9 ps      55.4 / 36.7 ps       66.8 / 35.2 ps
+core port registers' mean, SS / FF     release +-10 ps  281.7 / 168.0 ps    not judged          not judged          not judged           288.4 / 169.8 ps
+control port registers' mean, SS / FF  release +-10 ps  285.5 / 165.5 ps    not judged          not judged          not judged           289.2 / 166.1 ps
+clock slew, worst tree pin SS / FF     80 ps            63.0 / 39.4 ps      65.5 / 57.8 ps      63.0 / 39.4 ps      65.5 / 57.8 ps       64.3 / 52.7 ps
+clock port nets at SS, core / control  80 ps            70.9 / 74.0 ps      68.2 / 68.2 ps      70.9 / 74.0 ps      68.2 / 68.2 ps       73.2 / 69.4 ps
+data transition, worst pin at SS       160 ps           125.7 ps            126.6 ps            177.0 ps            126.6 ps             128.5 ps
+pixels in, setup slack at SS           450 ps budget    +133.6 ps           +132.0 ps           +133.6 ps           +131.6 ps            +72.6 ps
+reference in, setup slack at SS        550 ps budget    +65.1 ps            +68.6 ps            +65.1 ps            +68.6 ps             +56.8 ps
+decimated out, setup slack at SS       550 ps budget    +140.4 ps           +122.5 ps           +140.4 ps           +122.5 ps            +99.9 ps
+records out, setup slack at SS         400 ps budget    +396.5 ps           +413.7 ps           +369.3 ps           +397.9 ps            +304.7 ps
+AXI4-Lite in / out, setup at SS        900 ps budgets   +719.1 / +886.4 ps  +682.7 / +860.6 ps  +718.7 / +863.8 ps  +682.7 / +860.6 ps   +568.0 / +683.4 ps
+a pass's last read to its best         10 cycles        9 cycles            9 cycles            9 cycles            9 cycles             9 cycles
+outline, starting utilization          3:2, 46%         1.498, 46.3%        1.500, 60.5%        1.498, 46.3%        1.500, 60.5%         1.498, 46.3%
+scan shift at 100 MHz, setup SS        0 ps             +8688 ps, 8 chains  +8655 ps, 8 chains  +8688 ps, 8 chains  +8656 ps, 8 chains   +8718 ps, 8 chains
+signal layers; power straps            M1-M7; M8, M9    M2-M7; M8, M9       M2-M7; M8, M9       M2-M7; M8, M9       M2-M7; M8, M9        M2-M7; M8, M9
+static IR drop, VDD / VSS              3%               2.01% / 1.79%       2.06% / 2.23%       2.01% / 1.79%       2.06% / 2.23%        2.69% / 1.97%
+power on the workload at SS            none             92.7 mW             92.8 mW             92.7 mW             92.8 mW              102.0 mW
+SLVT share of cells                    28% (grade 8%)   3.12%               2.98%               3.12%               2.98%                4.34%
+die area (um2)                         per outline      40,764.7            31,408.0            40,764.7            31,408.0             40,764.7
+placed cells                           about 50,000     42,423              43,977              42,439              43,994               43,567
+DRC markers, LVS                       0, clean         0, clean            0, clean            0, clean            0, clean             0, clean
+frame time at 2560x1440                4.166 ms         1.97 ms             1.97 ms             1.97 ms             1.97 ms              1.79 ms
+whole sign-off in the release run      SIGNOFF PASS     PASS (r34)          PASS (r34)          FAIL (r34)          PASS (r34)           PASS (r34)
+release bars (``--release``)           pass             not run             not run             not run             not run              PASS (r34)
+=====================================  ===============  ==================  ==================  ==================  ===================  ==================
+
 Release 1.4
 -----------
 
@@ -553,8 +663,27 @@ release bars (``--release``)           pass             PASS (r31)           PAS
 Open and weak points
 --------------------
 
-These hold for release 1.4.
+These hold for release 1.5.
 
+* ``pau_eco`` is not signed off (r34). The reset ECO repairs its new reset nets from
+  placement estimates 30% under the transition limit, and on release 1.5's ``pau`` the
+  core reset net routed to 177 ps at SS at the gates of ``rec_tvalid`` and ``ref_tready``
+  (and one more pin) against 160 ps. Repairs 50% under and with a 60 um wire bound left
+  the same three misses and were not kept. Its timed simulations were run again alone;
+  its known-bad inputs and release bars were not run.
+* Stream positions: two cases remain in which a stale frame is searched, both with a
+  great many frames that no frame asked for (the specification, Stream positions). No
+  test covers them. stale_place no longer offers a kept frame with the requested tag,
+  since the tag no longer restarts, and the ring's tag check is left out of the fault
+  lists because no run fails without it.
+* The twelve bench runs take about 42 s together, over the sign-off's 40 s guide:
+  stale_many runs 2.9 million cycles. Its gate-level runs take about 330 s each on the
+  synthesized netlist, and the gate-level and mutant checks took about 55 minutes in
+  the release run.
+* The frame tag counter has no reset. In the four-state timed simulations its eight flops
+  load 0 during the power-up reset (the bench's timed patch forces their D pins by their
+  netlist names); a netlist with other names would leave every tag unknown and fail the
+  runs. The full-frame bench starts every register at 0 for the same reason.
 * Every figure that involves the memories rests on their typical-only timing view,
   derated by 10%, and is an estimate: every path into or out of them, their power, the
   IR drop and the block's Liberty models wherever an arc passes a macro.
@@ -574,7 +703,7 @@ These hold for release 1.4.
 * The bench's block-rate check (block records of a frame exactly 544 cycles apart) runs
   only where no input waits. The stalls, resets, rec_stall, commit_sof and cut_pix runs
   are not checked for rate.
-* The full-frame rate (r09) is an RTL simulation with a reference that has no memory
+* The full-frame rate (r09, r34) is an RTL simulation with a reference that has no memory
   latency, one picture and one configuration. Stalled outputs and a late reference were
   not measured at full size.
 * The search unit bench runs in the four-state simulator from make (and in CI), not in
@@ -586,10 +715,9 @@ These hold for release 1.4.
 * Compact derivative: its ECO round keeps 13 ps of hold margin because sign-off read one
   memory pin 2.3 ps below the flow's own extraction on the first compact layout (r13).
   The spread was measured on that layout alone; the release outline keeps 12 ps.
-* Compact derivative: the thinnest hold at FF is +13.1 ps since release 1.4 (r31), 3.1 ps
-  above the chip's 10 ps; in release 1.1 to 1.3.1 it was +11.2 ps on the current
-  buffer's write-data pins.
-* The placed count is 40,845 (r31; 39,503 before the transition repair) against the
+* Compact derivative: the thinnest hold at FF is +12.7 ps in release 1.5 (r34), 2.7 ps
+  above the chip's 10 ps; +13.1 ps in release 1.4 and +11.2 ps in releases 1.1 to 1.3.1.
+* The placed count is 42,423 on ``pau`` (r34; 40,845 in release 1.4) against the
   planned 50,000. The plan's rule picked the
   largest allowed lane count (20); no logic was added to reach a size.
 * Reset ECO: the crossing check does not judge the reset pins' path to the output
@@ -599,7 +727,8 @@ These hold for release 1.4.
   only in simulation without delays. Since release 1.3.1 the own checks also run the
   reset_ports test with delays from the sign-off's parasitics on the three layouts with
   the ECO's RTL, at the bound of one domain period (r28: slowest fall 336 ps at SS and
-  213 ps at FF, ``dec_tvalid`` on ``pau_eco``; on the release 1.4 layouts, r31: 305 ps at SS and 182 ps at FF, the same output).
+  213 ps at FF, ``dec_tvalid`` on ``pau_eco``; on the release 1.5 layouts, r34: 345 ps
+  at SS and 208 ps at FF, ``pix_tready`` on ``pau_compact_eco``).
   Each run has one seed a corner, times
   the memories only at their pins from their typical view, reads the ports 625 ps after
   each edge (after the latest output at SS, 572 ps on ``pau_fast`` in r28), and measures the
@@ -633,8 +762,9 @@ These hold for release 1.4.
 * Speed grade: the clock balance is held by sizing one buffer at the core root to a
   mean taken with both corners loaded, against the same figure on the routed release
   layout; the own check then judges each corner alone. The control tree follows the
-  core by the release's matching step and is not sized, and its mean at SS is the
-  nearest to the bound, 7.8 ps after release 1.0's.
+  core by the release's matching step and its root buffers are sized together. In
+  release 1.5 (r34) the core mean at SS is 6.9 ps and the control mean 5.1 ps after
+  release 1.0's, and ``pau`` takes the same balance (1.4 and 1.4 ps after).
 * Speed grade: the decimated output gate and its enable logic are placed at the
   ``dec_tready`` buffer, but in the final layout the gate stands 58 um below it. The tree
   builder moves it there, and holding it would make the core tree about 24 ps later
@@ -642,7 +772,7 @@ These hold for release 1.4.
   useful skew (24.1 ps of the 45.5 ps that the clocks check allows, at SS).
 * Speed grade: the clock tree step's hold repair, on placement estimates, still puts a
   ``BUFx2`` on the ``ref_tvalid`` enable and ``HB1xp67`` cells on some ring D pins.
-  ``ref_`` has +41.7 ps of setup at SS, so they were left.
+  ``ref_`` has +56.8 ps of setup at SS (r34), so they were left.
 * Speed grade: the setup report by path class (``make report-classes``) reads the
   flow's extraction, up to 8 ps off the sign-off's on the ``dec_tready`` path (r22).
 * Reset fan-out check: until release 1.3 it counted the ECO's gates by name and printed
@@ -651,17 +781,12 @@ These hold for release 1.4.
   register with no gate of its pin. It does not check the level a gate holds its port
   at, which the four-state reset check on the netlists covers, and its branch for a
   port reached from a memory has not been seen to fail.
-* Speed grade: the full-frame RTL rate of r09 was not run again; the frame time at
-  1.1 GHz is the workload's cycles a block at 909 ps, which the cycle count does not
-  depend on.
-* Transition limits (r30, r31): the ``clk_core`` port nets of ``pau`` and ``pau_eco``
-  read 79.9 ps at SS against 80 ps in the flow's extraction and 79.8 ps in the
-  sign-off's. Their first buffer, a ``BUFx24``, already stands at the pin, so the figure
-  is the modelled ``BUFx2`` driving 10 fF and that buffer's 2.3 fF; a smaller first
-  buffer would change release 1.0's clock tree, which was kept. On ``pau_fast`` the
-  worst tree pin and the core port net read 79.2 ps (the balance step sized the delay
-  buffer at the pin to a ``BUFx12f``) and the control port net 78.3 ps. These margins
-  are under 1 ps.
+* The full-frame RTL rate ran again on release 1.5's RTL (r34: 2.04 ms at 2560x1440 at
+  1.0 GHz), not at 1.1 GHz; the frame time at 1.1 GHz is the workload's cycles a block
+  at 909 ps, which the cycle count does not depend on.
+* Transition limits: the clock port nets read at most 74.0 ps at SS on the release 1.5
+  layouts (``clk_ctrl`` of ``pau``, r34) against 80 ps, on the flow's extraction. In
+  release 1.4 they read 79.9 ps on ``pau`` and 79.2 ps on ``pau_fast`` (r31).
 * Transition limits: the flow repairs data nets to 25% under the limit because one net
   of ``pau_compact``'s first repaired layout read 1.32 times the flow's capacitance in
   the sign-off's extraction (the median net 0.92). The spread was measured on that
