@@ -110,7 +110,7 @@ check                         pau        pau_compact      pau_eco          pau_c
 sign-off                      PASS (29)  PASS (29)        FAIL (29 of 30)  PASS (30)        PASS (30)
 own checks                    passed     passed           passed (1)       passed           passed (2)
 known-bad inputs caught       11         10               not run          18               19
-release bars                  PASS (30)  PASS (30)        not run          not yet          PASS (31)
+release bars                  PASS (30)  PASS (30)        not run          PASS (31)        PASS (31)
 ============================  =========  ===============  ===============  ===============  =========
 
 (1) The timed reset simulations were stopped with the run when ``pau_eco`` had failed
