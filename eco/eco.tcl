@@ -30,6 +30,8 @@ set and_cell AND2x2_ASAP7_75t_L
 set or_cell OR2x2_ASAP7_75t_L
 set root_buffer BUFx4_ASAP7_75t_L
 set root_inverter INVx3_ASAP7_75t_L
+set chain_buffer BUFx4_ASAP7_75t_L
+set chain_reach_um 60
 
 # START STATE
 # The routed database holds some cells and nets under dont_touch from its repairs. The
@@ -247,9 +249,65 @@ foreach {pin ports} $gated_ports {
     }
 }
 
+# BUFFER CHAINS OF THE RESET NETS
+# A gate further from its reset root than one chain reach gets a chain of buffers of its
+# own: one beside the root and one at each further reach along the path that runs first
+# along the root's row and then north or south at the gate's x, since the channels between
+# the macros run north to south. No stage then drives more than one reach of wire, however
+# far the gate lies.
+set chain_reach [expr {round($chain_reach_um * 1000)}]
+foreach pin [dict keys $reset_nets] {
+    foreach kind {level complement} {
+        set net [dict get $reset_nets $pin $kind]
+        lassign [[[driver_of $net] getInst] getLocation] root_x root_y
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set gate [$iterm getInst]
+            set port [string range [$gate getName] [string length eco_gate_] end]
+            lassign [$gate getLocation] gate_x gate_y
+            set run_x [expr {abs($gate_x - $root_x)}]
+            set length [expr {$run_x + abs($gate_y - $root_y)}]
+            set stages [expr {($length + $chain_reach - 1) / $chain_reach}]
+            if {$stages < 2} {
+                continue
+            }
+            set step_x [expr {$gate_x >= $root_x ? 1 : -1}]
+            set step_y [expr {$gate_y >= $root_y ? 1 : -1}]
+            $iterm disconnect
+            set previous $net
+            for {set stage 0} {$stage < $stages} {incr stage} {
+                set along [expr {$length * $stage / $stages}]
+                if {$along <= $run_x} {
+                    set x [expr {$root_x + $step_x * $along}]
+                    set y $root_y
+                } else {
+                    set x $gate_x
+                    set y [expr {$root_y + $step_y * ($along - $run_x)}]
+                }
+                set buffer [odb::dbInst_create $block [$db findMaster $chain_buffer] eco_chain_${port}_$stage]
+                set chain_net [odb::dbNet_create $block eco_chain_${port}_$stage]
+                $chain_net setSigType SIGNAL
+                [input_of $buffer] connect $previous
+                foreach output [$buffer getITerms] {
+                    if {[$output isOutputSignal]} {
+                        $output connect $chain_net
+                    }
+                }
+                place_near $buffer $x $y
+                lappend new_cells $buffer
+                set previous $chain_net
+            }
+            $iterm connect $previous
+            puts [format "ECO chain %s: %d buffers over %.1f um from [$net getName]" $port $stages [expr {$length / 1000.0}]]
+        }
+    }
+}
+
 # REPAIR OF THE RESET NETS
-# Every other cell and net is held, so the repair can only buffer the four new reset
-# nets, whose gates lie at the north, east and west edges.
+# Every other cell and net is held, so the repair can only buffer the new reset nets and
+# chains; with the chains in place it is expected to find nothing left to do.
 # The repair legalizes what it inserts and would shift neighbours to make room, so every
 # placed cell is locked while it runs, and the fill finder places its buffers after.
 set start_status {}
@@ -264,6 +322,10 @@ foreach pin [dict keys $reset_nets] {
     foreach kind {level complement} {
         unset_dont_touch [get_nets [[dict get $reset_nets $pin $kind] getName]]
     }
+}
+set chain_nets [get_nets -quiet eco_chain_*]
+if {[llength $chain_nets]} {
+    unset_dont_touch $chain_nets
 }
 # The reset nets are repaired from placement estimates, and their routes come out longer:
 # the repair aims 30% under the transition limit.
@@ -360,4 +422,9 @@ foreach {pin ports} $gated_ports {
                 [get_property $path arrival] [get_property $path slack]]
         }
     }
+}
+
+# The transition at each gate's reset pin, worst over both corners.
+foreach pin [get_pins eco_gate_*/B] {
+    puts [format "ECO transition at %s: %.1f ps" [get_full_name $pin] [get_property $pin slew_max]]
 }
