@@ -287,7 +287,7 @@ foreach pin [dict keys $reset_nets] {
                     set y [expr {$root_y + $step_y * ($along - $run_x)}]
                 }
                 set buffer [odb::dbInst_create $block [$db findMaster $chain_buffer] eco_chain_${port}_$stage]
-                set chain_net [odb::dbNet_create $block eco_chain_${port}_$stage]
+                set chain_net [odb::dbNet_create $block eco_chained_${port}_$stage]
                 $chain_net setSigType SIGNAL
                 [input_of $buffer] connect $previous
                 foreach output [$buffer getITerms] {
@@ -323,7 +323,7 @@ foreach pin [dict keys $reset_nets] {
         unset_dont_touch [get_nets [[dict get $reset_nets $pin $kind] getName]]
     }
 }
-set chain_nets [get_nets -quiet eco_chain_*]
+set chain_nets [get_nets -quiet eco_chained_*]
 if {[llength $chain_nets]} {
     unset_dont_touch $chain_nets
 }
