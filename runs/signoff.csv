@@ -30,22 +30,22 @@ pau_compact,synth_cells,31996
 pau_compact,timed_endpoints,39978
 pau_compact,wire_length_um,361670
 pau_compact_eco,bench_block_cycles,546
-pau_compact_eco,cell_area_um2,6744.85
+pau_compact_eco,cell_area_um2,6745.67
 pau_compact_eco,core_area_um2,29863.9
 pau_compact_eco,die_area_um2,31408
 pau_compact_eco,excepted_endpoints,76
 pau_compact_eco,exceptions,7
 pau_compact_eco,frame_ms,1.9656
-pau_compact_eco,hold_slack_ns,0.01268
+pau_compact_eco,hold_slack_ns,0.012681
 pau_compact_eco,max_delays_ns,8.3
 pau_compact_eco,period_ns,1
-pau_compact_eco,power_mw,92.8009
-pau_compact_eco,setup_slack_ns,0.043492
+pau_compact_eco,power_mw,92.8018
+pau_compact_eco,setup_slack_ns,0.043098
 pau_compact_eco,synth_cells,32066
 pau_compact_eco,timed_endpoints,39982
-pau_compact_eco,wire_length_um,362287
+pau_compact_eco,wire_length_um,362285
 pau_eco,bench_block_cycles,546
-pau_eco,cell_area_um2,6645.23
+pau_eco,cell_area_um2,6646.42
 pau_eco,core_area_um2,39003.2
 pau_eco,die_area_um2,40764.7
 pau_eco,excepted_endpoints,72
@@ -54,11 +54,11 @@ pau_eco,frame_ms,1.9656
 pau_eco,hold_slack_ns,0.012315
 pau_eco,max_delays_ns,8.3
 pau_eco,period_ns,1
-pau_eco,power_mw,92.6752
-pau_eco,setup_slack_ns,0.036516
+pau_eco,power_mw,92.6756
+pau_eco,setup_slack_ns,0.037724
 pau_eco,synth_cells,32066
 pau_eco,timed_endpoints,39980
-pau_eco,wire_length_um,354877
+pau_eco,wire_length_um,355041
 pau_fast,bench_block_cycles,546
 pau_fast,cell_area_um2,6742.52
 pau_fast,core_area_um2,39003.2
