@@ -76,7 +76,8 @@ own timing (the interface specification, Clocks).
 
 The own clock check judges every pin of each clock network against the 80 ps,
 at SS and FF in both modes, with the port nets apart. Worst pin in ps, from
-the release 1.5 run (r34), on the flow's extraction:
+the release 1.5 run (r34), and for the ECO layouts from release 1.5.1 (r35), on
+the flow's extraction:
 
 ===================  =========  =========  ===================  ===================
 configuration        tree SS    tree FF    port nets SS (core   port nets FF (core
@@ -84,7 +85,7 @@ configuration        tree SS    tree FF    port nets SS (core   port nets FF (co
 ===================  =========  =========  ===================  ===================
 ``pau``              63.0       39.4       70.9 / 74.0          33.3 / 34.7
 ``pau_compact``      65.5       57.8       68.2 / 68.2          31.8 / 31.8
-``pau_eco``          63.0       39.4       70.9 / 74.0          33.3 / 34.7
+``pau_eco``          63.0       39.5       70.9 / 74.0          33.3 / 34.7
 ``pau_compact_eco``  65.5       57.8       68.2 / 68.2          31.8 / 31.8
 ``pau_fast``         64.3       52.7       73.2 / 69.4          34.6 / 32.4
 ===================  =========  =========  ===================  ===================
@@ -158,28 +159,28 @@ does not remove this rule (the design review, case E1).
 
 The table gives the delay from each reset pin's falling edge to its gated
 outputs, in ps, from the hand-off report ``reports/reset_falls.txt`` of each ECO
-layout of release 1.5 (run r34, ``eco/report_reset_falls.tcl`` on the flow's
+layout of release 1.5.1 (run r35, ``eco/report_reset_falls.tcl`` on the flow's
 extraction); the sign-off's timing of the same paths reads the least slack at
-+665.4 ps (``pau_eco``) and +631.1 ps (``pau_compact_eco``). The constraints bound
++678.5 ps (``pau_eco``) and +627.9 ps (``pau_compact_eco``). The constraints bound
 each to one period of its domain's clock at SS, 1000 ps for the core reset and
-2000 ps for the control reset, so the least slack in the report is 660.5 ps
-(``dec_tvalid`` on ``pau_eco``). Release 1.2's layouts (run r17) read up to
+2000 ps for the control reset, so the least slack in the report is 624.0 ps
+(``dec_tvalid`` on ``pau_compact_eco``). Release 1.2's layouts (run r17) read up to
 378.4 ps at SS there.
 
 ==============  ===============  ===========  ===========  ===========  ===========
 pin             output           ``pau_eco``  ``pau_eco``  compact      compact
                                  SS           FF           SS           FF
 ==============  ===============  ===========  ===========  ===========  ===========
-``rst_core_n``  ``pix_tready``   232.4        122.0        365.0        218.0
-``rst_core_n``  ``ref_tready``   292.5        188.0        268.1        146.5
-``rst_core_n``  ``dec_tvalid``   339.5        213.0        279.7        158.8
-``rst_core_n``  ``rec_tvalid``   305.1        192.6        353.1        209.4
-``rst_ctrl_n``  ``cfg_awready``  193.3        100.9        187.9        95.8
-``rst_ctrl_n``  ``cfg_wready``   191.1        99.6         189.6        97.1
-``rst_ctrl_n``  ``cfg_bvalid``   193.8        100.6        192.2        99.9
-``rst_ctrl_n``  ``cfg_arready``  196.1        102.7        192.5        100.2
-``rst_ctrl_n``  ``cfg_rvalid``   193.3        101.2        192.3        100.4
-``rst_ctrl_n``  ``cfg_irq``      167.2        84.9         200.0        104.7
+``rst_core_n``  ``pix_tready``   281.1        144.6        266.6        144.5
+``rst_core_n``  ``ref_tready``   294.9        156.3        314.8        168.4
+``rst_core_n``  ``dec_tvalid``   327.5        174.2        376.0        203.9
+``rst_core_n``  ``rec_tvalid``   297.5        154.0        299.1        157.8
+``rst_ctrl_n``  ``cfg_awready``  197.2        102.8        187.4        95.7
+``rst_ctrl_n``  ``cfg_wready``   194.9        101.4        189.1        96.9
+``rst_ctrl_n``  ``cfg_bvalid``   197.6        102.5        190.9        98.7
+``rst_ctrl_n``  ``cfg_arready``  199.9        104.5        191.1        99.0
+``rst_ctrl_n``  ``cfg_rvalid``   197.1        103.1        190.9        99.2
+``rst_ctrl_n``  ``cfg_irq``      227.5        115.2        198.6        103.4
 ==============  ===============  ===========  ===========  ===========  ===========
 
 The compact columns are ``pau_compact_eco``.
@@ -202,9 +203,10 @@ partner's reset domain, which the rule above covers.
 
 The falls were also simulated with delays from the sign-off's parasitics, at SS
 with the maximum and at FF with the minimum delays, on all three layouts with
-the ECO's RTL. On the layouts of release 1.5 (run r34) the slowest are 304 ps
-at SS and 181 ps at FF (``dec_tvalid``) on ``pau_eco``, and 345 and 208 ps
-(``pix_tready``) on ``pau_compact_eco``, and no timing check fired. The same runs shift two patterns through every scan chain
+the ECO's RTL. On the ECO layouts of release 1.5.1 (run r35) the slowest are
+281 ps at SS and 151 ps at FF on ``pau_eco``, and 354 and 190 ps on
+``pau_compact_eco``, all to ``dec_tvalid``, and no timing check fired; on
+``pau_fast`` (release 1.5, run r34) 304 and 160 ps. The same runs shift two patterns through every scan chain
 with ``scan_en`` changed one core period before the first edge while the clocks
 are stopped, the tester rule of the constraints.
 
@@ -513,9 +515,9 @@ rules are under Resets above.
 Each gated output passes its gate before its port buffer, so its path from
 the register to the port is one gate longer than in the release layout. The
 slack, clock, supply and current tables above are those of the release
-layouts. The ECO layouts' own figures, from their sign-off in run r17, are in
-the release notes (Release 1.2, Targets of the reset ECO layouts), and each
-meets the same limit. Clock insertion and skew, the IR drop and the hold slack at FF are
+layouts. The ECO layouts' own figures, from their sign-off in run r35, are in
+the release notes (Release 1.5.1, Targets of release 1.5.1), and each meets
+the same limit. Clock insertion and skew, the IR drop and the hold slack at FF are
 those of the release layouts.
 
 Hand-off views

@@ -743,8 +743,14 @@ Either way the port is the AND of the register's output and the reset pin.
 Each domain gets two root cells of its own, a buffer (``BUFx4``) and an
 inverter (``INVx3``), beside the reset pin's input buffer on the south edge
 and apart from the synchronizer's input. The core reset reaches the west (``pix_``), north
-(``ref_``, ``dec_``) and east (``rec_``) edges through these nets, and the
-repair step buffers them. Nothing inside reads a gated output, so the raw pins
+(``ref_``, ``dec_``) and east (``rec_``) edges through these nets. Each gate
+more than 60 um from its root cell gets a chain of ``BUFx4`` buffers of its
+own: one beside the root and one at each further step of at most 60 um along
+the path that runs first along the root's row and then north or south at the
+gate, since the channels between the macros run north to south. No stage then
+drives more than 60 um of wire, however far the gate lies. The repair step
+then buffers any reset net that still misses the transition limit on placement
+estimates, 30% under it. Nothing inside reads a gated output, so the raw pins
 still reach no register but the first stages of their synchronizers.
 
 Timing
@@ -768,13 +774,13 @@ pin             outputs                     period  budget  max delay
 
 All values are in ps. The flow's timing reports confirm that the slack of
 each path is the period less the pin-to-port arrival. The longest arrival at
-SS is 373.5 ps, to ``dec_tvalid`` on the release outline (run r16), and the
+SS is 376.0 ps, to ``dec_tvalid`` on the compact outline (run r35), and the
 integration notes list all ten for both outlines.
 
 The existing bound of one core period from the reset ports stays for the
 synchronizers. It cannot serve the ``cfg_`` outputs, because the 900 ps
 output budget would be subtracted from it and leave 100 ps, less than the
-four cells of the path (205.6 to 215.8 ps at SS in run r16). Hold from the
+cells of the path (187.4 to 227.5 ps at SS in run r35). Hold from the
 reset ports stays unchecked, as before. No other exception is added.
 
 Crossings
@@ -822,14 +828,14 @@ figure           target  ``pau_eco``     ``pau_compact_eco``
 ===============  ======  ==============  ===================
 cells moved      0       0               0
 cells resized    0       0               0
-cells added      60      17              18
-nets rerouted    150     29              28
+cells added      60      29              26
+nets rerouted    150     40              36
 ===============  ======  ==============  ===================
 
-The measured columns are from the sign-off of the ECO layouts (run r17, the
-layouts of run r16), in which no cell was removed either. On the release outline the 17 cells are the 10
-gates, 4 root cells and 3 repair buffers. The compact outline's repair added
-4 buffers.
+The measured columns are from the sign-off of the ECO layouts of release 1.5.1
+(run r35), in which no cell was removed either. On the release outline the 29
+cells are the 10 gates, 4 root cells and 15 chain buffers; on the compact
+outline 12 chain buffers. The repair added none on either.
 
 Verification
 ~~~~~~~~~~~~
@@ -1709,9 +1715,11 @@ Release 1.5 changes the RTL for the first time since the freeze: the stream
 positions and a frame tag counter without reset (Frame tags and the
 reference-present rule). The outlines stay frozen, and all five configurations
 were laid out again from the new netlist in run r34, which signs off ``pau``,
-``pau_compact``, ``pau_compact_eco`` and ``pau_fast``. ``pau_eco`` fails the
-transition limit at three pins of its core reset net (177 ps at SS against 160)
-and is not released.
+``pau_compact``, ``pau_compact_eco`` and ``pau_fast``. ``pau_eco`` failed the
+transition limit there at three pins of its core reset net. Release 1.5.1 gives
+the reset ECO its buffer chains (Reset ECO, Logic), and run r35 laid both ECO
+configurations out again on the unchanged release databases and signs off
+``pau_eco`` and ``pau_compact_eco``.
 
 The speed grade ``pau_fast`` (Speed grade at 1.1 GHz) passes the whole
 sign-off at 909 ps on its final layout (run r24), with +33.4 ps of setup slack

@@ -20,21 +20,24 @@ release  adds                              release run  commit   sign-off       
 1.4      transition limits, all rebuilt    r31          03c7e3f  PASS on all five        passed on all five
 1.5      stream positions, all rebuilt     r34          f6e66bd  PASS on four, FAIL on   passed on 4 of five
                                                                  ``pau_eco``
+1.5.1    ECO layouts rebuilt               r35          b05cdcf  PASS on both ECO        passed on both ECO
+                                                                 layouts                 layouts
 =======  ================================  ===========  =======  ======================  =========================
 
 Each routed database is named by the first 16 hex digits of its hash, as the run records
 give them. A release that kept a configuration rebuilt it to the same hash; releases 1.4
-and 1.5 changed every layout, and their entries say why.
+and 1.5 changed every layout, and their entries say why. Release 1.5.1 rebuilt only the
+two ECO layouts, on the release databases of release 1.5, and kept the other three.
 
-===================  ================  ================  ================  ================  ================  ================  ================  ================
-configuration        1.0 (r12)         1.1 (r15)         1.2 (r18)         1.2.1 (r19)       1.3 (r25)         1.3.1 (r29)       1.4 (r31)         1.5 (r34)
-===================  ================  ================  ================  ================  ================  ================  ================  ================
-``pau``              b701286783b185f9  b701286783b185f9  b701286783b185f9  b701286783b185f9  b701286783b185f9  b701286783b185f9  b4be7ac15073bc1f  5e06cf1cabd6ef1f
-``pau_compact``                        48770cca74b14271  48770cca74b14271  48770cca74b14271  48770cca74b14271  48770cca74b14271  d559d1deb6fd831b  ba505b47f0da4509
-``pau_eco``                                              0780c77c3b788644  0780c77c3b788644  0780c77c3b788644  0780c77c3b788644  3f0667dca89d6af0  b360245146db8fa3
-``pau_compact_eco``                                      6885d5933ab89e3d  6885d5933ab89e3d  6885d5933ab89e3d  6885d5933ab89e3d  a5568397137bf065  173eacadd9ff966d
-``pau_fast``                                                                                 f2181521518d2d7d  f2181521518d2d7d  b4ec62f21b0dec29  27e593fe6e4bb4cd
-===================  ================  ================  ================  ================  ================  ================  ================  ================
+===================  ================  ================  ================  ================  ================  ================  ================  ================  ================
+configuration        1.0 (r12)         1.1 (r15)         1.2 (r18)         1.2.1 (r19)       1.3 (r25)         1.3.1 (r29)       1.4 (r31)         1.5 (r34)         1.5.1 (r35)
+===================  ================  ================  ================  ================  ================  ================  ================  ================  ================
+``pau``              b701286783b185f9  b701286783b185f9  b701286783b185f9  b701286783b185f9  b701286783b185f9  b701286783b185f9  b4be7ac15073bc1f  5e06cf1cabd6ef1f  5e06cf1cabd6ef1f
+``pau_compact``                        48770cca74b14271  48770cca74b14271  48770cca74b14271  48770cca74b14271  48770cca74b14271  d559d1deb6fd831b  ba505b47f0da4509  ba505b47f0da4509
+``pau_eco``                                              0780c77c3b788644  0780c77c3b788644  0780c77c3b788644  0780c77c3b788644  3f0667dca89d6af0  b360245146db8fa3  d6854a13f1692fe9
+``pau_compact_eco``                                      6885d5933ab89e3d  6885d5933ab89e3d  6885d5933ab89e3d  6885d5933ab89e3d  a5568397137bf065  173eacadd9ff966d  f7b90c0ccbf61baa
+``pau_fast``                                                                                 f2181521518d2d7d  f2181521518d2d7d  b4ec62f21b0dec29  27e593fe6e4bb4cd  27e593fe6e4bb4cd
+===================  ================  ================  ================  ================  ================  ================  ================  ================  ================
 
 Every figure below names the run that measured it.
 
@@ -470,6 +473,79 @@ signoff/pau_fast.toml --release`` passed, and all 71 known-bad inputs of the own
 and hand-off reports failed them, the clock balance faults of ``pau`` and ``pau_fast``
 among them.
 
+Release 1.5.1
+-------------
+
+Release 1.5.1 signs off ``pau_eco``, which release 1.5 left open on the transition
+limit at three reset pins of its gates. The reset ECO left the buffering of its new
+reset nets to the repair, from placement estimates, and on release 1.5's ``pau`` the
+repair put one buffer at the west edge that drove gates at the east and north edges
+(177 ps at SS against 160, run r34). The ECO script now gives each gate further than
+60 um from its reset root a chain of ``BUFx4`` buffers of its own, one beside the root
+and one at each further step of at most 60 um, along the root's row and then up or down
+the gate's channel between the macros (the specification, Reset ECO, Logic); the repair
+that follows found nothing left to do. On its own extraction the ECO reads the core
+gates' reset pins at 24.5 to 32.0 ps on ``pau_eco`` and 25.5 to 38.8 ps on
+``pau_compact_eco``, worst over both corners. Only the two ECO layouts change: the
+release databases that the ECO reads, and ``pau``, ``pau_compact`` and ``pau_fast``,
+are those of release 1.5.
+
+The release run r35 ran in two clean clones of commit b05cdcf, each with a copy of run
+r34's build folder for its cores, so that every stage of the release databases read
+"inputs unchanged" and the ECO and every stage after it ran again. ``make
+CONFIG=NAME signoff-one SIGNOFF_ARGS=--record`` gave **SIGNOFF PASS** on ``pau_eco``
+and ``pau_compact_eco`` (30 checks each), every own check passed, and
+``runs/signoff.csv`` holds their rows from it. All 18 known-bad inputs of each were
+caught. ``signoff run --release`` passed on both (31 checks each). ``pau_compact_eco``'s first sign-off in the run failed its faults check
+on a full disk ("No space left on device" while copying the project) and was run again
+from the start after old build folders were removed. The run record r35 gives the
+chains, the pictures and the figures.
+
+Targets of release 1.5.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Figures of ``pau_eco`` and ``pau_compact_eco`` are from run r35, the others from run
+r34, as the last two rows say. Timing is the sign-off's; insertion, skew, port
+registers' means and clock slew are the own clock check's, and the port budgets' slack
+the port report's, on the flow's extraction.
+
+=====================================  ===============  ==================  ==================  ==================  ===================  ==================
+target                                 limit            ``pau``             ``pau_compact``     ``pau_eco``         ``pau_compact_eco``  ``pau_fast``
+=====================================  ===============  ==================  ==================  ==================  ===================  ==================
+core / control clock                                    1.0 GHz / 500 MHz   1.0 GHz / 500 MHz   1.0 GHz / 500 MHz   1.0 GHz / 500 MHz    1.1 GHz / 550 MHz
+core clock, setup at SS with 5% OCV    0 ps             +36.6 ps            +43.8 ps            +37.7 ps            +43.1 ps             +12.6 ps
+control clock, setup at SS             0 ps             +628.6 ps           +602.0 ps           +628.7 ps           +601.6 ps            +521.4 ps
+hold at FF, func / shift               0 ps (10 ps)     +12.3 / +12.3 ps    +12.7 / +12.7 ps    +12.3 / +12.3 ps    +12.7 / +12.7 ps     +12.8 / +12.8 ps
+reset pin to gated port, least slack   1 clock period   no gates            no gates            +672.5 ps           +624.0 ps            +582.2 ps
+timed simulation, slowest fall SS/FF   1 clock period   no gates            no gates            281 / 151 ps        354 / 190 ps         304 / 160 ps
+core insertion delay, SS / FF          350 ps           302.3 / 182.7 ps    302.8 / 182.4 ps    302.3 / 182.7 ps    302.8 / 182.5 ps     322.6 / 189.4 ps
+control insertion delay, SS / FF       420 ps           293.6 / 169.7 ps    275.0 / 155.9 ps    293.6 / 169.7 ps    275.2 / 155.9 ps     296.6 / 170.4 ps
+skew, SS / FF                          80 ps            53.8 / 32.9 ps      55.3 / 36.6 ps      53.8 / 32.9 ps      55.3 / 36.5 ps       66.8 / 35.2 ps
+core port registers' mean, SS / FF     release +-10 ps  281.7 / 168.0 ps    not judged          not judged          not judged           288.4 / 169.8 ps
+control port registers' mean, SS / FF  release +-10 ps  285.5 / 165.5 ps    not judged          not judged          not judged           289.2 / 166.1 ps
+clock slew, worst tree pin SS / FF     80 ps            63.0 / 39.4 ps      65.5 / 57.8 ps      63.0 / 39.5 ps      65.5 / 57.8 ps       64.3 / 52.7 ps
+clock port nets at SS, core / control  80 ps            70.9 / 74.0 ps      68.2 / 68.2 ps      70.9 / 74.0 ps      68.2 / 68.2 ps       73.2 / 69.4 ps
+data transition, worst pin at SS       160 ps           125.7 ps            126.6 ps            125.7 ps            126.6 ps             128.5 ps
+pixels in, setup slack at SS           450 ps budget    +133.6 ps           +132.0 ps           +133.6 ps           +131.6 ps            +72.6 ps
+reference in, setup slack at SS        550 ps budget    +65.1 ps            +68.6 ps            +65.1 ps            +68.1 ps             +56.8 ps
+decimated out, setup slack at SS       550 ps budget    +140.4 ps           +122.5 ps           +140.4 ps           +122.5 ps            +99.9 ps
+records out, setup slack at SS         400 ps budget    +396.5 ps           +413.7 ps           +372.5 ps           +398.1 ps            +304.7 ps
+AXI4-Lite in / out, setup at SS        900 ps budgets   +719.1 / +886.4 ps  +682.7 / +860.6 ps  +718.7 / +863.8 ps  +682.8 / +860.6 ps   +568.0 / +683.4 ps
+a pass's last read to its best         10 cycles        9 cycles            9 cycles            9 cycles            9 cycles             9 cycles
+outline, starting utilization          3:2, 46%         1.498, 46.3%        1.500, 60.5%        1.498, 46.3%        1.500, 60.5%         1.498, 46.3%
+scan shift at 100 MHz, setup SS        0 ps             +8688 ps, 8 chains  +8655 ps, 8 chains  +8689 ps, 8 chains  +8656 ps, 8 chains   +8718 ps, 8 chains
+signal layers; power straps            M1-M7; M8, M9    M2-M7; M8, M9       M2-M7; M8, M9       M2-M7; M8, M9       M2-M7; M8, M9        M2-M7; M8, M9
+static IR drop, VDD / VSS              3%               2.01% / 1.79%       2.06% / 2.23%       2.01% / 1.79%       2.06% / 2.23%        2.69% / 1.97%
+power on the workload at SS            none             92.7 mW             92.8 mW             92.7 mW             92.8 mW              102.0 mW
+SLVT share of cells                    28% (grade 8%)   3.12%               2.98%               3.12%               2.98%                4.34%
+die area (um2)                         per outline      40,764.7            31,408.0            40,764.7            31,408.0             40,764.7
+placed cells                           about 50,000     42,423              43,977              42,452              44,003               43,567
+DRC markers, LVS                       0, clean         0, clean            0, clean            0, clean            0, clean             0, clean
+frame time at 2560x1440                4.166 ms         1.97 ms             1.97 ms             1.97 ms             1.97 ms              1.79 ms
+whole sign-off in the release run      SIGNOFF PASS     PASS (r34)          PASS (r34)          PASS (r35)          PASS (r35)           PASS (r34)
+release bars (``--release``)           pass             PASS (r34)          PASS (r34)          PASS (r35)          PASS (r35)           PASS (r34)
+=====================================  ===============  ==================  ==================  ==================  ===================  ==================
+
 Release 1.5
 -----------
 
@@ -664,14 +740,13 @@ release bars (``--release``)           pass             PASS (r31)           PAS
 Open and weak points
 --------------------
 
-These hold for release 1.5.
+These hold for release 1.5.1.
 
-* ``pau_eco`` is not signed off (r34). The reset ECO repairs its new reset nets from
-  placement estimates 30% under the transition limit, and on release 1.5's ``pau`` the
-  core reset net routed to 177 ps at SS at the gates of ``rec_tvalid`` and ``ref_tready``
-  (and one more pin) against 160 ps. Repairs 50% under and with a 60 um wire bound left
-  the same three misses and were not kept. Its timed simulations were run again alone;
-  its known-bad inputs and release bars were not run.
+* Reset ECO: the chains' step of 60 um and their ``BUFx4`` are the script's settings,
+  chosen from the kit's wire and buffer figures and judged on the two ECO layouts
+  (up to 38.8 ps at a gate's reset pin, r35), not derived from the limit for any layout.
+  The ECO prints the transition at each gate's reset pin and its count of slew misses
+  and does not stop on a miss; the sign-off's electrical check is what judges them.
 * Stream positions: two cases remain in which a stale frame is searched, both with a
   great many frames that no frame asked for (the specification, Stream positions). No
   test covers them. stale_place no longer offers a kept frame with the requested tag,
@@ -716,7 +791,8 @@ These hold for release 1.5.
 * Compact derivative: its ECO round keeps 13 ps of hold margin because sign-off read one
   memory pin 2.3 ps below the flow's own extraction on the first compact layout (r13).
   The spread was measured on that layout alone; the release outline keeps 12 ps.
-* Compact derivative: the thinnest hold at FF is +12.7 ps in release 1.5 (r34), 2.7 ps
+* Compact derivative: the thinnest hold at FF is +12.7 ps in release 1.5 (r34) and on
+  its ECO layout in release 1.5.1 (r35), 2.7 ps
   above the chip's 10 ps; +13.1 ps in release 1.4 and +11.2 ps in releases 1.1 to 1.3.1.
 * The placed count is 42,423 on ``pau`` (r34; 40,845 in release 1.4) against the
   planned 50,000. The plan's rule picked the
@@ -728,8 +804,8 @@ These hold for release 1.5.
   only in simulation without delays. Since release 1.3.1 the own checks also run the
   reset_ports test with delays from the sign-off's parasitics on the three layouts with
   the ECO's RTL, at the bound of one domain period (r28: slowest fall 336 ps at SS and
-  213 ps at FF, ``dec_tvalid`` on ``pau_eco``; on the release 1.5 layouts, r34: 345 ps
-  at SS and 208 ps at FF, ``pix_tready`` on ``pau_compact_eco``).
+  213 ps at FF, ``dec_tvalid`` on ``pau_eco``; on the release 1.5.1 ECO layouts, r35:
+  354 ps at SS and 190 ps at FF, ``dec_tvalid`` on ``pau_compact_eco``).
   Each run has one seed a corner, times
   the memories only at their pins from their typical view, reads the ports 625 ps after
   each edge (after the latest output at SS, 572 ps on ``pau_fast`` in r28), and measures the
@@ -754,8 +830,6 @@ These hold for release 1.5.
   of the ECO configurations checks it, since the released bench files are locked; it
   needs the geometry case's frame 1 to have at least three beats a quarter line to hold
   the decimator, and fails with its own message if a regenerated case has fewer.
-* Reset ECO: the long core reset nets were buffered by the repair with two SLVT
-  ``BUFx16f`` cells on ``pau_eco`` (one on the compact), which the SLVT share counts.
 * Speed grade: the flow's margins rest on the spread between its extraction and the
   sign-off's as measured on the grade's own layouts (2.6 ps in general, 5.5 ps at a
   memory input, r20 and r23). The ECO round keeps 13 and 16 ps, and sign-off reads
