@@ -492,7 +492,8 @@ are those of release 1.5.
 
 The release run r35 ran in two clean clones of commit b05cdcf, each with a copy of run
 r34's build folder for its cores, so that every stage of the release databases read
-"inputs unchanged" and the ECO and every stage after it ran again. ``make
+"inputs unchanged" and the ECO and every stage after it ran again; two more clean
+clones built the same release and ECO databases from empty folders. ``make
 CONFIG=NAME signoff-one SIGNOFF_ARGS=--record`` gave **SIGNOFF PASS** on ``pau_eco``
 and ``pau_compact_eco`` (30 checks each), every own check passed, and
 ``runs/signoff.csv`` holds their rows from it. All 18 known-bad inputs of each were

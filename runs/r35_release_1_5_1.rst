@@ -89,6 +89,12 @@ The verdict lines::
 
 The last two are ``--release``, 40 and 32 minutes on the run's builds.
 
+After the run, two more clean clones of b05cdcf built ``make CONFIG=pau_eco gds`` and
+``make CONFIG=pau_compact_eco gds`` into empty build folders, on the same cores, in
+about 4.5 minutes each. They gave the same databases, release and ECO: ``pau``
+5e06cf1cabd6ef1f, ``pau_eco`` d6854a13f1692fe9, ``pau_compact`` ba505b47f0da4509 and
+``pau_compact_eco`` f7b90c0ccbf61baa. The sign-off was not run again on them.
+
 Figures
 -------
 
