@@ -120,12 +120,7 @@ module pau
   // REFERENCE REQUESTS
   logic        rreq_valid;
   logic        rreq_ready;
-  logic [7:0]  rreq_tag;
-  logic [15:0] rreq_index;
-  logic        whole_counted;
-  logic [15:0] whole_count;
-  logic [7:0]  first_tag;
-  logic [31:0] first_sign;
+  logic [31:0] rreq_number;
   logic [5:0]  rreq_wblk;
   logic [7:0]  rreq_hrow;
 
@@ -226,14 +221,9 @@ module pau
     .row_done_slot(row_done_slot),
     .rreq_valid   (rreq_valid),
     .rreq_ready   (rreq_ready),
-    .rreq_tag     (rreq_tag),
+    .rreq_number  (rreq_number),
     .rreq_wblk    (rreq_wblk),
-    .rreq_hrow    (rreq_hrow),
-    .rreq_index   (rreq_index),
-    .whole_counted(whole_counted),
-    .whole_count  (whole_count),
-    .first_tag    (first_tag),
-    .first_sign   (first_sign)
+    .rreq_hrow    (rreq_hrow)
   );
 
   pau_cur_buf u_cur_buf (
@@ -269,14 +259,9 @@ module pau
     .ref_tlast       (ref_tlast),
     .rreq_valid      (rreq_valid),
     .rreq_ready      (rreq_ready),
-    .rreq_tag        (rreq_tag),
+    .rreq_number     (rreq_number),
     .rreq_wblk       (rreq_wblk),
     .rreq_hrow       (rreq_hrow),
-    .rreq_index      (rreq_index),
-    .whole_counted   (whole_counted),
-    .whole_count     (whole_count),
-    .first_tag       (first_tag),
-    .first_sign      (first_sign),
     .ring_head_valid (ring_head_valid),
     .ring_head_lines (ring_head_lines),
     .ring_head_broken(ring_head_broken),

@@ -40,16 +40,9 @@ module pau_decim
   // REFERENCE REQUEST
   output logic         rreq_valid,
   input  logic         rreq_ready,
-  output logic [7:0]   rreq_tag,
-  output logic [15:0]  rreq_index,
+  output logic [31:0]  rreq_number,
   output logic [5:0]   rreq_wblk,
-  output logic [7:0]   rreq_hrow,
-
-  // FRAMES SENT WHOLE
-  output logic         whole_counted,
-  output logic [15:0]  whole_count,
-  output logic [7:0]   first_tag,
-  output logic [31:0]  first_sign
+  output logic [7:0]   rreq_hrow
 );
 
   typedef enum logic [2:0] {
@@ -75,7 +68,7 @@ module pau_decim
   // FRAME STATE
   logic [5:0]  frame_wblk;
   logic [7:0]  frame_hrow;
-  logic [7:0]  frame_tag;
+  logic [31:0] frame_number;
   logic        frame_has_ref;
   logic        frame_first;            // next entry is the frame's first
   logic        frame_open;
@@ -86,11 +79,11 @@ module pau_decim
   logic [1:0]  line_phase;             // input line within the quarter line
   logic        next_slot;
   logic [1:0]  slot_busy;
-  logic [7:0]  tag_count;
+  logic [31:0] number_count;
   logic        prev_whole;
   logic [5:0]  prev_wblk;
   logic [7:0]  prev_hrow;
-  logic [7:0]  prev_tag;
+  logic [31:0] prev_number;
   logic        has_ref_now;
 
   assign has_ref_now = prev_whole && (px_snap.wblk == prev_wblk) && (px_snap.hrow == prev_hrow);
@@ -137,11 +130,11 @@ module pau_decim
     assign snap_table[i] = entry;
   end
 
-  // The tag counter has no reset, so that no reset restarts the tags of frames that the
-  // memory agent may still hold. Its value after power-up is arbitrary.
+  // The frame number counter has no reset, so that no reset restarts the numbers of
+  // frames that the memory agent may still hold. Its value after power-up is arbitrary.
   always_ff @(posedge clk) begin
     if (rst_n && sof_take)
-      tag_count <= tag_count + 8'd1;
+      number_count <= number_count + 32'd1;
   end
 
   // HORIZONTAL SUMS
@@ -435,13 +428,25 @@ module pau_decim
   } out_beat_t;
 
   out_beat_t   hold;
-  logic        hold_end;                // last beat of the frame's last quarter line
-  logic        dec_end;
+  logic [7:0]  tag_field;
   logic        hold_gclk;
   logic        out_load;
   logic        port_gclk;
 
   assign out_load = hold_valid && (!dec_tvalid || dec_tready);
+
+  // NUMBER FIELDS
+  // The second word of quarter line 0 and the first two of quarter line 1 carry the upper
+  // bytes of the frame number in the tag field; every other word carries the tag.
+  always_comb begin
+    tag_field = frame_number[7:0];
+    if (qline == 9'd0 && ret_word == 6'd1)
+      tag_field = frame_number[15:8];
+    else if (qline == 9'd1 && ret_word == 6'd0)
+      tag_field = frame_number[23:16];
+    else if (qline == 9'd1 && ret_word == 6'd1)
+      tag_field = frame_number[31:24];
+  end
 
   pau_clock_gate u_hold_gate (
     .clk    (clk),
@@ -451,9 +456,8 @@ module pau_decim
   );
 
   always_ff @(posedge hold_gclk) begin
-    hold.user <= {frame_tag, word_sof};
+    hold.user <= {tag_field, word_sof};
     hold.last <= word_last;
-    hold_end <= word_last && (qline == {frame_hrow, 1'b0} - 9'd1);
     hold.data <= {sums_rdata, low_half};
     cb_wr_slot <= next_slot;
     cb_wr_line <= qline[2:0];
@@ -473,7 +477,6 @@ module pau_decim
     dec_tdata <= hold.data;
     dec_tuser <= hold.user;
     dec_tlast <= hold.last;
-    dec_end <= hold_end;
   end
 
   always_ff @(posedge clk) begin
@@ -522,7 +525,7 @@ module pau_decim
     rq_in.first = frame_first;
     rq_in.short_frame = (state == ST_CLOSE) && event_cut;
     rq_in.has_ref = frame_has_ref;
-    rq_in.tag = frame_tag;
+    rq_in.tag = frame_number[7:0];
     rq_in.row = (state == ST_CLOSE) ? 6'd0 : qline[8:3];
     rq_in.slot = next_slot;
     rq_in.lines = (state == ST_CLOSE) ? 4'd0 : {1'b0, qline[2:0]} + 4'd1;
@@ -589,71 +592,6 @@ module pau_decim
         rq_wptr <= (rq_wptr == 2'd2) ? 2'd0 : rq_wptr + 2'd1;
       if (rq_pop)
         rq_rptr <= (rq_rptr == 2'd2) ? 2'd0 : rq_rptr + 2'd1;
-    end
-  end
-
-  // FRAMES SENT WHOLE
-  // The memory agent keeps a frame once its last line has left on dec_ and returns its
-  // frames in order, so a frame's place in that stream is the count of frames sent whole
-  // before it since the last core reset. A frame is counted four cycles after its last
-  // beat left, so that a core reset in those cycles, which an agent sharing the reset may
-  // have taken before the beat, leaves it out. The last beat is seen leaving one cycle
-  // late, from the port register alone, so that dec_tready reaches no new logic.
-  logic [3:0]  whole_line;
-  logic        end_held;
-  logic        end_held_q;
-  logic        end_left;
-  logic        whole_pending;
-
-  assign end_held = dec_tvalid && dec_end;
-  assign end_left = end_held_q && !end_held;
-  assign whole_pending = (|whole_line) || end_left || end_held || (hold_valid && hold_end);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      end_held_q <= 1'b0;
-      whole_line <= '0;
-    end else begin
-      end_held_q <= end_held;
-      whole_line <= {whole_line[2:0], end_left};
-    end
-  end
-
-  assign whole_counted = rst_n && whole_line[3];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      whole_count <= '0;
-    else if (whole_counted)
-      whole_count <= whole_count + 16'd1;
-  end
-
-  // FIRST FRAME AFTER A CORE RESET
-  // The ring knows it on ref_ by its tag and the signature of its first word. Both are
-  // kept when its last word enters the port register, because the next frame's first
-  // word may follow it there before the frame is counted.
-  logic [7:0]  sent_tag;
-  logic [31:0] sent_sign;
-  logic        first_kept;
-
-  always_ff @(posedge clk) begin
-    if (out_load && hold.user[0]) begin
-      sent_sign <= hold.data[31:0] ^ hold.data[63:32] ^ hold.data[95:64] ^ hold.data[127:96];
-      sent_tag <= hold.user[8:1];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      first_kept <= 1'b0;
-    else if (out_load && hold_end)
-      first_kept <= 1'b1;
-  end
-
-  always_ff @(posedge clk) begin
-    if (out_load && hold_end && !first_kept) begin
-      first_tag <= sent_tag;
-      first_sign <= sent_sign;
     end
   end
 
@@ -733,13 +671,12 @@ module pau_decim
       px_ready <= 1'b0;
       rreq_valid <= 1'b0;
       rreq_done <= 1'b0;
-      rreq_tag <= '0;
-      rreq_index <= '0;
+      rreq_number <= '0;
       rreq_wblk <= '0;
       rreq_hrow <= '0;
       event_cut <= 1'b0;
       event_last <= 1'b0;
-      frame_tag <= '0;
+      frame_number <= '0;
       frame_wblk <= '0;
       frame_hrow <= '0;
       frame_open <= 1'b0;
@@ -749,7 +686,7 @@ module pau_decim
       prev_whole <= 1'b0;
       prev_wblk <= '0;
       prev_hrow <= '0;
-      prev_tag <= '0;
+      prev_number <= '0;
       next_slot <= 1'b0;
       slot_busy <= '0;
       qline <= '0;
@@ -780,8 +717,7 @@ module pau_decim
         rreq_done <= 1'b1;
       end else if (state == ST_IDLE && px_valid && px_sof && has_ref_now && !rreq_done && !rreq_valid) begin
         rreq_valid <= 1'b1;
-        rreq_tag <= prev_tag;
-        rreq_index <= whole_count + {15'd0, whole_pending} - 16'd1;
+        rreq_number <= prev_number;
         rreq_wblk <= px_snap.wblk;
         rreq_hrow <= px_snap.hrow;
       end
@@ -794,7 +730,7 @@ module pau_decim
         event_last <= px_eof;
       end
       if (sof_take) begin
-        frame_tag <= tag_count;
+        frame_number <= number_count;
         frame_wblk <= px_snap.wblk;
         frame_hrow <= px_snap.hrow;
         frame_open <= 1'b1;
@@ -874,7 +810,7 @@ module pau_decim
         prev_whole <= !event_cut;
         prev_wblk <= frame_wblk;
         prev_hrow <= frame_hrow;
-        prev_tag <= frame_tag;
+        prev_number <= frame_number;
         frame_open <= 1'b0;
         qline <= '0;
         line_phase <= '0;

@@ -13,16 +13,9 @@ module pau_ref_ring (
   // REFERENCE REQUESTS
   input  logic               rreq_valid,
   output logic               rreq_ready,
-  input  logic [7:0]         rreq_tag,
+  input  logic [31:0]        rreq_number,
   input  logic [5:0]         rreq_wblk,
   input  logic [7:0]         rreq_hrow,
-  input  logic [15:0]        rreq_index,
-
-  // FRAMES SENT WHOLE
-  input  logic               whole_counted,
-  input  logic [15:0]        whole_count,
-  input  logic [7:0]         first_tag,          // first frame sent whole after a core reset
-  input  logic [31:0]        first_sign,         // its first word, the four 32-bit parts XORed
 
   // HEAD STATUS
   output logic               ring_head_valid,
@@ -48,8 +41,7 @@ module pau_ref_ring (
   // kept so that the pointers wrap freely, and at most three are in use. The
   // receive offset counts the entries from the head whose reference is
   // complete or broken.
-  logic [3:0][7:0] entry_tag;
-  logic [3:0][15:0] entry_index;          // place of the reference in the agent's stream
+  logic [3:0][31:0] entry_number;
   logic [3:0][5:0] entry_wblk;
   logic [3:0][8:0] entry_hq;              // reference lines, 2 HROW
   logic [3:0][9:0] entry_start;           // running number of line 0
@@ -81,10 +73,6 @@ module pau_ref_ring (
   logic [127:0] in_data;
   logic [8:0]   in_user;
   logic         in_last;
-  logic [15:0]  in_place;               // the beat's place among the frames sent whole
-  logic         in_fresh;               // first cycle of the beat in the register
-  logic         in_first;               // the beat is the start of the first frame
-  logic         classify;
 
   // INTAKE POSITION
   logic [9:0] line_count;                 // running number of the line being written
@@ -94,9 +82,13 @@ module pau_ref_ring (
 
   // BEAT CLASSIFICATION
   logic sof;
+  logic [7:0] tag_expected;
+  logic number_field;
   logic tag_ok;
-  logic pos_ok;
   logic last_ok;
+  logic trial;                            // the reference's number is not yet read whole
+  logic reject;
+  logic confirm;
   logic data_beat;
   logic error_keep;
   logic error_drop;
@@ -110,22 +102,47 @@ module pau_ref_ring (
   logic rx_done;
 
   assign sof = in_user[0];
-  assign tag_ok = in_user[8:1] == entry_tag[rx];
   assign last_ok = in_last == (in_word == (entry_wblk[rx] - 6'd1));
+
+  // FRAME NUMBER
+  // The memory agent may still hold frames from before any reset and frames that nobody
+  // asked for. A reference is the frame with the requested 32-bit number: its tag on the
+  // start of frame, and its upper bytes on the second word of line 0 and the first two
+  // words of line 1. Those lines are written as usual, and a number byte that differs
+  // takes them back and drops the frame as a stale one.
+  always_comb begin
+    number_field = 1'b0;
+    tag_expected = entry_number[rx][7:0];
+    if (entry_started[rx] && entry_lines[rx] == 9'd0 && in_word == 6'd1) begin
+      number_field = 1'b1;
+      tag_expected = entry_number[rx][15:8];
+    end else if (entry_started[rx] && entry_lines[rx] == 9'd1 && in_word == 6'd0) begin
+      number_field = 1'b1;
+      tag_expected = entry_number[rx][23:16];
+    end else if (entry_started[rx] && entry_lines[rx] == 9'd1 && in_word == 6'd1) begin
+      number_field = 1'b1;
+      tag_expected = entry_number[rx][31:24];
+    end
+  end
+
+  assign tag_ok = in_user[8:1] == tag_expected;
 
   always_comb begin
     data_beat = 1'b0;
     error_keep = 1'b0;
     error_drop = 1'b0;
     discard = 1'b0;
-    if (rx_active && classify) begin
+    reject = 1'b0;
+    if (rx_active && in_valid) begin
       if (!entry_started[rx]) begin
-        if (sof && tag_ok && pos_ok) begin
+        if (sof && tag_ok) begin
           data_beat = last_ok;
           error_drop = !last_ok;
         end else begin
           discard = 1'b1;
         end
+      end else if (trial && number_field && !tag_ok) begin
+        reject = 1'b1;
       end else if (sof) begin
         // A start of frame inside a reference may begin the next one, so it is kept for another look.
         error_keep = 1'b1;
@@ -137,58 +154,13 @@ module pau_ref_ring (
     end
   end
 
-  // STREAM POSITION
-  // The memory agent returns every frame that it received whole, in order, and may or
-  // may not keep its frames through a core reset. Once the ring has found one frame whose
-  // place among the frames sent whole is known, it counts the starts of frame that it
-  // takes to give every later start its place, and a request starts its reference at the
-  // start with its place and tag. The known frame is the first one sent whole after a core
-  // reset, which the ring knows by its tag and the signature of its first word, and the
-  // starts before it are stale frames, dropped. Until the ring has found it, no beat is
-  // taken before that frame is counted, and a start of frame waits one cycle in the input
-  // register for the comparison.
-  logic         counting;
-  logic [15:0]  next_place;             // place of the next start of frame, counted in its first cycle in the input register
-  logic         first_valid;
-  logic [15:0]  first_place;
-  logic [15:0]  place;
-
-  assign classify = in_valid && !(sof && !counting && in_fresh);
-  assign place = counting ? in_place : first_place;
-  assign pos_ok = (counting || in_first) && (place == entry_index[rx]);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      first_valid <= 1'b0;
-    end else if (whole_counted && !first_valid && !counting) begin
-      first_valid <= 1'b1;
-      first_place <= whole_count;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    in_first <= first_valid && (in_user[8:1] == first_tag)
-                && ((in_data[31:0] ^ in_data[63:32] ^ in_data[95:64] ^ in_data[127:96]) == first_sign);
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      counting <= 1'b0;
-      next_place <= '0;
-    end else if (consume && sof && !counting && in_first) begin
-      counting <= 1'b1;
-      next_place <= first_place + 16'd1;
-    end else if (counting && in_fresh && sof) begin
-      next_place <= next_place + 16'd1;
-    end
-  end
-
   // FREEING RULE
   // Line m may be written only when m < K + 32, with K the oldest line still
   // needed: line min(keep, complete lines) of the head reference. The clip to
   // the complete lines matters only for a broken head, whose later rows read
   // nothing, and keeps the next reference from overwriting its own first lines.
-  // K never falls, so it is registered and a value one cycle old is safe.
+  // K falls only when a rejected frame's first line is taken back, and the line count
+  // falls to that line in the same cycle, so a value one cycle old is safe.
   logic [8:0] head_keep;
   logic [9:0] head_start;
   logic [9:0] oldest;
@@ -213,9 +185,10 @@ module pau_ref_ring (
   assign bank_busy = |(ring_rd_en & (5'b00001 << in_bank));
 
   assign write_go = data_beat && free_ok && !bank_busy;
-  assign consume = write_go || error_drop || discard;
+  assign consume = write_go || error_drop || discard || (reject && !sof);
   assign rx_error = error_keep || error_drop;
   assign rx_start = !entry_started[rx] && (write_go || error_drop);
+  assign confirm = trial && number_field && entry_lines[rx] == 9'd1 && in_word == 6'd1 && write_go;
   assign line_done = write_go && in_last;
   assign rx_done = line_done && ((entry_lines[rx] + 9'd1) == entry_hq[rx]);
 
@@ -239,8 +212,7 @@ module pau_ref_ring (
 
   always_ff @(posedge clk) begin
     if (push) begin
-      entry_tag[tail] <= rreq_tag;
-      entry_index[tail] <= rreq_index;
+      entry_number[tail] <= rreq_number;
       entry_wblk[tail] <= rreq_wblk;
       entry_hq[tail] <= {rreq_hrow, 1'b0};
     end
@@ -277,15 +249,32 @@ module pau_ref_ring (
       if (line_done) begin
         entry_lines[rx] <= entry_lines[rx] + 9'd1;
       end
+      if (reject) begin
+        entry_started[rx] <= 1'b0;
+        entry_lines[rx] <= '0;
+      end
+    end
+  end
+
+  // The trial ends when the last number byte is written, at a break, at the release of
+  // the entry being received, or when a number byte differs.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      trial <= 1'b0;
+    end else if (rx_start && !error_drop) begin
+      trial <= 1'b1;
+    end else if (confirm || rx_error || reject || (ring_release && (rx_offset == 2'd0))) begin
+      trial <= 1'b0;
     end
   end
 
   // INTAKE POSITION UPDATE
-  // A broken line's words are left behind and its running number is reused.
+  // A broken line's words are left behind and its running number is reused, and so are
+  // the lines of a rejected frame.
   logic restart;
 
-  assign restart = rx_error || line_done || (ring_release && (rx_offset == 2'd0));
-  assign line_count_next = line_count + {9'd0, line_done};
+  assign restart = rx_error || line_done || reject || (ring_release && (rx_offset == 2'd0));
+  assign line_count_next = reject ? entry_start[rx] : line_count + {9'd0, line_done};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -324,12 +313,10 @@ module pau_ref_ring (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
-      in_fresh <= 1'b0;
       ref_tready <= 1'b0;
     end else begin
       in_valid <= in_valid_next;
-      in_fresh <= ref_tvalid && ref_tready;
-      ref_tready <= (rx_offset_next < count_next) && !in_valid_next && free_next && (counting || first_valid);
+      ref_tready <= (rx_offset_next < count_next) && !in_valid_next && free_next;
     end
   end
 
@@ -338,7 +325,6 @@ module pau_ref_ring (
       in_data <= ref_tdata;
       in_user <= ref_tuser;
       in_last <= ref_tlast;
-      in_place <= next_place;
     end
   end
 
