@@ -131,8 +131,8 @@ the block is asserted.
   reset by ``rst_ctrl_n`` too. A control reset drops any AXI4-Lite transaction
   in progress and owes no response, so a master that kept waiting would hang.
 * The memory agent need not share ``rst_core_n``. After a core reset the block
-  drops any frame that the agent still offers on ``ref_`` by its place in the
-  agent's stream, as described below.
+  drops any frame that the agent still offers on ``ref_`` by its frame number,
+  as described below.
 
 ECO layouts
 ~~~~~~~~~~~
@@ -153,7 +153,7 @@ does not remove this rule (the design review, case E1).
   ``rst_core_n``.
 * The rest of the memory agent may run through a core reset, and its storage
   may keep its frames. The block still drops a stale frame on ``ref_`` by its
-  place in the agent's stream, as for the releases.
+  frame number, as for the releases.
 * The AXI4-Lite master, or the interconnect in front of the block, must be
   reset with ``rst_ctrl_n``, as for the releases.
 
@@ -280,8 +280,8 @@ The memory agent stores what the block sends on ``dec_`` and returns it on
 ``ref_`` as the next frame's reference. The block relies on these rules:
 
 * For every frame that it received whole on ``dec_`` (Hq quarter lines), the
-  agent returns exactly those lines, in order, with the same ``tuser`` (tag
-  and start of frame) and ``tlast`` on every beat.
+  agent returns exactly those lines, in order, with the same ``tuser`` (tag or
+  number byte, and start of frame) and ``tlast`` on every beat.
 * It returns nothing for a cut frame. A frame is cut when its next start of
   frame, or a core reset, comes before its last line. The agent learns Hq
   from the same software that programs the block.
@@ -299,13 +299,14 @@ The agent cannot know which frames the block will search without a reference,
 after a core reset or a geometry change, and it need not. Its storage may keep
 its frames through either reset or both, or empty itself with a core reset.
 When the block next asks for a reference, it takes and drops every beat before
-the start of frame with the tag and place it wants (the specification, Stream
-positions), at one beat every two cycles. An unwanted frame costs only the time
-to drain it, about 29,000 cycles at full size. The frame tag has no reset and
-never restarts, so a kept frame is told from a new one by its tag unless 256 or
-more frames were tagged between them. The specification, Stream positions,
-gives the two cases, each with a great many kept frames, in which a stale frame
-can still be taken.
+the frame with the 32-bit number it wants (the specification, Finding the
+reference), at one beat every two cycles. An unwanted frame costs the time to
+drain it, about 29,000 cycles at full size. A stale frame whose tag is the
+requested one is dropped at its second word, or at the latest at the second
+word of its quarter line 1. The frame number has no reset and never restarts,
+so a kept frame is told from the requested one unless 2^32 or more starts of
+frame came between them. The tag fields of every beat must come back
+unchanged, since three of them carry the number's upper bytes.
 
 The block waits for a requested reference without limit. An agent that never
 sends it stops the search, and with it ``pix_``, until a core reset.

@@ -37,14 +37,14 @@ port                      dir  width  clock        function
                                                    pixel i in bits 8i+7:8i
 ``ref_tvalid``            in   1      clk_core
 ``ref_tready``            out  1      clk_core
-``ref_tuser[8:0]``        in   9      clk_core     bits 8:1 frame tag, bit 0 start of
-                                                   frame
+``ref_tuser[8:0]``        in   9      clk_core     bits 8:1 frame tag or number byte,
+                                                   bit 0 start of frame
 ``ref_tlast``             in   1      clk_core     last beat of a quarter line
 ``dec_tdata[127:0]``      out  128    clk_core     sixteen quarter pixels, as on ``ref_``
 ``dec_tvalid``            out  1      clk_core
 ``dec_tready``            in   1      clk_core
-``dec_tuser[8:0]``        out  9      clk_core     bits 8:1 frame tag, bit 0 start of
-                                                   frame
+``dec_tuser[8:0]``        out  9      clk_core     bits 8:1 frame tag or number byte,
+                                                   bit 0 start of frame
 ``dec_tlast``             out  1      clk_core     last beat of a quarter line
 ``rec_tdata[63:0]``       out  64     clk_core     block or frame record
 ``rec_tvalid``            out  1      clk_core
@@ -151,15 +151,26 @@ Decimated lines (``dec_``)
 
 Each quarter line leaves as WBLK beats with ``dec_tlast`` on the last. Only
 the Hq real lines are sent, never the padding. ``dec_tuser[0]`` is set on the
-first beat of the frame's first quarter line, and ``dec_tuser[8:1]`` carries
-the frame's tag on every beat. Each start of frame adds one to the tag,
-modulo 256, through core and control resets alike. The counter has no reset,
-so the first tag after power-up is arbitrary. The counter advances
-when the decimator takes a start of frame, not when ``pix_`` accepts it. A
-start of frame that a core reset cuts between the two (while ``pix_tready`` is
-low behind it, above) gets no tag and never appears on ``dec_``. The next
-frame has no reference and takes that tag, so tags on ``dec_`` stay
-consecutive across a core reset.
+first beat of the frame's first quarter line. ``dec_tuser[8:1]`` carries a
+byte of the frame's 32-bit number:
+
+=============  ======  ==========================
+quarter line   word    ``dec_tuser[8:1]``
+=============  ======  ==========================
+0              1       number bits 15:8
+1              0       number bits 23:16
+1              1       number bits 31:24
+any other beat         number bits 7:0, the frame's tag
+=============  ======  ==========================
+
+Each start of frame adds one to the number, modulo 2^32, through core and
+control resets alike. The counter has no reset, so the first number after
+power-up is arbitrary. The counter advances when the decimator takes a start
+of frame, not when ``pix_`` accepts it. A start of frame that a core reset
+cuts between the two (while ``pix_tready`` is low behind it, above) gets no
+number and never appears on ``dec_``. The next frame has no reference and
+takes that number, so numbers on ``dec_`` stay consecutive across a core
+reset.
 
 For a cut frame, only the quarter lines whose four input lines were complete
 before the cut are sent, whole. The next beat on ``dec_`` is then the next
@@ -174,8 +185,9 @@ Reference input (``ref_``)
 The format is that of ``dec_``. The memory agent returns, for each frame that
 has a reference, the quarter lines that were sent on ``dec_`` for the
 previous frame, with the same ``tuser`` and ``tlast``. Which frames have one
-is the specification's reference-present rule (Frame tags and the
-reference-present rule).
+is the specification's reference-present rule, and the ring asks for the
+previous frame by its 32-bit number (Frame numbers and the reference-present
+rule).
 
 ``ref_tready`` is a register. It is high only while a requested reference
 waits for beats, the ring's one-beat input register is empty and the ring can
@@ -185,18 +197,20 @@ Beats are handled as follows:
 ==================================================  ==========================================
 beat, while a reference is requested                outcome
 ==================================================  ==========================================
-start of frame with the requested tag, at the       starts the reference
-requested place in the agent's stream (the
-specification, Stream positions)
+start of frame with the requested tag               starts the reference on trial (the
+                                                    specification, Finding the reference)
 any beat before that start (no start of frame,      taken and dropped, no event
-another tag, an earlier place, or a frame before
-the first one sent whole after a core reset)
+or another tag)
+number byte on trial that differs from the          the frame is dropped as stale: its lines
+requested number's                                  are taken back, no event; a start of
+                                                    frame on that beat is examined again as a
+                                                    possible start
 beat of the reference in order                      written to the ring
-``tlast`` early or missing, or a different tag      the reference breaks (the specification,
-                                                    Broken references), reference error
+``tlast`` early or missing, or a tag field that     the reference breaks (the specification,
+differs outside the number bytes on trial           Broken references), reference error
                                                     event, the beat is dropped
-start of frame within the reference                 the reference breaks, reference error
-                                                    event, and the beat is examined again as
+start of frame within the reference, on trial with  the reference breaks, reference error
+the right number byte or after the trial            event, and the beat is examined again as
                                                     the start of the next requested reference
 beat after the last line of the reference and       taken and dropped, no event
 before the next requested start

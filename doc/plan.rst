@@ -432,23 +432,38 @@ after a control reset, and while the enable bit is clear. The enable bit is
 live, not committed. Clearing it stops the block at the next frame boundary
 and never in mid-frame.
 
-Frame tags and the reference-present rule
------------------------------------------
+Frame numbers and the reference-present rule
+--------------------------------------------
 
-An 8-bit frame tag counter advances each time the decimator takes a start of
-frame. A frame's tag is the counter's value when the decimator takes its
-start, and every beat of the frame on ``dec_`` carries it. The counter has no
-reset, so tags run on through core and control resets and never restart, and
-the first tag after power-up is arbitrary. A memory agent may keep frames
-through any reset, and a restarted tag could then name one of them.
+A 32-bit frame number counter advances each time the decimator takes a start of
+frame. A frame's number is the counter's value when the decimator takes its
+start, and its low byte is the frame's tag. The counter has no reset, so
+numbers run on through core and control resets and never restart, and the
+first number after power-up is arbitrary. A memory agent may keep frames
+through any reset, and a restarted number could then name one of them.
+
+On ``dec_`` the tag field (``tuser[8:1]``) of a beat carries the tag, except on
+three beats near the start of the frame, which carry the upper bytes of the
+number. Every quarter line has at least two words, so each frame has all three:
+
+=============  ======  ====================
+quarter line   word    tag field
+=============  ======  ====================
+0              1       number bits 15:8
+1              0       number bits 23:16
+1              1       number bits 31:24
+any other beat         number bits 7:0, the tag
+=============  ======  ====================
+
+The frame record carries the tag.
 
 A start of frame accepted on ``pix_`` waits in the input buffer until the
 decimator takes it. That takes a few cycles in normal operation, and longer
 while the previous frame's CLOSE waits for room in the row queue. A core reset
-in that time cuts it before it has a tag, and it never appears on
+in that time cuts it before it has a number, and it never appears on
 ``dec_``. The next frame has no reference, because a core reset came, and it
-takes the tag that the cut frame would have had. Tags on ``dec_`` therefore
-stay consecutive across a core reset.
+takes the number that the cut frame would have had. Numbers on ``dec_``
+therefore stay consecutive across a core reset.
 
 Frame f has a reference when all of these hold at its start:
 
@@ -464,69 +479,37 @@ a frame sent whole on ``dec_``.
 
 A frame without a reference takes no ``ref_`` beats, does not wait for any,
 and runs at the same block rate. A frame with a reference asks the ring for
-f-1, and the ring takes ``ref_`` beats only while such a request waits.
+f-1 by its number, and the ring takes ``ref_`` beats only while such a request
+waits.
 
-Stream positions
-~~~~~~~~~~~~~~~~
+Finding the reference
+~~~~~~~~~~~~~~~~~~~~~
 
 The memory agent returns every frame that it received whole, in order. It may
 still hold frames that no frame asked for, from before a reset or from frames
 that had no reference, or it may have emptied its storage with a core reset.
-The block therefore finds the reference by its place in the agent's stream, and
-checks its tag as well:
+The ring therefore finds the reference by its number, and it counts nothing
+on ``ref_``:
 
-* The decimator counts the frames that it sends whole on ``dec_`` (a frame is
-  whole when the last beat of its Hq-th quarter line is taken). A request
-  carries the count of frames sent whole before f-1, which is f-1's place.
-* The ring counts the starts of frame that it takes on ``ref_``. Once it knows
-  the place of one of them, the count gives the place of every later one.
-* The ring starts the reference at the start of frame with the requested place
-  and tag, and it drops every beat before it, whole stale frames included.
-* Both counts are 16 bits wide and go on through a control reset. A core reset
-  clears them, since the agent may or may not keep its frames through it.
+* The ring drops every beat until a start of frame with the requested tag. A
+  ``tlast`` on that beat breaks the reference at k = 0 (Broken references).
+* Otherwise the frame is on trial. The ring writes its lines as for any
+  reference and compares each of the three number bytes as it arrives.
+* When the last number byte matches, the frame is the reference, and the
+  trial ends.
+* When a number byte differs, the frame is a stale one. The ring takes back
+  the lines that it wrote, raises no event, and drops beats up to the next
+  start of frame. A start of frame that carries the wrong byte is itself
+  examined as the next possible start.
 
-After a core reset the ring learns the first place from the first frame
-counted whole after it. It keeps that frame's place, and the decimator keeps
-its tag and first-word signature (the four 32-bit parts of its first 128-bit
-word, XORed) from the edge at which its last word enters the port register.
-The next frame's first word may follow it into that register before the frame
-is counted, so the two are taken from the frame's own words. The ring drops
-every start of frame on ``ref_`` until one with the same tag and signature.
-Until then the ring takes no beat before that frame has been counted, and a
-start of frame waits one cycle in the ring's input register for the
-comparison. A frame is counted four cycles after its last beat leaves, so
-that a core reset in those cycles, when an agent that shares the reset may
-ignore the beat, leaves it out with the rest of the count.
+Every reset leaves the numbers, so no reset changes this rule. A frame kept
+by the agent through any resets, and every frame that nobody asked for, has
+another number than the requested one unless 2^32 or more starts of frame were
+taken between the two.
 
-With these rules a stale frame is not searched:
-
-* A core reset alone: frame N is decimated whole and the agent still offers it
-  after the reset. Frame N+1 has no reference and takes nothing. Frame N+2
-  asks for N+1, the first frame sent whole after the reset, and the ring drops
-  N and every frame before it, whose tags differ from that of N+1.
-* A control reset alone leaves the tags and the counts, so a frame after it is
-  told from every older frame by its place and its tag.
-* Both resets together act as a core reset. The tags go on, so a frame that the
-  agent kept through them has another tag than the first frame after them.
-* Frames that nobody asked for, after geometry changes, are passed by their
-  places.
-
-Two cases remain in which the ring takes a stale frame. Both need the agent to
-hold a great many frames that no frame asked for:
-
-* A frame that the agent keeps through a core reset is taken for the first
-  frame sent whole after it when its tag and first-word signature are both
-  equal to that frame's. Its tag repeats only when 256 or more frames were
-  tagged between the two.
-* Without a core reset, a frame 65,536 places before the requested one is
-  taken when its tag is the requested tag. An agent must then hold at least
-  65,536 frames that nobody asked for.
-
-The stream carries 8 bits of tag a frame, and the agent may empty its storage
-at a core reset without a sign on ``ref_``, so no count inside the block can
-tell every stale frame from the first frame after a core reset. The ring also
-takes no ``ref_`` beat while no request waits, so it cannot drop frames that
-nobody asked for before a request comes.
+A reference whose number arrives damaged (a tag field changed on the way) is
+dropped as a stale frame, and the block then waits for it as for any reference
+that never comes (integration notes, Memory agent).
 
 The history follows the same rule. A frame with a reference reads the history
 that the previous frame wrote. A frame without one treats every block's
@@ -571,9 +554,11 @@ Broken references
 -----------------
 
 A reference breaks when its framing on ``ref_`` is wrong: ``tlast`` not on the
-last beat of a line, start of frame set on a later beat, or a tag that differs
-from the first beat's. The ring then freezes the reference's line count at the
-k lines completed before the error, sets the reference error interrupt bit
+last beat of a line, start of frame set on a later beat, or a tag field that
+differs from the requested frame's (Frame numbers and the reference-present
+rule). During the trial a differing number byte marks a stale frame instead
+(Finding the reference). The ring then freezes the reference's line count at
+the k lines completed before the error, sets the reference error interrupt bit
 and drops ``ref_`` beats until the next start of frame. Pixel input goes on.
 A start of frame inside a running reference both breaks it and is examined
 again as the possible start of the next requested reference, so an early
@@ -605,7 +590,8 @@ halves) have no reset. Every control register, and the best and result
 registers, have one, and no output depends on a datapath register before it is
 written. A clock gate's enable includes its domain's synchronized reset
 (``en | !rst_n``), so gated registers see clock edges during reset. The frame
-tag counter has no reset at all (Frame tags and the reference-present rule).
+frame number counter has no reset at all (Frame numbers and the
+reference-present rule).
 
 A domain is in reset while its synchronized reset is low. Then none of its
 ports accepts or offers a transfer: every ready and valid output of the domain
@@ -626,10 +612,10 @@ A core reset alone:
   takes ``pix_`` up again at the next start of frame,
 * clears the frame and scene counts that the registers FRAME_COUNT and
   SCENE_COUNT show,
-* leaves the configuration registers and the frame tag counter,
-* clears the stream counts and gives the next frame no reference, so the memory
-  agent's stale frames, if any, are dropped before the first frame sent whole
-  after the reset (Stream positions).
+* leaves the configuration registers and the frame number counter,
+* gives the next frame no reference. The memory agent's stale frames, if any,
+  are dropped by their numbers when a later frame asks for a reference
+  (Finding the reference).
 
 A control reset alone:
 
@@ -638,7 +624,7 @@ A control reset alone:
 * leaves AXI4-Lite idle with no response owed,
 * clears the committed-valid bit, so the next start of frame waits for a
   commit,
-* leaves the frame tag counter and the stream counts,
+* leaves the frame number counter,
 * leaves the running frame to finish on its snapshot.
 
 ``pix_`` keeps running through a control reset. A start of frame taken up to
