@@ -32,7 +32,7 @@
    // CONFIGURATION TO CORE
    snapshot_t   cfg_snap;
    logic        cfg_snap_valid;
-@@ -180,7 +205,7 @@
+@@ -175,7 +200,7 @@
      .scan_en       (scan_en),
      .pix_tdata     (pix_tdata),
      .pix_tvalid    (pix_tvalid),
@@ -41,7 +41,7 @@
      .pix_tuser     (pix_tuser),
      .pix_tlast     (pix_tlast),
      .cfg_snap      (cfg_snap),
-@@ -210,7 +235,7 @@
+@@ -205,7 +230,7 @@
      .px_cut       (px_cut),
      .px_snap      (px_snap),
      .dec_tdata    (dec_tdata),
@@ -50,7 +50,7 @@
      .dec_tready   (dec_tready),
      .dec_tuser    (dec_tuser),
      .dec_tlast    (dec_tlast),
-@@ -264,7 +289,7 @@
+@@ -254,7 +279,7 @@
      .rst_n           (rst_core_sync_n),
      .ref_tdata       (ref_tdata),
      .ref_tvalid      (ref_tvalid),
@@ -59,7 +59,7 @@
      .ref_tuser       (ref_tuser),
      .ref_tlast       (ref_tlast),
      .rreq_valid      (rreq_valid),
-@@ -369,7 +394,7 @@
+@@ -354,7 +379,7 @@
      .recq_data (recq_data),
      .recq_last (recq_last),
      .rec_tdata (rec_tdata),
@@ -68,7 +68,7 @@
      .rec_tready(rec_tready),
      .rec_tlast (rec_tlast),
      .rec_pop   (rec_pop)
-@@ -382,22 +407,22 @@
+@@ -367,22 +392,22 @@
      .scan_en       (scan_en),
      .cfg_awaddr    (cfg_awaddr),
      .cfg_awvalid   (cfg_awvalid),
@@ -97,4 +97,3 @@
      .cfg_snap      (cfg_snap),
      .cfg_snap_valid(cfg_snap_valid),
      .cfg_enable    (cfg_enable),
-Only in b/rtl: pau.sv.orig

@@ -29,7 +29,7 @@ for beat in values("pix.hex"):
     frames[-1] += (beat & ((1 << 64) - 1)).to_bytes(8, "little")
 pictures = [model.Frame(cfg, [frame[y * cfg.width:(y + 1) * cfg.width] for y in range(cfg.height)])
             for frame in frames]
-results = model.PauModel(first_tag=0).run(pictures)
+results = model.PauModel(first_number=0).run(pictures)
 if not results:
     print("MODEL CHECK FAILED: no frame in pix.hex")
     sys.exit(1)

@@ -556,7 +556,7 @@ def config_writes(frames):
 
 def write_case(directory, frames, ref_break):
     os.makedirs(directory, exist_ok=True)
-    results = model.PauModel(first_tag=0).run(frames)
+    results = model.PauModel(number_fields=False).run(frames)
 
     pix = []
     for frame in frames:

@@ -338,14 +338,22 @@ class FrameResult:
         self.quarter = []
 
 
+# Quarter line and word of the beats whose tag field carries an upper byte of the frame
+# number, with the byte's lowest bit.
+NUMBER_FIELDS = {(0, 1): 8, (1, 0): 16, (1, 1): 24}
+
+
 class PauModel:
-    def __init__(self, first_tag=0):
-        self.tag = first_tag & 0xFF
+    # number_fields=False gives every beat the tag, as the case files hold it: their tags
+    # count from the case's own base, and the testbench writes the block's number bytes.
+    def __init__(self, first_number=0, number_fields=True):
+        self.number = first_number & 0xFFFFFFFF
+        self.number_fields = number_fields
         self.previous = None    # (wblk, hrow, quarter lines) of the last whole frame
         self.history = {}
 
     def core_reset(self):
-        """A core reset keeps the tag counter and drops the reference."""
+        """A core reset keeps the frame number counter and drops the reference."""
         self.previous = None
 
     def run(self, frames):
@@ -355,8 +363,9 @@ class PauModel:
         cfg = frame.config
         if frame.core_reset:
             self.core_reset()
-        tag = self.tag
-        self.tag = (self.tag + 1) & 0xFF
+        number = self.number
+        tag = number & 0xFF
+        self.number = (self.number + 1) & 0xFFFFFFFF
 
         has_ref = (self.previous is not None
                    and self.previous[0] == cfg.wblk and self.previous[1] == cfg.hrow)
@@ -367,10 +376,13 @@ class PauModel:
         quarter = decimate(frame.pixels[:frame.complete_lines], cfg.width)
         result.quarter = quarter
         first = True
-        for line in quarter:
+        for index, line in enumerate(quarter):
             for word in range(cfg.wblk):
                 data = int.from_bytes(line[16 * word:16 * word + 16], "little")
-                tuser = (tag << 1) | int(first)
+                field = tag
+                if self.number_fields and (index, word) in NUMBER_FIELDS:
+                    field = (number >> NUMBER_FIELDS[(index, word)]) & 0xFF
+                tuser = (field << 1) | int(first)
                 result.dec_beats.append((int(word == cfg.wblk - 1), tuser, data))
                 first = False
 

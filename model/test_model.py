@@ -43,11 +43,12 @@ def test_dec_beat_format():
     cfg = model.Config(wblk=2, hrow=8)
     quarter = [bytes((y * 7 + x) & 0xFF for x in range(cfg.wq)) for y in range(cfg.hq)]
     frame = model.Frame(cfg, picture_from_quarter(quarter))
-    result = model.PauModel(first_tag=0x5A).run_frame(frame)
+    result = model.PauModel(first_number=0x1234565A).run_frame(frame)
     beats = result.dec_beats
     assert len(beats) == cfg.hq * cfg.wblk
     assert beats[0][1] == (0x5A << 1) | 1
-    assert all(tuser == 0x5A << 1 for _, tuser, _ in beats[1:])
+    assert [tuser >> 1 for _, tuser, _ in beats[1:4]] == [0x56, 0x34, 0x12]
+    assert all(tuser == 0x5A << 1 for _, tuser, _ in beats[4:])
     assert [tlast for tlast, _, _ in beats[:4]] == [0, 1, 0, 1]
 
     # Pixel 0 of a word in the low byte
