@@ -427,12 +427,13 @@ detailed_placement
 
 # BRANCH CORRECTION
 # The stage estimate can miss by half a stage or more. A memory clocked early by more
-# than half a stage gets one more buffer at the end of its branch.
+# than half a stage gets one more buffer at the end of its branch, and again while it is
+# still that early. A branch tapped near the root can need several.
 estimate_parasitics -placement
 dict for {name pins} $memories {
     set tag [regsub -all {[^A-Za-z0-9]+} $name _]
     set iterm [lindex $pins 0]
-    for {set extra 0} {$extra < 2} {incr extra} {
+    for {set extra 0} {$extra < $memory_branch_extra_max} {incr extra} {
         set arrival [arrival_at [$iterm getInst] [[$iterm getMTerm] getName]]
         if {$arrival > $memory_target - $branch_stage_delay / 2} {
             break

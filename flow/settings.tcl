@@ -100,6 +100,7 @@ set memory_branch_first_buffer $memory_clock_buffer   ;# the branch's load on it
 set memory_clock_lead 10         ;# ps ahead of the registers' mean arrival
 set memory_branch_step 80        ;# um between repeaters on a memory's clock branch
 set branch_stage_delay 40        ;# ps a repeater and its wire, for choosing the tap
+set memory_branch_extra_max 4    ;# buffers that the branch correction may add to one branch
 set trunk_layers M6-M7           ;# clock nets that reach no register
 set setup_margin 15              ;# ps at SS, kept for the routed wires
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
