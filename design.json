@@ -44,9 +44,9 @@
       "+test=geometry,stale_ctrl +tag_kept",
       "+test=hd1080 +tag_kept",
       "+test=full_width +tag_kept",
-      "+test=cut_pix +tag_kept",
-      "+test=ref_break +tag_kept",
-      "+test=static,stale_place +tag_kept",
+      "+test=cut_pix,stale_lap +tag_kept",
+      "+test=ref_break,ref_sof +tag_kept",
+      "+test=static,stale_place,stale_upper +tag_kept",
       "+test=edges,stale_many +tag_kept"
     ]
   },

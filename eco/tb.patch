@@ -1,6 +1,6 @@
 --- a/tb/pau_tb.sv
 +++ b/tb/pau_tb.sv
-@@ -222,6 +222,33 @@
+@@ -229,6 +229,33 @@
    int           ctrl_resets_done = 0;
    bit           core_with_ctrl = 1'b0;  // rst_core_n held low until rst_ctrl_n rises
  
@@ -34,7 +34,7 @@
    // RANDOM NUMBERS
    logic [31:0]  rng = 32'h1;
  
-@@ -250,6 +277,7 @@
+@@ -257,6 +284,7 @@
        failed = 1'b1;
        $display("cycle %0d: %s", cycle, message);
        $display("BENCH FAIL: %s", message);
@@ -42,7 +42,7 @@
        $finish;
      end
    endfunction
-@@ -474,12 +502,15 @@
+@@ -483,12 +511,15 @@
    endfunction
  
    // QUIET PORTS IN RESET
@@ -63,7 +63,7 @@
      if (core_quiet) begin
        if (pix_tready !== 1'b0 || ref_tready !== 1'b0 || dec_tvalid !== 1'b0 || rec_tvalid !== 1'b0)
          fail($sformatf("core port active in reset: pix_tready %b ref_tready %b dec_tvalid %b rec_tvalid %b",
-@@ -495,7 +526,79 @@
+@@ -504,7 +535,79 @@
      end
    endfunction
  
@@ -143,7 +143,7 @@
    function automatic void step_readies();
      dec_tready = chance(dec_ready_pct);
      if (rec_bursts && rec_burst_left == 0 && rand32() % 3000 == 0)
-@@ -503,6 +606,10 @@
+@@ -512,6 +615,10 @@
      if (rec_burst_left > 0)
        rec_burst_left--;
      rec_tready = (rec_hold_low || rec_burst_left > 0) ? 1'b0 : chance(rec_ready_pct);
@@ -154,7 +154,7 @@
    endfunction
  
    // AXI4-LITE MASTER
-@@ -675,6 +782,19 @@
+@@ -684,6 +791,19 @@
        pix_tvalid = 1'b0;
        pix_will = 1'b0;
      end
@@ -174,7 +174,7 @@
      if (pix_tvalid)
        return;
      noise = rand32();
-@@ -760,6 +880,13 @@
+@@ -769,6 +889,13 @@
          ref_front_taken = 0;
        end
      end
@@ -188,7 +188,7 @@
      if (ref_tvalid)
        return;
      noise = rand32();
-@@ -949,6 +1076,7 @@
+@@ -993,6 +1120,7 @@
      cycle++;
      if (clk_ctrl)
        ctrl_edges++;
@@ -196,8 +196,8 @@
      step_resets();
      check_quiet();
      step_readies();
-@@ -2017,6 +2145,353 @@
-     $display("stale_many: frame 515 searched against frame 514 (tag %0d)", case_tag[6]);
+@@ -2208,6 +2336,354 @@
+              heads_offered);
    endtask
  
 +  // RESETS AT THE PORTS
@@ -518,8 +518,9 @@
 +    while (rst_core_n)
 +      @(tick);
 +
-+    // The mirror counted the cut start at the port and gives its tag back.
++    // The mirror counted the cut start at the port and gives its number back.
 +    tag_count = tag_count - 8'd1;
++    number_count = number_count - 32'd1;
 +    expected = last_tag + 8'd1;
 +    while (!rst_core_n)
 +      @(tick);
@@ -550,7 +551,7 @@
    // SEQUENCE
    // A run may name several tests, separated by commas, which run in turn.
    initial begin
-@@ -2055,10 +2530,20 @@
+@@ -2246,10 +2722,20 @@
          "resets":     cycle_limit += 400000;
          "stale_wrap": cycle_limit += 500000;
          "stale_many": cycle_limit += 3500000;
@@ -571,10 +572,10 @@
      foreach (tests[i])
        case (tests[i])
          "workload":   test_workload();
-@@ -2075,6 +2560,8 @@
-         "stale_held": test_stale_held();
-         "stale_corner": test_stale_corner();
-         "stale_many": test_stale_many();
+@@ -2269,6 +2755,8 @@
+         "ref_sof":    test_ref_sof();
+         "stale_lap":  test_stale_lap();
+         "stale_upper": test_stale_upper();
 +        "reset_ports": test_reset_ports();
 +        "tag_cut":    test_tag_cut();
          "geometry", "hd1080", "full_width", "static", "edges":

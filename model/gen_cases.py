@@ -313,9 +313,9 @@ def require_stale_differs(name, stale, previous, frame):
                          % (name, same))
 
 
-# After both resets the block knows the first frame sent whole by its tag and the signature
-# of its first dec_ word, so a stale frame that has both is taken for it (the specification
-# and plan, Stream positions). The stale frame must differ there.
+# The signature of a frame's first dec_ word, the four 32-bit parts XORed. stale_both keeps
+# it different between the stale frame and the first frame after both resets, and
+# stale_corner keeps the whole word equal, so the two cases cover both.
 def first_word_signature(frame):
     data = model.PauModel().run([frame])[0].dec_beats[0][2]
     signature = 0
@@ -330,8 +330,8 @@ def require_signatures_differ(name, stale, first):
                          "both resets" % name)
 
 
-# The opposite case: only the tag can tell the stale frame from the first frame after
-# both resets, because their first dec_ words are equal.
+# The opposite case: only the frame number can tell the stale frame from the first frame
+# after the resets, because their first dec_ words are equal.
 def require_first_words_equal(name, stale, first):
     words = [model.PauModel().run([frame])[0].dec_beats[0][2] for frame in (stale, first)]
     if words[0] != words[1]:
@@ -388,8 +388,8 @@ def case_stale_ctrl():
 
 
 def case_stale_wrap():
-    # Frame 1 asks for frame 0, so the ring has found its place in the stream before the
-    # core resets. Frame 2 stands for the 255 frames that the testbench repeats after them.
+    # Frame 1 asks for frame 0 before the core resets. Frame 2 stands for the 255 frames
+    # that the testbench repeats after them.
     cfg = stale_config(128, SEED + 17)
     stale = [
         Layer(1401, motion=(1, 2)),
@@ -514,6 +514,73 @@ def case_stale_many():
     return frames, None
 
 
+def case_ref_sof():
+    # The testbench stores frame 0 with a second start of frame on quarter line 1 word 0 and
+    # frame 2 with one on quarter line 2 word 0, so the references of frames 1 and 3 break
+    # after one and two complete lines. Frames 2 and 4 are searched against whole frames.
+    cfg = stale_config(128, SEED + 22)
+    scene = [
+        Layer(1901, motion=(2, 1)),
+        Layer(1902, (32, 8, 56, 40), (-2, 1), base=80),
+    ]
+    frames = [model.Frame(cfg, render(scene, 128, 64, t)) for t in range(5)]
+    frames[1].ref_break_lines = 1
+    frames[3].ref_break_lines = 2
+    return frames, None
+
+
+def case_stale_lap():
+    # Frames 0 and 2 share the flat corner and so their first dec_ word. A core reset comes
+    # before frame 1, one beat with tuser and tlast, which the testbench sends 255 times, so
+    # that frame 2 carries frame 0's tag. Frame 3 shows frame 2 moved 4 pixels right, the
+    # corner with it.
+    cfg = stale_config(128, SEED + 23)
+    stale = [
+        Layer(2001, motion=(1, 1), contrast=(120, 220)),
+        Layer(2002, (40, 16, 56, 40), (2, -1), base=160),
+    ]
+    scene = [
+        Layer(2011, motion=(-1, 0)),
+        Layer(2012, (64, 20, 40, 36), (-1, 0), base=70),
+    ]
+    cut = model.Frame(cfg, render(scene, 128, 64, 0), core_reset=True)
+    cut.length_error_line = 0
+    cut.short_beats = 1
+    frames = [
+        model.Frame(cfg, flat_corner(render(stale, 128, 64, 0), 0)),
+        cut,
+        model.Frame(cfg, flat_corner(render(scene, 128, 64, 0), 0)),
+        model.Frame(cfg, flat_corner(render(scene, 128, 64, 1), 4)),
+    ]
+    require_stale_differs("stale_lap", frames[0], frames[2], frames[3])
+    require_first_words_equal("stale_lap", frames[0], frames[2])
+    return frames, None
+
+
+# A frame whose decimated picture is the inverse of the given frame's, each quarter pixel
+# from a flat 4x4 cell, as the testbench makes it by inverting every dec_ word.
+def inverted(frame):
+    cfg = frame.config
+    quarter = model.PauModel().run([frame])[0].quarter
+    rows = [bytes(255 - quarter[y // 4][x // 4] for x in range(cfg.width)) for y in range(cfg.height)]
+    return model.Frame(cfg, rows)
+
+
+def case_stale_upper():
+    # Each frame shows the one before it moved 4 pixels left and 4 down. The testbench
+    # offers copies of frames 0 and 1 with one number field changed and the picture
+    # inverted ahead of them.
+    cfg = stale_config(192, SEED + 24)
+    scene = [
+        Layer(2101, motion=(1, -1)),
+        Layer(2102, (72, 12, 64, 36), (1, -1), base=100),
+    ]
+    frames = [model.Frame(cfg, render(scene, 192, 64, t)) for t in range(3)]
+    require_stale_differs("stale_upper", inverted(frames[0]), frames[0], frames[1])
+    require_stale_differs("stale_upper", inverted(frames[1]), frames[1], frames[2])
+    return frames, None
+
+
 CASES = [
     ("workload", case_workload),
     ("small", case_small),
@@ -533,6 +600,9 @@ CASES = [
     ("stale_held", case_stale_held),
     ("stale_corner", case_stale_corner),
     ("stale_many", case_stale_many),
+    ("ref_sof", case_ref_sof),
+    ("stale_lap", case_stale_lap),
+    ("stale_upper", case_stale_upper),
 ]
 
 
