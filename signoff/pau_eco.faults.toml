@@ -13,7 +13,11 @@ patch = "tests/faults/pass_latency_11.patch"
 build = "make eco-src"
 fails = "bench"
 
-# The tag check's fault is left out, as in pau.faults.toml.
+# Second review, S1: the ring's tag and number checks removed.
+[[fault]]
+patch = "tests/faults/ref_tag_unchecked.patch"
+build = "make eco-src"
+fails = "bench"
 
 [[fault]]
 patch = "tests/faults/close_without_credit.patch"
@@ -26,25 +30,19 @@ patch = "tests/faults/tag_at_port.patch"
 build = "make eco-src"
 fails = "bench"
 
-# Stream positions: the ring ignores a start of frame's position.
+# Frame numbers: the ring reads the number bytes of quarter line 0 only.
 [[fault]]
-patch = "tests/faults/ref_position_unchecked.patch"
+patch = "tests/faults/number_line1_unchecked.patch"
 build = "make eco-src"
 fails = "bench"
 
-# Stream positions: the first start offered after a core reset is taken as the known frame.
+# Frame numbers: a rejected frame's complete line stays counted in its request entry.
 [[fault]]
-patch = "tests/faults/first_frame_unchecked.patch"
+patch = "tests/faults/rejected_lines_kept.patch"
 build = "make eco-src"
 fails = "bench"
 
-# Stream positions: the first frame's tag and signature taken when it is counted.
-[[fault]]
-patch = "tests/faults/first_frame_late.patch"
-build = "make eco-src"
-fails = "bench"
-
-# Stream positions: the tag counter cleared by the control reset.
+# Frame numbers: the number counter cleared by the control reset.
 [[fault]]
 patch = "tests/faults/tag_restart.patch"
 build = "make eco-src"
