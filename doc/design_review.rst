@@ -60,7 +60,7 @@ has not been run, is marked "not yet run".
      - serious
      - Framing on ``ref_`` and ``dec_``. Cut frames are closed with a short
        frame record and the next frame has no reference. The ring drops beats
-       until a start of frame with the requested tag.
+       until the frame with the requested number.
      - bench ``cut_pix``, ``ref_break`` and ``resets`` (core reset while a
        reference moves), pass
    * - R4

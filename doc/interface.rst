@@ -456,5 +456,5 @@ beat taken by the ring, or a record counted as sent, while the port shows
 such handshake with the rest of the domain's state, as the release layouts
 clear a transfer taken in the same edges. No transfer is therefore owed to or
 by the block for anything in that window. State that a core reset leaves in
-place (the configuration registers, the frame tag counter and the interrupt
-status) may still reflect such a handshake, as in the release layouts.
+place (the configuration registers, the frame number counter and the
+interrupt status) may still reflect such a handshake, as in the release layouts.

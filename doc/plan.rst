@@ -861,7 +861,7 @@ timing check on. Two benches run at each corner:
   each rising edge at the ports, after the latest output at SS (572 ps on
   ``pau_fast``, run r28) and before the tightest input budget ends
   (``rec_tready``, 400 ps after a mean clock arrival of about 282 ps).
-  The frame tag counter's eight flops, which have no reset and start unknown
+  The frame number counter's 32 flops, which have no reset and start unknown
   in the simulation, load 0 while the power-up reset lasts.
 * A scan shift through all eight chains in which ``scan_en`` changes only
   with the clocks stopped, exactly one core period before the next edge, the
@@ -1083,9 +1083,9 @@ The first synthesis at 16 lanes (run r01) gave 4,600.5 um2 and a core of
 frozen outline's utilization comes out just below 46%.
 
 The floorplan step keeps the frozen die for every later netlist, and prints the
-outline that the rule would give. The stream positions (Frame tags and the
-reference-present rule) add cells to the netlist, so the starting utilization
-in the frozen die is now above 46%, within the floorplan check's half a
+outline that the rule would give. The frame numbers (Frame numbers and the
+reference-present rule) and the logic added since the freeze put the starting
+utilization in the frozen die above 46%, within the floorplan check's half a
 percent.
 
 The macro row sets a lower limit on the width:
@@ -1612,9 +1612,11 @@ run             content
                 192 and 384
 ==============  ==============================================================
 
-The tests patch of the bench adds seven stale-frame tests, each run beside one
-of the runs above (Stream positions). Every run of the bench takes ``+tag_kept``,
-with which its tag mirror follows a counter that no reset restarts.
+The tests patch of the bench checks the three number fields of every frame
+against a mirror of the frame number counter, and adds eight stale-frame tests
+and ``ref_sof``, each run beside one of the runs above (Finding the reference).
+Every run of the bench takes ``+tag_kept``, with which its mirrors follow a
+counter that no reset restarts.
 
 ================  ==============  ================================================
 test              with run        content
@@ -1631,12 +1633,23 @@ test              with run        content
 ``stale_ctrl``    ``geometry``    the same through a control reset alone
 ``stale_wrap``    ``rec_stall``   256 core resets, each followed by a whole frame
                                   that nothing asks for, then a request for the
-                                  last one, whose tag a kept frame also has
+                                  last one, whose tag a kept frame also has with
+                                  another number
 ``stale_place``   ``static``      frames kept through a control reset ahead of
                                   the requested one, and the ring's rate while it
                                   drops them
 ``stale_many``    ``edges``       514 frames that nothing asks for, a control
                                   reset, and a request for the frame after it
+``stale_lap``     ``cut_pix``     a frame kept through a core reset 256 tags back,
+                                  with the first ``dec_`` word of the requested
+                                  one (255 one-beat frames advance the tag)
+``stale_upper``   ``static``      copies of the reference whose number differs in
+                                  one upper byte, offered ahead of it, and a start
+                                  of frame on a number field with the wrong byte
+``ref_sof``       ``ref_break``   stored frames with a second start of frame, on
+                                  quarter line 1 word 0 and on quarter line 2 word
+                                  0: each reference breaks and the next frame is
+                                  searched against its own previous frame
 ================  ==============  ================================================
 
 With the ring's tag check removed in a copy of the RTL, the ``resets`` run
