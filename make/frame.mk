@@ -6,10 +6,13 @@
 
 FRAME_DIR = $(BUILD)/frame
 FRAME_ARGS ?=
-FRAME_BENCH_FILES = $(RTL_FILES) tb/models/*.v tb/pau_frame_tb.sv
+FRAME_BENCH_FILES = $(RTL_FILES) tb/models/*.v $(FRAME_DIR)/src/tb/pau_frame_tb.sv
 
+# The bench file is locked, so the frame number fields come as a patch to a copy.
 frame-rate:
-	@mkdir -p $(FRAME_DIR)
+	@rm -rf $(FRAME_DIR)/src && mkdir -p $(FRAME_DIR)/src/tb
+	@cp tb/pau_frame_tb.sv $(FRAME_DIR)/src/tb/
+	@patch -s -p1 -d $(FRAME_DIR)/src < tests/frame.patch
 	@rm -f $(FRAME_DIR)/*.hex $(FRAME_DIR)/*.log
 	@echo "frame-rate: logs in $(FRAME_DIR)"
 	@$(call simulate_zero_start,pau_frame_tb) $(FRAME_BENCH_FILES) +dump=$(FRAME_DIR) $(FRAME_ARGS) \
