@@ -154,14 +154,14 @@ the Hq real lines are sent, never the padding. ``dec_tuser[0]`` is set on the
 first beat of the frame's first quarter line. ``dec_tuser[8:1]`` carries a
 byte of the frame's 32-bit number:
 
-=============  ======  ==========================
-quarter line   word    ``dec_tuser[8:1]``
-=============  ======  ==========================
-0              1       number bits 15:8
-1              0       number bits 23:16
-1              1       number bits 31:24
-any other beat         number bits 7:0, the frame's tag
-=============  ======  ==========================
+================  ====  ================================
+quarter line      word  ``dec_tuser[8:1]``
+================  ====  ================================
+0                 1     number bits 15:8
+1                 0     number bits 23:16
+1                 1     number bits 31:24
+every other beat        number bits 7:0, the frame's tag
+================  ====  ================================
 
 Each start of frame adds one to the number, modulo 2^32, through core and
 control resets alike. The counter has no reset, so the first number after

@@ -446,14 +446,14 @@ On ``dec_`` the tag field (``tuser[8:1]``) of a beat carries the tag, except on
 three beats near the start of the frame, which carry the upper bytes of the
 number. Every quarter line has at least two words, so each frame has all three:
 
-=============  ======  ====================
-quarter line   word    tag field
-=============  ======  ====================
-0              1       number bits 15:8
-1              0       number bits 23:16
-1              1       number bits 31:24
-any other beat         number bits 7:0, the tag
-=============  ======  ====================
+================  ====  ========================
+quarter line      word  tag field
+================  ====  ========================
+0                 1     number bits 15:8
+1                 0     number bits 23:16
+1                 1     number bits 31:24
+every other beat        number bits 7:0, the tag
+================  ====  ========================
 
 The frame record carries the tag.
 
@@ -1711,14 +1711,16 @@ sign-off passes, the release bars of both ECO configurations included, with
 every own check passing.
 
 Release 1.5 changes the RTL for the first time since the freeze: the stream
-positions and a frame tag counter without reset (Frame tags and the
-reference-present rule). The outlines stay frozen, and all five configurations
+positions and a frame tag counter without reset. The outlines stay frozen, and all five configurations
 were laid out again from the new netlist in run r34, which signs off ``pau``,
 ``pau_compact``, ``pau_compact_eco`` and ``pau_fast``. ``pau_eco`` failed the
 transition limit there at three pins of its core reset net. Release 1.5.1 gives
 the reset ECO its buffer chains (Reset ECO, Logic), and run r35 laid both ECO
 configurations out again on the unchanged release databases and signs off
-``pau_eco`` and ``pau_compact_eco``.
+``pau_eco`` and ``pau_compact_eco``. Release 1.6 replaces the stream positions with
+frame numbers (Frame numbers and the reference-present rule), and run r36 laid all five
+configurations out again from the new netlist in the frozen outlines and signs off all
+five, every own check passing.
 
 The speed grade ``pau_fast`` (Speed grade at 1.1 GHz) passes the whole
 sign-off at 909 ps on its final layout (run r24), with +33.4 ps of setup slack
