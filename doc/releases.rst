@@ -22,22 +22,24 @@ release  adds                              release run  commit   sign-off       
                                                                  ``pau_eco``
 1.5.1    ECO layouts rebuilt               r35          b05cdcf  PASS on both ECO        passed on both ECO
                                                                  layouts                 layouts
+1.6      frame numbers, all rebuilt        r36          4515f40  PASS on all five        passed on all five
 =======  ================================  ===========  =======  ======================  =========================
 
 Each routed database is named by the first 16 hex digits of its hash, as the run records
 give them. A release that kept a configuration rebuilt it to the same hash; releases 1.4
 and 1.5 changed every layout, and their entries say why. Release 1.5.1 rebuilt only the
 two ECO layouts, on the release databases of release 1.5, and kept the other three.
+Release 1.6 changed the RTL and rebuilt all five.
 
-===================  ================  ================  ================  ================  ================  ================  ================  ================  ================
-configuration        1.0 (r12)         1.1 (r15)         1.2 (r18)         1.2.1 (r19)       1.3 (r25)         1.3.1 (r29)       1.4 (r31)         1.5 (r34)         1.5.1 (r35)
-===================  ================  ================  ================  ================  ================  ================  ================  ================  ================
-``pau``              b701286783b185f9  b701286783b185f9  b701286783b185f9  b701286783b185f9  b701286783b185f9  b701286783b185f9  b4be7ac15073bc1f  5e06cf1cabd6ef1f  5e06cf1cabd6ef1f
-``pau_compact``                        48770cca74b14271  48770cca74b14271  48770cca74b14271  48770cca74b14271  48770cca74b14271  d559d1deb6fd831b  ba505b47f0da4509  ba505b47f0da4509
-``pau_eco``                                              0780c77c3b788644  0780c77c3b788644  0780c77c3b788644  0780c77c3b788644  3f0667dca89d6af0  b360245146db8fa3  d6854a13f1692fe9
-``pau_compact_eco``                                      6885d5933ab89e3d  6885d5933ab89e3d  6885d5933ab89e3d  6885d5933ab89e3d  a5568397137bf065  173eacadd9ff966d  f7b90c0ccbf61baa
-``pau_fast``                                                                                 f2181521518d2d7d  f2181521518d2d7d  b4ec62f21b0dec29  27e593fe6e4bb4cd  27e593fe6e4bb4cd
-===================  ================  ================  ================  ================  ================  ================  ================  ================  ================
+===================  ================  ================  ================  ================  ================  ================  ================  ================  ================  ================
+configuration        1.0 (r12)         1.1 (r15)         1.2 (r18)         1.2.1 (r19)       1.3 (r25)         1.3.1 (r29)       1.4 (r31)         1.5 (r34)         1.5.1 (r35)       1.6 (r36)
+===================  ================  ================  ================  ================  ================  ================  ================  ================  ================  ================
+``pau``              b701286783b185f9  b701286783b185f9  b701286783b185f9  b701286783b185f9  b701286783b185f9  b701286783b185f9  b4be7ac15073bc1f  5e06cf1cabd6ef1f  5e06cf1cabd6ef1f  edb3b94459876374
+``pau_compact``                        48770cca74b14271  48770cca74b14271  48770cca74b14271  48770cca74b14271  48770cca74b14271  d559d1deb6fd831b  ba505b47f0da4509  ba505b47f0da4509  629a238fc35624ca
+``pau_eco``                                              0780c77c3b788644  0780c77c3b788644  0780c77c3b788644  0780c77c3b788644  3f0667dca89d6af0  b360245146db8fa3  d6854a13f1692fe9  1ec099e83224139d
+``pau_compact_eco``                                      6885d5933ab89e3d  6885d5933ab89e3d  6885d5933ab89e3d  6885d5933ab89e3d  a5568397137bf065  173eacadd9ff966d  f7b90c0ccbf61baa  affa08214515a65a
+``pau_fast``                                                                                 f2181521518d2d7d  f2181521518d2d7d  b4ec62f21b0dec29  27e593fe6e4bb4cd  27e593fe6e4bb4cd  c41ddf3e75e72076
+===================  ================  ================  ================  ================  ================  ================  ================  ================  ================  ================
 
 Every figure below names the run that measured it.
 
@@ -473,6 +475,111 @@ signoff/pau_fast.toml --release`` passed, and all 71 known-bad inputs of the own
 and hand-off reports failed them, the clock balance faults of ``pau`` and ``pau_fast``
 among them.
 
+Release 1.6
+-----------
+
+Release 1.6 finds each reference by its frame number, and lays all five configurations
+out again from the new RTL. Release 1.5 found it by its place in the memory agent's
+stream, and two faults of that rule showed in both RTL configurations (run r36):
+
+* An extra start of frame inside a stored frame (``tuser[0]`` also set on a later beat)
+  broke that reference, as specified, but the ring also counted it as a place. From
+  then on no request matched a start, and the block stopped until a core reset.
+* After a core reset the ring knew the first frame sent whole only by its tag and the
+  signature of its first word, so a frame kept from 256 tags earlier with the same first
+  word was taken for it, and every later frame was searched against the frame 256
+  before it.
+
+The frame number counter has 32 bits and no reset, and its low byte is the tag (the
+specification, Frame numbers and the reference-present rule). The tag fields of quarter
+line 0 word 1 and quarter line 1 words 0 and 1 of every frame carry the number's upper
+bytes on ``dec_``, and every other beat carries the tag. A request asks for the previous
+frame by its number, and the ring takes a start of frame with the requested tag on
+trial: it writes the frame's lines as usual, compares each number byte as it arrives,
+and takes the lines back and drops the frame, without an event, when a byte differs
+(Finding the reference). The ring counts nothing on ``ref_``. The places, the count of
+frames sent whole, the first frame's tag and signature, and the one-cycle wait of a start
+of frame in the ring's input register are gone, and synthesis gives 17,796.7 um2 of
+cells against 17,801.0. A reference whose number bytes arrive damaged is now dropped as
+a stale frame, and the block waits for it; on release 1.5 a tag error on those beats
+broke the reference.
+
+The tests patch adds ref_sof, stale_lap and stale_upper, each of which fails on the RTL
+of release 1.5, and it changes the locked bench's check of the tag field on the number
+fields, which the locked bench must take over to pass on this RTL (the testbench notes,
+Frame number fields). ``make frame-rate`` patches the locked full-frame bench in the same
+way. The fault lists hold the ring's tag and number checks removed (review case S1, left
+out since release 1.5), quarter line 1's number bytes not compared, a rejected frame's
+line kept counted, the counter cleared by the control reset and, for the ECO and the
+speed grade, counted at the ``pix_`` handshake. stale_wrap lost its wait before each
+core reset, which only the count of frames sent whole needed, and the bench's runs take
+35 to 42 s together in the sign-off (36 to 42 s in release 1.5).
+
+The outlines stay frozen: 46.3% starting utilization in the release outline and 60.5%
+in the compact one. The clock tree's memory branch correction may add four buffers to a
+branch instead of two: on the speed grade's new placement the clock branch of
+``u_cur_buf.g_mem[0]`` was tapped beside the root and still clocked 25 ps early after two,
+and the own clock check read 84.3 ps of skew at SS against 80 (70.7 ps with the
+change). The other layouts took no second extra buffer and came out the same with it.
+
+The release run r36 ran in three clones side by side, one for ``pau`` and ``pau_eco``,
+one for ``pau_compact`` and ``pau_compact_eco`` and one for ``pau_fast``. They built
+every layout into empty folders from commit b207e03 and then moved to commit 4515f40
+(the tests, the faults and the branch correction), where make ran again every stage
+whose inputs had changed; the databases of ``pau``, ``pau_compact`` and the two ECO
+layouts came out the same as before the move. Two more clean clones of 4515f40 built all
+five into empty folders and gave the same five database hashes. Each configuration ran
+``make CONFIG=NAME signoff-one SIGNOFF_ARGS=--record``: **SIGNOFF PASS** on all five,
+every own check passing, and ``runs/signoff.csv`` recorded from them. The known-bad
+inputs of the own checks and hand-off reports were all caught (11 on ``pau``, 10 on
+``pau_compact``, 18 on each ECO layout, 19 on ``pau_fast``). ``signoff run --release``
+passed on all five (31 checks on each ECO layout and ``pau_fast``, 30 on the others).
+The run record r36 gives the runs and the figures.
+
+Targets of release 1.6
+~~~~~~~~~~~~~~~~~~~~~~
+
+All figures are from run r36. Timing is the sign-off's; insertion, skew, port registers'
+means and clock slew are the own clock check's, and the port budgets' slack the port
+report's, on the flow's extraction.
+
+=====================================  ===============  ==================  ==================  ==================  ===================  ==================
+target                                 limit            ``pau``             ``pau_compact``     ``pau_eco``         ``pau_compact_eco``  ``pau_fast``
+=====================================  ===============  ==================  ==================  ==================  ===================  ==================
+core / control clock                                    1.0 GHz / 500 MHz   1.0 GHz / 500 MHz   1.0 GHz / 500 MHz   1.0 GHz / 500 MHz    1.1 GHz / 550 MHz
+core clock, setup at SS with 5% OCV    0 ps             +57.8 ps            +57.5 ps            +57.6 ps            +57.5 ps             +12.3 ps
+control clock, setup at SS             0 ps             +615.5 ps           +604.5 ps           +615.5 ps           +604.5 ps            +516.8 ps
+hold at FF, func / shift               0 ps (10 ps)     +10.5 / +10.5 ps    +13.3 / +13.3 ps    +10.5 / +10.5 ps    +13.3 / +13.3 ps     +12.7 / +12.7 ps
+reset pin to gated port, least slack   1 clock period   no gates            no gates            +623.5 ps           +638.7 ps            +472.1 ps
+timed simulation, slowest fall SS/FF   1 clock period   no gates            no gates            357 / 192 ps        310 / 170 ps         409 / 220 ps
+core insertion delay, SS / FF          350 ps           297.9 / 180.1 ps    309.3 / 190.9 ps    297.9 / 180.1 ps    309.3 / 190.9 ps     312.4 / 185.9 ps
+control insertion delay, SS / FF       420 ps           287.8 / 165.1 ps    258.1 / 145.0 ps    287.8 / 165.1 ps    258.2 / 145.1 ps     301.6 / 173.2 ps
+skew, SS / FF                          80 ps            54.5 / 31.4 ps      67.0 / 55.0 ps      54.5 / 31.4 ps      67.0 / 55.0 ps       70.7 / 41.0 ps
+core port registers' mean, SS / FF     release +-10 ps  280.4 / 168.5 ps    not judged          not judged          not judged           286.5 / 170.8 ps
+control port registers' mean, SS / FF  release +-10 ps  279.9 / 161.0 ps    not judged          not judged          not judged           293.0 / 168.9 ps
+clock slew, worst tree pin SS / FF     80 ps            65.8 / 59.1 ps      72.9 / 68.6 ps      65.8 / 59.1 ps      72.9 / 68.6 ps       63.0 / 44.1 ps
+clock port nets at SS, core / control  80 ps            79.3 / 79.2 ps      68.2 / 68.8 ps      79.3 / 79.3 ps      68.2 / 68.8 ps       73.2 / 71.7 ps
+data transition, worst pin at SS       160 ps           125.2 ps            127.3 ps            125.2 ps            127.3 ps             129.2 ps
+pixels in, setup slack at SS           450 ps budget    +99.2 ps            +105.2 ps           +99.2 ps            +105.2 ps            +76.4 ps
+reference in, setup slack at SS        550 ps budget    +100.1 ps           +79.5 ps            +99.0 ps            +79.5 ps             +43.5 ps
+decimated out, setup slack at SS       550 ps budget    +146.5 ps           +136.0 ps           +146.6 ps           +136.0 ps            +98.7 ps
+records out, setup slack at SS         400 ps budget    +409.5 ps           +418.4 ps           +392.4 ps           +395.7 ps            +310.4 ps
+AXI4-Lite in / out, setup at SS        900 ps budgets   +718.4 / +874.8 ps  +721.8 / +877.0 ps  +718.1 / +873.6 ps  +721.6 / +861.4 ps   +573.7 / +684.2 ps
+a pass's last read to its best         10 cycles        9 cycles            9 cycles            9 cycles            9 cycles             9 cycles
+outline, starting utilization          3:2, 46%         1.498, 46.3%        1.500, 60.5%        1.498, 46.3%        1.500, 60.5%         1.498, 46.2%
+scan shift at 100 MHz, setup SS        0 ps             +8691 ps, 8 chains  +8696 ps, 8 chains  +8690 ps, 8 chains  +8696 ps, 8 chains   +8724 ps, 8 chains
+signal layers; power straps            M1-M7; M8, M9    M2-M7; M8, M9       M2-M7; M8, M9       M2-M7; M8, M9       M2-M7; M8, M9        M2-M7; M8, M9
+static IR drop, VDD / VSS              3%               2.02% / 1.79%       2.06% / 2.22%       2.02% / 1.79%       2.06% / 2.22%        2.11% / 1.96%
+power on the workload at SS            none             92.9 mW             92.8 mW             92.9 mW             92.8 mW              101.7 mW
+SLVT share of cells                    28% (grade 8%)   3.06%               2.52%               3.06%               2.52%                3.73%
+die area (um2)                         per outline      40,764.7            31,408.0            40,764.7            31,408.0             40,764.7
+placed cells                           about 50,000     42,427              43,283              42,454              43,309               42,448
+DRC markers, LVS                       0, clean         0, clean            0, clean            0, clean            0, clean             0, clean
+frame time at 2560x1440                4.166 ms         1.97 ms             1.97 ms             1.97 ms             1.97 ms              1.79 ms
+whole sign-off in the release run      SIGNOFF PASS     PASS (r36)          PASS (r36)          PASS (r36)          PASS (r36)           PASS (r36)
+release bars (``--release``)           pass             PASS (r36)          PASS (r36)          PASS (r36)          PASS (r36)           PASS (r36)
+=====================================  ===============  ==================  ==================  ==================  ===================  ==================
+
 Release 1.5.1
 -------------
 
@@ -741,26 +848,35 @@ release bars (``--release``)           pass             PASS (r31)           PAS
 Open and weak points
 --------------------
 
-These hold for release 1.5.1.
+These hold for release 1.6.
 
 * Reset ECO: the chains' step of 60 um and their ``BUFx4`` are the script's settings,
   chosen from the kit's wire and buffer figures and judged on the two ECO layouts
   (up to 38.8 ps at a gate's reset pin, r35), not derived from the limit for any layout.
   The ECO prints the transition at each gate's reset pin and its count of slew misses
   and does not stop on a miss; the sign-off's electrical check is what judges them.
-* Stream positions: two cases remain in which a stale frame is searched, both with a
-  great many frames that no frame asked for (the specification, Stream positions). No
-  test covers them. stale_place no longer offers a kept frame with the requested tag,
-  since the tag no longer restarts, and the ring's tag check is left out of the fault
-  lists because no run fails without it.
-* The twelve bench runs take about 42 s together, over the sign-off's 40 s guide:
-  stale_many runs 2.9 million cycles. Its gate-level runs take about 330 s each on the
-  synthesized netlist, and the gate-level and mutant checks took about 55 minutes in
-  the release run.
-* The frame tag counter has no reset. In the four-state timed simulations its eight flops
-  load 0 during the power-up reset (the bench's timed patch forces their D pins by their
-  netlist names); a netlist with other names would leave every tag unknown and fail the
-  runs. The full-frame bench starts every register at 0 for the same reason.
+* Frame numbers: a reference whose number bytes arrive damaged on ``ref_`` is dropped
+  as a stale frame, and the block waits for it until a core reset, as for any reference
+  that never comes; on release 1.5 a tag error on those beats broke the reference. A
+  stale frame is taken only with the requested 32-bit number, 2^32 or more starts of
+  frame back.
+* The locked top-level bench and the locked full-frame bench expect the tag on every
+  ``dec_`` beat. The tests patch and ``tests/frame.patch`` change that one check for the
+  three number fields of each frame, so only the patched copies pass until the locked
+  benches check the same (the testbench notes, Frame number fields).
+* The sign-off's bench runs start from zeros, so bits 31:16 of every frame number are 0
+  there, and a decimator that swapped its upper number bytes would pass them; only the
+  random-start runs of the new tests (two Verilator seeds and one two-state start, r36)
+  put those bytes to other values. stale_upper's stale frames are copies that the
+  bench's agent makes, since no run can reach a frame 65,536 starts back, and stale_lap
+  advances the tag with 255 one-beat frames instead of 256 core resets.
+* The twelve bench runs take 35.0 to 41.9 s together in the sign-off runs of r36, about
+  the sign-off's 40 s guide: stale_many runs 2.9 million cycles, and the gate-level and
+  mutant checks take long for it.
+* The frame number counter has no reset. In the four-state timed simulations its 32
+  flops load 0 during the power-up reset (the bench's timed patch forces their D pins by
+  their netlist names); a netlist with other names would leave every number unknown and
+  fail the runs. The full-frame bench starts every register at 0 for the same reason.
 * Every figure that involves the memories rests on their typical-only timing view,
   derated by 10%, and is an estimate: every path into or out of them, their power, the
   IR drop and the block's Liberty models wherever an arc passes a macro.
@@ -792,10 +908,11 @@ These hold for release 1.5.1.
 * Compact derivative: its ECO round keeps 13 ps of hold margin because sign-off read one
   memory pin 2.3 ps below the flow's own extraction on the first compact layout (r13).
   The spread was measured on that layout alone; the release outline keeps 12 ps.
-* Compact derivative: the thinnest hold at FF is +12.7 ps in release 1.5 (r34) and on
-  its ECO layout in release 1.5.1 (r35), 2.7 ps
-  above the chip's 10 ps; +13.1 ps in release 1.4 and +11.2 ps in releases 1.1 to 1.3.1.
-* The placed count is 42,423 on ``pau`` (r34; 40,845 in release 1.4) against the
+* Hold at FF is +10.5 ps on ``pau`` and ``pau_eco`` in release 1.6 (r36), 0.5 ps above
+  the chip's 10 ps (+12.3 ps in release 1.5), and +13.3 ps on the compact layouts
+  (+12.7 ps in release 1.5, +13.1 ps in release 1.4 and +11.2 ps in releases 1.1 to
+  1.3.1).
+* The placed count is 42,427 on ``pau`` (r36; 40,845 in release 1.4) against the
   planned 50,000. The plan's rule picked the
   largest allowed lane count (20); no logic was added to reach a size.
 * Reset ECO: the crossing check does not judge the reset pins' path to the output
@@ -805,8 +922,8 @@ These hold for release 1.5.1.
   only in simulation without delays. Since release 1.3.1 the own checks also run the
   reset_ports test with delays from the sign-off's parasitics on the three layouts with
   the ECO's RTL, at the bound of one domain period (r28: slowest fall 336 ps at SS and
-  213 ps at FF, ``dec_tvalid`` on ``pau_eco``; on the release 1.5.1 ECO layouts, r35:
-  354 ps at SS and 190 ps at FF, ``dec_tvalid`` on ``pau_compact_eco``).
+  213 ps at FF, ``dec_tvalid`` on ``pau_eco``; on the release 1.6 layouts, r36: 409 ps
+  at SS and 220 ps at FF on ``pau_fast``, and 357 and 192 ps on ``pau_eco``).
   Each run has one seed a corner, times
   the memories only at their pins from their typical view, reads the ports 625 ps after
   each edge (after the latest output at SS, 572 ps on ``pau_fast`` in r28), and measures the
@@ -825,22 +942,24 @@ These hold for release 1.5.1.
   netlists cannot tell which pin a gate takes, since both pins are low together at
   power-up; the fan-out check and the gate-level runs of the bench cover that.
 * Reset ECO: the reset_ports test clears the memory agent's stored frames at each core
-  reset, so dropping a stale frame by its tag stays covered by the resets test alone.
-* Frame tags: a start of frame cut by a core reset before the decimator takes it gets no
-  tag (specification, Frame tags and the reference-present rule). Only the tag_cut test
+  reset, so dropping a stale frame by its number stays covered by the resets test alone.
+* Frame numbers: a start of frame cut by a core reset before the decimator takes it gets
+  no number (specification, Frame numbers and the reference-present rule). Only the tag_cut test
   of the ECO configurations checks it, since the released bench files are locked; it
   needs the geometry case's frame 1 to have at least three beats a quarter line to hold
   the decimator, and fails with its own message if a regenerated case has fewer.
 * Speed grade: the flow's margins rest on the spread between its extraction and the
   sign-off's as measured on the grade's own layouts (2.6 ps in general, 5.5 ps at a
   memory input, r20 and r23). The ECO round keeps 13 and 16 ps, and sign-off reads
-  +13.2 ps of hold at FF.
+  +12.7 ps of hold at FF (r36).
 * Speed grade: the clock balance is held by sizing one buffer at the core root to a
   mean taken with both corners loaded, against the same figure on the routed release
   layout; the own check then judges each corner alone. The control tree follows the
   core by the release's matching step and its root buffers are sized together. In
   release 1.5 (r34) the core mean at SS is 6.9 ps and the control mean 5.1 ps after
-  release 1.0's, and ``pau`` takes the same balance (1.4 and 1.4 ps after).
+  release 1.0's, and ``pau`` takes the same balance (1.4 and 1.4 ps after). In release
+  1.6 (r36) the grade's core mean at SS is 286.5 ps and ``pau``'s 280.4 ps, against
+  281.5 ps in release 1.0.
 * Speed grade: the decimated output gate and its enable logic are placed at the
   ``dec_tready`` buffer, but in the final layout the gate stands 58 um below it. The tree
   builder moves it there, and holding it would make the core tree about 24 ps later
@@ -848,7 +967,7 @@ These hold for release 1.5.1.
   useful skew (24.1 ps of the 45.5 ps that the clocks check allows, at SS).
 * Speed grade: the clock tree step's hold repair, on placement estimates, still puts a
   ``BUFx2`` on the ``ref_tvalid`` enable and ``HB1xp67`` cells on some ring D pins.
-  ``ref_`` has +56.8 ps of setup at SS (r34), so they were left.
+  ``ref_`` has +43.5 ps of setup at SS (r36), so they were left.
 * Speed grade: the setup report by path class (``make report-classes``) reads the
   flow's extraction, up to 8 ps off the sign-off's on the ``dec_tready`` path (r22).
 * Reset fan-out check: until release 1.3 it counted the ECO's gates by name and printed
@@ -857,12 +976,12 @@ These hold for release 1.5.1.
   register with no gate of its pin. It does not check the level a gate holds its port
   at, which the four-state reset check on the netlists covers, and its branch for a
   port reached from a memory has not been seen to fail.
-* The full-frame RTL rate ran again on release 1.5's RTL (r34: 2.04 ms at 2560x1440 at
-  1.0 GHz), not at 1.1 GHz; the frame time at 1.1 GHz is the workload's cycles a block
+* The full-frame RTL rate ran again on release 1.6's RTL (r36: 2,036,879 cycles, 2.04 ms
+  at 2560x1440 at 1.0 GHz), not at 1.1 GHz; the frame time at 1.1 GHz is the workload's cycles a block
   at 909 ps, which the cycle count does not depend on.
-* Transition limits: the clock port nets read at most 74.0 ps at SS on the release 1.5
-  layouts (``clk_ctrl`` of ``pau``, r34) against 80 ps, on the flow's extraction. In
-  release 1.4 they read 79.9 ps on ``pau`` and 79.2 ps on ``pau_fast`` (r31).
+* Transition limits: the clock port nets read up to 79.3 ps at SS on the release 1.6
+  layouts (``clk_core`` of ``pau`` and ``pau_eco``, r36) against 80 ps, on the flow's
+  extraction (74.0 ps in release 1.5, r34; 79.9 ps on ``pau`` in release 1.4, r31).
 * Transition limits: the flow repairs data nets to 25% under the limit because one net
   of ``pau_compact``'s first repaired layout read 1.32 times the flow's capacitance in
   the sign-off's extraction (the median net 0.92). The spread was measured on that
