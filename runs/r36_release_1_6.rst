@@ -46,7 +46,7 @@ Tests
 -----
 
 The locked bench checks every ``dec_`` beat's tag field against the tag. The tests
-patch changes that check for the three number fields of each frame, and one helper of
+patch changes that check for the three number fields of each frame, and one task of
 the resets test, which read the agent's front frame from the tag field of its front
 beat and now reads it from the frame's last beat. The check:
 the bench counts each beat's place p in its frame from the start of frame, with the
